@@ -1,0 +1,43 @@
+{
+  "top": "kiensa_rde",
+  "files": [
+    "rtl/rde_icg.sv",
+    "rtl/rde_sync.sv",
+    "rtl/rde_rst_sync.sv",
+    "rtl/rde_clkmux.sv",
+    "rtl/rde_clkbuf.sv",
+    "rtl/rde_sram_1p_64x256.sv",
+    "rtl/rde_sram_2c_64x64.sv",
+    "rtl/rde_clkrst.sv",
+    "rtl/rde_snapshot.sv",
+    "rtl/rde_apb.sv",
+    "rtl/rde_fifo_wr.sv",
+    "rtl/rde_fifo.sv",
+    "rtl/rde_fifo_rd.sv",
+    "rtl/rde_parser.sv",
+    "rtl/rde_scanner.sv",
+    "rtl/rde_lane.sv",
+    "rtl/rde_pktctl.sv",
+    "rtl/rde_xbar.sv",
+    "rtl/rde_ring.sv",
+    "rtl/rde_egress.sv",
+    "rtl/rde_occ.sv",
+    "rtl/kiensa_rde.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "rx_clk", "period_ns": 1.28, "target_ns": 1.28},
+    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "pll_ref_clk", "period_ns": 6.4, "target_ns": 6.4},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "tb/rde_model.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "kiensa_pll"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/kiensa_rde_func.sdc", "flow/sdc/kiensa_rde_shift.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

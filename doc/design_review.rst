@@ -1,0 +1,77 @@
+KIENSA-RDE design review
+========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and worked concrete cases through it. A second
+set of cases came from a later reading of the plan, and the specification
+was then reviewed in the same way by a reader who had only the requirements
+and the specification. Each fault is listed with its failing case, the fix
+or the reason for none, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=NAME``).
+
+Plan review
+-----------
+
+===== ======== =================================================== ============================================= ==============================
+id    severity failing case                                        fix                                           covered by
+===== ======== =================================================== ============================================= ==============================
+R1    serious  UDP payload starts 2 modulo 4, so record headers    The parser delays the stream by two bytes,    ``test=formats``
+               and marks sit 2 bytes off the dword grid            so records sit on the grid
+R2    serious  Starts counted per beat give 82% of line rate at    16-dword window over a two-beat buffer, in    ``test=workload``,
+               24-byte records                                     stream order                                  ``FIGURE line_rate_pct``
+R3    serious  A ring takes 32 bytes per cycle, so long records    Window shares a cycle between rings; records  ``test=long``
+               into one ring run below line rate                   over 64 bytes stay at 32 bytes per cycle,
+                                                                   stated as a limit
+R4    serious  Held beats and a second transport stage make FIFO   Reads credited by the scanner queue; one      core-pipeline latency bench
+               read to occupancy 17 to 18 cycles                   transport stage; path defined from the last
+                                                                   beat's read
+R5    serious  Both ports on one ring: port 1 waits for port 0's   Ranges granted at acceptance, reads           ``test=latency``,
+               whole request, or forever under backpressure        alternate word by word                        ``FIGURE egress_latency_cycles``
+R6    serious  FIFO pointers reset on two clocks replay or lose    FIFO reset as one unit; core released after   ``test=resets``
+               entries after a lock loss                           the writer's release returns
+R7    serious  In test mode lock is unknown and holds the core in  Resets straight from ``rst_n`` with           scan shift and capture
+               reset during capture                                ``test_mode`` at 1                            simulation
+R8    serious  An APB read of a core counter before the PLL runs   APB-domain copies refreshed by request and    ``test=resets``
+               never completes                                     acknowledge
+R9    serious  A 20 um channel for four rings is at 113% density   Channels sized at 65% density, about 45 um    first placement, layout picture
+R10   serious  Egress flops 438 um from the PLL exceed the 350 ps  Trunk on M7 and M6, SLVT clock cells by list, trial clock tree on the
+               insertion cap in RVT                                LVT flops, 320 ps target                      placed database
+R11   minor    Lane and read buses near the track count over the   Merge in the channels; one port mux per       global route overflow
+               rings                                               channel
+R12   minor    About 14,000 hold buffers on macro inputs missing   Counted in the budgets; SRAM clocks hung on   hold-buffer count of the first
+               from the estimate                                   the register tree                             clock tree run
+R13   minor    One source point per bump reads 3.3% drop           Pad footprints as sources                     ``signoff`` ir on the first
+                                                                                                                 routed run
+R14   minor    An overflow abort counted as a MAC error or twice   Abort bit in the FIFO entry; one count per    ``test=overflow``
+                                                                   drop, by reason
+R15   minor    A pad of 1 to 7 dwords is shorter than a record     Pad header with its own flag, no start mark   ``test=formats``
+R16   minor    A request for 0 words hangs; 65 to 127 undefined    0 gives ``rsp_none``; above 64 counts as 64   ``test=egress``
+R17   minor    A record length of 0 never leaves the beat          Chain ends at the first invalid header and    ``test=drops``
+                                                                   the packet is dropped
+===== ======== =================================================== ============================================= ==============================
+
+Second plan review
+------------------
+
+===== ======== =================================================== ============================================= ==============================
+id    severity failing case                                        outcome                                       covered by
+===== ======== =================================================== ============================================= ==============================
+S1    serious  With one head per ring, space granted to a stalled  Fixed. A free head trails the grant head and  ``test=egress``
+               port is freed when the other port reads, and a new  stops at the oldest unread word of either
+               packet overwrites it                                range; room is computed from it
+S2    serious  The END flush writes the macro in a cycle reserved  Fixed. The reservation is gone: writes,       ``test=egress``
+               for a read                                          flushes included, always take the macro port
+                                                                   and a read waits for a free cycle
+S3    serious  Reserved read slots stop the in-order scanner and   Fixed with S2. The scanner never waits for a  ``test=workload``
+               overflow the FIFO while rings are drained           read
+S4    serious  Records of 36 to 44 bytes over two rings advance    Open. The specification states the limit and  ``test=midsize``
+               only 36 to 44 bytes per cycle at ``LANES`` = 2      the bench measures each size from 28 to 64
+                                                                   bytes
+S5    serious  Two read credits cannot cover a 5-cycle loop at     Fixed for throughput with six credits and a   ``test=workload``, core-pipeline
+               0.75 beat per cycle; more credits lengthen the      six-entry queue. Latency under a held queue   latency bench
+               14-cycle path                                       is measured, not throttled
+S6    serious  A lock loss discards a response in progress and     Fixed. ``occ_valid`` falls at once with the   ``test=resets``
+               committed records without telling the cluster       core reset; the specification states that a
+                                                                   core reset cancels requests and empties the
+                                                                   rings
+===== ======== =================================================== ============================================= ==============================

@@ -1,0 +1,43 @@
+include = "signoff/kiensa_rde.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/asap7/kiensa_rde/base/1_synth.v"
+odb = "build/orfs/results/asap7/kiensa_rde/base/6_final.odb"
+gds = "build/orfs/results/asap7/kiensa_rde/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "kiensa_pll"
+lef = "views/kiensa_pll.lef"
+lib = { slow = "views/kiensa_pll_ss.lib", typical = "views/kiensa_pll_tt.lib", fast = "views/kiensa_pll_ff.lib" }
+model = ["views/kiensa_pll.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/kiensa_rde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/kiensa_rde_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement"
+
+# POWER
+[power]
+mode = "func"

@@ -75,3 +75,38 @@ S6    serious  A lock loss discards a response in progress and     Fixed. ``occ_
                                                                    core reset cancels requests and empties the
                                                                    rings
 ===== ======== =================================================== ============================================= ==============================
+
+Specification review
+--------------------
+
+===== ======== =================================================== ============================================= ==============================
+id    severity failing case                                        outcome                                       covered by
+===== ======== =================================================== ============================================= ==============================
+P1    serious  A 1,074-byte frame with one 1 KB record: six        Open. The path is measured for such packets;  core-pipeline latency bench
+               credits let the reader run ahead of an 8-dword      a credit per window cycle is the candidate
+               scanner, and the last beat reaches occupancy at     fix
+               stage 19 against 14
+P2    serious  122-byte frames of three 24-byte records need 3     Open. A short last window and the END slot    ``test=midsize``
+               scanner cycles against 2.67 of MAC time             are stated as a limit; folding END into the
+                                                                   last window is the candidate fix
+P3    serious  40-byte records on alternating rings are cut every  Open, as S4; also holds at ``LANES`` = 3      ``test=midsize``
+               window by the ninth-dword rule
+P4    serious  24-byte records on two rings drained at once need   Stated as a limit of the single-port macros;  ``test=long``
+               1.5 macro accesses per cycle per ring               line rate over two handlers holds for bursts
+                                                                   that fit the rings
+P5    serious  ENABLE cleared mid-packet resets the write pointer  Fixed in the specification: disable refuses   ``test=drops``
+               under a live reader                                 only new packets at sop; pointers move only
+                                                                   at a FIFO reset
+P6    serious  IPv6 with two tags: the UDP length and the region   Fixed in the specification: the region end    ``test=formats``
+               end lie in the same beat                            is formed in the stage that sees the length
+P7    minor    A lock glitch below a flop's minimum pulse width    Stated as a requirement on the PLL's lock     none
+               may reset one side of the FIFO only                 output
+P8    minor    ``UDP_PORT`` written just after ENABLE falls, while Rule added: at least 1 us after ENABLE falls  none
+               beats are still parsed
+P9    minor    Sparse ``rsp_ready`` low costs skid bubbles         Not changed; measured by the workload         ``test=workload``
+P10   minor    A response word can be taken at the first edge of   Stated: the cluster ignores ``rsp_valid``     ``test=resets``
+               a core reset                                        while ``occ_valid`` is low
+P11   minor    Packets lost to a core reset get no count           Stated as an exception                        none
+P12   minor    Stage numbers, payload offset and FIFO burst size   Corrected                                     none
+               were misstated
+===== ======== =================================================== ============================================= ==============================

@@ -101,14 +101,16 @@ contention.
 
 Occupancy ``occ_words`` counts, for each ring, the committed ring words that
 are not yet granted. It rises when a packet is committed and falls when a
-request is granted. It is 0 while ``occ_valid`` is low.
+request is granted. It reads 0 from the first clock edge of a core reset.
 
 Core reset seen at the ports. When the core reset is asserted,
 ``occ_valid`` falls at once. Every request in service is cancelled: its
 remaining words and its ``rsp_last`` never come, and ``rsp_valid`` falls.
 Both rings and FIFO are emptied. After release ``occ_valid`` rises,
 ``occ_words`` reads 0 and ``req_ready`` rises. A cluster that saw
-``occ_valid`` fall discards a partial response.
+``occ_valid`` fall discards a partial response, and ignores ``rsp_valid``
+and ``occ_words`` while ``occ_valid`` is low: a word can still be offered
+at the first clock edge of a reset.
 
 Registers
 ---------

@@ -177,10 +177,14 @@ The free count uses the write pointer and the read pointer synchronized into
 ``rx_clk``, which is stale by up to three cycles, so the writer never
 overwrites an unread entry.
 
-While the FIFO unit is in reset, or the engine is disabled, the writer holds
-its pointer at 0 and drops every beat. A packet in flight when the reset
-starts is cut. After release the writer starts at the next sop. Each sop
-seen during reset or while disabled counts one ``DROP_IDLE``.
+While the FIFO unit is in reset the writer holds its pointer at 0 and drops
+every beat. A packet in flight when the reset starts is cut, and is lost
+with the FIFO contents without a count. After release the writer starts at
+the next sop. Disabling the engine (``CTRL.ENABLE`` at 0) only refuses new
+packets at their sop: a packet already accepted is written to its end and
+the pointers are kept. Each sop refused during reset, while disabled or
+before the core is up counts one ``DROP_IDLE``. A sop inside an open frame
+closes nothing: the writer ignores ``rx_sop`` until the frame's eop.
 
 FIFO reader
 ~~~~~~~~~~~
@@ -188,10 +192,11 @@ FIFO reader
 The reader reads one entry per cycle when the FIFO is not empty and a read
 credit is left. There are six credits. A credit is spent at each read and
 returned when the scanner pops a beat from its queue or when the parser
-swallows a beat that carries nothing for the scanner. The six credits cover
-the loop from read to return, which is six cycles, at the scanner's peak
-intake of 0.75 beat per cycle, with one beat to spare. The scanner queue has
-six entries, so it never overflows.
+swallows a beat that carries nothing for the scanner. The loop from read to
+return is about six cycles, so six credits carry the MAC's average of 0.75
+beat per cycle with margin. The scanner can briefly take one beat per cycle
+(32-byte records on two rings), which the queue's backlog then covers. The
+scanner queue has six entries, so it never overflows.
 
 Parser
 ~~~~~~
@@ -200,8 +205,9 @@ The parser registers each beat and keeps the last two bytes of the previous
 beat of the packet. Its output beat *m* is the input stream delayed by two
 bytes: bytes 0 and 1 are the held bytes (zero in the first beat) and bytes
 2 to 63 are bytes 0 to 61 of input beat *m*. The UDP payload starts at frame
-byte ``50 + 4v`` for IPv4 with IHL 5 (``4 x (IHL - 5)`` more with options)
-and ``70 + 4v`` for IPv6, which is 2 modulo 4. After the shift the batch
+byte ``42 + 4v`` for IPv4 with IHL 5 (``4 x (IHL - 5)`` more with options)
+and ``62 + 4v`` for IPv6, and the record area 8 bytes later, which is 2
+modulo 4. After the shift the batch
 header and every record sit on the dword grid.
 
 Record dwords never fall in the extra output beat that the shift could
@@ -211,8 +217,8 @@ The parser therefore emits at most one beat per input beat.
 The region of a packet is its record area: from output byte
 ``U + 16 + 2`` to ``U + L + 2``, where *U* is the UDP header offset and *L*
 the UDP length. The region start depends only on fields of the first beat
-(VLAN count, IP version, IHL), and the UDP length is known before the beat
-that holds the region end. Header checks complete with the second beat; the
+(VLAN count, IP version, IHL), and the UDP length is known by the beat that
+holds the region end (in the same cycle when both lie in the second beat). Header checks complete with the second beat; the
 frame length checks, the MAC error and the abort complete at eop.
 
 The parser output to the scanner, valid one beat at a time:
@@ -410,9 +416,12 @@ Latency
 Ingress: FIFO read of a packet's last beat to the occupancy that counts its
 records, at most 14 cycles. A beat that is not held reaches the scanner
 window at stage 5. The last window of the packet is followed by its END slot
-one cycle later, which reaches the ring at stage 9 and occupancy at stage 11
-(``occ_words`` changes one cycle later, stage 12). Two cycles are spare
-for a beat held in the scanner queue. The project's own bench around the
+one cycle later, which commits at the ring at stage 10, so the occupancy
+register holds the new count at stage 11 and ``occ_words`` at stage 12.
+Two cycles are spare for a beat held in the scanner queue. A packet whose
+last beat queues behind beats that need two windows each (records over
+eight dwords in one ring) waits longer than two cycles, so this path is
+measured, not assumed. The project's own bench around the
 core pipeline measures this path for the nearest and the farthest ring.
 
 Egress: request accepted to first response word, at most 7 cycles without
@@ -445,12 +454,19 @@ protocol headers and the END slots take less than the header bytes save.
 
 A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 64 bytes spend most windows inside one ring, so a run of long records
-advances at 32 bytes per cycle and the FIFO absorbs the rest for about
-4 KB. Holding a third of a 1 KB record per ring to lift this would cost
+advances at 32 bytes per cycle. The deficit is 16 bytes per cycle, so the
+4 KB FIFO absorbs a burst of about 12 KB of long records before it drops. Holding a third of a 1 KB record per ring to lift this would cost
 about 22,500 flops and is not built. Records of 36 to 44 bytes over two
 rings also fall below line rate at ``LANES`` = 2, because the ninth-dword
-rule cuts every window at the second record. Both limits are measured by
-the testbench and listed as open.
+rule cuts every window at the second record, and at ``LANES`` = 3 the same
+rule holds windows to 8 or 9 dwords. A packet's last window is usually
+short and its END slot takes a cycle of its own, so packets with few records
+(one to three short records per frame) also fall below line rate. A ring's
+single macro port serves writes and reads, so two rings that take records
+at line rate and are drained at once need 1.5 accesses per cycle each; line
+rate over two handlers holds only for bursts that fit the rings. These are
+misses against the requirements, measured by the testbench and listed as
+open.
 
 ``FIGURE line_rate_pct`` is the share of offered record bytes that reach
 the egress ports in the workload run, in which the MAC sends back-to-back
@@ -474,8 +490,10 @@ clock            period    source
 The functional clocks are asynchronous to one another. Each has a test mux
 to ``scan_clk``, selected by ``test_mode``. Crossings use Gray pointers and
 two-stage synchronizers, bounded by ``set_max_delay`` of at most 960 ps.
-``UDP_PORT`` and the PLL settings are static: software changes them only
-while the engine, or the PLL, is disabled. Counters cross by request and
+``UDP_PORT`` and the PLL settings are static: software changes
+``UDP_PORT`` only while the engine is disabled and at least 1 us after
+``ENABLE`` fell (the FIFO and pipeline have drained by then), and the PLL
+settings only while the PLL is disabled. Counters cross by request and
 acknowledge (``rde_snapshot``).
 
 The PLL multiplies the reference by ``fb_div / ref_div``; the reset values
@@ -588,5 +606,12 @@ Known limits
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
 * Records of 36 to 44 bytes over two rings run below line rate at
   ``LANES`` = 2.
-* A lock loss or core reset loses the contents of the FIFO and the rings.
+* Packets of one to three short records fall below line rate.
+* Two handlers drained at line rate exceed the rings' single ports.
+* A lock loss or core reset loses the contents of the FIFO and the rings,
+  and the packets lost so are not counted.
 * ``rx_clk`` must run for the core to leave reset.
+* The PLL's lock output must be free of glitches shorter than a flop's
+  minimum pulse width.
+* Frames are at most 9,216 bytes. A packet that brings one ring more than
+  64 ring words (2 KB) is always dropped as ring full.

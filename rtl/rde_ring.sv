@@ -1,0 +1,385 @@
+// Handler ring with its staging word, mark store, tails, grants and reads.
+module rde_ring #(
+  parameter int RING = 0
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+
+  // MERGED INPUT
+  input  logic            xb_valid,
+  input  logic [255:0]    xb_data,
+  input  logic [7:0]      xb_mask,
+  input  logic [7:0]      xb_mark,
+  input  logic            xb_end,
+  input  logic            xb_commit,
+
+  // REQUESTS, INDEXED BY PORT
+  input  logic [1:0]      rq_valid,
+  input  logic [1:0][6:0] rq_words,
+  input  logic [1:0]      rq_stop,
+  output logic [1:0]      rq_done,
+
+  // READ RETURN
+  output logic [1:0]      rt_valid,
+  output logic [255:0]    rt_data,
+  output logic [7:0]      rt_mark,
+  output logic            rt_last,
+  output logic            rt_none,
+
+  // STATUS
+  output logic [6:0]      free_head,
+  output logic [6:0]      occupancy
+);
+
+  // POINTERS
+  logic [6:0] spec_tail;
+  logic [6:0] commit_tail;
+  logic [6:0] grant_head;
+  logic [2:0] fill;
+
+  // INPUT MERGE
+  logic [2:0]       new_dwords;
+  logic [2:0]       fill_sum;
+  logic             word_full;
+  logic             flush;
+  logic             write;
+  logic [2:0]       pad_len;
+  logic [31:0]      pad_dword;
+  logic [7:0]       below_fill;
+  logic [7:0]       from_input;
+  logic [7:0]       pad_here;
+  logic [7:0]       keep_stage;
+  logic [7:0]       load_input;
+  logic [7:0][31:0] word_data;
+  logic [7:0]       word_mark;
+  logic [7:0][31:0] stage_data;
+  logic [7:0]       stage_mark;
+  logic [7:0][31:0] stage_data_next;
+  logic [7:0]       stage_mark_next;
+
+  always_comb begin
+    new_dwords = '0;
+    for (int i = 0; i < 8; i++)
+      new_dwords = new_dwords + 3'(xb_mask[i]);
+  end
+
+  // The new dwords run upward from the fill position, so they complete a ring
+  // word exactly when they reach position 7. This keeps the popcount off the
+  // write decision.
+  assign fill_sum  = fill + new_dwords;
+  assign word_full = xb_valid & xb_mask[7];
+  assign flush     = xb_end & xb_commit & (fill != 3'd0);
+  assign write     = word_full | flush;
+
+  // The pad length is 4 x (8 - fill) bytes, so 8 - fill sits in bits 12:10.
+  assign pad_len   = 3'd0 - fill;
+  assign pad_dword = {8'h01, 8'(RING), 3'b000, pad_len, 2'b00, 8'h00};
+
+  // Ring word and next staging word. The staging selects also clear in
+  // reset, so synthesis can drop the separate reset gate of each flop.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      below_fill[i] = 3'(i) < fill;
+      from_input[i] = ~below_fill[i] & ~xb_end;
+      pad_here[i]   = flush & (fill == 3'(i));
+      keep_stage[i] = below_fill[i] & ~word_full & ~xb_end & ~rst;
+      load_input[i] = ~keep_stage[i] & ~xb_end & ~rst;
+
+      word_data[i] = ({32{below_fill[i]}} & stage_data[i])
+                   | ({32{from_input[i]}} & xb_data[32*i +: 32])
+                   | ({32{pad_here[i]}} & pad_dword);
+      word_mark[i] = (below_fill[i] & stage_mark[i]) | (from_input[i] & xb_mark[i]);
+
+      stage_data_next[i] = ({32{keep_stage[i]}} & stage_data[i])
+                         | ({32{load_input[i]}} & xb_data[32*i +: 32]);
+      stage_mark_next[i] = (keep_stage[i] & stage_mark[i]) | (load_input[i] & xb_mark[i]);
+    end
+  end
+
+  // STAGING REGISTER
+  logic stage_en;
+  logic stage_clk;
+
+  assign stage_en = rst | xb_valid | xb_end;
+
+  rde_icg u_stage_icg (
+    .clk     (clk),
+    .en      (stage_en),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (rst) begin
+      stage_data <= '0;
+      stage_mark <= '0;
+    end else begin
+      stage_data <= stage_data_next;
+      stage_mark <= stage_mark_next;
+    end
+  end
+
+  // TAILS AND FILL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spec_tail   <= '0;
+      commit_tail <= '0;
+      fill        <= '0;
+    end else begin
+      if (xb_end && !xb_commit)
+        spec_tail <= commit_tail;
+      else if (write)
+        spec_tail <= spec_tail + 7'd1;
+
+      if (xb_end && xb_commit)
+        commit_tail <= spec_tail + 7'(flush);
+
+      if (xb_end)
+        fill <= '0;
+      else if (xb_valid)
+        fill <= fill_sum;
+    end
+  end
+
+  // MARK STORE
+  // The marks follow their ring word by one cycle, which keeps the late write
+  // decision away from the 512 mark flops. The marks of a word are read three
+  // cycles after its write at the earliest, so no read sees the delay.
+  logic             mark_pending;
+  logic [5:0]       mark_row;
+  logic [7:0]       mark_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_pending <= 1'b0;
+      mark_row     <= '0;
+      mark_held    <= '0;
+    end else begin
+      mark_pending <= write;
+      mark_row     <= spec_tail[5:0];
+      mark_held    <= word_mark;
+    end
+  end
+
+  // The reset rides on the row loads and a zero mark word, so every mark flop
+  // keeps a single hold mux instead of a hold mux and a reset gate.
+  logic [63:0]      mark_load;
+  logic [7:0]       mark_wdata;
+  logic [63:0][7:0] mark_store;
+
+  assign mark_wdata = rst ? 8'h00 : mark_held;
+
+  always_comb begin
+    for (int a = 0; a < 64; a++)
+      mark_load[a] = rst | (mark_pending & (mark_row == 6'(a)));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 64; a++) begin
+      if (mark_load[a])
+        mark_store[a] <= mark_wdata;
+    end
+  end
+
+  // GRANTS
+  logic [1:0][6:0] want;
+  logic            fits_both;
+  logic            fits_first;
+  logic [6:0]      ready_words;
+  logic [6:0]      head_after_all;
+  logic [6:0]      head_after_first;
+  logic [6:0]      head_after_both;
+  logic [1:0][6:0] grant_start;
+  logic [1:0][6:0] grant_end;
+  logic [1:0]      grant_none;
+  logic [6:0]      occupancy_next;
+  logic [1:0]      new_none;
+  logic [1:0]      new_single;
+
+  // A count above 64 needs no clip, because occupancy never exceeds 64.
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      want[p] = rq_valid[p] ? rq_words[p] : 7'd0;
+  end
+
+  // Both outcomes of the minimum are formed beside the compare, so only a
+  // select follows it.
+  assign fits_both        = {1'b0, want[0]} + {1'b0, want[1]} <= {1'b0, occupancy};
+  assign fits_first       = want[0] <= occupancy;
+  assign ready_words      = commit_tail - grant_head;
+  assign head_after_all   = grant_head + occupancy;
+  assign head_after_first = grant_head + want[0];
+  assign head_after_both  = grant_head + want[0] + want[1];
+
+  assign grant_start[0] = grant_head;
+  assign grant_start[1] = fits_first ? head_after_first : head_after_all;
+  assign grant_end[0]   = grant_start[1];
+  assign grant_end[1]   = fits_both ? head_after_both : head_after_all;
+  assign grant_none[0]  = (want[0] == 7'd0) | (occupancy == 7'd0);
+  assign grant_none[1]  = (want[1] == 7'd0) | (want[0] >= occupancy);
+  assign occupancy_next = fits_both ? ready_words - want[0] - want[1] : ready_words - occupancy;
+
+  // A new grant is read at once only when it starts at the grant head, so
+  // the none and single-word tests can skip the port 0 share.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      new_none[p]   = (rq_words[p] == 7'd0) | (occupancy == 7'd0);
+      new_single[p] = ((rq_words[p] == 7'd1) & (occupancy != 7'd0))
+                    | ((occupancy == 7'd1) & (rq_words[p] != 7'd0));
+    end
+  end
+
+  // READ ISSUE
+  logic [1:0]      range_busy;
+  logic [1:0]      range_none;
+  logic [1:0][6:0] range_next;
+  logic [1:0][6:0] range_end;
+  logic            turn;                 // port 1 goes first on a tie
+  logic            both_new;
+  logic [1:0]      can_go;
+  logic [1:0]      pick;
+  logic [1:0]      issue;
+  logic [1:0]      pick_none;
+  logic [1:0]      pick_last;
+  logic [1:0][6:0] pick_addr;
+  logic            issue_none;
+  logic            issue_last;
+  logic [5:0]      read_addr;
+  logic            read_en;
+
+  assign both_new  = rq_valid[0] & rq_valid[1];
+  assign can_go[0] = (range_busy[0] | rq_valid[0]) & ~rq_stop[0];
+  assign can_go[1] = (range_busy[1] | rq_valid[1]) & ~rq_stop[1] & ~both_new;
+  assign pick[0]   = can_go[0] & (~can_go[1] | ~turn);
+  assign pick[1]   = can_go[1] & (~can_go[0] | turn);
+  assign issue     = pick & {2{~write}};
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (range_busy[p]) begin
+        pick_none[p] = range_none[p];
+        pick_last[p] = range_none[p] | (range_next[p] + 7'd1 == range_end[p]);
+        pick_addr[p] = range_next[p];
+      end else begin
+        pick_none[p] = new_none[p];
+        pick_last[p] = new_none[p] | new_single[p];
+        pick_addr[p] = grant_head;
+      end
+    end
+  end
+
+  assign issue_none = pick[1] ? pick_none[1] : pick_none[0];
+  assign issue_last = pick[1] ? pick_last[1] : pick_last[0];
+  assign read_addr  = pick[1] ? pick_addr[1][5:0] : pick_addr[0][5:0];
+  assign read_en    = (pick[0] | pick[1]) & ~issue_none;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      range_busy <= '0;
+      range_none <= '0;
+      range_next <= '0;
+      range_end  <= '0;
+      turn       <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (rq_valid[p]) begin
+          range_busy[p] <= ~(issue[p] & issue_last);
+          range_none[p] <= grant_none[p];
+          range_next[p] <= issue[p] ? grant_head + 7'd1 : grant_start[p];
+          range_end[p]  <= grant_end[p];
+        end else if (issue[p]) begin
+          range_busy[p] <= ~issue_last;
+          range_next[p] <= range_next[p] + 7'd1;
+        end
+      end
+
+      if (issue[0])
+        turn <= 1'b1;
+      else if (issue[1])
+        turn <= 1'b0;
+    end
+  end
+
+  // GRANT HEAD, OCCUPANCY AND FREE HEAD
+  logic [1:0]      reading;
+  logic [1:0][6:0] age;
+  logic            oldest_is_0;
+
+  assign reading     = range_busy & ~range_none;
+  assign age[0]      = grant_head - range_next[0];
+  assign age[1]      = grant_head - range_next[1];
+  assign oldest_is_0 = reading[0] & (~reading[1] | (age[0] >= age[1]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_head <= '0;
+      occupancy  <= '0;
+      free_head  <= '0;
+    end else begin
+      grant_head <= grant_end[1];
+      occupancy  <= occupancy_next;
+      if (oldest_is_0)
+        free_head <= range_next[0];
+      else if (reading[1])
+        free_head <= range_next[1];
+      else
+        free_head <= grant_head;
+    end
+  end
+
+  // MACRO
+  logic [255:0] mem_rdata;
+
+  rde_sram_1p_64x256 u_mem (
+    .clk   (clk),
+    .ce    (write | read_en),
+    .we    (write),
+    .addr  (write ? spec_tail[5:0] : read_addr),
+    .wdata (word_data),
+    .rdata (mem_rdata)
+  );
+
+  // READ PIPELINE
+  logic       read_valid;
+  logic       read_port;
+  logic       read_none;
+  logic       read_last;
+  logic [5:0] read_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_port  <= 1'b0;
+      read_none  <= 1'b0;
+      read_last  <= 1'b0;
+      read_row   <= '0;
+      rq_done    <= '0;
+    end else begin
+      read_valid <= issue[0] | issue[1];
+      read_port  <= issue[1];
+      read_none  <= issue_none;
+      read_last  <= issue_last;
+      read_row   <= read_addr;
+      rq_done    <= issue & {2{issue_last}};
+    end
+  end
+
+  // The read register loads every cycle and rt_valid qualifies it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rt_valid <= '0;
+      rt_data  <= '0;
+      rt_mark  <= '0;
+      rt_last  <= 1'b0;
+      rt_none  <= 1'b0;
+    end else begin
+      rt_valid <= {read_valid & read_port, read_valid & ~read_port};
+      rt_data  <= read_none ? '0 : mem_rdata;
+      rt_mark  <= read_none ? '0 : mark_store[read_row];
+      rt_last  <= read_valid & read_last;
+      rt_none  <= read_valid & read_none;
+    end
+  end
+
+endmodule

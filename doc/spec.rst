@@ -184,7 +184,9 @@ the next sop. Disabling the engine (``CTRL.ENABLE`` at 0) only refuses new
 packets at their sop: a packet already accepted is written to its end and
 the pointers are kept. Each sop refused during reset, while disabled or
 before the core is up counts one ``DROP_IDLE``. A sop inside an open frame
-closes nothing: the writer ignores ``rx_sop`` until the frame's eop.
+is a MAC framing error: the writer closes the open frame with an abort beat,
+which the core discards without a count, and refuses the new frame, which
+counts one ``DROP_OVERFLOW`` (or ``DROP_IDLE`` while refusing).
 
 FIFO reader
 ~~~~~~~~~~~

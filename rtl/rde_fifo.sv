@@ -1,0 +1,49 @@
+// Ingress FIFO storage and Gray pointer synchronizers.
+module rde_fifo (
+  input  logic         clk_wr,
+  input  logic         clk_rd,
+  input  logic         wr_en,
+  input  logic [5:0]   wr_addr,
+  input  logic [575:0] wr_entry,
+  input  logic [6:0]   wr_gray,
+  input  logic         rd_en,
+  input  logic [5:0]   rd_addr,
+  output logic [575:0] rd_entry,
+  input  logic [6:0]   rd_gray,
+  output logic [6:0]   wr_gray_sync,
+  output logic [6:0]   rd_gray_sync
+);
+
+  // REGISTER FILE BANKS
+  for (genvar b = 0; b < 9; b++) begin : u_bank
+    rde_sram_2c_64x64 u_mem (
+      .wclk  (clk_wr),
+      .wen   (wr_en),
+      .waddr (wr_addr),
+      .wdata (wr_entry[64*b +: 64]),
+      .wmask ({64{1'b1}}),
+      .rclk  (clk_rd),
+      .ren   (rd_en),
+      .raddr (rd_addr),
+      .rdata (rd_entry[64*b +: 64])
+    );
+  end
+
+  // POINTER SYNCHRONIZERS
+  for (genvar i = 0; i < 7; i++) begin : g_wr_sync
+    rde_sync u_sync (
+      .clk (clk_rd),
+      .d   (wr_gray[i]),
+      .q   (wr_gray_sync[i])
+    );
+  end
+
+  for (genvar i = 0; i < 7; i++) begin : g_rd_sync
+    rde_sync u_sync (
+      .clk (clk_wr),
+      .d   (rd_gray[i]),
+      .q   (rd_gray_sync[i])
+    );
+  end
+
+endmodule

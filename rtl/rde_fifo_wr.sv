@@ -1,0 +1,187 @@
+// Ingress FIFO writer in the MAC clock domain.
+module rde_fifo_wr (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_cnt,
+  input  logic         rx_valid,
+  input  logic         rx_sop,
+  input  logic         rx_eop,
+  input  logic         rx_err,
+  input  logic [5:0]   rx_empty,
+  input  logic [511:0] rx_data,
+  input  logic         enable,
+  input  logic         core_up,
+  input  logic [6:0]   rd_gray_sync,
+  output logic         wr_en,
+  output logic [5:0]   wr_addr,
+  output logic [575:0] wr_entry,
+  output logic [6:0]   wr_gray,
+  output logic [31:0]  cnt_overflow,
+  output logic [31:0]  cnt_idle
+);
+
+  // INPUT REGISTER
+  logic         in_valid;
+  logic         in_sop;
+  logic         in_eop;
+  logic         in_err;
+  logic [5:0]   in_empty;
+  logic [511:0] in_data;
+
+  // The input register follows the counter reset, because a sop that
+  // arrives while the FIFO is in reset must still be counted.
+  always_ff @(posedge clk) begin
+    if (rst_cnt) begin
+      in_valid <= 1'b0;
+      in_sop   <= 1'b0;
+      in_eop   <= 1'b0;
+      in_err   <= 1'b0;
+      in_empty <= '0;
+      in_data  <= '0;
+    end else begin
+      in_valid <= rx_valid;
+      in_sop   <= rx_sop;
+      in_eop   <= rx_eop;
+      in_err   <= rx_err;
+      in_empty <= rx_empty;
+      in_data  <= rx_data;
+    end
+  end
+
+  // ENABLE SYNCHRONIZER
+  logic enable_sync;
+
+  rde_sync u_enable_sync (
+    .clk (clk),
+    .d   (enable),
+    .q   (enable_sync)
+  );
+
+  // FREE ENTRIES
+  logic [6:0] rd_ptr_next;
+  logic [6:0] rd_ptr;        // read pointer, one cycle behind its synchronizer
+  logic [6:0] wr_ptr;
+  logic [6:0] used;
+  logic       room;          // two or more entries free
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      rd_ptr_next[i] = ^(rd_gray_sync >> i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_ptr <= '0;
+    end else begin
+      rd_ptr <= rd_ptr_next;
+    end
+  end
+
+  // A difference above 64 comes only from a read pointer left over from
+  // before a reset, and it reads as full.
+  assign used = wr_ptr - rd_ptr;
+  assign room = ~used[6] & (used[5:0] != 6'd63);
+
+  // PACKET DECISIONS
+  logic in_packet;           // an accepted packet is open
+  logic open_gate;
+  logic sop_beat;
+  logic mid_beat;
+  logic accept;
+  logic keep;
+  logic cut_full;
+  logic cut_restart;
+  logic write_abort;
+  logic refuse_idle;
+  logic refuse_full;
+
+  assign open_gate = enable_sync & core_up & ~rst;
+  assign sop_beat  = in_valid & in_sop;
+  assign mid_beat  = in_valid & ~in_sop & in_packet & ~rst;
+
+  assign accept      = sop_beat & open_gate & ~in_packet & room;
+  assign keep        = mid_beat & room;
+  assign cut_full    = mid_beat & ~room;
+  assign refuse_idle = sop_beat & ~open_gate;
+  assign refuse_full = sop_beat & open_gate & (in_packet | ~room);
+
+  // A sop inside an open packet closes that packet with an abort beat in the
+  // reserved entry and refuses the new one, so every packet in the FIFO ends.
+  assign cut_restart = sop_beat & in_packet & ~rst;
+  assign write_abort = cut_full | cut_restart;
+
+  assign wr_en = accept | keep | write_abort;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+    end else if (accept | keep) begin
+      in_packet <= ~in_eop;
+    end else if (write_abort) begin
+      in_packet <= 1'b0;
+    end
+  end
+
+  // ENTRY
+  assign wr_addr = wr_ptr[5:0];
+
+  assign wr_entry[511:0]   = in_data;
+  assign wr_entry[512]     = in_sop & ~in_packet;
+  assign wr_entry[513]     = in_eop | write_abort;
+  assign wr_entry[514]     = in_err;
+  assign wr_entry[520:515] = in_empty;
+  assign wr_entry[521]     = write_abort;
+  assign wr_entry[575:522] = '0;
+
+  // WRITE POINTER
+  logic [6:0] wr_ptr_next;
+
+  assign wr_ptr_next = wr_ptr + 7'(wr_en);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else begin
+      wr_ptr  <= wr_ptr_next;
+      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+    end
+  end
+
+  // DROP COUNTERS
+  // Each counter is split at bit 16. A flag kept with the count tells that
+  // the low half is all ones, so both halves step in one cycle without a
+  // 32-bit carry chain.
+  logic [1:0]       count;           // overflow, idle
+  logic [1:0][31:0] counter;
+
+  always_ff @(posedge clk) begin
+    if (rst_cnt) begin
+      count <= '0;
+    end else begin
+      count <= {refuse_idle, refuse_full | cut_full};
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_counter
+    logic low_full;
+
+    always_ff @(posedge clk) begin
+      if (rst_cnt) begin
+        counter[c] <= '0;
+        low_full   <= 1'b0;
+      end else if (count[c]) begin
+        counter[c][15:0] <= counter[c][15:0] + 16'd1;
+        low_full         <= counter[c][15:0] == 16'hFFFE;
+        if (low_full) begin
+          counter[c][31:16] <= counter[c][31:16] + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign cnt_overflow = counter[0];
+  assign cnt_idle     = counter[1];
+
+endmodule

@@ -37,7 +37,7 @@
   "model": "tb/rde_model.sv",
   "macros": ["fakeram7_64x256", "fakeregfile_64x64", "kiensa_pll"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/kiensa_rde_func.sdc", "flow/sdc/kiensa_rde_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/kiensa_rde_func.sdc"]},
   "goal": {"figure": "setup_slack_ns", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -213,10 +213,21 @@ for {set i 0} {$i < 16} {incr i} {
   set ended 0
   while {$length < 100000} {
     set next {}
+    set buffer {}
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set next [$iterm getInst]
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
       }
+    }
+    # Port buffers sit at both ends of a chain; follow them.
+    if {$next eq "" && $buffer ne ""} {
+      set net [[$buffer findITerm Y] getNet]
+      continue
     }
     if {$next eq ""} {
       foreach out [$net getBTerms] {

@@ -26,18 +26,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "rx_clk", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "pll_ref_clk", "period_ns": 6.4, "target_ns": 6.4},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "rx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "pll_ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kiensa_rde_tb",
+    "files": [
+      "tb/rde_model.sv",
+      "tb/rde_tb_pkg.sv",
+      "tb/kiensa_rde_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=long",
+      "+test=midsize",
+      "+test=formats",
+      "+test=drops",
+      "+test=egress",
+      "+test=overflow",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "seconds": 15,
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "tb/rde_model.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "kiensa_pll"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "kiensa_pll"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/kiensa_rde_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/kiensa_rde_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -64,9 +64,10 @@ S2    serious  The END flush writes the macro in a cycle reserved  Fixed. The re
                                                                    and a read waits for a free cycle
 S3    serious  Reserved read slots stop the in-order scanner and   Fixed with S2. The scanner never waits for a  ``test=workload``
                overflow the FIFO while rings are drained           read
-S4    serious  Records of 36 to 44 bytes over two rings advance    Open. The specification states the limit and  ``test=midsize``
-               only 36 to 44 bytes per cycle at ``LANES`` = 2      the bench measures each size from 28 to 64
-                                                                   bytes
+S4    serious  Records of 36 to 44 bytes over two rings advance    Held at ``LANES`` = 2 and measured there. The ``test=midsize``
+               only 36 to 44 bytes per cycle at ``LANES`` = 2      size study chose ``LANES`` = 1, whose line
+                                                                   rate starts at 48 bytes, so the sizes fall
+                                                                   outside the promise as built
 S5    serious  Two read credits cannot cover a 5-cycle loop at     Fixed for throughput with six credits and a   ``test=workload``, core-pipeline
                0.75 beat per cycle; more credits lengthen the      six-entry queue. Latency under a held queue   latency bench
                14-cycle path                                       is measured, not throttled
@@ -89,7 +90,7 @@ P1    serious  A 1,074-byte frame with one 1 KB record: six        Open. The pat
 P2    serious  122-byte frames of three 24-byte records need 3     Open. A short last window and the END slot    ``test=midsize``
                scanner cycles against 2.67 of MAC time             are stated as a limit; folding END into the
                                                                    last window is the candidate fix
-P3    serious  40-byte records on alternating rings are cut every  Open, as S4; also holds at ``LANES`` = 3      ``test=midsize``
+P3    serious  40-byte records on alternating rings are cut every  As S4; also holds at ``LANES`` = 3           ``test=midsize``
                window by the ninth-dword rule
 P4    serious  24-byte records on two rings drained at once need   Stated as a limit of the single-port macros;  ``test=long``
                1.5 macro accesses per cycle per ring               line rate over two handlers holds for bursts

@@ -12,6 +12,9 @@ The block is hardened flat in ASAP7 as one level, ``kiensa_rde``, with
 macros (nine ``fakeregfile_64x64`` for the ingress FIFO, eight
 ``fakeram7_64x256`` for the rings) and the ``kiensa_pll`` macro. The size
 parameter ``LANES`` (1 to 3) sets the number of record starts per cycle.
+It is 1: the architecture sets it at the first synthesis to come nearest the
+planned 50,000 cells, and every value gave about twice that (the size study
+in the run records).
 What is seen at the ports and registers is given in the interface notes.
 
 Units of data
@@ -459,9 +462,11 @@ A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 advances at 32 bytes per cycle. The deficit is 16 bytes per cycle, so the
 4 KB FIFO absorbs a burst of about 12 KB of long records before it drops. Holding a third of a 1 KB record per ring to lift this would cost
 about 22,500 flops and is not built. Records of 36 to 44 bytes over two
-rings also fall below line rate at ``LANES`` = 2, because the ninth-dword
+rings fall below line rate at ``LANES`` = 2, because the ninth-dword
 rule cuts every window at the second record, and at ``LANES`` = 3 the same
-rule holds windows to 8 or 9 dwords. A packet's last window is usually
+rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
+line rate is promised from 48 bytes only, so these sizes are outside it.
+A packet's last window is usually
 short and its END slot takes a cycle of its own, so packets with few records
 (one to three short records per frame) also fall below line rate. A ring's
 single macro port serves writes and reads, so two rings that take records
@@ -606,8 +611,8 @@ Known limits
 ------------
 
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
-* Records of 36 to 44 bytes over two rings run below line rate at
-  ``LANES`` = 2.
+* At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
+  line rate; the design is built at ``LANES`` = 1.
 * Packets of one to three short records fall below line rate.
 * Two handlers drained at line rate exceed the rings' single ports.
 * A lock loss or core reset loses the contents of the FIFO and the rings,

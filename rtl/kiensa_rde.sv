@@ -1,6 +1,6 @@
 // Receive-side record disaggregation engine, top level.
 module kiensa_rde #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // MAC INGRESS
   input  logic         rx_clk,

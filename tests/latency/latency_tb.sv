@@ -1,0 +1,570 @@
+// Bench that times a packet from the FIFO read of its last beat to occ_words.
+`timescale 1ps/1ps
+
+module latency_tb;
+
+  localparam int RX_HALF     = 640;
+  localparam int APB_HALF    = 5000;
+  localparam int REF_HALF    = 3200;
+  localparam int SCAN_HALF   = 5000;
+  localparam int CORE_PERIOD = 960;
+
+  localparam logic [11:0] A_CTRL     = 12'h004;
+  localparam logic [11:0] A_PLL_CFG  = 12'h008;
+  localparam logic [11:0] A_STATUS   = 12'h00C;
+  localparam logic [11:0] A_PKT_GOOD = 12'h020;
+
+  localparam int RECORD_AREA = 1464;  // 1,500-byte IP packet less the IP, UDP and batch headers
+
+  localparam logic [15:0] BATCH_PORT  = 16'h4B52;
+  localparam logic [15:0] BATCH_MAGIC = 16'h4B52;
+
+  // CLOCKS
+  logic rx_clk      = 1'b0;
+  logic apb_pclk    = 1'b0;
+  logic pll_ref_clk = 1'b0;
+  logic scan_clk    = 1'b0;
+
+  initial begin
+    #370;
+    forever #RX_HALF rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    #1300;
+    forever #APB_HALF apb_pclk = ~apb_pclk;
+  end
+
+  initial begin
+    #900;
+    forever #REF_HALF pll_ref_clk = ~pll_ref_clk;
+  end
+
+  initial begin
+    #2100;
+    forever #SCAN_HALF scan_clk = ~scan_clk;
+  end
+
+  // DESIGN
+  logic              rx_valid = 1'b0;
+  logic              rx_sop   = 1'b0;
+  logic              rx_eop   = 1'b0;
+  logic              rx_err   = 1'b0;
+  logic [5:0]        rx_empty = '0;
+  logic [511:0]      rx_data  = '0;
+  logic [1:0]        req_valid = '0;
+  logic [1:0]        req_ready;
+  logic [1:0][2:0]   req_ring  = '0;
+  logic [1:0][6:0]   req_words = '0;
+  logic [1:0]        rsp_valid;
+  logic [1:0]        rsp_ready = '0;
+  logic [1:0][255:0] rsp_data;
+  logic [1:0][7:0]   rsp_sop;
+  logic [1:0]        rsp_last;
+  logic [1:0]        rsp_none;
+  logic [55:0]       occ_words;
+  logic              occ_valid;
+  logic              clk_core_out;
+  logic              apb_psel    = 1'b0;
+  logic              apb_penable = 1'b0;
+  logic              apb_pwrite  = 1'b0;
+  logic [11:0]       apb_paddr   = '0;
+  logic [31:0]       apb_pwdata  = '0;
+  logic [3:0]        apb_pstrb   = '0;
+  logic [31:0]       apb_prdata;
+  logic              apb_pready;
+  logic              apb_pslverr;
+  logic              rst_n = 1'b0;
+  logic [15:0]       scan_out;
+
+  kiensa_rde dut (
+    .rx_clk        (rx_clk),
+    .rx_valid      (rx_valid),
+    .rx_sop        (rx_sop),
+    .rx_eop        (rx_eop),
+    .rx_err        (rx_err),
+    .rx_empty      (rx_empty),
+    .rx_data       (rx_data),
+    .eg0_req_valid (req_valid[0]),
+    .eg0_req_ready (req_ready[0]),
+    .eg0_req_ring  (req_ring[0]),
+    .eg0_req_words (req_words[0]),
+    .eg0_rsp_valid (rsp_valid[0]),
+    .eg0_rsp_ready (rsp_ready[0]),
+    .eg0_rsp_data  (rsp_data[0]),
+    .eg0_rsp_sop   (rsp_sop[0]),
+    .eg0_rsp_last  (rsp_last[0]),
+    .eg0_rsp_none  (rsp_none[0]),
+    .eg1_req_valid (req_valid[1]),
+    .eg1_req_ready (req_ready[1]),
+    .eg1_req_ring  (req_ring[1]),
+    .eg1_req_words (req_words[1]),
+    .eg1_rsp_valid (rsp_valid[1]),
+    .eg1_rsp_ready (rsp_ready[1]),
+    .eg1_rsp_data  (rsp_data[1]),
+    .eg1_rsp_sop   (rsp_sop[1]),
+    .eg1_rsp_last  (rsp_last[1]),
+    .eg1_rsp_none  (rsp_none[1]),
+    .occ_words     (occ_words),
+    .occ_valid     (occ_valid),
+    .clk_core_out  (clk_core_out),
+    .apb_pclk      (apb_pclk),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .rst_n         (rst_n),
+    .pll_ref_clk   (pll_ref_clk),
+    .scan_clk      (scan_clk),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out)
+  );
+
+  // REPORTING
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("ERROR %0t ps: %s", $time, text);
+  endfunction
+
+  // APB
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    @(negedge apb_pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    apb_pstrb   = 4'hF;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    #(APB_HALF - 100);
+    while (!apb_pready) begin
+      @(posedge apb_pclk);
+      #(2 * APB_HALF - 100);
+    end
+    rdata = apb_prdata;
+    if (apb_pslverr) fail($sformatf("APB error at address 0x%03h", addr));
+    @(negedge apb_pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    apb_access(1'b0, addr, 32'd0, data);
+  endtask
+
+  // FRAMES
+  // IPv4 without options or tags. The packet number rides in the IP
+  // identification and in the batch sequence number.
+  class frame_t;
+    int          id;
+    byte         bytes[$];
+    int          records;
+    int          ring_words[8];
+  endclass
+
+  frame_t frames[$];
+  int     record_serial = 0;
+
+  function automatic frame_t build_frame(int lengths[$], int rings[$]);
+    frame_t f = new();
+    int     area = 0;
+    int     dwords[8] = '{default: 0};
+    int     udp_length;
+    int     ip_length;
+
+    foreach (lengths[i]) area += lengths[i];
+    udp_length = 16 + area;
+    ip_length  = 20 + udp_length;
+    f.id = frames.size();
+    f.records = lengths.size();
+
+    // Ethernet
+    f.bytes = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,
+                8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02,
+                8'h08, 8'h00};
+
+    // IPv4
+    f.bytes.push_back(8'h45);
+    f.bytes.push_back(8'h00);
+    f.bytes.push_back(8'(ip_length >> 8));
+    f.bytes.push_back(8'(ip_length));
+    f.bytes.push_back(8'(f.id >> 8));
+    f.bytes.push_back(8'(f.id));
+    f.bytes.push_back(8'h40);
+    f.bytes.push_back(8'h00);
+    f.bytes.push_back(8'h40);
+    f.bytes.push_back(8'd17);
+    f.bytes.push_back(8'h00);
+    f.bytes.push_back(8'h00);
+    for (int i = 0; i < 4; i++) f.bytes.push_back(i == 3 ? 8'h01 : 8'h0A);
+    for (int i = 0; i < 4; i++) f.bytes.push_back(i == 3 ? 8'h02 : 8'h0A);
+
+    // UDP
+    f.bytes.push_back(8'h9C);
+    f.bytes.push_back(8'h40);
+    f.bytes.push_back(BATCH_PORT[15:8]);
+    f.bytes.push_back(BATCH_PORT[7:0]);
+    f.bytes.push_back(8'(udp_length >> 8));
+    f.bytes.push_back(8'(udp_length));
+    f.bytes.push_back(8'h00);
+    f.bytes.push_back(8'h00);
+
+    // Batch header
+    f.bytes.push_back(BATCH_MAGIC[15:8]);
+    f.bytes.push_back(BATCH_MAGIC[7:0]);
+    f.bytes.push_back(8'h01);
+    f.bytes.push_back(8'h00);
+    for (int i = 3; i >= 0; i--) f.bytes.push_back(8'(f.id >> (8 * i)));
+
+    // Records
+    foreach (lengths[i]) begin
+      f.bytes.push_back(8'(lengths[i] >> 8));
+      f.bytes.push_back(8'(lengths[i]));
+      f.bytes.push_back(8'(rings[i]));
+      f.bytes.push_back(8'h00);
+      for (int b = 4; b < lengths[i]; b++) f.bytes.push_back(8'(record_serial * 7 + b));
+      dwords[rings[i]] += lengths[i] / 4;
+      record_serial++;
+    end
+
+    foreach (dwords[r]) f.ring_words[r] = (dwords[r] + 7) / 8;
+    frames.push_back(f);
+    return f;
+  endfunction
+
+  // MAC
+  // Beats are driven on every rx_clk cycle and frames follow back to back.
+  frame_t mac_queue[$];
+  frame_t mac_frame;
+  int     mac_beat = 0;
+
+  always @(negedge rx_clk) begin
+    if (mac_frame == null && mac_queue.size() > 0) begin
+      mac_frame = mac_queue.pop_front();
+      mac_beat  = 0;
+    end
+    if (mac_frame != null) begin
+      automatic int length = mac_frame.bytes.size();
+      automatic int beats  = (length + 63) / 64;
+      rx_valid = 1'b1;
+      rx_sop   = mac_beat == 0;
+      rx_eop   = mac_beat == beats - 1;
+      rx_empty = rx_eop ? 6'(64 * beats - length) : 6'd0;
+      for (int b = 0; b < 64; b++) begin
+        automatic int index = 64 * mac_beat + b;
+        rx_data[8*b +: 8] = index < length ? mac_frame.bytes[index] : 8'h00;
+      end
+      mac_beat++;
+      if (mac_beat == beats) mac_frame = null;
+    end else begin
+      rx_valid = 1'b0;
+      rx_sop   = 1'b0;
+      rx_eop   = 1'b0;
+      rx_empty = '0;
+    end
+  end
+
+  // EGRESS DRAIN
+  // Each port keeps a request up and steps to the next ring when it is taken.
+  // Port 1 starts half way round.
+  bit         drain = 1'b0;
+  logic [1:0] ready_seen = '0;
+
+  always @(negedge clk_core_out) begin
+    for (int p = 0; p < 2; p++) begin
+      if (req_valid[p] && ready_seen[p]) req_ring[p] = req_ring[p] + 3'd1;
+      req_valid[p] = drain;
+      req_words[p] = 7'd16;
+      rsp_ready[p] = 1'b1;
+      ready_seen[p] = req_ready[p];
+    end
+  end
+
+  initial req_ring[1] = 3'd4;
+
+  // CORE CYCLES
+  longint core_cycle = 0;
+  longint last_rise  = -1;
+
+  always @(posedge clk_core_out) begin
+    if (occ_valid && last_rise >= 0 && $time - last_rise != longint'(CORE_PERIOD))
+      fail($sformatf("core clock period %0d ps", $time - last_rise));
+    last_rise = $time;
+    core_cycle++;
+  end
+
+  // PACKET NUMBER OF EACH FIFO ENTRY
+  // The writer's entries are recorded from its own ports, so a packet is
+  // known by number when the reader reaches its last beat.
+  int entry_packet [64];
+  bit entry_eop    [64];
+  int writing      = -1;
+
+  always @(negedge rx_clk) begin
+    if (dut.u_fifo_wr.wr_en) begin
+      if (dut.u_fifo_wr.wr_entry[512])
+        writing = int'({dut.u_fifo_wr.wr_entry[8*18 +: 8], dut.u_fifo_wr.wr_entry[8*19 +: 8]});
+      if (dut.u_fifo_wr.wr_entry[521])
+        fail($sformatf("packet %0d aborted in the FIFO writer", writing));
+      entry_packet[dut.u_fifo_wr.wr_addr] = writing;
+      entry_eop[dut.u_fifo_wr.wr_addr]    = dut.u_fifo_wr.wr_entry[513];
+    end
+  end
+
+  // OCCUPANCY PROBES
+  logic [7:0][6:0] grant_head;
+  logic [7:0][6:0] commit_tail;
+
+  for (genvar r = 0; r < 8; r++) begin : g_probe
+    assign grant_head[r]  = dut.g_ring[r].u_ring.grant_head;
+    assign commit_tail[r] = dut.g_ring[r].u_ring.commit_tail;
+  end
+
+  // LATENCY
+  // Cycle c runs from rising edge c of the core clock. A read is issued by
+  // the edge that raises rd_en, and a count shows from the edge that loads
+  // it into occ_words, so the latency is the difference of the two cycles.
+  // occ_words lags the grant head by one cycle and the committed tail by
+  // two, so the words granted up to the cycle before are added back.
+  typedef struct {
+    int     packet;
+    longint target;
+    longint issued;
+  } pending_t;
+
+  pending_t pending [8][$];
+  longint   granted [8];
+  longint   committed [8];
+  longint   granted_before [8];
+  longint   committed_before [8][2];
+  logic [6:0] grant_head_seen [8];
+  logic [6:0] commit_tail_seen [8];
+  longint   words_total [8];
+  int       worst [8];
+  int       best [8];
+  int       measured [8];
+  int       packets_read = 0;
+  bit       tracking = 1'b0;
+  bit       verbose = 1'b0;
+
+  always @(negedge clk_core_out) begin
+    if (!occ_valid) begin
+      tracking = 1'b0;
+    end else if (!tracking) begin
+      tracking = 1'b1;
+      for (int r = 0; r < 8; r++) begin
+        grant_head_seen[r]  = grant_head[r];
+        commit_tail_seen[r] = commit_tail[r];
+        granted[r]          = 0;
+        committed[r]        = 0;
+        granted_before[r]   = 0;
+        committed_before[r] = '{0, 0};
+        if (occ_words[7*r +: 7] != 7'd0) fail($sformatf("ring %0d occupancy %0d out of reset", r, occ_words[7*r +: 7]));
+      end
+    end else begin
+      // Read of a last beat
+      if (dut.u_fifo_rd.rd_en) begin
+        automatic logic [5:0] address = dut.u_fifo_rd.rd_addr;
+        automatic logic [63:0] flags  = dut.u_fifo.u_bank[8].u_mem.u_macro.mem[address];
+        if (flags[1] != entry_eop[address])
+          fail($sformatf("FIFO entry %0d eop %0b, written as %0b", address, flags[1], entry_eop[address]));
+        if (flags[1]) begin
+          automatic int packet = entry_packet[address];
+          if (packet != packets_read)
+            fail($sformatf("last beat of packet %0d read, packet %0d expected", packet, packets_read));
+          if (verbose)
+            $display("cycle %0d: packet %0d last beat read, %0d beats in the scanner queue",
+                     core_cycle, packet, dut.u_scanner.stored);
+          for (int r = 0; r < 8; r++) begin
+            words_total[r] += longint'(frames[packet].ring_words[r]);
+            if (frames[packet].ring_words[r] > 0)
+              pending[r].push_back('{packet, words_total[r], core_cycle});
+          end
+          packets_read++;
+        end
+      end
+
+      for (int r = 0; r < 8; r++) begin
+        longint shown;
+        granted[r]   += longint'(7'(grant_head[r] - grant_head_seen[r]));
+        committed[r] += longint'(7'(commit_tail[r] - commit_tail_seen[r]));
+        grant_head_seen[r]  = grant_head[r];
+        commit_tail_seen[r] = commit_tail[r];
+
+        shown = longint'(occ_words[7*r +: 7]) + granted_before[r];
+        if (shown != committed_before[r][1])
+          fail($sformatf("ring %0d: occupancy %0d and %0d words granted, %0d committed",
+                         r, occ_words[7*r +: 7], granted_before[r], committed_before[r][1]));
+
+        while (pending[r].size() > 0 && shown >= pending[r][0].target) begin
+          automatic pending_t done = pending[r].pop_front();
+          automatic int cycles = int'(core_cycle - done.issued);
+          if (verbose)
+            $display("cycle %0d: packet %0d on ring %0d after %0d cycles", core_cycle, done.packet, r, cycles);
+          if (measured[r] == 0 || cycles > worst[r]) worst[r] = cycles;
+          if (measured[r] == 0 || cycles < best[r]) best[r] = cycles;
+          measured[r]++;
+        end
+
+        granted_before[r]      = granted[r];
+        committed_before[r][1] = committed_before[r][0];
+        committed_before[r][0] = committed[r];
+      end
+    end
+  end
+
+  // CASES
+  // idle      one short packet at a time into an empty pipeline
+  // held16    16-byte records, several windows per beat, so beats wait in the queue
+  // linerate  records of the smallest line-rate size, 1,500-byte packets back to back
+  // p1        one 1,024-byte record into one ring behind a backlog
+  string case_name = "idle";
+  int    lanes;
+  int    line_rate_bytes;
+
+  function automatic void queue_frame(int lengths[$], int rings[$]);
+    mac_queue.push_back(build_frame(lengths, rings));
+  endfunction
+
+  function automatic void queue_round_robin(int count, int record_bytes, int records);
+    for (int n = 0; n < count; n++) begin
+      int lengths[$];
+      int rings[$];
+      for (int i = 0; i < records; i++) begin
+        lengths.push_back(record_bytes);
+        rings.push_back((record_serial + i) % 8);
+      end
+      queue_frame(lengths, rings);
+    end
+  endfunction
+
+  task automatic queue_long(int ring, int backlog_ring);
+    for (int n = 0; n < 3; n++) queue_frame('{1024}, '{(backlog_ring + n) % 8});
+    queue_frame('{1024}, '{ring});
+  endtask
+
+  task automatic settle();
+    int quiet = 0;
+    int sent  = frames.size();
+    bit busy;
+    while (quiet < 200) begin
+      @(negedge clk_core_out);
+      busy = mac_queue.size() > 0 || mac_frame != null || packets_read != sent;
+      foreach (pending[r]) busy |= pending[r].size() > 0;
+      quiet = busy ? 0 : quiet + 1;
+    end
+  endtask
+
+  // MAIN
+  logic [31:0] value;
+  int          records_sent;
+  int          timeout_ns = 20000;
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
+    verbose = $test$plusargs("verbose");
+
+    // Line rate needs 48 bytes per window, shared by the LANES starts.
+    lanes = dut.LANES;
+    line_rate_bytes = (48 / lanes + 3) / 4 * 4;
+
+    // Reset, PLL and enable
+    #50000;
+    rst_n = 1'b1;
+    repeat (4) @(posedge apb_pclk);
+
+    apb_write(A_PLL_CFG, 32'h0000_0314);
+    apb_write(A_CTRL, 32'h2);
+    do apb_read(A_STATUS, value); while (value[1:0] != 2'b11);
+    apb_write(A_CTRL, 32'h3);
+    repeat (20) @(posedge rx_clk);
+    drain = 1'b1;
+
+    case (case_name)
+      "idle": begin
+        repeat (6) begin
+          queue_frame('{24, 24}, '{0, 7});
+          settle();
+        end
+      end
+      "held16": begin
+        queue_round_robin(8, 16, 30);
+        settle();
+      end
+      "linerate": begin
+        queue_round_robin(24, line_rate_bytes, RECORD_AREA / line_rate_bytes);
+        settle();
+      end
+      "p1": begin
+        queue_long(0, 1);
+        settle();
+        queue_long(7, 4);
+        settle();
+      end
+      default: begin
+        fail($sformatf("unknown case %s", case_name));
+      end
+    endcase
+
+    // Counter copies are at most 200 ns old.
+    drain = 1'b0;
+    #400000;
+    records_sent = 0;
+    foreach (frames[i]) records_sent += frames[i].records;
+    for (int c = 0; c < 9; c++) begin
+      logic [31:0] expected;
+      apb_read(A_PKT_GOOD + 12'(4 * c), value);
+      expected = c == 0 ? frames.size() : c == 1 ? records_sent : 0;
+      if (value != expected)
+        fail($sformatf("counter at 0x%03h reads %0d, expected %0d", A_PKT_GOOD + 12'(4 * c), value, expected));
+    end
+
+    foreach (words_total[r])
+      if (committed[r] != words_total[r])
+        fail($sformatf("ring %0d committed %0d words, expected %0d", r, committed[r], words_total[r]));
+
+    if (case_name == "linerate")
+      $display("RECORDS %0d bytes at LANES = %0d", line_rate_bytes, lanes);
+    foreach (best[r]) begin
+      if (r != 0 && r != 7) continue;
+      if (measured[r] == 0) begin
+        fail($sformatf("no packet measured on ring %0d", r));
+        continue;
+      end
+      $display("PACKETS %s %0d %0d measured, %0d to %0d cycles", case_name, r, measured[r], best[r], worst[r]);
+      $display("LATENCY %s %0d %0d", case_name, r, worst[r]);
+    end
+
+    if (errors == 0) $display("BENCH PASS %s", case_name);
+    else $display("BENCH FAIL %s: %0d errors", case_name, errors);
+    $finish;
+  end
+
+  // The main block reads the time limit at time 0, so counting starts later.
+  initial begin
+    #1000;
+    repeat (timeout_ns - 1) #1000;
+    $display("ERROR %0t ps: case %s timed out", $time, case_name);
+    $display("BENCH FAIL %s: timeout", case_name);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+set -u
+
+usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1] [BUILD_DIR]"
+limit=14
+cases="idle held16 linerate p1"
+build=build/latency
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --limit) limit=${2:-}; shift 2 || { echo "$usage" >&2; exit 2; } ;;
+    --cases) cases=${2//,/ }; shift 2 || { echo "$usage" >&2; exit 2; } ;;
+    -h|--help) echo "$usage"; exit 0 ;;
+    -*) echo "$usage" >&2; exit 2 ;;
+    *) build=$1; shift ;;
+  esac
+done
+
+if ! [[ $limit =~ ^[0-9]+$ ]]; then
+  echo "latency: the limit must be a number of cycles" >&2
+  exit 2
+fi
+
+build=$(realpath -m "$build")
+cd "$(dirname "$0")/../.."
+
+# The specification review's P1 is open, so it is reported as a listed miss
+# and still counted as a failure.
+declare -A listed_miss=([p1]="specification review P1")
+
+# TOOLS AND SOURCES
+for tool in verilator python3 timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "latency: $tool not found" >&2
+    exit 1
+  fi
+done
+
+if ! rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); then
+  echo "latency: cannot read the file list from design.json" >&2
+  exit 1
+fi
+
+sources=(tests/sim/kit_cells.v views/fakeram7_64x256.sv views/fakeregfile_64x64.sv views/kiensa_pll.sv)
+mapfile -t -O ${#sources[@]} sources <<< "$rtl"
+sources+=(tests/latency/latency_tb.sv)
+
+for file in "${sources[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "latency: missing $file" >&2
+    exit 1
+  fi
+done
+
+# BUILD
+mkdir -p "$build"
+rm -f "$build/latency_tb" "$build"/*.log
+if ! verilator --binary --timing --timescale 1ps/1ps -j 3 --top-module latency_tb \
+    -Mdir "$build/obj" -o "$build/latency_tb" "${sources[@]}" > "$build/build.log" 2>&1; then
+  tail -n 20 "$build/build.log"
+  echo "latency: build failed, see $build/build.log" >&2
+  exit 1
+fi
+
+# CASES
+passed=0
+failed=0
+
+for name in $cases; do
+  log=$build/$name.log
+  timeout 60 "$build/latency_tb" +case="$name" > "$log" 2>&1
+  status=$?
+  grep '^ERROR' "$log"
+
+  rings=0
+  while read -r _ case_name ring cycles; do
+    echo "LATENCY $case_name $ring $cycles"
+    rings=$((rings + 1))
+    if [ "$cycles" -le "$limit" ]; then
+      passed=$((passed + 1))
+    elif [ -n "${listed_miss[$name]:-}" ]; then
+      echo "MISS $case_name ring $ring: $cycles cycles over $limit, listed as ${listed_miss[$name]}"
+      failed=$((failed + 1))
+    else
+      echo "FAIL $case_name ring $ring: $cycles cycles over $limit"
+      failed=$((failed + 1))
+    fi
+  done < <(grep -E "^LATENCY $name [0-7] [0-9]+$" "$log")
+
+  if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $name$" "$log" || [ "$rings" -ne 2 ]; then
+    echo "FAIL $name: bench did not complete (exit $status, $rings rings measured), see $log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "latency: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/asap7/kiensa_rde/base/1_synth.v"
-odb = "build/orfs/results/asap7/kiensa_rde/base/6_final.odb"
-gds = "build/orfs/results/asap7/kiensa_rde/base/6_final.gds"
+synth = "build/flow/results/asap7/kiensa_rde/lanes1/1_2_yosys.v"
+odb = "build/flow/results/asap7/kiensa_rde/lanes1/6_final.odb"
+gds = "build/flow/results/asap7/kiensa_rde/lanes1/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -92,8 +92,20 @@ if {$pll eq ""} {
       lappend intruders [$inst getName]
     }
   }
-  verdict pll/halo [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] cells inside the 4 um halo [lrange $intruders 0 4]"
+  # Global placement may still overlap the halo; legal positions are judged
+  # only on a detailed placement (CHECK_LEGAL=1). Rows are judged always.
+  set rows_in {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMax] > $keep_x0 && [$rbox xMin] < $keep_x1 && [$rbox yMax] > $keep_y0 && [$rbox yMin] < $keep_y1} {
+      lappend rows_in [$row getName]
+    }
+  }
+  verdict pll/halo_rows [expr {[llength $rows_in] == 0}] "[llength $rows_in] rows reach into the 4 um halo [lrange $rows_in 0 4]"
+  if {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)} {
+    verdict pll/halo_cells [expr {[llength $intruders] == 0}] \
+      "[llength $intruders] cells inside the 4 um halo [lrange $intruders 0 4]"
+  }
 
   set straps {}
   foreach net_name {VDD VSS} {

@@ -1,0 +1,175 @@
+LANES     ?= 1
+NUM_CORES ?= 4
+BUILD     ?= build/flow
+PIN_CPUS  ?=
+PYTHON_EXE ?= python3
+
+FLOW_SDC    ?= flow/sdc/kiensa_rde_flow.sdc
+SCAN_SWAP   ?= flow/scan/swap.tcl
+SCAN_STITCH ?= flow/scan/stitch.tcl
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME must point at OpenROAD-flow-scripts/flow)
+endif
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+VARIANT := lanes$(LANES)
+WORK    := $(abspath $(BUILD))
+STAMPS  := $(WORK)/stamps/$(VARIANT)
+RESULTS := $(WORK)/results/asap7/kiensa_rde/$(VARIANT)
+LOGS    := $(WORK)/logs/asap7/kiensa_rde/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/kiensa_rde/$(VARIANT)
+
+# CELL SETS
+# The platform assigns DONT_USE_CELLS outright, so it is given on the
+# command line. Synthesis maps logic and flops to LVT only, and without
+# DFFHQx4 every flop becomes a DFFHQN that has an SDFH scan twin. RVT is
+# there only as the constraints' port driver.
+DONT_USE_KIT   := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7* *_ASAP7_75t_R
+DONT_USE_SYNTH := $(DONT_USE_KIT) SDF* *_ASAP7_75t_SL
+DONT_USE_PHYS  := $(DONT_USE_KIT)
+
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+  VERILOG_FILES='$(abspath $(RTL_FILES))' \
+  SDC_FILE=$(abspath $(FLOW_SDC)) \
+  KIENSA_SCAN_SWAP=$(abspath $(SCAN_SWAP)) \
+  KIENSA_SCAN_STITCH=$(abspath $(SCAN_STITCH))
+
+TASKSET := $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
+ORFS_SYNTH = $(TASKSET) $(MAKE) $(ORFS_ARGS) 'DONT_USE_CELLS=$(DONT_USE_SYNTH)'
+ORFS       = $(TASKSET) $(MAKE) $(ORFS_ARGS) 'DONT_USE_CELLS=$(DONT_USE_PHYS)'
+
+# STAGE INPUTS
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+VIEW_FILES  := views/kiensa_pll.lef views/kiensa_pll_ss.lib views/kiensa_pll_ff.lib
+SYNTH_FILES := $(RTL_FILES) $(VIEW_FILES) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/setup.tcl
+FLOOR_FILES := flow/pins.tcl flow/pin_order.tsv flow/floorplan.tcl flow/pdn.tcl $(SCAN_SWAP)
+GPL_FILES   := flow/fanout.tcl flow/place.tcl $(SCAN_STITCH)
+PLACE_FILES :=
+CTS_FILES   := flow/clock.tcl
+
+# Stages are stamped with a hash of their files, their settings and the
+# hash of the stage before, not with file dates, because the checkout is
+# laid anew each session. A missing file changes the hash, and the stage
+# then stops at its input check.
+stage_hash = $(shell { cat $(1) 2>/dev/null; printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16)
+
+H_SYNTH := $(call stage_hash,$(SYNTH_FILES),$(LANES) $(DONT_USE_SYNTH))
+H_FLOOR := $(call stage_hash,$(FLOOR_FILES),$(H_SYNTH) $(DONT_USE_PHYS))
+H_GPL   := $(call stage_hash,$(GPL_FILES),$(H_FLOOR))
+H_PLACE := $(call stage_hash,$(PLACE_FILES),$(H_GPL))
+H_CTS   := $(call stage_hash,$(CTS_FILES),$(H_PLACE))
+
+define check_inputs
+	@for file in $(1); do \
+	  if [ ! -f "$$file" ]; then echo "Missing flow input: $$file" >&2; exit 1; fi; \
+	done
+endef
+
+# Drop the stamps of a stage and of every stage after it.
+define restamp
+	@mkdir -p $(STAMPS)
+	@rm -f $(foreach stage,$(1),$(STAMPS)/$(stage).*)
+endef
+
+.PHONY: synth floorplan gpl place cts-trial ci-place clean pin-order print-hashes
+
+synth:     $(STAMPS)/synth.$(H_SYNTH)
+floorplan: $(STAMPS)/floorplan.$(H_FLOOR)
+gpl:       $(STAMPS)/gpl.$(H_GPL)
+place:     $(STAMPS)/place.$(H_PLACE)
+cts-trial: $(STAMPS)/cts-trial.$(H_CTS)
+
+# SYNTHESIS
+$(STAMPS)/synth.$(H_SYNTH):
+	$(call check_inputs,$(SYNTH_FILES))
+	@test -n "$(RTL_FILES)" || { echo "Missing flow input: rtl/*.sv" >&2; exit 1; }
+	$(call restamp,synth floorplan gpl place cts-trial)
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS_SYNTH) $(RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+# FLOORPLAN: die, pins, macros, taps and power grid
+$(STAMPS)/floorplan.$(H_FLOOR): $(STAMPS)/synth.$(H_SYNTH)
+	$(call check_inputs,$(FLOOR_FILES))
+	$(call restamp,floorplan gpl place cts-trial)
+	rm -f $(RESULTS)/2_*
+	$(ORFS) do-floorplan
+	@touch $@
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+$(STAMPS)/gpl.$(H_GPL): $(STAMPS)/floorplan.$(H_FLOOR)
+	$(call check_inputs,$(GPL_FILES))
+	$(call restamp,gpl place cts-trial)
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+# REPAIR AND DETAILED PLACEMENT
+$(STAMPS)/place.$(H_PLACE): $(STAMPS)/gpl.$(H_GPL)
+	$(call restamp,place cts-trial)
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $@
+
+# TRIAL CLOCK TREE on the placed database, kept apart from the real one
+$(STAMPS)/cts-trial.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
+	$(call check_inputs,$(CTS_FILES))
+	$(call restamp,cts-trial)
+	rm -f $(RESULTS)/4_trial.*
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock.tcl) RUN_LOG_NAME_STEM=4_trial_cts
+	@touch $@
+
+# CI GATE
+# Global placement stops on unconstrained endpoints, illegal macros and
+# unconnected supplies itself. The logs are searched here for constraints
+# that matched no object, which the timer reports only as warnings.
+ci-place: gpl
+	@if grep -HnE '\[WARNING STA-[0-9]+\].*(not found|no .* matched)' \
+	    $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log; then \
+	  echo "Constraints match no object" >&2; exit 1; fi
+	@grep -q 'Placement checks passed' $(LOGS)/3_3_place_gp.log || \
+	  { echo "Placement checks did not run" >&2; exit 1; }
+	@echo "ci-place passed for $(VARIANT)"
+
+# Any ORFS target on this variant, without stamps (make orfs-gui_place).
+orfs-%:
+	$(ORFS) $*
+
+pin-order:
+	@mkdir -p $(WORK)
+	$(PYTHON_EXE) flow/pin_order.py > $(WORK)/pin_order.tsv
+	mv $(WORK)/pin_order.tsv flow/pin_order.tsv
+
+print-hashes:
+	@echo "synth $(H_SYNTH) floorplan $(H_FLOOR) gpl $(H_GPL) place $(H_PLACE) cts-trial $(H_CTS)"
+
+clean:
+	rm -rf $(WORK)/stamps/$(VARIANT) $(WORK)/results/asap7/kiensa_rde/$(VARIANT) \
+	  $(WORK)/logs/asap7/kiensa_rde/$(VARIANT) $(WORK)/reports/asap7/kiensa_rde/$(VARIANT) \
+	  $(WORK)/objects/asap7/kiensa_rde/$(VARIANT)
+
+# PROJECT CHECKS
+.PHONY: check-floorplan latency xcheck scan-shift
+
+# The placed database against the floorplan and scan targets. CHECK_LEGAL=1
+# also judges cell positions, which only a detailed placement makes legal.
+check-floorplan:
+	CHECK_ODB=$(or $(CHECK_ODB),$(RESULTS)/3_3_place_gp.odb) CHECK_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) tests/floorplan/check_floorplan.tcl
+
+latency:
+	tests/latency/run.sh $(WORK)/latency
+
+xcheck:
+	tests/xcheck/run.sh $(WORK)/xcheck
+
+scan-shift:
+	$(PYTHON_EXE) tests/scan/shift_test.py --odb $(RESULTS)/3_place.odb \
+	  --chains $(RESULTS)/scan_chains.tsv --out $(WORK)/scan_shift

@@ -1,0 +1,73 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSSE$}
+add_global_connection -net VDDA -inst_pattern {.*} -pin_pattern {^VDDA$} -power
+add_global_connection -net VSSA -inst_pattern {.*} -pin_pattern {^VSSA$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 and the platform's M5 and M6 straps, with a mesh above
+# them that brings the bumps down. The bump array is 50 um per rail, VDD at
+# x = 25 + 50i and VSS at x = 50 + 50i from the die origin, in rows at
+# y = 25 + 50j, so each M9 strap runs under one column of bumps. Stripe
+# offsets are strap centres from the core origin (2.16 um in). M7 carries
+# signals too and gets a pair of narrow straps every 10.8 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 11.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 22.84
+
+# Via arrays above M6 need an explicit cut pitch. The defaults put V6 cuts
+# 34 nm apart where the rules want 45, and the V8 arrays break the GDS.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM GRIDS
+# The SRAM supply pins are M4 bars across the whole macro. Dense M5 straps
+# over each macro cross every bar and meet the core M6 straps above.
+set sram_masters {}
+foreach master {fakeram7_64x256 fakeregfile_64x64} {
+  if { [llength [kiensa_insts_of $master]] } {
+    lappend sram_masters $master
+  }
+}
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# PLL PATCH
+# VDDA and VSSA come from their own two bumps above the PLL, centred 5.5 um
+# (VDDA) and 24.5 um (VSSA) from its west edge and 12.5 um from its south
+# edge. M8 bars cross the PLL's M7 supply stripes, and one wide M9 strap of
+# each net takes its bump. The patch is a
+# voltage domain of its own over the PLL, and the macro grid's 4 um halo
+# keeps every core strap off the PLL and its surround.
+set pll [lindex [kiensa_insts_of kiensa_pll] 0]
+set pll_box [$pll getBBox]
+set pll_region [odb::dbRegion_create [ord::get_db_block] pll_supply]
+odb::dbBox_create $pll_region [$pll_box xMin] [$pll_box yMin] [$pll_box xMax] [$pll_box yMax]
+set_voltage_domain -name PLL -region pll_supply -power VDDA -ground VSSA
+
+define_pdn_grid -name pll_patch -voltage_domains PLL -pins M9 -starts_with POWER
+add_pdn_stripe -grid pll_patch -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid pll_patch -layer M9 -width 4.0 -spacing 15.0 -pitch 38.0 -offset 5.5
+add_pdn_connect -grid pll_patch -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name pll -macro -instances [$pll getName] -voltage_domains PLL \
+  -halo {4.0 4.0 4.0 4.0} -grid_over_boundary
+add_pdn_connect -grid pll -layers {M7 M8}

@@ -74,7 +74,9 @@ export POST_FLOORPLAN_TCL  = $(KIENSA_SCAN_SWAP)
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export GPL_TIMING_DRIVEN     = 1
+# Timing-driven placement is off: its repair pass had not finished after 45
+# minutes at 110,000 nets, while the repair after placement takes 20.
+export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL  = $(KIENSA_FLOW)/fanout.tcl
 export POST_GLOBAL_PLACE_TCL = $(KIENSA_FLOW)/place.tcl

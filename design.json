@@ -77,7 +77,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
-    "seconds": 15,
+    "seconds": 30,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -559,7 +559,10 @@ one APB write, 20 ns, which covers two edges of ``rx_clk`` and ``clk_core``.
 Lock loss of any length asserts the core reset.
 
 With ``test_mode`` at 1, each domain's reset comes straight from ``rst_n``
-and lock is ignored, so capture is never held in reset by the bypassed PLL.
+and lock is ignored, so capture is never held in reset by the bypassed PLL. The
+status paths are not bypassed: ``occ_valid``, ``STATUS.CORE_UP`` and the
+writer's view of the core still follow the core reset request, which
+includes lock, so a functional run in test mode enables the PLL first.
 
 Test
 ----

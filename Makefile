@@ -131,7 +131,7 @@ $(STAMPS)/cts-trial.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 # unconnected supplies itself. The logs are searched here for constraints
 # that matched no object, which the timer reports only as warnings.
 ci-place: gpl
-	@if grep -HnE '\[WARNING STA-[0-9]+\].*(not found|no .* matched)' \
+	@if grep -HnE "\[WARNING STA-[0-9]+\] .*(port|pin|net|instance|clock|cell) '[^']+' not found|no .* matched" \
 	    $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log; then \
 	  echo "Constraints match no object" >&2; exit 1; fi
 	@grep -q 'Placement checks passed' $(LOGS)/3_3_place_gp.log || \

@@ -41,12 +41,13 @@ foreach iterm [$clock_out_buffer getITerms] {
     set clock_out_input $iterm
   }
 }
+$clock_out_buffer setDoNotTouch 0
 $clock_out_input disconnect
 utl::info FLW 940 "Detached [llength $detached] SRAM clock pins and [$clock_out_buffer getName]."
 
 # TREE
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list $::env(CTS_BUF_LIST)
 set_propagated_clock [all_clocks]
 
@@ -124,7 +125,7 @@ foreach pair $detached {
 # leaf that clocks most of them.
 set egress_ports [get_ports {eg0_req_ready eg0_rsp_* eg1_req_ready eg1_rsp_* occ_*}]
 set egress_flops {}
-foreach pin [all_fanin -to $egress_ports -startpoints_only -flat] {
+foreach pin [get_fanin -to $egress_ports -startpoints_only -flat] {
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
   if { $inst != "NULL" && [$inst findITerm CLK] != "NULL" } {
     lappend egress_flops $inst
@@ -144,6 +145,7 @@ foreach {name count} [array get flops_on] {
   }
 }
 $clock_out_input connect [$block findNet $egress_leaf]
+$clock_out_buffer setDoNotTouch 1
 
 detailed_placement
 estimate_parasitics -placement

@@ -37,6 +37,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(KIENSA_PLL_SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(KIENSA_PLL_FF)
 
+# REPORTS
+# The stock per-stage timing reports take minutes at this size; the project
+# reads timing with its own scripts instead.
+export SKIP_REPORT_METRICS = 1
+
 # SYNTHESIS
 # The kit's adder map brings in full adders that time badly here, and the
 # generic ABC pass inside synth is dropped because the mapped pass follows.

@@ -6,7 +6,7 @@
 # loads get trees of inverters, an even number of levels deep, with loads
 # grouped in name order so that the bits of a register stay together. The
 # placer's own buffer removal leaves inverters alone.
-set ::fanout_limit 1000
+set ::fanout_limit 128
 set ::fanout_group 32
 set ::fanout_cell INVx4_ASAP7_75t_L
 

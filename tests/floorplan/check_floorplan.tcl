@@ -224,29 +224,39 @@ for {set i 0} {$i < 16} {incr i} {
   set length 0
   set ended 0
   while {$length < 100000} {
+    # The next SI behind this net, through any repair buffers and inverters.
     set next {}
-    set buffer {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    # Port buffers sit at both ends of a chain; follow them.
-    if {$next eq "" && $buffer ne ""} {
-      set net [[$buffer findITerm Y] getNet]
-      continue
-    }
-    if {$next eq ""} {
-      foreach out [$net getBTerms] {
-        if {[string match "scan_out*" [$out getName]]} {
-          set ended 1
+    set frontier [list $net]
+    set seen {}
+    while {$next eq "" && [llength $frontier] > 0 && [llength $seen] < 64} {
+      set current [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      lappend seen $current
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+          break
+        }
+        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set out [[$iterm getInst] findITerm Y]
+          if {$out ne "NULL" && [$out getNet] ne "NULL" && [lsearch -exact $seen [$out getNet]] < 0} {
+            lappend frontier [$out getNet]
+          }
         }
       }
+      if {$next eq ""} {
+        foreach out [$current getBTerms] {
+          if {[string match "scan_out*" [$out getName]]} {
+            set ended 1
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
       break
     }
     incr length

@@ -1,14 +1,17 @@
 Runs
 ====
 
-One row per run that decided something. WNS and TNS are for ``clk_core``
-at the slow corner; hold is the worst hold slack at the fast corner.
+One row per run that decided something. WNS is for ``clk_core`` and TNS
+over all endpoints, both at the slow corner; hold is the worst hold slack
+at the fast corner.
 
 =================== ======== ======= ========== ========== ========= ===== ============ ===================
 run                 stage    LANES   WNS (ps)   TNS (ns)   hold (ps) GR    DRC          core area (um2)
                                                                    ovfl
 =================== ======== ======= ========== ========== ========= ===== ============ ===================
 size study          synth    1, 2, 3 n/a        n/a        n/a       n/a   n/a          n/a
+place, LANES 1      place    1       -828       -455       n/a       n/a   n/a          68,211
+trial repair_timing place    1       -355       -152       n/a       n/a   n/a          68,211
 =================== ======== ======= ========== ========== ========= ===== ============ ===================
 
-Records: ``size_study.rst``.
+Records: ``size_study.rst``, ``place_lanes1.rst``.

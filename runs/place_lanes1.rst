@@ -1,0 +1,84 @@
+Placement at LANES = 1
+======================
+
+The first placed database of the full design: synthesis at ``LANES`` = 1,
+the designed floorplan (375.84 x 187.92 um die), power grid, scan swap,
+global placement with scan stitching, ``repair_design`` and detailed
+placement, all through ``make place``. Timing was read with the function
+constraints at the slow corner, ideal clocks and placement parasitics.
+
+Global placement
+----------------
+
+Timing-driven global placement did not converge in useful time. Its first
+``repair_design`` pass sat at iteration 0 of 118,796 nets for over 45
+minutes, twice. We turned timing-driven placement off; repair then runs
+after placement (20 minutes) and global placement takes five.
+
+The flow's own checks stopped the first runs twice, as they should:
+
+::
+
+   [ERROR FLW-0927] 3940 supply pins are unconnected, such as
+     u_clkrst.u_clk_out.u_cell/VDD ... scan_in_buffer1/VDD ...
+
+Port and fanout buffers added after the floorplan had no supply
+connections, and the dont-touch clock-out buffer kept its pins loose even
+after ``global_connect``. ``flow/place.tcl`` now connects the supplies of
+every cell, releasing dont-touch for the moment, before its checks.
+
+Timing after placement
+----------------------
+
+::
+
+   clk_core  worst endpoint u_scanner.hdr_len[250]_reg/D  slack -828.4 ps
+   rx_clk    worst endpoint u_fifo_wr.in_data[488]_reg/D  slack +389.0 ps
+   apb_pclk  worst endpoint apb_pslverr                   slack +544.4 ps
+   tns max -455269.12 (ps)
+
+The worst path starts at the scanner's window pointer and ends at the
+decoded header fields that shift when a beat is popped:
+
+::
+
+    22  149.8  149.8 v u_scanner.next[5]_reg/QN
+    ...
+    37  125.6  725.4 ^ _135026_/Y (AND2x2)        pop decision
+    ...
+     3   62.1 1286.9 v _141842_/Y (NOR2x1)
+     7   42.1 1328.9 v load_slew1908/Y (BUFx6f)   15 slew buffers in series
+    ...
+     1   15.7 1722.9 ^ _142314_/Y (AOI21x1)
+                     u_scanner.hdr_len[250]_reg/D
+
+The pop decision is ready at about 725 ps and then fans out to about 450
+header-field flops through a chain of slew buffers that ``repair_design``
+builds in series. A trial ``repair_timing`` on the same database brought
+the worst slack to -355 ps (TNS -152 ns) after 350 passes, with the worst
+endpoint moved to the ring staging registers behind the channel's END and
+commit flops (``g_ring[7].u_ring.stage_data``), which also fan out to four
+rings' staging words from one flop per channel.
+
+Both causes are in the RTL and are the next changes: a registered copy of
+the pop decision for each group of header fields (or one stage more in the
+queue's field shift), and one END and commit flop per ring in the channel
+register instead of one per channel. Neither is made yet.
+
+Results
+-------
+
+========================= ============== ==============================
+figure                    value          source
+========================= ============== ==============================
+core area                 68,211 um2     floorplan
+utilization after place   50.5%          ``make check-floorplan``
+scan flops on chains      23,122 of      ``make check-floorplan``
+                          23,122 in 16
+placed ``clk_core`` WNS   -828 ps        before timing repair
+after trial repair        -355 ps        ``repair_timing``, 350 passes
+placed ``rx_clk`` WNS     +389 ps
+========================= ============== ==============================
+
+Not run: the clock tree beyond a trial, routing, and every check of the full
+sign-off run.

@@ -156,7 +156,7 @@ clean:
 	  $(WORK)/objects/asap7/kiensa_rde/$(VARIANT)
 
 # PROJECT CHECKS
-.PHONY: check-floorplan latency xcheck scan-shift
+.PHONY: check-floorplan latency xcheck scan-shift slvt
 
 # The placed database against the floorplan and scan targets. CHECK_LEGAL=1
 # also judges cell positions, which only a detailed placement makes legal.
@@ -173,3 +173,6 @@ xcheck:
 scan-shift:
 	$(PYTHON_EXE) tests/scan/shift_test.py --odb $(RESULTS)/3_place.odb \
 	  --chains $(RESULTS)/scan_chains.tsv --out $(WORK)/scan_shift
+
+slvt:
+	SLVT_ODB=$(or $(SLVT_ODB),$(RESULTS)/3_place.odb) openroad -exit -no_init tests/slvt/slvt_share.tcl

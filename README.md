@@ -32,7 +32,7 @@ Figures come from commit `@FIGCOMMIT@` unless a row names another source.
 | starting utilization | 50% | 50.5% after placement | `make check-floorplan` |
 | insertion delay from the PLL | 350 ps | trial tree pending | `runs/place_lanes1.rst` |
 | `clk_core_out` to egress flops | 30 ps | trial tree pending | `runs/place_lanes1.rst` |
-| SLVT share of cells | 25% | not measured | `runs/place_lanes1.rst` |
+| SLVT share of cells | 25% | 0.19% after placement, before the clock tree | `make slvt` |
 | static IR drop, VDD and VSS / VDDA | 3% / 2% | not run (no routed database) | |
 | setup and hold in both modes, routed, SS and FF | 0 slack | not run | |
 
@@ -79,7 +79,7 @@ project's sign-off. `build/` may be a link to a cache folder.
 | `make ci-place` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies |
 | `make cts-trial` | trial clock tree on the placed database |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
-| `make latency`, `make xcheck`, `make scan-shift` | the project's own latency bench, four-state reset check and scan shift simulation |
+| `make latency`, `make xcheck`, `make scan-shift`, `make slvt` | the project's own latency bench, four-state reset check, scan shift simulation and SLVT share |
 | `signoff run signoff/kiensa_rde.toml` | sign-off |
 
 The test command is `bash .ci/run`.

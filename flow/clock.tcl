@@ -126,7 +126,7 @@ foreach pair $detached {
 set egress_ports [get_ports {eg0_req_ready eg0_rsp_* eg1_req_ready eg1_rsp_* occ_*}]
 set egress_flops {}
 foreach pin [get_fanin -to $egress_ports -startpoints_only -flat] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set inst [$block findInst [get_full_name [$pin instance]]]
   if { $inst != "NULL" && [$inst findITerm CLK] != "NULL" } {
     lappend egress_flops $inst
   }
@@ -155,10 +155,17 @@ estimate_parasitics -placement
 # the slowest arrival of every pin is taken, which is the slow corner's.
 proc clock_arrival_ps { pin } {
   set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if { $path == "NULL" } {
+    return {}
+  }
   return [expr { [$path arrival] * 1e12 }]
 }
 
 proc spread { values } {
+  set values [lsearch -all -inline -not -exact $values {}]
+  if { ![llength $values] } {
+    return {0 0 0}
+  }
   set values [lsort -real $values]
   set sum 0.0
   foreach value $values {
@@ -171,14 +178,23 @@ set core_arrivals {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   lappend core_arrivals [clock_arrival_ps $pin]
 }
+# Timer pins are taken from the timer's own objects, since escaped bus
+# names do not survive a round trip through instance names.
 set egress_arrivals {}
-foreach inst $egress_flops {
-  lappend egress_arrivals [clock_arrival_ps [get_pins [get_full_name [sta::find_instance [$inst getName]]]/CLK]]
+foreach start [get_fanin -to $egress_ports -startpoints_only -flat] {
+  foreach pin [get_pins -of_objects [$start instance]] {
+    if { [get_property $pin lib_pin_name] == "CLK" } {
+      lappend egress_arrivals [clock_arrival_ps $pin]
+    }
+  }
 }
 set sram_arrivals {}
-foreach pair $detached {
-  set iterm [lindex $pair 0]
-  lappend sram_arrivals [clock_arrival_ps [get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
+  foreach pin [get_pins -of_objects $macro] {
+    if { [get_property $pin lib_pin_name] in {clk wclk rclk} } {
+      lappend sram_arrivals [clock_arrival_ps $pin]
+    }
+  }
 }
 set port_arrival [clock_arrival_ps [get_ports clk_core_out]]
 

@@ -196,7 +196,12 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
     }
   }
 }
-set port_arrival [clock_arrival_ps [get_ports clk_core_out]]
+set port_arrival {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ BUFx4_ASAP7_75t_SL" *u_clk_out*]] {
+  if { [get_property $pin lib_pin_name] == "Y" } {
+    set port_arrival [clock_arrival_ps $pin]
+  }
+}
 
 set report [open $::env(REPORTS_DIR)/4_trial_cts.rpt w]
 puts $report "Trial clock tree, arrivals from the PLL output at the slow corner (ps)"

@@ -11,7 +11,7 @@ run                 stage    LANES   WNS (ps)   TNS (ns)   hold (ps) GR    DRC  
 =================== ======== ======= ========== ========== ========= ===== ============ ===================
 size study          synth    1, 2, 3 n/a        n/a        n/a       n/a   n/a          n/a
 place, LANES 1      place    1       -828       -455       n/a       n/a   n/a          68,211
-trial repair_timing place    1       -355       -152       n/a       n/a   n/a          68,211
+trial repair_timing place    1       -86        -3.0       n/a       n/a   n/a          68,211
 =================== ======== ======= ========== ========== ========= ===== ============ ===================
 
 Records: ``size_study.rst``, ``place_lanes1.rst``.

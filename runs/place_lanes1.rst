@@ -54,11 +54,22 @@ decoded header fields that shift when a beat is popped:
 
 The pop decision is ready at about 725 ps and then fans out to about 450
 header-field flops through a chain of slew buffers that ``repair_design``
-builds in series. A trial ``repair_timing`` on the same database brought
-the worst slack to -355 ps (TNS -152 ns) after 350 passes, with the worst
-endpoint moved to the ring staging registers behind the channel's END and
-commit flops (``g_ring[7].u_ring.stage_data``), which also fan out to four
-rings' staging words from one flop per channel.
+builds in series.
+
+A trial ``repair_timing -setup`` on the same database, in a session of its
+own (the flow repairs timing only after the clock tree), ended at:
+
+::
+
+   final | 13 | 756 | 72 | 9 | 38 | +0.0% | -86.231 | -95797.3 | -3035.2 | 55 | u_scanner...
+   [INFO RSZ-0051] Resized 756 instances: 208 up, 0 up match, 0 down, 548 VT
+
+Half way through, at -355 ps, its worst endpoint was a ring staging
+register behind the channel's END and commit flops
+(``g_ring[7].u_ring.stage_data``), which fan out to four rings' staging
+words from one flop per channel. At the end 55 endpoints fail, all in the
+scanner, and the worst path is the same pop fanout, now on SLVT cells with
+the slew buffers still in series (13 of them after the pop decision).
 
 Both causes are in the RTL and are the next changes: a registered copy of
 the pop decision for each group of header fields (or one stage more in the
@@ -76,7 +87,8 @@ utilization after place   50.5%          ``make check-floorplan``
 scan flops on chains      23,122 of      ``make check-floorplan``
                           23,122 in 16
 placed ``clk_core`` WNS   -828 ps        before timing repair
-after trial repair        -355 ps        ``repair_timing``, 350 passes
+after trial repair        -86 ps         ``repair_timing``, TNS -3.0 ns,
+                                         55 endpoints, 548 cells to SLVT
 placed ``rx_clk`` WNS     +389 ps
 ========================= ============== ==============================
 

@@ -9,7 +9,7 @@ register-file macros for the ingress FIFO and eight SRAM macros for the
 rings. `LANES` is 1.
 
 The design is not signed off. It is placed, not yet routed, and its placed
-timing misses 960 ps. See "Status".
+timing misses 960 ps by 86 ps after a trial repair. See "Status".
 
 ![placed layout](runs/layout_placed.png)
 
@@ -27,7 +27,7 @@ Figures come from commit `@FIGCOMMIT@` unless a row names another source.
 | line rate, records of 48 / `LANES` bytes and more | 100% | 100% at 48 B over eight rings | `signoff` bench, `line_rate_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles` |
 | FIFO read to ring occupancy | 14 cycles | 12 idle and at line rate; 16 and 26 with held beats (miss) | `make latency` |
-| core clock at SS, 0.63 V, 100 C, OCV | 960 ps | -828 ps before timing repair (miss) | `runs/place_lanes1.rst` |
+| core clock at SS, 0.63 V, 100 C, OCV | 960 ps (placed: within 48 ps) | -828 ps after placement, -86 ps after a trial timing repair (miss) | `runs/place_lanes1.rst` |
 | size | about 50,000 cells | 121,773 at synthesis (103,683 without mapper buffers) | `runs/size_study.rst` |
 | starting utilization | 50% | 50.5% after placement | `make check-floorplan` |
 | insertion delay from the PLL | 350 ps | trial tree pending | `runs/place_lanes1.rst` |

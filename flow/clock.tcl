@@ -197,8 +197,8 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
   }
 }
 set port_arrival {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ BUFx4_ASAP7_75t_SL" *u_clk_out*]] {
-  if { [get_property $pin lib_pin_name] == "Y" } {
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_clk_out*]] {
+  if { [get_property $pin lib_pin_name] in {A Y} && $port_arrival == {} } {
     set port_arrival [clock_arrival_ps $pin]
   }
 }
@@ -212,9 +212,13 @@ foreach {label values} [list "clk_core registers" $core_arrivals \
   puts $report [format "%-28s %6d %8.1f %8.1f %8.1f" $label [llength $values] $low $mean $high]
 }
 lassign [spread $egress_arrivals] low mean high
-puts $report [format "clk_core_out port %.1f ps, %.1f ps from the egress flops' mean (%.1f to %.1f)" \
-  $port_arrival [expr { $port_arrival - $mean }] [expr { $port_arrival - $high }] \
-  [expr { $port_arrival - $low }]]
+if { $port_arrival == {} } {
+  puts $report "clk_core_out: no clock arrival found at its buffer"
+} else {
+  puts $report [format "clk_core_out buffer %.1f ps, %.1f ps from the egress flops' mean (%.1f to %.1f)" \
+    $port_arrival [expr { $port_arrival - $mean }] [expr { $port_arrival - $high }] \
+    [expr { $port_arrival - $low }]]
+}
 puts $report "clk_core_out joins $egress_leaf, which clocks $most of [llength $egress_flops] egress flops"
 close $report
 report_clock_latency -clocks [all_clocks] > $::env(REPORTS_DIR)/4_trial_latency.rpt

@@ -14,4 +14,4 @@ place, LANES 1      place    1       -828       -455       n/a       n/a   n/a  
 trial repair_timing place    1       -86        -3.0       n/a       n/a   n/a          68,211
 =================== ======== ======= ========== ========== ========= ===== ============ ===================
 
-Records: ``size_study.rst``, ``place_lanes1.rst``.
+Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``.

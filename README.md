@@ -20,7 +20,7 @@ in blue.
 
 ## Targets and results
 
-Figures come from commit `@FIGCOMMIT@` unless a row names another source.
+Figures come from commit `2825730` (placement, trial repair and the bench in a CI run of that commit), with the trial clock tree from the commit that records it.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -30,8 +30,8 @@ Figures come from commit `@FIGCOMMIT@` unless a row names another source.
 | core clock at SS, 0.63 V, 100 C, OCV | 960 ps (placed: within 48 ps) | -828 ps after placement, -86 ps after a trial timing repair (miss) | `runs/place_lanes1.rst` |
 | size | about 50,000 cells | 121,773 at synthesis (103,683 without mapper buffers) | `runs/size_study.rst` |
 | starting utilization | 50% | 50.5% after placement | `make check-floorplan` |
-| insertion delay from the PLL | 350 ps | trial tree pending | `runs/place_lanes1.rst` |
-| `clk_core_out` to egress flops | 30 ps | trial tree pending | `runs/place_lanes1.rst` |
+| insertion delay from the PLL | 350 ps | not measured: the trial tree builds, but the timer finds no `clk_core` arrival after it | `runs/cts_trial_lanes1.rst` |
+| `clk_core_out` to egress flops | 30 ps | not measured, as above | `runs/cts_trial_lanes1.rst` |
 | SLVT share of cells | 25% | 0.19% after placement, before the clock tree | `make slvt` |
 | static IR drop, VDD and VSS / VDDA | 3% / 2% | not run (no routed database) | |
 | setup and hold in both modes, routed, SS and FF | 0 slack | not run | |
@@ -63,6 +63,8 @@ Open (also in `signoff/pending` where a check exists):
 - Throughput below line rate for frames of one record, for records over 64
   bytes and for two rings drained at line rate (stated limits).
 - Cell count is about twice the planned 50,000.
+- Trial clock tree: builds only without insertion-delay balancing (the
+  builder crashes otherwise), and insertion delay is not yet measured.
 - Clock tree, routing, GDS and the full `signoff run`: not done yet.
 
 ## Building

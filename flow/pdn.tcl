@@ -54,18 +54,30 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # VDDA and VSSA come from their own two bumps above the PLL, centred 5.5 um
 # (VDDA) and 24.5 um (VSSA) from its west edge and 12.5 um from its south
 # edge. M8 bars cross the PLL's M7 supply stripes, and one wide M9 strap of
-# each net takes its bump. The patch is a
-# voltage domain of its own over the PLL, and the macro grid's 4 um halo
-# keeps every core strap off the PLL and its surround.
+# each net takes its bump. The patch is a voltage domain of its own over the
+# PLL and its 4 um halo, clipped to the core. The core grid keeps out of the
+# domain on M8 and M9 and out of the macro grid's halo below.
 set pll [lindex [kiensa_insts_of kiensa_pll] 0]
 set pll_box [$pll getBBox]
+set core [[ord::get_db_block] getCoreArea]
+set pll_halo [kiensa_dbu 4.0]
+set region_x0 [expr { max([$core xMin], [$pll_box xMin] - $pll_halo) }]
+set region_y0 [expr { max([$core yMin], [$pll_box yMin] - $pll_halo) }]
 set pll_region [odb::dbRegion_create [ord::get_db_block] pll_supply]
-odb::dbBox_create $pll_region [$pll_box xMin] [$pll_box yMin] [$pll_box xMax] [$pll_box yMax]
+odb::dbBox_create $pll_region $region_x0 $region_y0 \
+  [expr { min([$core xMax], [$pll_box xMax] + $pll_halo) }] \
+  [expr { min([$core yMax], [$pll_box yMax] + $pll_halo) }]
 set_voltage_domain -name PLL -region pll_supply -power VDDA -ground VSSA
 
+# Stripe offsets count from the domain's corner, so the PLL's own place is
+# added back.
+set shift_x [kiensa_um [expr { [$pll_box xMin] - $region_x0 }]]
+set shift_y [kiensa_um [expr { [$pll_box yMin] - $region_y0 }]]
 define_pdn_grid -name pll_patch -voltage_domains PLL -pins M9 -starts_with POWER
-add_pdn_stripe -grid pll_patch -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.5
-add_pdn_stripe -grid pll_patch -layer M9 -width 4.0 -spacing 15.0 -pitch 38.0 -offset 5.5
+add_pdn_stripe -grid pll_patch -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 \
+  -offset [expr { 1.5 + $shift_y }]
+add_pdn_stripe -grid pll_patch -layer M9 -width 4.0 -spacing 15.0 -pitch 38.0 \
+  -offset [expr { 5.5 + $shift_x }]
 add_pdn_connect -grid pll_patch -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name pll -macro -instances [$pll getName] -voltage_domains PLL \

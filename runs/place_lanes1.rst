@@ -94,3 +94,23 @@ placed ``rx_clk`` WNS     +389 ps
 
 Not run: the clock tree beyond a trial, routing, and every check of the full
 sign-off run.
+
+Strap in the PLL halo
+---------------------
+
+A later look at the power grid found one core VDD strap on M9 running 3 um
+into the PLL's 4 um halo (x 24.2 to 25.8 um, y 28.16 to 31.16 um). The
+floorplan check had tested core straps against the PLL outline only. It now
+tests them against the outline plus the halo, and fails on the database
+above:
+
+::
+
+   FAIL pll/straps: 1 core supply shapes over the PLL or its halo VDD/M9
+
+``flow/pdn.tcl`` now makes the VDDA and VSSA domain cover the PLL and its
+halo, clipped to the core, so the core grid keeps out of both. Global
+placement from a fresh synthesis then passes the flow's checks and the
+floorplan check (48 items). The detailed placement and the timing figures
+above are from the database before this change; the strap positions
+elsewhere did not move.

@@ -119,13 +119,13 @@ if {$pll eq ""} {
         if {[$wire isVia]} {
           continue
         }
-        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+        if {[$wire xMax] > $keep_x0 && [$wire xMin] < $keep_x1 && [$wire yMax] > $keep_y0 && [$wire yMin] < $keep_y1} {
           lappend straps "$net_name/[[$wire getTechLayer] getName]"
         }
       }
     }
   }
-  verdict pll/straps [expr {[llength $straps] == 0}] "[llength $straps] core supply shapes over the PLL [lrange $straps 0 4]"
+  verdict pll/straps [expr {[llength $straps] == 0}] "[llength $straps] core supply shapes over the PLL or its halo [lrange $straps 0 4]"
 }
 
 # PIN SIDES AND ORDER

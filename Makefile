@@ -58,6 +58,7 @@ SYNTH_FILES := $(RTL_FILES) $(VIEW_FILES) $(FLOW_SDC) flow/config.mk flow/synth.
 FLOOR_FILES := flow/pins.tcl flow/pin_order.tsv flow/floorplan.tcl flow/pdn.tcl $(SCAN_SWAP)
 GPL_FILES   := flow/fanout.tcl flow/place.tcl $(SCAN_STITCH)
 PLACE_FILES := flow/place_repair.tcl
+ECO_FILES   := flow/eco.tcl
 CTS_FILES   := flow/backend.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_out.tcl flow/clock_sram.tcl \
                flow/scan/reorder.tcl flow/clock_repair.tcl
 
@@ -74,7 +75,8 @@ H_PLACE := $(call stage_hash,$(PLACE_FILES),$(H_GPL))
 H_CTS   := $(call stage_hash,$(CTS_FILES),$(H_PLACE))
 H_GRT   := $(call stage_hash,,$(H_CTS))
 H_ROUTE := $(call stage_hash,,$(H_GRT))
-H_FINAL := $(call stage_hash,,$(H_ROUTE))
+H_ECO   := $(call stage_hash,$(ECO_FILES),$(H_ROUTE))
+H_FINAL := $(call stage_hash,,$(H_ECO))
 
 define check_inputs
 	@for file in $(1); do \
@@ -88,7 +90,7 @@ define restamp
 	@rm -f $(foreach stage,$(1),$(STAMPS)/$(stage).*)
 endef
 
-.PHONY: synth floorplan gpl place cts grt route final ci-place clean pin-order print-hashes
+.PHONY: synth floorplan gpl place cts grt route eco final ci-place clean pin-order print-hashes
 
 synth:     $(STAMPS)/synth.$(H_SYNTH)
 floorplan: $(STAMPS)/floorplan.$(H_FLOOR)
@@ -97,13 +99,14 @@ place:     $(STAMPS)/place.$(H_PLACE)
 cts:       $(STAMPS)/cts.$(H_CTS)
 grt:       $(STAMPS)/grt.$(H_GRT)
 route:     $(STAMPS)/route.$(H_ROUTE)
+eco:       $(STAMPS)/eco.$(H_ECO)
 final:     $(STAMPS)/final.$(H_FINAL)
 
 # SYNTHESIS
 $(STAMPS)/synth.$(H_SYNTH):
 	$(call check_inputs,$(SYNTH_FILES))
 	@test -n "$(RTL_FILES)" || { echo "Missing flow input: rtl/*.sv" >&2; exit 1; }
-	$(call restamp,synth floorplan gpl place cts grt route final)
+	$(call restamp,synth floorplan gpl place cts grt route eco final)
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
 	$(ORFS_SYNTH) $(RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
 	@touch $@
@@ -111,7 +114,7 @@ $(STAMPS)/synth.$(H_SYNTH):
 # FLOORPLAN: die, pins, macros, taps and power grid
 $(STAMPS)/floorplan.$(H_FLOOR): $(STAMPS)/synth.$(H_SYNTH)
 	$(call check_inputs,$(FLOOR_FILES))
-	$(call restamp,floorplan gpl place cts grt route final)
+	$(call restamp,floorplan gpl place cts grt route eco final)
 	rm -f $(RESULTS)/2_*
 	$(ORFS) do-floorplan
 	@touch $@
@@ -119,7 +122,7 @@ $(STAMPS)/floorplan.$(H_FLOOR): $(STAMPS)/synth.$(H_SYNTH)
 # GLOBAL PLACEMENT AND SCAN STITCHING
 $(STAMPS)/gpl.$(H_GPL): $(STAMPS)/floorplan.$(H_FLOOR)
 	$(call check_inputs,$(GPL_FILES))
-	$(call restamp,gpl place cts grt route final)
+	$(call restamp,gpl place cts grt route eco final)
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@touch $@
@@ -127,7 +130,7 @@ $(STAMPS)/gpl.$(H_GPL): $(STAMPS)/floorplan.$(H_FLOOR)
 # REPAIR AND DETAILED PLACEMENT
 $(STAMPS)/place.$(H_PLACE): $(STAMPS)/gpl.$(H_GPL)
 	$(call check_inputs,$(PLACE_FILES))
-	$(call restamp,place cts grt route final)
+	$(call restamp,place cts grt route eco final)
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  POST_DETAIL_PLACE_TCL=$(abspath flow/place_repair.tcl)
@@ -137,7 +140,7 @@ $(STAMPS)/place.$(H_PLACE): $(STAMPS)/gpl.$(H_GPL)
 # repaired against the built tree
 $(STAMPS)/cts.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 	$(call check_inputs,$(CTS_FILES) $(FLOW_SDC))
-	$(call restamp,cts grt route final)
+	$(call restamp,cts grt route eco final)
 	rm -f $(RESULTS)/4_*
 	$(ORFS_BACK) do-4_1_cts
 	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_repair
@@ -145,20 +148,33 @@ $(STAMPS)/cts.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 
 # GLOBAL ROUTE with repair and antenna repair
 $(STAMPS)/grt.$(H_GRT): $(STAMPS)/cts.$(H_CTS)
-	$(call restamp,grt route final)
+	$(call restamp,grt route eco final)
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
 	$(ORFS_BACK) do-5_1_grt
 	@touch $@
 
 # DETAILED ROUTE AND FILL
 $(STAMPS)/route.$(H_ROUTE): $(STAMPS)/grt.$(H_GRT)
-	$(call restamp,route final)
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call restamp,route eco final)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS_BACK) do-5_2_route do-5_3_fillcell
+	@touch $@
+
+# ECO on the routed database: repair against extracted parasitics, then
+# route the changed nets again. It reads 5_3_fillcell.odb, so it restarts
+# from the detailed route, and its result becomes 5_route.odb, which the
+# final stage reads.
+$(STAMPS)/eco.$(H_ECO): $(STAMPS)/route.$(H_ROUTE)
+	$(call check_inputs,$(ECO_FILES) $(FLOW_SDC) $(RESULTS)/5_3_fillcell.odb)
+	$(call restamp,eco final)
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.*
+	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	@touch $@
 
 # FINAL DATABASE, NETLIST, SPEF AND GDS
-$(STAMPS)/final.$(H_FINAL): $(STAMPS)/route.$(H_ROUTE)
+$(STAMPS)/final.$(H_FINAL): $(STAMPS)/eco.$(H_ECO)
 	$(call restamp,final)
 	rm -f $(RESULTS)/6_*
 	$(ORFS_BACK) do-finish do-gds

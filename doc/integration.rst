@@ -204,8 +204,10 @@ view                         generator                               committed  
 abstract ``kiensa_rde.lef``  ``write_lef.tcl``, ``abstract_lef.py``  yes        pass: 1,264 signal pins for 1,264 port bits,
                                                                                 four supply pins, read beside the kit's
                                                                                 technology LEF
-``kiensa_rde_slow.lib``,     ``write_liberty.tcl``,                  yes        fail: see below
-``kiensa_rde_fast.lib``      ``finish_liberty.py``
+``kiensa_rde_slow.lib``,     ``write_liberty.tcl``,                  yes        pass at both corners: every probe within
+``kiensa_rde_fast.lib`` and  ``finish_liberty.py``                              0.9 ps of the flat database, see below
+the early models
+``kiensa_rde_*_early.lib``
 ``kiensa_rde_func.sdc``,     ``write_sdc.tcl``                       yes        pass for the constraints themselves (no
 ``kiensa_rde_shift.sdc``                                                        object unmatched in either mode); the run
                                                                                 fails on the parasitics, see below
@@ -237,10 +239,11 @@ over the placement (``picture_clock.py``). Notes on each view:
   rules) and no symmetry.
 * The Liberty models are written in one session per corner, with only that
   corner's kit Liberty, the SRAM Liberty and the PLL view of that corner,
-  the function mode SDC and the routed parasitics. The SDC's port driver
-  and load are switched off while it is read, because
-  ``write_timing_model`` counts the driver's delay into every input arc and
-  kept the 10 fF load in every clock-to-output.
+  the function mode SDC and the routed parasitics. Each corner has a late
+  model and an early one. The SDC's port driver, load and budgets are
+  switched off while it is read, because ``write_timing_model`` counts the
+  driver's delay into every input arc and kept the 10 fF load in every
+  clock-to-output.
 * The two SPEF files differ only in their date line, because ASAP7 ships
   one set of extraction rules. They equal the flow's own final SPEF.
 * The integration SDCs are the mode SDCs with the reference register of
@@ -253,9 +256,30 @@ over the placement (``picture_clock.py``). Notes on each view:
 What the timing model leaves out
 --------------------------------
 
-The model was timed against the flat database at both corners, with the
-same port budgets and clocks at the pins and no derate, uncertainty or
-driver. The limit is 5 ps, half the hold uncertainty and about 0.5% of the
+Each corner has two models of the same cell ``kiensa_rde``: the late one
+for setup and the early one for hold. Both are read for the corner, the
+late one with ``-max`` and the early one with ``-min``::
+
+   read_liberty -max kiensa_rde_slow.lib
+   read_liberty -min kiensa_rde_slow_early.lib
+
+and the fast pair, ``kiensa_rde_fast.lib`` and ``kiensa_rde_fast_early.lib``,
+the same way in the fast corner's own scene. Read alone, the late model
+makes hold at the outputs optimistic by the spread between the longest and
+the shortest path to each output (up to 150 ps at the slow corner).
+
+The early model differs from the late one in its clock-to-output and
+combinational delays only. ``write_timing_model`` writes the late ones
+alone, so the early ones, and every arc to ``clk_core_out``, are measured on
+the flat database in the session that writes the model. The arcs to
+``clk_core_out`` therefore carry the credit for the clock path that the
+forwarded clock shares with each port's flops, 7 to 21 ps at the slow
+corner and 3 to 13 ps at the fast one.
+
+The models were timed against the flat database of the first pass at both
+corners, with the same port budgets and clocks at the pins and no derate,
+uncertainty or driver, setup with the late model and hold with the early
+one. The limit is 5 ps, half the hold uncertainty and about 0.5% of the
 core period.
 
 ================= ==================== ======================== ========================
@@ -263,31 +287,29 @@ class             probe                setup, model - flat      hold, model - fl
                                        slow / fast (ps)         slow / fast (ps)
 ================= ==================== ======================== ========================
 MAC input         ``rx_data[0]``       0.00 / 0.00              0.00 / 0.00
-egress input      ``eg0_req_valid``    -10.10 / -5.32           -10.10 / -5.32
-egress output     ``eg0_rsp_data[0]``  -9.53 / -4.75            +39.49 / +26.00
-occupancy output  ``occ_words[0]``     -16.26 / -10.51          +32.06 / +18.64
+egress input      ``eg0_req_valid``    0.00 / 0.00              0.00 / 0.00
+egress output     ``eg0_rsp_data[0]``  +0.57 / +0.57            -0.52 / -0.54
+occupancy output  ``occ_words[0]``     +0.56 / +0.56            -0.48 / -0.50
 APB input         ``apb_paddr[0]``     0.00 / 0.00              0.00 / 0.00
-APB output        ``apb_prdata[0]``    +0.86 / +0.84            +13.01 / +6.04
+APB output        ``apb_prdata[0]``    +0.86 / +0.84            -0.77 / -0.77
 ================= ==================== ======================== ========================
 
-A negative difference means the model is pessimistic. The model therefore
-serves setup at the top level, and hold at every output must be checked
-with the netlist and SPEF. In detail, the model leaves out:
+A negative difference means the model is pessimistic. One port per class
+was probed. The model leaves out:
 
-* Early clock-to-output. Each output has one clock-to-output, the late one,
-  so hold at the outputs is optimistic by the spread between the early and
-  late launch (13 ps on ``apb_prdata[0]`` and 39 ps on ``eg0_rsp_data[0]``
-  at the slow corner).
-* Common clock path. ``clk_core`` starts inside the block, so its arcs name
-  the ``clk_core_out`` pin as their clock and are moved by the forwarded
-  clock's delay: setup by the late delay, hold and clock-to-output by the
-  early one. The credit for the path that the forwarded clock shares with
-  the port flops is lost, which makes the egress and occupancy arcs 5 to
-  16 ps pessimistic.
+* Derates and uncertainty, which the chip's SDC adds. The arcs are figures
+  without derate. A derate on the model scales each arc whole, the clock
+  path inside the block included, and gives no credit for the shared clock
+  path under derate; how this compares with the flat database under the
+  block's derates was not measured.
+* The wire between each output's driver and its pin. The chip's load is
+  added through the driver's table, which left 0.5 to 0.9 ps at 10 fF on
+  the probes.
+* Early slews. The early model keeps the late model's output transitions.
 * The forwarded clock's drive. ``clk_core_out`` has no arc, its delay is
   taken with 10 fF on the pin, and the chip defines its clock on the
-  model's ``clk_core_out`` pin (``create_clock -period 960``).
-* Derates and uncertainty, which the chip's SDC adds.
+  model's ``clk_core_out`` pin (``create_clock -period 960``). The credit
+  for the shared clock path holds only with that clock.
 * The port driver, which the chip's own netlist brings.
 * The asynchronous reset. ``rst_n`` gets setup arcs to ``apb_pclk``,
   ``rx_clk`` and ``clk_core_out`` from the recovery checks of the reset
@@ -299,9 +321,10 @@ with the netlist and SPEF. In detail, the model leaves out:
   ``apb_pwdata[31:16]`` and ``apb_pstrb[3:2]``, which reach no register.
 * Internal paths and crossings, which are the block's own sign-off.
 
-The model holds one combinational arc, from ``apb_penable`` to
-``apb_pslverr``. OpenSTA reads the arcs that name the ``clk_core_out``
-output as their clock with one warning each (STA-1212, 656 arcs).
+Each model holds one combinational arc, from ``apb_penable`` to
+``apb_pslverr``, with the longest delay in the late model and the shortest
+in the early one. OpenSTA reads the arcs that name the ``clk_core_out``
+output as their clock with one warning each (STA-1212, 656 arcs a model).
 
 Scan chains and shift
 ---------------------

@@ -16,7 +16,7 @@ HANDOFF_TECH  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_TOOLS := flow/handoff/corners.tcl
 
 HANDOFF_LEF      := $(HANDOFF_OUT)/kiensa_rde.lef
-HANDOFF_LIBS     := $(HANDOFF_OUT)/kiensa_rde_slow.lib $(HANDOFF_OUT)/kiensa_rde_fast.lib
+HANDOFF_LIBS     := $(foreach corner,slow fast,$(HANDOFF_OUT)/kiensa_rde_$(corner).lib $(HANDOFF_OUT)/kiensa_rde_$(corner)_early.lib)
 HANDOFF_SDCS     := $(HANDOFF_OUT)/kiensa_rde_func.sdc $(HANDOFF_OUT)/kiensa_rde_shift.sdc
 HANDOFF_SPEFS    := $(HANDOFF_OUT)/kiensa_rde_slow.spef $(HANDOFF_OUT)/kiensa_rde_fast.spef
 HANDOFF_NETLIST  := $(HANDOFF_OUT)/kiensa_rde.v
@@ -74,14 +74,20 @@ $(HANDOFF_OUT)/kiensa_rde_%.sdc: flow/sdc/kiensa_rde_%.sdc $(HANDOFF_ODB) $(HAND
 	  HANDOFF_MODE=$* HANDOFF_SDC=$@.tmp)
 	mv $@.tmp $@
 
-# TIMING MODELS, one session per corner with only that corner's Liberty
-$(HANDOFF_OUT)/kiensa_rde_%.lib: $(HANDOFF_OUT)/kiensa_rde_%.spef $(HANDOFF_OUT)/kiensa_rde_func.sdc \
-  flow/handoff/write_liberty.tcl flow/handoff/finish_liberty.py $(HANDOFF_TOOLS)
+# TIMING MODELS, one session per corner with only that corner's Liberty:
+# the late model for read_liberty -max and the early one for -min, with the
+# flat database's figures beside write_timing_model's model.
+$(HANDOFF_OUT)/kiensa_rde_%.lib $(HANDOFF_OUT)/kiensa_rde_%_early.lib: $(HANDOFF_OUT)/kiensa_rde_%.spef \
+  $(HANDOFF_OUT)/kiensa_rde_func.sdc flow/handoff/write_liberty.tcl flow/handoff/finish_liberty.py $(HANDOFF_TOOLS)
 	$(call handoff_openroad,flow/handoff/write_liberty.tcl,lib_$*,HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_SPEF=$(HANDOFF_OUT)/kiensa_rde_$*.spef HANDOFF_SDC=$(HANDOFF_OUT)/kiensa_rde_func.sdc \
-	  HANDOFF_CORNER=$* HANDOFF_LIB_RAW=$@.raw HANDOFF_FORWARD=$@.forward)
-	$(PYTHON_EXE) flow/handoff/finish_liberty.py $@.raw $@.forward $* $@.tmp
-	mv $@.tmp $@
+	  HANDOFF_CORNER=$* HANDOFF_LIB_RAW=$(HANDOFF_OUT)/kiensa_rde_$*.lib.raw \
+	  HANDOFF_FORWARD=$(HANDOFF_OUT)/kiensa_rde_$*.lib.forward HANDOFF_FLAT=$(HANDOFF_OUT)/kiensa_rde_$*.lib.flat)
+	$(PYTHON_EXE) flow/handoff/finish_liberty.py $(HANDOFF_OUT)/kiensa_rde_$*.lib.raw \
+	  $(HANDOFF_OUT)/kiensa_rde_$*.lib.forward $(HANDOFF_OUT)/kiensa_rde_$*.lib.flat $* \
+	  $(HANDOFF_OUT)/kiensa_rde_$*.lib.tmp $(HANDOFF_OUT)/kiensa_rde_$*_early.lib.tmp
+	mv $(HANDOFF_OUT)/kiensa_rde_$*_early.lib.tmp $(HANDOFF_OUT)/kiensa_rde_$*_early.lib
+	mv $(HANDOFF_OUT)/kiensa_rde_$*.lib.tmp $(HANDOFF_OUT)/kiensa_rde_$*.lib
 
 # NETLISTS, with and without taps, fill and decap
 $(HANDOFF_PHYSICAL): $(HANDOFF_NETLIST)
@@ -133,8 +139,9 @@ handoff-check-lef: $(HANDOFF_LEF)
 handoff-check-model: $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 	@status=0; \
 	for corner in slow fast; do \
-	  $(PYTHON_EXE) tests/handoff/check_model.py --lib $(HANDOFF_OUT)/kiensa_rde_$$corner.lib --corner $$corner \
-	    --odb $(HANDOFF_ODB) --spef $(HANDOFF_OUT)/kiensa_rde_$$corner.spef --netlist $(RESULTS)/6_final.v \
+	  $(PYTHON_EXE) tests/handoff/check_model.py --lib $(HANDOFF_OUT)/kiensa_rde_$$corner.lib \
+	    --early $(HANDOFF_OUT)/kiensa_rde_$${corner}_early.lib --corner $$corner --odb $(HANDOFF_ODB) \
+	    --spef $(HANDOFF_OUT)/kiensa_rde_$$corner.spef --netlist $(RESULTS)/6_final.v \
 	    --out $(HANDOFF_CHECK)/model_$$corner || status=1; \
 	done; \
 	exit $$status
@@ -170,9 +177,12 @@ handoff-cases: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_PINS) $(HANDOFF_NETLIST)
 	! $(PYTHON_EXE) tests/handoff/check_constraints.py --netlist $(HANDOFF_NETLIST) \
 	  --spef $(HANDOFF_OUT)/kiensa_rde_slow.spef --sdc tests/cases/sdc_unmatched.sdc \
 	  --log $(HANDOFF_CHECK)/cases/constraints.log
-	! $(PYTHON_EXE) tests/handoff/check_model.py --lib $(HANDOFF_OUT)/kiensa_rde_fast.lib --corner slow \
-	  --odb $(HANDOFF_ODB) --spef $(HANDOFF_OUT)/kiensa_rde_slow.spef --netlist $(RESULTS)/6_final.v \
-	  --out $(HANDOFF_CHECK)/cases/model
+	! $(PYTHON_EXE) tests/handoff/check_model.py --lib $(HANDOFF_OUT)/kiensa_rde_fast.lib \
+	  --early $(HANDOFF_OUT)/kiensa_rde_fast_early.lib --corner slow --odb $(HANDOFF_ODB) \
+	  --spef $(HANDOFF_OUT)/kiensa_rde_slow.spef --netlist $(RESULTS)/6_final.v --out $(HANDOFF_CHECK)/cases/model
+	! $(PYTHON_EXE) tests/handoff/check_model.py --lib $(HANDOFF_OUT)/kiensa_rde_slow.lib \
+	  --early $(HANDOFF_OUT)/kiensa_rde_slow.lib --corner slow --odb $(HANDOFF_ODB) \
+	  --spef $(HANDOFF_OUT)/kiensa_rde_slow.spef --netlist $(RESULTS)/6_final.v --out $(HANDOFF_CHECK)/cases/model_late
 	! $(PYTHON_EXE) flow/handoff/drop_map.py tests/cases/voltage_wrong_header.csv $(HANDOFF_CHECK)/cases/drop.png \
 	  --net VDD --nominal $(HANDOFF_VOLTS) --supply $(HANDOFF_VOLTS) --outline $(HANDOFF_LEF)
 	$(PYTHON_EXE) flow/handoff/drop_map.py tests/cases/vdd_voltage_synthetic.csv $(HANDOFF_CHECK)/cases/drop_synthetic.png \

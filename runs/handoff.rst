@@ -75,48 +75,189 @@ clock and on hold at every output. Inputs on port clocks agree exactly::
 Timing model
 ------------
 
-The generator departs from a plain ``write_timing_model`` in three ways,
-the first found on a small test netlist and the others by the model check.
+Each corner now gives two models, written in one OpenROAD session with
+only that corner's Liberty loaded: ``kiensa_rde_<corner>.lib``, the late
+model for ``read_liberty -max``, and ``kiensa_rde_<corner>_early.lib``, the
+early one for ``read_liberty -min``. The figures of this section were
+measured on the first full pass's database (``6_final.odb`` of
+``build/pass1``, flow of commit ``cb4d6ea``), with the SPEF and function
+mode SDC written again from it into a build folder of their own. The
+other sections of this record give the first run, before the early model.
+
+The generator departs from a plain ``write_timing_model`` in these ways:
 
 * ``write_timing_model`` makes arcs only to clocks whose source is a port.
   On the test netlist, with the core clock on the PLL output, the ports
   timed to it got no arc at all. ``clk_core`` is therefore given the
-  ``clk_core_out`` port as a second source, and ``finish_liberty.py`` moves
-  those arcs by the forwarded clock's delay and drops the arcs of the port
-  to itself.
-* The output tables counted the SDC's 10 fF twice. A ``set_load 0`` after
+  ``clk_core_out`` port as a second source while the model is written, and
+  ``finish_liberty.py`` drops the arcs of that port to itself.
+* The model check found that the output tables counted the SDC's 10 fF
+  twice. A ``set_load 0`` after
   the SDC reached neither the clock-to-output nor the forwarded clock's
-  delay, so ``set_load`` is now switched off while the SDC is read. The
+  delay, so ``set_load`` is switched off while the SDC is read. The
   forwarded clock's delay fell from 378.9 ps to 365.8 ps at the slow corner
   without the load (262.7 ps against 269.6 ps at the fast corner), and the
   10 fF is put back on that port alone, since the cluster's budgets assume
   it.
-* One delay for every arc made hold at the egress inputs optimistic. Setup
-  arcs now move by the late delay, hold and clock-to-output by the early
-  one.
+* ``set_driving_cell`` is switched off too. On the test netlist the setup
+  arc of an input changed from 14.54 ps to 14.32 ps with
+  ``BUFx2_ASAP7_75t_R`` on the ports, because the driver's 2.0 ps on the
+  data port and 1.3 ps on the clock port were counted into it.
+* In the first run the arcs to ``clk_core_out`` were moved by the
+  forwarded clock's delay, which left them 5 to 16 ps pessimistic, and hold
+  at every output was up to 39.5 ps optimistic (table below, "first run").
+  Both now come from figures of the flat database.
+* ``write_timing_model`` writes one clock-to-output per output and one
+  delay per combinational arc, the longest, and sets the SDC's derates
+  aside while it writes. On a test netlist the model came out the same with
+  no derate, with 0.95 early and late, and with 0.95 early and 1.05 late,
+  so no setting of the derate gives an early model. The early figures are
+  therefore measured on the flat database in the same session, after the
+  model is written (below).
+* The SDC's port budgets are switched off while it is read, as
+  ``write_timing_model`` sets them aside anyway: the model it writes came
+  out byte for byte the same at both corners. With the budgets in place,
+  replacing one that is taken against a reference pin in the session made
+  the next timing update stop on signal 11 (``enqueueRefPinInputDelays``).
 
-``set_driving_cell`` is switched off too. On the test netlist the
-setup arc of an input changed from 14.54 ps to 14.32 ps with
-``BUFx2_ASAP7_75t_R`` on the ports, because the driver's 2.0 ps on the data
-port and 1.3 ps on the clock port were counted into it.
+Flat figures
+~~~~~~~~~~~~
 
-=================== ============== ============== =============== ============
-slow corner,        first model    SDC load off,  and 10 fF on    limit
-model - flat (ps)                  setup late,    clk_core_out
-                                   hold early
-=================== ============== ============== =============== ============
-egress input setup  -10.10         +2.98          -10.10          5
-egress input hold   +11.98         -23.18         -10.10          5
-egress output setup -14.81         -22.61         -9.53           5
-egress output hold  +40.00         +52.57         +39.49          5
-APB output setup    -26.81         +0.86          +0.86           5
-APB output hold     +35.68         +13.01         +13.01          5
-=================== ============== ============== =============== ============
+After the model is written, the session sets up the SDC's ``clk_core`` and
+``clk_core_out`` again, without derate or uncertainty, gives every port of
+the model's arcs a budget of 0 against the clock of its arc, lifts the
+exceptions on those ports (``scan_out`` is untimed in function mode and
+``rst_n`` bounded by a maximum delay) and measures on the flat database:
 
-What remains is the tool's: one clock-to-output per output, the late one,
-and no credit for the clock path that the forwarded clock shares with the
-port flops. An early companion model read with ``read_liberty -min`` would
-mend the first; it is not written.
+* each input to ``clk_core_out``: setup as the capture edge less the worst
+  setup slack, hold as the worst hold slack with its sign turned, rise and
+  fall (25 inputs, ``rst_n`` among them);
+* each output on ``clk_core_out`` (607) and on a port clock (36): late
+  clock-to-output as the capture edge less the worst setup slack, early as
+  the worst hold slack, rise and fall;
+* the combinational arc from ``apb_penable`` to ``apb_pslverr``: shortest
+  and longest delay from the unclocked input.
+
+These figures carry the credit for the clock path that ``clk_core_out``
+shares with each port's flops, as the flat database gives it.
+``finish_liberty.py`` sets each setup and hold arc to ``clk_core_out`` to
+its figure, and moves each clock-to-output and combinational table so that
+it gives the figure at the port's own load (its ``capacitance``), keeping
+the tool's slope over the load. The late model takes the late figures on
+``clk_core_out`` and keeps the tool's tables on the port clocks; there the
+tool and the flat database agree within 0.5 ps at the port's load, or the
+generator stops. The early model takes the early figures on every clock
+and the shortest combinational delay, and keeps the late model's setup,
+hold and transition tables.
+
+The credit is the distance between the flat figures and the arcs moved by
+the forwarded clock's delay as before (``finish_liberty.py`` prints it):
+
+=================== ================= ================= =====================
+credit (ps)         slow              fast              arcs
+=================== ================= ================= =====================
+egress inputs       10.10 to 20.54    5.32 to 13.13     48 setup, 48 hold
+egress outputs      7.02 to 18.58     3.37 to 12.21     1,072 clock-to-output
+occupancy           7.02 to 20.54     3.37 to 13.13     114 clock-to-output
+``scan_out``        7.02 to 10.10     3.37 to 5.32      28 clock-to-output
+``rst_n``           7.02              3.37              1 setup (recovery)
+=================== ================= ================= =====================
+
+The early clock-to-output lies below the late one by 12.7 to 150.4 ps on
+the egress outputs, 8.0 to 28.8 ps on the occupancy and 12.7 to 32.9 ps on
+the APB outputs at the slow corner (6.2 to 105.7 ps, 3.9 to 18.1 ps and
+6.2 to 16.1 ps at the fast corner), and the shortest combinational delay
+4.1 to 4.6 ps below the longest (2.3 to 2.4 ps).
+
+Model check
+~~~~~~~~~~~
+
+The check reads the late model with ``read_liberty -max`` and the early one
+with ``read_liberty -min`` in the model session, so setup is judged with
+the late model and hold with the early one. Differences are model less flat
+database, in ps; a negative one means the model is pessimistic:
+
+=================== ==================== ================ ================ ================ ================
+class               probe                slow, first run  slow, now        fast, first run  fast, now
+                                         setup / hold     setup / hold     setup / hold     setup / hold
+=================== ==================== ================ ================ ================ ================
+MAC input           ``rx_data[0]``       0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      0.00 / 0.00
+egress input        ``eg0_req_valid``    -10.10 / -10.10  0.00 / 0.00      -5.32 / -5.32    0.00 / 0.00
+egress output       ``eg0_rsp_data[0]``  -9.53 / +39.49   +0.57 / -0.52    -4.75 / +26.00   +0.57 / -0.54
+occupancy output    ``occ_words[0]``     -16.26 / +32.06  +0.56 / -0.48    -10.51 / +18.64  +0.56 / -0.50
+APB input           ``apb_paddr[0]``     0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      0.00 / 0.00
+APB output          ``apb_prdata[0]``    +0.86 / +13.01   +0.86 / -0.77    +0.84 / +6.04    +0.84 / -0.77
+=================== ==================== ================ ================ ================ ================
+
+::
+
+   PASS model: 12 slacks within 5 ps of the flat database    (slow corner)
+   PASS model: 12 slacks within 5 ps of the flat database    (fast corner)
+
+What is left at the outputs, 0.5 to 0.9 ps, comes with the load: the
+arcs give the flat figure at the port's own load, and the model adds the
+10 fF through the driver's table, where the flat database has the routed
+wire between the driver and the pin. The "first run" columns were measured again
+here with the generator as it was, and equal those of the first run
+(Checks, above) to the hundredth.
+
+The models of both corners took 2 min 7 s with two jobs (1 min 39 s
+without the flat figures); the slow corner's session, run once by hand
+under ``/usr/bin/time``, took 2 min 2 s and 2.0 GB. The model check of
+both corners took 1 min 57 s, as before.
+
+What the tool does not do
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``write_timing_model`` writes no early arcs and takes no derate, so the
+  early model comes from the flat database and not from the tool.
+* It has no credit for a clock path shared between a clock inside the
+  block and the pin that forwards it. The flat figures give the credit
+  without derate only; no figure was taken with the block's derates.
+* It makes arcs only to clocks that enter at a port (above).
+
+Both models hold only rising-edge arcs, as every flop of the block takes
+the rising edge; the generator stops on any other kind of arc to
+``clk_core_out`` or any falling-edge clock-to-output.
+
+Bad inputs of the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast models against the slow corner fail, as before, and so does the
+late model given as the early one, since hold at the outputs is then taken
+from the late clock-to-output. A missing model fails before any session
+starts::
+
+   FAIL model: mac_input rx_data[0] setup differs by +20.94 ps; ... (fast models, slow corner)
+   FAIL model: egress_output eg0_rsp_data[0] hold differs by +29.39 ps; occupancy_output
+   occ_words[0] hold differs by +15.24 ps; apb_output apb_prdata[0] hold differs by +13.01 ps
+   (late model given as the early one)
+   FAIL model: build/h_model/handoff/kiensa_rde_slow_missing.lib not found
+
+Commands
+~~~~~~~~
+
+From the checkout. The SPEF and SDC steps ran once; the model and check
+steps ran once with the generator as it was ("first run" columns) and once
+as it is now. After the last edits to comments of ``write_liberty.tcl``
+the model step ran again (2 min 11 s) and wrote the four models and the
+flat figures byte for byte as before. ``finish_liberty.py``, changed after
+that in one error check, wrote the four models the same again when run by
+hand on that step's files::
+
+   make -f Makefile BUILD=build/pass1 HANDOFF_OUT=build/h_model/handoff HANDOFF_THREADS=2 -j2 \
+     build/h_model/handoff/kiensa_rde_slow.spef build/h_model/handoff/kiensa_rde_fast.spef
+   make -f Makefile BUILD=build/pass1 HANDOFF_OUT=build/h_model/handoff HANDOFF_THREADS=2 \
+     build/h_model/handoff/kiensa_rde_func.sdc
+   make -f Makefile BUILD=build/pass1 HANDOFF_OUT=build/h_model/handoff HANDOFF_THREADS=2 -j2 \
+     build/h_model/handoff/kiensa_rde_slow.lib build/h_model/handoff/kiensa_rde_slow_early.lib \
+     build/h_model/handoff/kiensa_rde_fast.lib build/h_model/handoff/kiensa_rde_fast_early.lib
+   make -f Makefile BUILD=build/pass1 HANDOFF_OUT=build/h_model/handoff HANDOFF_THREADS=2 handoff-check-model
+
+The bad inputs were run with the two model commands of ``handoff-cases``
+by hand, as the rest of that rule needs views not built here. The new
+models were not copied into ``handoff/``, and the shift mode still has no
+model.
 
 Bad inputs
 ----------

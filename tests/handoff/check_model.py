@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The timing model against the flat routed database, one probe port per port class."""
+"""The timing models against the flat routed database, one probe port per port class: setup
+from the late model, read with read_liberty -max, and hold from the early one, read with -min."""
 
 import argparse
 import os
@@ -72,7 +73,8 @@ def probes(log, view):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lib", required=True, help="timing model")
+    parser.add_argument("--lib", required=True, help="late timing model, read with read_liberty -max")
+    parser.add_argument("--early", required=True, help="early timing model, read with read_liberty -min")
     parser.add_argument("--corner", required=True, choices=["slow", "fast"], help="corner of the flat session")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--spef", required=True)
@@ -82,7 +84,7 @@ def main():
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for path in (arguments.lib, arguments.odb, arguments.spef, arguments.netlist):
+    for path in (arguments.lib, arguments.early, arguments.odb, arguments.spef, arguments.netlist):
         if not Path(path).is_file():
             fail(f"{path} not found")
     wrapper = out / "wrapper.v"
@@ -96,7 +98,8 @@ def main():
                       RETIME_SPEF=str(Path(arguments.spef).resolve())),
                  out / "flat.log")
     model = start(["sta", "-no_splash", "-exit", str(HERE / "retime.tcl")],
-                  dict(common, RETIME_LIB=str(Path(arguments.lib).resolve()), RETIME_WRAPPER=str(wrapper)),
+                  dict(common, RETIME_LIB=str(Path(arguments.lib).resolve()),
+                       RETIME_LIB_EARLY=str(Path(arguments.early).resolve()), RETIME_WRAPPER=str(wrapper)),
                   out / "model.log")
     for process, stream in (flat, model):
         try:
@@ -125,7 +128,8 @@ def main():
             if abs(difference) > BOUND_PS:
                 problems.append(f"{name} {port} {check} differs by {difference:+.2f} ps")
 
-    print(f"model {arguments.lib} against {arguments.odb}, {arguments.corner} corner, bound {BOUND_PS:g} ps")
+    print(f"model {arguments.lib} (setup) and {arguments.early} (hold) against {arguments.odb}, "
+          f"{arguments.corner} corner, bound {BOUND_PS:g} ps")
     for line in (out / "flat.log").read_text().splitlines():
         if line.startswith("FORWARD\t"):
             late, early = line.split("\t")[1:3]

@@ -15,7 +15,8 @@ proc worst_slack {port direction side} {
 }
 
 # DESIGN
-# The flat routed database, or the timing model inside a wrapper.
+# The flat routed database, or the timing models inside a wrapper: the late
+# one for setup and the early one for hold.
 if {[info exists ::env(RETIME_ODB)]} {
   read_db $::env(RETIME_ODB)
   handoff_read_liberty $::env(RETIME_CORNER)
@@ -25,8 +26,9 @@ if {[info exists ::env(RETIME_ODB)]} {
     -master_clock clk_core -divide_by 1 [get_ports clk_core_out]
   set view "flat database"
 } else {
-  handoff_require {RETIME_LIB RETIME_WRAPPER}
-  read_liberty $::env(RETIME_LIB)
+  handoff_require {RETIME_LIB RETIME_LIB_EARLY RETIME_WRAPPER}
+  read_liberty -max $::env(RETIME_LIB)
+  read_liberty -min $::env(RETIME_LIB_EARLY)
   read_verilog $::env(RETIME_WRAPPER)
   link_design kiensa_rde_wrapper
   create_clock -name clk_core_out -period 960 [get_pins u_block/clk_core_out]

@@ -150,17 +150,6 @@ proc eco_cell { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc eco_net_terms { net } {
-  set terms {}
-  foreach iterm [$net getITerms] {
-    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend terms [$bterm getName]
-  }
-  return [lsort $terms]
-}
-
 set ::eco_start [clock seconds]
 
 # DATABASE
@@ -213,12 +202,6 @@ set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [eco_cell $inst]
 }
-set terms {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set terms [$net getName] [eco_net_terms $net]
-  }
-}
 
 repair_design_helper
 eco_mark repair_design
@@ -256,44 +239,25 @@ check_placement -verbose
 eco_mark placement
 
 # CHANGED NETS
-# A net loses its wires when its pins changed or one of its cells is new,
-# resized or moved.
-set changed {}
+# Every signal wire is removed and the whole block is routed again from its
+# guides. Routing only the changed nets around the old wires stopped in the
+# router's connectivity check on 9,620 untouched nets, after it reported
+# zero-length segments in the wires that it read back.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $cells $name] } {
-    dict set changed $name 1
-  } elseif { [dict get $cells $name] != [eco_cell $inst] } {
-    dict set changed $name 1
+  if { ![dict exists $cells $name] || [dict get $cells $name] != [eco_cell $inst] } {
+    incr changed
   }
 }
 set rerouted 0
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" } {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr { ![dict exists $terms $name] || [dict get $terms $name] != [eco_net_terms $net] }]
-  if { !$dirty } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $changed [[$iterm getInst] getName]] } {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if { $dirty } {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-set unrouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
-    incr unrouted
-  }
-}
-utl::info FLW 970 "[dict size $changed] cells changed or added, wires of $rerouted more nets removed, $unrouted nets to route."
+utl::info FLW 970 "$changed cells changed or added, wires of $rerouted nets removed."
 
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt

@@ -21,16 +21,20 @@ second pass         cts     +0.5     n/a      -56.4 (2) n/a     n/a    n/a     1
 second pass         grt (6) n/a      n/a      -72.8 (2) 0       n/a    n/a     n/a       n/a         140 min    n/a
 third pass          cts     -0.4     -0.001   +4.1 (2)  n/a     n/a    133,121 14,084    112 (3)     40 min     3.5 GB
 third pass          grt     +0.08    0.000    +15.0 (2) 0       n/a    n/a     15,665    n/a         66 min     5.7 GB
+third pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         76 min     26.3 GB
+third pass (7)      signoff -179     -8.95    -13.5     0       0 (5)  137,772 18,183    176 (8)     45 min     13.2 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 (1) Sum of the stage logs from synthesis to detailed placement, 4 threads.
 (2) Flow figure with its 15 ps hold margin, both corners loaded. (3) Spread
 of ``clk_core`` at SS over every register and SRAM clock pin (``make clock-
 tree``, placement parasitics); the first two from the tree's own figures
-(286 to 463 and 296 to 410 ps). (4) Router markers after 64 iterations. (5)
+(286 to 463 and 296 to 410 ps). (4) Router markers at the end of detailed route (64 iterations on the first pass, 17 on the third). (5)
 Sign-off DRC markers in judged rules. (6) Stopped in the repair after global
 route, whose hold repair had run 140 minutes at -72.8 ps; the third pass
-took its place.
+took its place. (7) The detailed route through the final stage without the
+ECO stage, in a scratch build folder. (8) As (3), on the routed and
+extracted tree.
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

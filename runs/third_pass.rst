@@ -53,10 +53,138 @@ peak memory                         n/a            5.7 GB
 was stopped.
 
 No overflow, setup met and hold met at the margin on global-route
-parasitics, so the pass is ready for detailed route. Detailed route (114
-minutes and 29 GB on the first pass) did not fit in the time left, so it,
-the ECO round, the final stage and the sign-off run are the next work;
-``build/`` holds the saved ``5_1_grt.odb``.
+parasitics, so the pass went on to detailed route.
 
-Not checked on this pass: anything after global route, and in particular
-power, IR drop, DRC and LVS.
+Detailed route
+--------------
+
+``make route`` ran at 8 threads, beside a rebuild of the same stages in a
+clean clone (below). The router converged in 17 iterations, without the
+trunk markers of the first pass, whose trunk was double width::
+
+   [INFO DRT-0199]   Number of violations = 72187.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1574.      (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 16)
+   Total wire length = 1458958 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+========================== ============== ==============
+detailed route             first pass     third pass
+========================== ============== ==============
+iterations                 64             17
+router markers at the end  27             0
+wire length                n/a            1,458,958 um
+time, 8 threads            114 min        76 min
+peak memory                29 GB          26.3 GB
+========================== ============== ==============
+
+Extracted, the routed database misses setup at SS where global route met
+it. The worst path ends on a single-load net whose ``INVx1`` drives 44.7 fF
+with a 582 ps slew. We take the coupling capacitance that extraction adds
+and the global-route estimate leaves out to be the cause; the two were not
+compared net by net::
+
+   slow setup WNS (ps)              -179.4
+   slow setup TNS (ps)             -8961.9
+   slow slew violators                2448
+   fast hold WNS (ps)                -13.5
+   setup endpoints failing 446, hold endpoints failing 15 (all corners)
+
+These figures are the ECO stage's report before repair
+(``5_4_eco_before.rpt``), which is what the ECO stage exists for.
+
+Sign-off without the ECO
+------------------------
+
+While the ECO stage was being mended, the detailed route went through the
+flow's final stage unchanged (``6_final`` of a scratch build folder) and
+through a whole ``signoff run`` at 6 jobs, 45 minutes and 13.2 GB at most
+in one process. It ended in SIGNOFF FAIL, but it is the first sign-off
+run in which every check read the final netlist:
+
+===================================== =======================================================
+check                                 result
+===================================== =======================================================
+rtl, equiv, gatesim, power,           pass (failed only on their pending rows from the first
+parasitics, clocks, drc, routing      pass, which are removed since)
+lvs, grid, macros, placement, sdc,    pass
+constrained, exceptions, corners,
+bench, coverage, mutants, goals
+structure                             18 unread inputs (``apb_pwdata[31:16]``,
+                                      ``apb_pstrb[3:2]``), listed under ``[[allow]]`` since
+crossings                             392 crossings with no entry; the entries were written
+                                      from its drafts and pass in a run of that check alone
+electrical                            slew over 320 ps on 2,448 pins at SS, capacitance on 7
+slack                                 setup -179.4 ps at SS (443 endpoints), hold -13.5 ps at
+                                      FF (4 endpoints), shift removal -26.6 ps and shift
+                                      output hold -20.0 ps
+ir                                    VDD 11.44% (80.1 mV), VSS 5.71% (40.0 mV) against 3%
+===================================== =======================================================
+
+The project's checks on the same database: ``make scan-shift`` passes
+(23,167 scan flops in 16 chains shift and capture on the final netlist),
+``make vdda-drop`` passes (0.197%), ``make slvt`` and ``make
+check-floorplan`` pass (53.3% utilization), and ``make clock-tree`` fails
+on insertion (max 532.1 ps, mean 430.0 ps) and spread (175.7 ps; 159.5 ps
+over registers alone) on the extracted tree. ``clk_core_out`` lies +10.5 ps
+from the egress flops' mean. The clock check first stopped on 2,387
+drivers without parasitics; every one drives a net without a load, and the
+check now counts only loaded nets (a SPEF of another database still fails
+it, with 3,984 partly annotated drivers).
+
+The drop is spread over the whole core rather than around a few cells. In
+50 um squares the mean VDD drop is 2.2 to 6.7% and the worst 2.7 to 11.4%,
+with the worst squares over the scanner and lanes in the north-west and in
+the middle of the ring block. The workload draws 200 mW, of which 117 mW
+is in the macros: the limits' macro powers (4 mW a ring macro, 1.5 mW a
+FIFO macro) are added to what the macros' Liberty gives (2.9 and 5.0 mW),
+so the IR analysis sees more macro power than the requirements state.
+The grid from M1 to M7 needs more metal; the power grid is part of the
+floorplan stage, so the change waits for a full pass.
+
+ECO stage
+---------
+
+``make eco`` reads the detailed route, extracts it, repairs slew,
+capacitance, setup and hold against the extracted parasitics of both
+corners, legalizes the changed cells around locked ones and routes again.
+Its first three trials failed, each for a reason of its own:
+
+* Routing only the changed nets around the old wires stopped in the
+  router's connectivity check. The router first reported zero-length
+  segments in wires that it read back (``Error2: bp.y() >= ep.y()``), then
+  ``checkConnectivity break`` on 9,620 nets that repair had not touched.
+  The stage now removes every signal wire and routes the block again from
+  its guides.
+* The next run was killed by the kernel's out-of-memory handler 19
+  minutes into detailed route (21.9 GB), while a sign-off run of the same
+  database without the ECO compiled its benches beside it. Nothing else
+  heavy runs beside the ECO route since.
+* One run used the detailed-routing parasitics source for repair and one
+  the global-routing source. Both found the same work (289 slew and 21
+  capacitance violations, about 160 setup endpoints), so the global-route
+  source stays, which gives the nets that repair changes an estimate.
+
+Repair in the ECO, on the extracted parasitics:
+
+::
+
+   [INFO RSZ-0034] Found 289 slew violations.
+   [INFO RSZ-0038] Inserted 412 buffers in 299 nets.
+   [INFO RSZ-0094] Found 159 endpoints with setup violations.
+       final | ... |    0.157 | ... | u_scanner.u_next_icg.u_cell/ENA
+   [INFO RSZ-0046] Found 581 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 293 hold buffers.
+
+The report before repair counts 2,448 slew violators at SS against the 289
+that repair finds. The report lists pins and repair counts nets, which we
+take to be the difference; it was not checked net by net.
+
+Clean rebuild
+-------------
+
+A clean clone of commit ``b13773b`` with an empty build folder ran ``make
+grt`` at 8 threads. Its databases after floorplan, global placement,
+detailed placement and the tree carry the same SHA-1 as this pass's
+(``2b11f2a9``, ``cea71b80``, ``0a05f60c``, ``d8942060``), so the stages
+rebuild exactly from committed files.

@@ -161,18 +161,44 @@ proc measure {} {
     }
 
     # A SPEF of another netlist reads without error, so coverage is checked.
+    # Drivers of nets without a load (the tree's dummy loads, open outputs)
+    # carry no parasitics and are counted apart.
     set handle [file tempfile annotation]
     close $handle
-    report_parasitic_annotation > $annotation
+    report_parasitic_annotation -report_unannotated > $annotation
     set handle [open $annotation]
     set text [read $handle]
     close $handle
     file delete $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
       stop parasitics "no annotation report after reading $spef_file"
     }
-    if {$unannotated > 0} {
-      stop parasitics "$unannotated drivers have no parasitics from $spef_file"
+    if {$partial > 0} {
+      stop parasitics "$partial drivers have partial parasitics from $spef_file"
+    }
+    set block [ord::get_db_block]
+    set loaded 0
+    set listed 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+      }
+      incr listed
+      set term [expr {[string first / $name] >= 0 ? [$block findITerm $name] : [$block findBTerm $name]}]
+      if {$term eq "NULL"} {
+        stop parasitics "unannotated driver $name is not in the database"
+      }
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr loaded
+      }
+    }
+    if {$listed != $unannotated} {
+      stop parasitics "$unannotated unannotated drivers reported, $listed listed"
+    }
+    if {$loaded > 0} {
+      stop parasitics "$loaded loaded drivers have no parasitics from $spef_file"
     }
     set parasitics SPEF
   } else {

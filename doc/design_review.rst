@@ -116,31 +116,56 @@ First-pass review
 -----------------
 
 The first routed pass (flow of ``cb4d6ea``) and its records were read by a
-reader who had not built them. No flow was run in that review.
+reader who had not built them. No flow was run in that review. The rows
+give the state after the third pass's sign-off run (``runs/third_pass.rst``).
 
 ===== ======== =================================================== ============================================= ==============================
 id    severity failing case                                        fix                                           covered by
 ===== ======== =================================================== ============================================= ==============================
 F1    serious  The tree is built without latency balancing, so     Crash traced to a tool fault on a root net    ``make clock-tree`` (spread),
                ``clk_core`` spreads 286 to 463 ps and needs 17,000 driven by a macro pin of clock use; the tree  runs table,
-               hold buffers                                        is built balanced since. Open: spread 112 ps  ``runs/clock_tree_balanced.rst``
-                                                                   (78 over registers) against 40
+               hold buffers                                        is built balanced since. Open: routed spread  ``runs/clock_tree_balanced.rst``
+                                                                   176 ps (160 over registers) against 40
 F2    serious  Insertion 410 ps at SS against 350                  Trunk and taps tried and slower than the      ``make clock-tree``
-                                                                   builder's own root; 402 ps. Open
-F3    serious  Nothing repaired after global or detailed route     Repair after global route restored (third     sign-off slack and electrical
-                                                                   pass: setup and hold met after it). ECO stage
-                                                                   after detailed route not yet in. Open
-F4    serious  Seven checks could not read the final netlist       Fanout nets renamed (``flow/fanout.tcl``);    sign-off ir, ``make vdda-drop``
-                                                                   not yet on a routed database. Open
+                                                                   builder's own root. Open: 402 ps on placement
+                                                                   parasitics, 532 ps routed and extracted
+F3    serious  Nothing repaired after global or detailed route     Repair after global route, then ``make eco``  sign-off slack and electrical,
+                                                                   on the extracted routed database, routed      ``runs/third_pass.rst``
+                                                                   again from its guides. One round took setup
+                                                                   at SS from -179 to -41 ps and slew pins from
+                                                                   2,448 to 155, with hold met at both corners.
+                                                                   Open: a second round
+F4    serious  Seven checks could not read the final netlist       Fanout nets renamed (``flow/fanout.tcl``). On sign-off rtl, equiv, gatesim,
+                                                                   the third pass every check reads the final    power, ir; ``make scan-shift``
+                                                                   netlist, and ``make scan-shift`` passes on it
 F5    serious  The double-width trunk is illegal on M5 to M7       Double spacing only, on the first five clock  sign-off drc and routing
-                                                                   stages
-F6    serious  ``make signoff`` never ran from a clean checkout    Not yet run. Open                             the release run
+                                                                   stages. Third pass: no router marker and no
+                                                                   judged DRC marker
+F6    serious  ``make signoff`` never ran from a clean checkout    A clean clone rebuilt the third pass through  the release run
+                                                                   global route with the same tree database; its
+                                                                   detailed route and sign-off did not fit the
+                                                                   session. Open
 F7    minor    Long records and one-record frames below line rate  Listed as limits                              bench figures ``line_rate_*``
 F8    serious  Detailed route took 114 minutes and 29 GB, so a     Every stage restarts from its saved database; runs table (time, memory)
-               pass and its sign-off run do not fit one session    times and memory go into the runs table
+               pass and its sign-off run do not fit one session    third pass route 76 min and 26.3 GB; times
+                                                                   and memory in the runs table
 F9    minor    Hold buffer count is a symptom of the tree          Count and spread recorded for every tree;     runs table
                                                                    scan chains ordered by leaf and SRAM clocks
                                                                    set ahead of their flops on the timed tree
-F10   minor    The flow's outline comment derives from ``LANES`` = Derived from the frozen RTL's placement        ``runs/outline.rst``
+F10   minor    The flow's outline comment derives from ``LANES`` = Derived from the frozen RTL's placement       ``runs/outline.rst``
                2 estimates
+F11   serious  Port skew 64 ps against 48 ps on the core reset     The frozen RTL changed this path. On the      sign-off clocks
+               synchronizer that drove ``eg*_req_ready``           third pass the sign-off clocks check passes
+F12   serious  Static IR drop never measured                       Measured on the third pass: VDD 11.4% and VSS sign-off ir, ``make
+                                                                   5.7% against 3%, VDDA 0.2% against 2%. The    vdda-drop``
+                                                                   drop is spread over the whole core (mean
+                                                                   3.6%), so the grid below M8 needs more metal.
+                                                                   Open
+F13   serious  Shift-mode removal of ``rst_n`` at the counter      Open: the flow's repair needs the shift       sign-off slack
+               reset synchronizers and output hold of              mode's port constraints
+               ``clk_core_out`` miss by 20 to 27 ps; the flow
+               repairs function mode only
+F14   serious  The ECO's route leaves 27 M2 pieces of the database Not traced yet. Open                          sign-off lvs
+               out of the GDS, so sign-off lvs fails on gds/wires;
+               the route stage's database passed
 ===== ======== =================================================== ============================================= ==============================

@@ -25,16 +25,28 @@ third pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n
 third pass (7)      signoff -179     -8.95    -13.5     0       0 (5)  137,772 18,183    176 (8)     45 min     13.2 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
+Notes:
+
 (1) Sum of the stage logs from synthesis to detailed placement, 4 threads.
-(2) Flow figure with its 15 ps hold margin, both corners loaded. (3) Spread
-of ``clk_core`` at SS over every register and SRAM clock pin (``make clock-
-tree``, placement parasitics); the first two from the tree's own figures
-(286 to 463 and 296 to 410 ps). (4) Router markers at the end of detailed route (64 iterations on the first pass, 17 on the third). (5)
-Sign-off DRC markers in judged rules. (6) Stopped in the repair after global
-route, whose hold repair had run 140 minutes at -72.8 ps; the third pass
-took its place. (7) The detailed route through the final stage without the
-ECO stage, in a scratch build folder. (8) As (3), on the routed and
-extracted tree.
+
+(2) Flow figure with its 15 ps hold margin, both corners loaded.
+
+(3) Spread of ``clk_core`` at SS over every register and SRAM clock pin
+    (``make clock-tree``, placement parasitics); the first two from the
+    tree's own figures (286 to 463 and 296 to 410 ps).
+
+(4) Router markers at the end of detailed route (64 iterations on the
+    first pass, 17 on the third).
+
+(5) Sign-off DRC markers in judged rules.
+
+(6) Stopped in the repair after global route, whose hold repair had run
+    140 minutes at -72.8 ps; the third pass took its place.
+
+(7) The detailed route through the final stage without the ECO stage, in
+    a scratch build folder.
+
+(8) As (3), on the routed and extracted tree.
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

@@ -1,5 +1,46 @@
-Hand-off views of the first full pass
-=====================================
+Hand-off views
+==============
+
+Third pass
+----------
+
+``make handoff-views`` ran on the third pass's final database (flow of
+``7ac854c``, after the ECO round) with four jobs of two threads in 6
+minutes, and ``make handoff-update`` copied the LEF, both Liberty pairs,
+both SDCs and the pictures into ``handoff/``. ``make handoff-checks`` then
+ran beside the sign-off run:
+
+=================== ======================================================
+check               result
+=================== ======================================================
+abstract            PASS: 375.84 x 187.92 um, 1,264 signal pins for 1,264
+                    port bits, supply pins VDD VSS VDDA VSSA
+timing model        PASS at both corners: every probe within 1.52 ps of the
+                    flat database (largest: egress output setup)
+netlists            PASS: 138,773 cells without and 349,102 with the
+                    physical-only cells; Yosys and Verilator read both
+constraints         PASS in both modes, after the check was changed to
+                    count only loaded drivers without parasitics (2,387
+                    drivers of nets without a load have none)
+pin order           PASS: 523 ingress pins in MAC byte order, 618 egress
+                    pins against ``flow/pin_order.tsv``
+=================== ======================================================
+
+The constraints check first failed on those 2,387 drivers, every one on a
+net without a load (the clock trees' dummy loads and open outputs). Given
+the first pass's SPEF with the third pass's netlist, the changed check
+still fails, on 1,991,673 warnings while reading that SPEF and on
+18,575 loaded drivers without parasitics.
+
+::
+
+   egress_output     eg0_rsp_data[0]  setup flat    348.34 model    349.86 difference   +1.52 ps
+   egress_output     eg0_rsp_data[0]  hold  flat    102.96 model    101.60 difference   -1.36 ps
+   PASS model: 12 slacks within 5 ps of the flat database       (slow corner)
+   PASS model: 12 slacks within 5 ps of the flat database       (fast corner)
+
+The sections below record the first full pass's views, on which the
+scripts were first run.
 
 ``make handoff`` was run on a copy of the first full pass's final files
 (``6_final.odb``, ``.v``, ``.spef``, ``.gds``, flow of commit ``cb4d6ea``),

@@ -180,6 +180,37 @@ The report before repair counts 2,448 slew violators at SS against the 289
 that repair finds. The report lists pins and repair counts nets, which we
 take to be the difference; it was not checked net by net.
 
+The fourth run went through. It removed the wires of 137,647 nets and
+routed the block again from its guides at 8 threads (22 iterations, no
+marker left), and took 92 minutes in all with a peak of 32.8 GB, of which
+the route is about 70 minutes. Its report after the route extracts the
+result again (``5_4_eco_after.rpt``)::
+
+                                     after       before
+   slow setup WNS (ps)               -40.9       -179.4
+   slow setup TNS (ps)             -1547.4      -8961.9
+   slow slew violators                 155         2448
+   slow worst slew slack (ps)       -33.82      -369.34
+   slow cap violators                    1            7
+   fast hold WNS (ps)                  9.4        -13.5
+   fast hold TNS (ps)                  0.0        -95.5
+   fast slew violators                   3          314
+   fast cap violators                    2           10
+   setup endpoints failing 100, hold endpoints failing 0 (all corners)
+
+   g_ring[2].u_ring.u_mem.u_macro/addr_in[2] (fakeram7_64x256) 1220.79 1261.69  -40.90 (VIOLATED)
+   g_ring[2].u_ring.spec_tail[6]_reg/D (SDFHx1_ASAP7_75t_L) 1328.66 1365.08  -36.42 (VIOLATED)
+   g_ring[3].u_ring.u_mem.u_macro/addr_in[3] (fakeram7_64x256) 1221.08 1250.66  -29.58 (VIOLATED)
+   g_ring[2].u_ring.stage_data[180]_reg/D (SDFHx1_ASAP7_75t_L) 1296.73 1325.04  -28.31 (VIOLATED)
+
+One round took setup from -179 ps to -41 ps and the slew pins from 2,448
+to 155. What is left lies in the ring channel of rings 2 and 3. Repair
+judged the nets that it changed by their global-route estimate, and the
+route from scratch moved every other wire too; we take these two to be why
+the extracted result falls short of the repair's own +0.16 ps, which was
+not traced path by path. A second round on this database is the next
+step; it did not fit in the session.
+
 Clean rebuild
 -------------
 

@@ -67,8 +67,11 @@ def main():
 
     unannotated = re.search(r"Found (\d+) unannotated drivers", output)
     partial = re.search(r"Found (\d+) partially unannotated drivers", output)
-    if not unannotated or not partial:
+    loaded = re.search(r"unannotated drivers listed (\d+), with loads (\d+)", output)
+    if not unannotated or not partial or not loaded:
         fail(name, f"no annotation report; see {arguments.log}")
+    if loaded[1] != unannotated[1]:
+        fail(name, f"{unannotated[1]} unannotated drivers reported, {loaded[1]} listed; see {arguments.log}")
 
     problems = []
     counts = []
@@ -79,14 +82,15 @@ def main():
             first = next(line for line in kept if any(kind in line for kind in found[phase]))
             problems.append(f"{total} warnings reading the {phase} "
                             f"({', '.join(f'{kind} x{count}' for kind, count in found[phase].items())}), first: {first}")
-    if int(unannotated[1]) or int(partial[1]):
-        problems.append(f"{unannotated[1]} drivers without and {partial[1]} with partial parasitics")
+    if int(loaded[2]) or int(partial[1]):
+        problems.append(f"{loaded[2]} loaded drivers without and {partial[1]} with partial parasitics")
 
     summary = (f"{Path(arguments.netlist).name}, {Path(arguments.spef).name}, {Path(arguments.sdc).name}: "
                f"warnings {', '.join(counts)}")
     if problems:
         fail(name, summary + "; " + "; ".join(problems) + f"; see {arguments.log}")
-    print(f"PASS constraints/{name}: {summary} load without a warning, every driver annotated")
+    print(f"PASS constraints/{name}: {summary} load without a warning, every loaded driver annotated "
+          f"({unannotated[1]} drivers of nets without a load have none)")
 
 
 if __name__ == "__main__":

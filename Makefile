@@ -202,7 +202,7 @@ pin-order:
 	mv $(WORK)/pin_order.tsv flow/pin_order.tsv
 
 print-hashes:
-	@echo "synth $(H_SYNTH) floorplan $(H_FLOOR) gpl $(H_GPL) place $(H_PLACE) cts $(H_CTS) grt $(H_GRT) route $(H_ROUTE) final $(H_FINAL)"
+	@echo "synth $(H_SYNTH) floorplan $(H_FLOOR) gpl $(H_GPL) place $(H_PLACE) cts $(H_CTS) grt $(H_GRT) route $(H_ROUTE) eco $(H_ECO) final $(H_FINAL)"
 
 clean:
 	rm -rf $(WORK)/stamps/$(VARIANT) $(WORK)/results/asap7/kiensa_rde/$(VARIANT) \

@@ -139,8 +139,9 @@ F4    serious  Seven checks could not read the final netlist       Fanout nets r
                                                                    the third pass every check reads the final    power, ir; ``make scan-shift``
                                                                    netlist, and ``make scan-shift`` passes on it
 F5    serious  The double-width trunk is illegal on M5 to M7       Double spacing only, on the first five clock  sign-off drc and routing
-                                                                   stages. Third pass: no router marker and no
-                                                                   judged DRC marker
+                                                                   stages. Third pass: no router marker, and no
+                                                                   judged DRC marker on the route stage's
+                                                                   database
 F6    serious  ``make signoff`` never ran from a clean checkout    A clean clone rebuilt the third pass through  the release run
                                                                    global route with the same tree database; its
                                                                    detailed route and sign-off did not fit the
@@ -165,7 +166,9 @@ F13   serious  Shift-mode removal of ``rst_n`` at the counter      Open: the flo
                reset synchronizers and output hold of              mode's port constraints
                ``clk_core_out`` miss by 20 to 27 ps; the flow
                repairs function mode only
-F14   serious  The ECO's route leaves 27 M2 pieces of the database Not traced yet. Open                          sign-off lvs
-               out of the GDS, so sign-off lvs fails on gds/wires;
-               the route stage's database passed
+F14   serious  The ECO's route breaks six judged DRC rules on M2,  The ECO extracted the block and then wrote    sign-off routing, drc and lvs
+               M3, M4 and V1 (42,816 V1 enclosure markers among    its database, and extraction drops the
+               them) and leaves 27 M2 pieces of the database out   router's patch wires (the routing check's
+               of the GDS, so sign-off routing, drc and lvs fail;  note). The stage now writes first; its rerun
+               the route stage's database passed all three         had not ended. Open
 ===== ======== =================================================== ============================================= ==============================

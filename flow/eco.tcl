@@ -340,10 +340,12 @@ if { $floating > 0 } {
 eco_mark fill
 
 # RESULT
-eco_extract
-eco_report after $before
-eco_mark report_after
-
+# The database is written ahead of the extraction, which drops the
+# router's patch wires from it.
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 eco_mark write
+
+eco_extract
+eco_report after $before
+eco_mark report_after

@@ -23,6 +23,9 @@ third pass          cts     -0.4     -0.001   +4.1 (2)  n/a     n/a    133,121 1
 third pass          grt     +0.08    0.000    +15.0 (2) 0       n/a    n/a     15,665    n/a         66 min     5.7 GB
 third pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         76 min     26.3 GB
 third pass (7)      signoff -179     -8.95    -13.5     0       0 (5)  137,772 18,183    176 (8)     45 min     13.2 GB
+third pass          eco     -40.9    -1.55    +9.4      0       0 (4)  138,755 18,736    n/a         92 min     32.8 GB
+third pass          final   n/a      n/a      n/a       n/a     n/a    138,755 n/a       n/a         7 min      6.1 GB
+third pass          signoff -40.9    -1.55    +9.4      0       50,020 138,755 18,736    175 (8)     52 min     13.5 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -38,7 +41,8 @@ Notes:
 (4) Router markers at the end of detailed route (64 iterations on the
     first pass, 17 on the third).
 
-(5) Sign-off DRC markers in judged rules.
+(5) Sign-off DRC markers in judged rules. The 50,020 of the last run come
+    from the ECO's lost patch wires (``third_pass.rst``).
 
 (6) Stopped in the repair after global route, whose hold repair had run
     140 minutes at -72.8 ps; the third pass took its place.

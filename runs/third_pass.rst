@@ -211,11 +211,68 @@ the extracted result falls short of the repair's own +0.16 ps, which was
 not traced path by path. A second round on this database is the next
 step; it did not fit in the session.
 
+Sign-off of the final database
+------------------------------
+
+``make final`` (7 minutes) wrote the final database, netlist, SPEF and GDS
+from the ECO's database. The hand-off views were rebuilt and copied into
+``handoff/``, and then ``signoff run`` ran at 8 jobs (52 minutes, 13.5 GB
+at most in one process) beside the project's checks::
+
+   SIGNOFF FAIL kiensa_rde (not signed off): 23 passed; failed: routing, drc, lvs;
+   open: ir, slack, electrical, record; not applicable: frozen, antenna, levels, faults
+
+=================== ============================================================
+check               result
+=================== ============================================================
+slack               setup -40.9 ps at SS (100 endpoints, TNS -1.55 ns); hold
+                    +9.4 ps at FF and +15.1 ps at SS; shift removal -24.0 ps
+                    (``rst_n`` at ``u_rst_core_cnt``) and output hold -18.7 ps
+                    (``clk_core_out``)
+electrical          slew over 320 ps on 155 pins at SS (worst 353.8 ps), 3 at
+                    TT and FF; capacitance on 1 to 2 pins (worst 25.2 fF)
+ir                  VDD 11.46% (80.2 mV), VSS 5.71%; VDDA 0.197% (``make
+                    vdda-drop``)
+clocks              pass, clock-pin slew at most 31.8 ps
+routing             72,938 router-check markers
+drc                 50,020 markers in six judged rules (M2.S.2, M2.S.6,
+                    M3.S.6, M4.S.2, V1.M2.EN.2, V1.S.3)
+lvs                 27 M2 pieces of the database missing from the GDS
+every other check   pass, crossings included
+=================== ============================================================
+
+The routing check's own note names the cause of the last three::
+
+   note: no wire has a patch: extract_parasitics drops them, so write the database
+   and the DEF before it
+
+The ECO stage extracted the routed block for its report after the route
+and wrote its database afterwards, so the router's patch wires were lost.
+The route stage's database, which no extraction touched before it was
+written, passed all three. The stage now writes its database ahead of the
+extraction. A rerun of ``make eco`` and ``make final`` with that change was
+started at the end of the session and had not ended when this record was
+written. The same loss may be why routing only the changed nets broke: the
+first extraction had already taken the patches off the old wires.
+
+The project's checks on the same database: ``make scan-shift``, ``make
+slvt`` (4.01% of 138,755 cells), ``make check-floorplan`` (53.5%), ``make
+latency``, ``make xcheck`` and ``make vdda-drop`` pass; ``make clock-tree``
+fails on insertion (531.9 ps, mean 429.1 ps) and spread (175.4 ps, 159.9
+ps over registers alone), with ``clk_core_out`` +10.1 ps from the egress
+flops. All five hand-off checks pass (``handoff.rst``).
+
 Clean rebuild
 -------------
 
 A clean clone of commit ``b13773b`` with an empty build folder ran ``make
 grt`` at 8 threads. Its databases after floorplan, global placement,
 detailed placement and the tree carry the same SHA-1 as this pass's
-(``2b11f2a9``, ``cea71b80``, ``0a05f60c``, ``d8942060``), so the stages
-rebuild exactly from committed files.
+(``2b11f2a9``, ``cea71b80``, ``0a05f60c``, ``d8942060``), and so does
+``4_cts.odb`` after the repair session, so those stages rebuild exactly
+from committed files. After global route the repair figures are the same
+(1,146 setup and 1,417 hold endpoints, 1,581 hold buffers, +0.075 ps), but
+``5_1_grt.odb`` differs in its bytes; where was not traced. The clone's
+``make grt`` took 2 h 22 min beside this pass's runs. Its detailed route
+and sign-off did not fit in the session, so ``make signoff`` from a clean
+checkout has still not run end to end.

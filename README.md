@@ -49,7 +49,7 @@ database of commit `cb4d6ea`, before the freeze.
 | --- | --- | --- | --- |
 | line rate, records of 48 / `LANES` bytes and more | 100% | 100% at 48 B over eight rings | `signoff` bench, `line_rate_pct`, third pass |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, third pass |
-| FIFO read to ring occupancy | 14 cycles | 12 idle, at line rate and with 16-byte records; 14 for a 1 KB record behind a backlog | `make latency`, third pass |
+| FIFO read to ring occupancy | 14 cycles | 12 idle, at line rate and with 16-byte records; 14 for a 1 KB record behind a backlog | `make latency`, commit `5014e7e`; its 8 runs pass again beside the third pass's sign-off |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup -40.9 ps at SS (100 endpoints, TNS -1.55 ns; -179.4 ps before the ECO); hold +9.4 ps at FF | `signoff` slack, third pass |
 | shift mode, SS | hold met | removal -24.0 ps (`rst_n` at the counter reset synchronizers), output hold -18.7 ps (`clk_core_out`); setup met | `signoff` slack, third pass |
 | slew and capacitance | 320 ps, Liberty limits | slew over 320 ps on 155 pins at SS (worst 353.8 ps) and 3 at TT and FF; capacitance over the limit on 1 to 2 pins (worst 25.2 fF against 23.0); 2,448 slew pins before the ECO | `signoff` electrical, third pass |

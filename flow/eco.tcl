@@ -27,6 +27,32 @@ eco_mark constraints
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 15
 set ::env(SETUP_SLACK_MARGIN) 25
+
+# Estimates calibrated to extraction
+# Resizing a cell drops its nets' extracted parasitics for estimates. On the
+# third pass those estimates read the nets of the 99 failing paths short of
+# extraction (load 1.04 to 1.07 times, wire delay 1.17 times at the median,
+# the register's 38 fF output net 48.7 ps for 72 ps), so repair counted gains
+# that were never there. Signal layers are scaled to match.
+set resistance_scale 1.10
+set capacitance_scale 1.07
+set tech [ord::get_db_tech]
+set scene [lindex [sta::scenes] 0]
+for { set level 2 } { $level <= 7 } { incr level } {
+  set layer [$tech findRoutingLayer $level]
+  set resistance [est::layer_resistance $layer $scene]
+  set capacitance [est::layer_capacitance $layer $scene]
+  set_layer_rc -layer [$layer getName] \
+    -resistance [expr { $resistance * $resistance_scale / 1e9 }] \
+    -capacitance [expr { $capacitance * $capacitance_scale * 1e9 }]
+  foreach scene_check [sta::scenes] {
+    set ratio_r [expr { [est::layer_resistance $layer $scene_check] / $resistance }]
+    set ratio_c [expr { [est::layer_capacitance $layer $scene_check] / $capacitance }]
+    if { abs($ratio_r - $resistance_scale) > 1e-6 || abs($ratio_c - $capacitance_scale) > 1e-6 } {
+      utl::error FLW 982 "[$layer getName] scaled by $ratio_r and $ratio_c, not $resistance_scale and $capacitance_scale."
+    }
+  }
+}
 remove_fillers
 if { ![grt::have_routes] } {
   utl::error FLW 969 "5_3_fillcell.odb holds no complete set of global route guides."

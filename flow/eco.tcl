@@ -31,9 +31,10 @@ set ::env(SETUP_SLACK_MARGIN) 25
 # Estimates calibrated to extraction
 # Resizing a cell drops its nets' extracted parasitics for estimates. On the
 # third pass those estimates read the nets of the 99 failing paths short of
-# extraction (load 1.04 to 1.07 times, wire delay 1.17 times at the median,
-# the register's 38 fF output net 48.7 ps for 72 ps), so repair counted gains
-# that were never there. Signal layers are scaled to match.
+# extraction (median load 1.04 times, 1.08 over 10 fF, median wire delay
+# 1.19 times, a register's 38 fF output net 48.7 ps for 72 ps), so repair
+# counted gains that were never there (flow/trials/path_study.tcl). Signal
+# layers are scaled to match.
 set resistance_scale 1.10
 set capacitance_scale 1.07
 set tech [ord::get_db_tech]

@@ -80,4 +80,4 @@ Area is the frozen outline throughout: core 68,211 um2.
 Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 ``cts_lanes1.rst``, ``first_pass.rst``, ``outline.rst``,
 ``clock_tree_balanced.rst``, ``second_pass_grt.rst``, ``third_pass.rst``,
-``grid.rst``, ``handoff.rst``.
+``grid.rst``, ``handoff.rst``, ``estimates.rst``.

@@ -60,7 +60,6 @@ GPL_FILES   := flow/fanout.tcl flow/place.tcl $(SCAN_STITCH)
 PLACE_FILES := flow/place_repair.tcl
 ECO_SDC     := flow/sdc/kiensa_rde_eco.sdc
 ECO_FILES   := flow/eco.tcl flow/eco_lib.tcl flow/eco_extract.tcl $(ECO_SDC)
-GRT_FILES   := flow/route_pre.tcl
 CTS_FILES   := flow/backend.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_out.tcl flow/clock_sram.tcl \
                flow/scan/reorder.tcl flow/clock_repair.tcl
 
@@ -75,7 +74,7 @@ H_FLOOR := $(call stage_hash,$(FLOOR_FILES),$(H_SYNTH) $(DONT_USE_PHYS))
 H_GPL   := $(call stage_hash,$(GPL_FILES),$(H_FLOOR))
 H_PLACE := $(call stage_hash,$(PLACE_FILES),$(H_GPL))
 H_CTS   := $(call stage_hash,$(CTS_FILES),$(H_PLACE))
-H_GRT   := $(call stage_hash,$(GRT_FILES),$(H_CTS))
+H_GRT   := $(call stage_hash,,$(H_CTS))
 H_ROUTE := $(call stage_hash,,$(H_GRT))
 H_ECO   := $(call stage_hash,$(ECO_FILES),$(H_ROUTE))
 H_FINAL := $(call stage_hash,,$(H_ECO))
@@ -151,9 +150,8 @@ $(STAMPS)/cts.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 # GLOBAL ROUTE with repair and antenna repair
 $(STAMPS)/grt.$(H_GRT): $(STAMPS)/cts.$(H_CTS)
 	$(call restamp,grt route eco final)
-	$(call check_inputs,$(GRT_FILES))
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
-	$(ORFS_BACK) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(abspath flow/route_pre.tcl)
+	$(ORFS_BACK) do-5_1_grt
 	@touch $@
 
 # DETAILED ROUTE AND FILL

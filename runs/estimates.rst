@@ -64,8 +64,21 @@ Fix
      signal       1406171 um  M2 16.1%  M3 31.9%  M4 21.7%  M5 14.6%  M6 11.4%  M7 4.3%
 
   The tree is built on M5 estimates, and the insertion read 533.8 ps
-  extracted on the third pass. Global route now keeps clock nets on M4 to
-  M7 (``flow/route_pre.tcl``, commit ``598ae37``).
+  extracted on the third pass against 402.4 ps on placement parasitics.
+- We then kept clock nets on M4 to M7 at global route
+  (``set_routing_layers -clock M4-M7`` in a hook before it, commit
+  ``598ae37``) and ran the fourth pass's global route again from its tree,
+  3 threads. The router found the same 3,114 clock nets, and its first
+  congestion report matched the fourth pass's to the last track on every
+  layer (M2 547,371, M3 789,109, M4 445,571 and so on), so the range moved
+  no clock wire. We stopped the run and took the hook out again. We did not
+  read why the router ignores the range; the leaf nets, which carry most of
+  the clock wire, may fall outside it.
+- The clock's layer shares weigh out to about 33 ohm/um and 0.175 fF/um,
+  close to the platform's signal average (32.3 ohm/um, 0.173 fF/um) and far
+  from the M5 figure (19.3 ohm/um) that the tree is built with. The tree's
+  estimate, not the route, is the better place to correct this, in the
+  tree's own stage; it waits for the next pass from the tree.
 
 Not done: the spread between the gated staging branch and the free
 crossbar branch is left to the tree, and the scaling factors come from the

@@ -85,12 +85,43 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [eco_cell $inst]
 }
 
-repair_design_helper
+# Repair can stop with RSZ-0074 where the global route kept for a net
+# reaches fewer pins than the net has (fourth pass, net
+# fanout__014819__0_2_out, 8 of 9). That net is held with dont_touch and the
+# step runs again; held nets are listed and released after repair.
+set ::eco_held_nets {}
+proc eco_repair { step args } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { $step {*}$args } message]
+    set text [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]
+         || $attempt == 20 } {
+      utl::error FLW 983 "$step $args failed on attempt $attempt: $message"
+    }
+    set net [get_nets -quiet $name]
+    if { [llength $net] != 1 || $name in $::eco_held_nets } {
+      utl::error FLW 984 "RSZ-0074 names net $name, which cannot be held."
+    }
+    set_dont_touch $net
+    lappend ::eco_held_nets $name
+    utl::warn FLW 985 "Net $name has an incomplete global route; held and $step run again."
+  }
+}
+
+eco_repair repair_design_helper
 eco_mark repair_design
-repair_timing_helper -setup
+eco_repair repair_timing_helper -setup
 eco_mark repair_setup
-repair_timing_helper -hold
+eco_repair repair_timing_helper -hold
 eco_mark repair_hold
+foreach name $::eco_held_nets {
+  unset_dont_touch [get_nets $name]
+}
+utl::info FLW 986 "[llength $::eco_held_nets] nets held during repair: $::eco_held_nets"
 
 # LEGALIZATION
 # Only new and resized cells may move. Every other placed cell is locked for

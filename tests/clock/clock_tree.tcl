@@ -201,6 +201,14 @@ proc measure {} {
       stop parasitics "$loaded loaded drivers have no parasitics from $spef_file"
     }
     set parasitics SPEF
+  } elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) == 1} {
+    # Global route estimates, for a tree judged before detailed routing
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    if {![grt::have_routes]} {
+      stop parasitics "$odb_file holds no global route"
+    }
+    estimate_parasitics -global_routing
+    set parasitics "global route estimate"
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_wire_rc -clock -layer M5

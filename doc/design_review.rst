@@ -184,4 +184,20 @@ F14   serious  The ECO's route breaks six judged DRC rules on M2,  The ECO extra
                them) and leaves 27 M2 pieces of the database out   router's patch wires. Extraction now runs in
                of the GDS, so sign-off routing, drc and lvs fail;  sessions of its own; the second round's
                the route stage's database passed all three         database passes drc, lvs and routing
+F15   serious  The ECO met +25 ps of setup on its estimates and    Estimates on the nets that repair edits are   ``runs/estimates.rst``,
+               read -44.1 ps extracted (third pass)                scaled to extraction (resistance 1.10,        sign-off slack and electrical
+                                                                   capacitance 1.07), from a study of the 99
+                                                                   failing paths. Fourth pass: slew and
+                                                                   capacitance met everywhere, 35 failing setup
+                                                                   endpoints against 99, worst -45.1 ps. Open
+F16   serious  The tree's estimate puts clock wire on M5, but the  Global route layer range for clock nets       ``make clock-tree``
+               route lays 60% of it on M2 and M3, so insertion and tried (no effect, withdrawn). ``make
+               spread read 402 and 112 ps before routing and 534   clock-tree`` reads global route estimates,
+               and 176 ps extracted                                which give 526 and 163 ps on the fourth pass
+                                                                   (extracted third pass: 534 and 176). A tree
+                                                                   built with the routed layer shares is on
+                                                                   trial. Open
+F17   minor    The ECO stopped in repair with RSZ-0074 on a net    The named net is held with dont_touch and the ``runs/fourth_pass.rst``
+               whose kept global route misses one of its 9 pins    step runs again; held nets are listed and
+                                                                   released after repair
 ===== ======== =================================================== ============================================= ==============================

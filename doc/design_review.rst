@@ -117,8 +117,8 @@ First-pass review
 
 The first routed pass (flow of ``cb4d6ea``) and its records were read by a
 reader who had not built them. No flow was run in that review. The rows
-give the state after the sign-off run of the third pass's second ECO round
-(``runs/third_pass.rst``).
+give the state after the sign-off run of the fourth pass
+(``runs/fourth_pass.rst``).
 
 ===== ======== =================================================== ============================================= ==============================
 id    severity failing case                                        fix                                           covered by
@@ -126,18 +126,21 @@ id    severity failing case                                        fix          
 F1    serious  The tree is built without latency balancing, so     Crash traced to a tool fault on a root net    ``make clock-tree`` (spread),
                ``clk_core`` spreads 286 to 463 ps and needs 17,000 driven by a macro pin of clock use; the tree  runs table,
                hold buffers                                        is built balanced since. Open: routed spread  ``runs/clock_tree_balanced.rst``
-                                                                   176 ps (161 over registers) against 40
+                                                                   173 ps (161 over registers) against 40 on
+                                                                   the fourth pass
 F2    serious  Insertion 410 ps at SS against 350                  Trunk and taps tried and slower than the      ``make clock-tree``
-                                                                   builder's own root. Open: 402 ps on placement
-                                                                   parasitics, 534 ps routed and extracted
+                                                                   builder's own root. Open: fourth pass 397 ps
+                                                                   on placement estimates, 526 ps on global
+                                                                   route estimates, 537 ps routed and extracted
 F3    serious  Nothing repaired after global or detailed route     Repair after global route, then ``make eco``: sign-off slack and electrical,
                                                                    extraction and reports in sessions of their   ``runs/third_pass.rst``
                                                                    own, repair on the extracted routed database
                                                                    with margins (15% slew and capacitance, 25 ps
                                                                    setup), and a new route of the whole block.
-                                                                   The second round left two slew pins under 1
-                                                                   ps over and setup -44.1 ps at SS on 99
-                                                                   endpoints, hold met. Open: setup
+                                                                   The fourth pass's ECO, with estimates scaled
+                                                                   to extraction, left no slew or capacitance
+                                                                   miss and setup -45.1 ps at SS on 35
+                                                                   endpoints. Open: setup
 F4    serious  Seven checks could not read the final netlist       Fanout nets renamed (``flow/fanout.tcl``). On sign-off rtl, equiv, gatesim,
                                                                    the third pass every check reads the final    power, ir; ``make scan-shift``
                                                                    netlist, and ``make scan-shift`` passes on it
@@ -170,15 +173,16 @@ F12   serious  Static IR drop never measured                       Measured on t
                                                                    trials on its routed database found a rail
                                                                    above the ring macros without vias and the
                                                                    spread of bump current over the top mesh; the
-                                                                   grid now committed reads an estimated 1.8% on
-                                                                   VDD, and its fourth pass reached global route
-                                                                   without overflow. Open until it is signed off
+                                                                   grid now committed reads 1.69% on VDD, 1.60%
+                                                                   on VSS and 0.197% on VDDA in the fourth
+                                                                   pass's sign-off. Closed
 F13   serious  Shift-mode removal of ``rst_n`` at the counter      The ECO adds the shift mode's hold check on   sign-off slack
                reset synchronizers and output hold of              ``rst_n`` to the reset synchronizers and
                ``clk_core_out`` miss by 20 to 27 ps; the flow      repairs it; ``clk_core_out`` carries
                repairs function mode only                          ``scan_clk`` itself in shift and has a
-                                                                   written false path there. The second ECO
-                                                                   round's sign-off meets shift mode
+                                                                   written false path there. The fourth pass
+                                                                   meets removal; its output hold of
+                                                                   ``scan_out[0]`` misses by 4.1 ps at FF. Open
 F14   serious  The ECO's route breaks six judged DRC rules on M2,  The ECO extracted the block and then wrote    sign-off routing, drc and lvs
                M3, M4 and V1 (42,816 V1 enclosure markers among    its database, and extraction drops the
                them) and leaves 27 M2 pieces of the database out   router's patch wires. Extraction now runs in

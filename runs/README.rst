@@ -32,6 +32,11 @@ third pass (10)     final   n/a      n/a      n/a       n/a     n/a    139,696 n
 third pass (10)     signoff -44.1    -1.62    +7.3      0       0 (5)  139,696 18,753    176 (8)     47 min     n/a
 fourth pass         cts     n/a      n/a      n/a       n/a     n/a    n/a     12,919    87 (3)      71 min     3.0 GB
 fourth pass (11)    grt     +0.66    0.000    +15.0 (2) 0       n/a    135,905 16,261    86 (3)      65 min     5.7 GB
+fourth pass (12)    route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         50 min     30.0 GB
+fourth pass (13)    eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         10 min     n/a
+fourth pass (12)    eco     -45.1    -0.93    -3.8      0       0 (4)  138,444 17,165    n/a         85 min     35.0 GB
+fourth pass         final   n/a      n/a      n/a       n/a     n/a    138,444 n/a       n/a         8 min      6.5 GB
+fourth pass         signoff -45.1    -0.93    -4.1 (14) 0       0 (5)  138,444 17,165    173 (8)     46 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -71,13 +76,23 @@ Notes:
      ps after the tree (12,919 hold buffers) and 392.0 ps, 86.4 ps after
      global route, on placement parasitics.
 
+(12) 12 threads, in a worktree of commit ``c17a14a`` (route stage as in
+     ``f87b1a7``); ``fourth_pass.rst``.
+
+(13) Stopped in repair by RSZ-0074, a net whose kept global route misses
+     a pin (``fourth_pass.rst``).
+
+(14) Output hold of ``scan_out[0]`` in shift mode at FF; function-mode
+     hold +6.6 ps at FF.
+
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the
 balanced tree and the steps on the timed tree (``clock_tree_balanced.rst``);
-fourth, the third with the power grid of ``grid.rst`` (commit ``c99836f``).
+fourth, the third with the power grid of ``grid.rst`` (commit ``c99836f``)
+and, from the ECO on, estimates scaled to extraction (``estimates.rst``).
 Area is the frozen outline throughout: core 68,211 um2.
 
 Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 ``cts_lanes1.rst``, ``first_pass.rst``, ``outline.rst``,
 ``clock_tree_balanced.rst``, ``second_pass_grt.rst``, ``third_pass.rst``,
-``grid.rst``, ``handoff.rst``, ``estimates.rst``.
+``grid.rst``, ``handoff.rst``, ``estimates.rst``, ``fourth_pass.rst``.

@@ -82,3 +82,49 @@ ps behind a long wire, launched at 419.9 ps and captured at 347.2 ps, so
 ``scan_out[0]`` port in the flow's constraints (-3.8 ps at FF, 300.1 ps
 arrival against its reference flop's 303.9 ps); repair met +15 ps there on
 its estimates.
+
+Sign-off
+--------
+
+``make final`` took 8 minutes. ``make handoff-update`` rebuilt the views
+from the final database (7 minutes, 4 jobs of 2 threads), and ``make
+signoff NUM_CORES=8`` in the same worktree ran ``signoff run`` (46
+minutes), the project's checks and the views' checks::
+
+   SIGNOFF FAIL kiensa_rde (not signed off): 25 passed; failed: ir, electrical;
+     open: slack, record; not applicable: lock, frozen, antenna, levels, faults
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row kiensa_rde:electrical: remove the row
+   FAIL  ir           4 of 5 items passed
+           fail pending/*: nothing fails under the pending row kiensa_rde:ir: remove the row
+
+Electrical and ir failed only on their pending rows: every item passed,
+and both rows are removed.
+
+===================================== =======================================================
+check                                 result
+===================================== =======================================================
+ir                                    VDD 1.69% (11.8 mV at ``clkbuf_sram_23``, beside the
+                                      FIFO macros), VSS 1.60%, VDDA 0.197%, VSSA 0.270%,
+                                      against 3% and 2%; third pass VDD 11.16%, VSS 5.71%
+electrical                            no slew or capacitance miss at any corner in either mode
+slack                                 setup -45.1 ps at SS on 35 endpoints (TNS -0.93 ns);
+                                      function-mode hold +6.6 ps at FF; shift-mode output
+                                      hold of ``scan_out[0]`` -4.1 ps at FF, all else met
+drc, lvs, routing                     pass (0 router markers)
+rebuilt                               7 of 7: the rebuilt LEF, Liberty and SDC equal the
+                                      views committed from this database
+clocks, crossings, equiv, gatesim,    pass
+power, rtl, bench, mutants, coverage
+===================================== =======================================================
+
+The IR drop is the grid trial's estimate of 1.8% borne out; the worst point
+lies on the FIFO register files, as the trials predicted. The project's
+checks: ``make clock-tree`` fails insertion (536.5 ps max, mean 435.8 ps)
+and spread (172.7 ps, registers 161.0 ps), with 17,165 hold buffers in
+138,444 cells and ``clk_core_out`` +21.3 ps from the egress flops; ``make
+slvt`` 4.55%, ``make vdda-drop`` 0.197%, ``make latency``, ``make
+xcheck``, ``make scan-shift`` (16 chains) and ``make check-floorplan``
+(53.7%) pass. The global route estimate of the same tree gave 526.2 ps and
+162.5 ps (``make clock-tree CLOCK_GLOBAL_ROUTE=1``), within 10 ps of the
+extracted figures.

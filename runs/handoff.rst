@@ -1,6 +1,40 @@
 Hand-off views
 ==============
 
+Fourth pass
+-----------
+
+``make handoff-update`` rebuilt the views from the fourth pass's final
+database (commit ``c17a14a``, four jobs of two threads, 7 minutes) and
+copied them into ``handoff/``, and ``make signoff`` then ran sign-off's
+rebuilt check (7 of 7 items pass) and ``make handoff-checks``:
+
+=================== ======================================================
+check               result
+=================== ======================================================
+abstract            PASS: 375.84 x 187.92 um, 1,264 signal pins for 1,264
+                    port bits, supply pins VDD VSS VDDA VSSA
+timing model        PASS at both corners: every probe within 1.0 ps of the
+                    flat database (-0.88 to +1.00 ps)
+netlists            PASS: 138,462 cells without and 351,084 with the
+                    physical-only cells; Yosys and Verilator read both
+constraints         PASS in both modes (2,424 drivers of nets without a
+                    load have no parasitics)
+pin order           PASS: 523 ingress pins in MAC byte order, 618 egress
+                    pins against ``flow/pin_order.tsv``
+=================== ======================================================
+
+The views now carry the committed power grid. ``make handoff-drop-maps``
+drew the VDD and VDDA drop maps from the run's ir check::
+
+   drop_map: VDD worst 11.826 mV (1.689% of 0.7 V) at clkbuf_sram_23 (100.548, 138.51),
+     351083 points
+   drop_map: VDDA worst 1.376 mV (0.197% of 0.7 V) at u_clkrst.u_pll (15.104, 14.41), 1 points
+
+The layout picture now draws M8 and M9 hollow, since the committed grid's
+straps, filled, hid every layer below them. A clean ``make signoff`` will
+rebuild the database, and its views must then equal these.
+
 Third pass, second ECO round
 ----------------------------
 

@@ -58,8 +58,10 @@ def main():
     others = sorted({(info.layer, info.datatype) for info in layout.layer_infos()} - {(n, 0) for n in listed})
     for number, datatype in others:
         view.insert_layer(view.end_layers(), properties(f"{number}/{datatype}@1", 0xe0e0e0, f"{number}/{datatype}"))
+    # M8 and M9 straps drawn hollow, since filled they hide every layer below
     for number, name, colour in METALS:
-        view.insert_layer(view.end_layers(), properties(f"{number}/0@1", colour, name, 0))
+        dither = 1 if name in ("M8", "M9") else 0
+        view.insert_layer(view.end_layers(), properties(f"{number}/0@1", colour, name, dither))
     view.max_hier()
     view.zoom_fit()
 

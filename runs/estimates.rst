@@ -71,9 +71,12 @@ Fix
   3 threads. The router found the same 3,114 clock nets, and its first
   congestion report matched the fourth pass's to the last track on every
   layer (M2 547,371, M3 789,109, M4 445,571 and so on), so the range moved
-  no clock wire. We stopped the run and took the hook out again. We did not
-  read why the router ignores the range; the leaf nets, which carry most of
-  the clock wire, may fall outside it.
+  no clock wire. We stopped the run and took the hook out again. The
+  platform's own global route settings, read at the floorplan, already set
+  the same range (``MIN_CLK_ROUTING_LAYER`` is M4), so the hook repeated
+  them. The clock wire on M2 and M3 lies there in spite of the range; we
+  did not read whether the router leaves the leaf nets out of it or the
+  detailed router moves them down.
 - The clock's layer shares weigh out to about 33 ohm/um and 0.175 fF/um,
   close to the platform's signal average (32.3 ohm/um, 0.173 fF/um) and far
   from the M5 figure (19.3 ohm/um) that the tree is built with. The tree's

@@ -127,7 +127,7 @@ Open (also in `signoff/pending`):
   ohm/um), while the route lays 60% of the clock wire on M2 and M3, so
   the tree reads about 130 ps slower and twice as spread once routed
   (`runs/estimates.rst`). A global-route layer range for clock nets moved
-  nothing and was withdrawn. A tree built with the routed layer shares is
+  nothing, since the platform already sets it, and was withdrawn. A tree built with the routed layer shares is
   on trial; eight earlier trees, our own trunk and taps among them, met
   neither figure (`runs/clock_tree_balanced.rst`).
 - `make signoff` has not run from a clean checkout. A full pass with its

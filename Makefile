@@ -244,6 +244,7 @@ clock-tree:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(RESULTS)/6_final.odb) \
 	  $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
 	  $(if $(CLOCK_GLOBAL_ROUTE),CLOCK_GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE)) \
+	  $(if $(CLOCK_ARRIVALS),CLOCK_ARRIVALS=$(abspath $(CLOCK_ARRIVALS))) \
 	  openroad -exit -no_init tests/clock/clock_tree.tcl
 
 vdda-drop:

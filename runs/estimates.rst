@@ -80,8 +80,35 @@ Fix
 - The clock's layer shares weigh out to about 33 ohm/um and 0.175 fF/um,
   close to the platform's signal average (32.3 ohm/um, 0.173 fF/um) and far
   from the M5 figure (19.3 ohm/um) that the tree is built with. The tree's
-  estimate, not the route, is the better place to correct this, in the
-  tree's own stage; it waits for the next pass from the tree.
+  estimate, not the route, looked the better place to correct this; the
+  trial below did so.
+
+Tree built with the routed layer shares
+---------------------------------------
+
+As a trial, the tree stage ran again on the fourth pass's placement with
+the clock estimated at the layer shares above instead of M5 (``set_wire_rc
+-clock -resistance 3.28E-02 -capacitance 1.75E-01`` in the flow's setup
+file, in a worktree only), 3 threads at low priority beside the fourth
+pass's ECO. The tree was then routed globally in a session of its own with
+the platform's settings, and ``make clock-tree CLOCK_GLOBAL_ROUTE=1`` read
+both trees on their global route estimates:
+
+================================ ============== ==============
+``clk_core`` at SS, global route fourth pass    trial
+================================ ============== ==============
+insertion, max / mean (ps)       526.2 / 441.3  518.3 / 437.7
+spread over all sinks (ps)       162.5          152.2
+spread over registers (ps)       144.8          135.7
+``clk_core_out`` from egress     +17.5          -13.7
+hold buffers after the tree      12,919         14,888
+================================ ============== ==============
+
+The estimate moves the routed tree by about 10 ps, and costs 2,000 more
+hold buffers. The trial's own global route stage was stopped in its hold
+repair, which had stayed at -85.3 ps on ``u_egress0.band_data[414]_reg/SI``
+for 2,990 iterations. The estimate is not the cause of the spread, and the
+change was not taken into the flow.
 
 Not done: the spread between the gated staging branch and the free
 crossbar branch is left to the tree, and the scaling factors come from the

@@ -128,3 +128,35 @@ xcheck``, ``make scan-shift`` (16 chains) and ``make check-floorplan``
 (53.7%) pass. The global route estimate of the same tree gave 526.2 ps and
 162.5 ps (``make clock-tree CLOCK_GLOBAL_ROUTE=1``), within 10 ps of the
 extracted figures.
+
+Where the tree spreads
+----------------------
+
+``make clock-tree`` with ``CLOCK_ARRIVALS`` set writes each sink's late
+arrival with its place and clock net. On the fourth pass's extracted
+database the mean arrival (ps after the PLL output, SS) in 50 um tiles,
+north at the top, west at the left, for the free-running register tree
+(15,068 sinks) and for the gated branches (7,082)::
+
+   free       x  0-50  50-100 100-150 150-200 200-250 250-300 300-350
+   150-200        -     417     432     434     444     426     425
+   100-150      418     420     429     437     440     449     448
+    50-100      409     414     413     475     471     521     524
+     0-50       400     409     405     490     492     527     527
+
+   gated
+   150-200        -       -       -       -     401     405     405
+   100-150      389     389     385     398     399     402     408
+    50-100        -     387     410     420     404     448     467
+     0-50         -       -     428     417     404     461     459
+
+The free-running tree reaches the ring block in the south-east about 100
+ps after the west of the block, and the gated branches there (ring
+staging, egress entries) arrive 60 to 70 ps before the free registers
+beside them. The tree was balanced on placement estimates to 86.5 ps; the
+routed wire into the ring block, between and around the ring macros, is
+what the builder did not see. The worst setup paths of both the third and
+the fourth pass run from a free-running register to a gated one clocked 67
+to 73 ps earlier. This points the tree work at the branches into the ring
+block (their routes around the macros and their layers) and at the gated
+branches' balance, rather than at the estimate of ``runs/estimates.rst``.

@@ -295,6 +295,23 @@ proc measure {} {
   if {[llength $missing] > 0} {
     verdict insertion/reached 0 "$clock_name has no arrival at [llength $missing] sinks [lrange $missing 0 3]"
   }
+
+  # Each sink's late arrival with its place and clock net, when asked for
+  if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    set handle [open $::env(CLOCK_ARRIVALS) w]
+    puts $handle "pin\tx_um\ty_um\tnet\tlate_ps"
+    foreach {pin transition} $sinks {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set late_ps [arrival_ps $pin $clock_name $transition max]
+      if {$late_ps eq ""} {
+        continue
+      }
+      puts $handle [format "%s\t%.2f\t%.2f\t%s\t%.1f" [get_full_name $pin] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+        [get_full_name [get_nets -of_objects $pin]] [expr {$late_ps - $root_ps}]]
+    }
+    close $handle
+  }
   if {[llength $late] == 0} {
     stop insertion "no $clock_name arrival at any of [expr {[llength $sinks] / 2}] sinks"
   }

@@ -160,3 +160,32 @@ the fourth pass run from a free-running register to a gated one clocked 67
 to 73 ps earlier. This points the tree work at the branches into the ring
 block (their routes around the macros and their layers) and at the gated
 branches' balance, rather than at the estimate of ``runs/estimates.rst``.
+
+The same tree read on global route estimates at three points of the flow
+(``make clock-tree CLOCK_GLOBAL_ROUTE=1``; the first two routed in a
+session of their own with the platform's global route settings, the last
+the global route stage's own database):
+
+================================= ============ ============ ============
+``clk_core`` at SS                tree built   tree stage   global route
+                                               end          stage end
+================================= ============ ============ ============
+insertion max / mean (ps)         517.0/431.6  503.6/431.6  526.2/441.3
+spread over registers (ps)        134.4        119.6        144.8
+free tree, south-east tiles (ps)  470 to 477   476 to 481   512 to 519
+================================= ============ ============ ============
+
+The south-east loses about 40 ps in the global route stage. The latest
+sink (``g_ring[4].u_ring.range_next[8]_reg``, 536.5 ps extracted) hangs on
+the branch net ``clknet_2_2_0_clk_core_regs``, from its level-2 buffer at
+(263.7, 98.8) um to two level-3 buffers at (225.8, 60.8) and (297.5, 60.5)
+um in the channels between the ring macros. Its wire delay to the second
+reads 45.0 ps (151 ps slew, 43.9 fF) at the tree stage's end and 70.9 ps
+(233 ps slew, 54.5 fF) at the global route stage's end. In the final DEF
+the net runs 289 um (M5 64 um, M6 80 um, M7 44 um, M2 to M4 102 um) for
+a span of about 150 um, north to y = 120 um and east to x = 336 um around
+the macros. One unbuffered branch into the ring block, routed around the
+macros, thus sets the late end of the tree; the builder placed no
+repeater on it, and its estimate of the route is straight. Buffers on the
+branch nets into the ring block, placed by script north of the macros or
+in the channels, are the next change to the tree.

@@ -194,13 +194,14 @@ F15   serious  The ECO met +25 ps of setup on its estimates and    Estimates on 
                                                                    failing paths. Fourth pass: slew and
                                                                    capacitance met everywhere, 35 failing setup
                                                                    endpoints against 99, worst -45.1 ps. Open
-F16   serious  The tree's estimate puts clock wire on M5, but the  A global route layer range for clock nets     ``make clock-tree``
-               route lays 60% of it on M2 and M3, so insertion and moved nothing, since the platform sets the
-               spread read 402 and 112 ps before routing and 534   same range; withdrawn. ``make clock-tree``
-               and 176 ps extracted                                reads global route estimates, which give 526
-                                                                   and 163 ps on the fourth pass (537 and 173
-                                                                   extracted). A tree built with the routed
-                                                                   layer shares is on trial. Open
+F16   serious  The tree's estimate puts clock wire on M5, but the  A global route layer range for clock nets     ``make clock-tree``,
+               route lays 60% of it on M2 and M3, so insertion and moved nothing, since the platform sets the    ``runs/fourth_pass.rst``
+               spread read 402 and 112 ps before routing and 534   same range; withdrawn. A tree built on the
+               and 176 ps extracted                                routed layer shares gained 10 ps. ``make
+                                                                   clock-tree`` reads global route estimates and
+                                                                   maps each sink's arrival: the late end hangs
+                                                                   on one branch net into the ring block, routed
+                                                                   289 um around the macros. Open
 F17   minor    The ECO stopped in repair with RSZ-0074 on a net    The named net is held with dont_touch and the ``runs/fourth_pass.rst``
                whose kept global route misses one of its 9 pins    step runs again; held nets are listed and
                                                                    released after repair

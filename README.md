@@ -123,13 +123,16 @@ Open (also in `signoff/pending`):
 - Shift-mode output hold of `scan_out[0]` at FF, -4.1 ps (one endpoint;
   the ECO's repair met +15 ps on its estimates).
 - Insertion delay and spread of `clk_core` (536.5 ps routed against 350
-  ps, 172.7 ps against 40 ps). The tree is built on M5 wire estimates (19
-  ohm/um), while the route lays 60% of the clock wire on M2 and M3, so
-  the tree reads about 130 ps slower and twice as spread once routed
-  (`runs/estimates.rst`). A global-route layer range for clock nets moved
-  nothing, since the platform already sets it, and was withdrawn. A tree built with the routed layer shares is
-  on trial; eight earlier trees, our own trunk and taps among them, met
-  neither figure (`runs/clock_tree_balanced.rst`).
+  ps, 172.7 ps against 40 ps). The free-running tree reaches the ring
+  block in the south-east about 100 ps after the west, and the gated
+  branches there come 60 to 70 ps before the free registers beside them.
+  The late end hangs on one unbuffered branch net into the ring block,
+  routed 289 um around the ring macros for a span of about 150 um, which
+  the builder estimated straight (`runs/fourth_pass.rst`). A tree built on
+  the routed layer shares gained only 10 ps (`runs/estimates.rst`), and
+  eight earlier trees, our own trunk and taps among them, met neither
+  figure (`runs/clock_tree_balanced.rst`). Repeaters on the branches into
+  the ring block are the next change.
 - `make signoff` has not run from a clean checkout. A full pass with its
   ECO, final stage, views and sign-off takes about five hours at 8 to 12
   threads, and the committed views must come from a database that the

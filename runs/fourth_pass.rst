@@ -189,3 +189,9 @@ macros, thus sets the late end of the tree; the builder placed no
 repeater on it, and its estimate of the route is straight. Buffers on the
 branch nets into the ring block, placed by script north of the macros or
 in the channels, are the next change to the tree.
+
+The builder's own obstruction awareness was tried again on the same
+placement (``-no_obstruction_aware`` taken out of ``CTS_ARGS``, tree step
+only, 8 threads, 74 s), judged on global route estimates against the tree
+of the fourth pass built the same way: insertion 535.1 ps against 517.0
+ps, spread over registers 153.5 ps against 134.4 ps. It stays off.

@@ -37,6 +37,8 @@ fourth pass (13)    eco     n/a      n/a      n/a       n/a     n/a    n/a     n
 fourth pass (12)    eco     -45.1    -0.93    -3.8      0       0 (4)  138,444 17,165    n/a         85 min     35.0 GB
 fourth pass         final   n/a      n/a      n/a       n/a     n/a    138,444 n/a       n/a         8 min      6.5 GB
 fourth pass         signoff -45.1    -0.93    -4.1 (14) 0       0 (5)  138,444 17,165    173 (8)     46 min     n/a
+layer-share tree    cts     n/a      n/a      n/a       n/a     n/a    133,943 14,888    136 (15)    73 min     n/a
+obstruction-aware   cts     n/a      n/a      n/a       n/a     n/a    n/a     n/a       154 (16)    1 min      2.9 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -84,6 +86,14 @@ Notes:
 
 (14) Output hold of ``scan_out[0]`` in shift mode at FF; function-mode
      hold +6.6 ps at FF.
+
+(15) Trial on the fourth pass's placement, the tree estimated at the
+     routed layer shares (``estimates.rst``), 3 threads; spread over
+     registers on a global route of its own. Not taken.
+
+(16) Trial, the tree step alone with the builder's obstruction awareness,
+     8 threads; spread over registers on a global route of its own
+     (``fourth_pass.rst``). Not taken.
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

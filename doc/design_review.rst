@@ -201,7 +201,9 @@ F16   serious  The tree's estimate puts clock wire on M5, but the  A global rout
                                                                    clock-tree`` reads global route estimates and
                                                                    maps each sink's arrival: the late end hangs
                                                                    on one branch net into the ring block, routed
-                                                                   289 um around the macros. Open
+                                                                   289 um around the macros. One repeater there
+                                                                   took 36 ps off the late end and the spread
+                                                                   (estimates). Open
 F17   minor    The ECO stopped in repair with RSZ-0074 on a net    The named net is held with dont_touch and the ``runs/fourth_pass.rst``
                whose kept global route misses one of its 9 pins    step runs again; held nets are listed and
                                                                    released after repair

@@ -195,3 +195,29 @@ placement (``-no_obstruction_aware`` taken out of ``CTS_ARGS``, tree step
 only, 8 threads, 74 s), judged on global route estimates against the tree
 of the fourth pass built the same way: insertion 535.1 ps against 517.0
 ps, spread over registers 153.5 ps against 134.4 ps. It stays off.
+
+A repeater on that branch
+-------------------------
+
+``flow/trials/branch_repeater.tcl`` put one BUFx12f on
+``clknet_2_2_0_clk_core_regs`` at (297.5, 92.0) um, north of the channel
+that holds ``clkbuf_3_5_0_clk_core_regs``, to drive that buffer alone, on
+the global route stage's database of the fourth pass, and routed the
+changed nets again. On global route estimates:
+
+================================= ============== ==============
+``clk_core`` at SS                as routed      one repeater
+================================= ============== ==============
+insertion max / mean (ps)         526.2 / 441.3  489.9 / 431.9
+spread over all sinks (ps)        162.5          126.1
+spread over registers (ps)        144.8          108.4
+free tree, south-east tiles (ps)  512 to 519     453 to 460
+================================= ============== ==============
+
+One buffer takes 36 ps off the late end and off the spread, since both
+halves of the branch now see a shorter wire. The next tree carries
+repeaters on the long branch nets into the ring block, chosen by their
+routed length and placed by script after the tree, and then balances the
+gated branches against the free tree. The figures are estimates on a
+database whose hold repair was made for the old tree, so they show the
+tree only.

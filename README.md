@@ -131,8 +131,11 @@ Open (also in `signoff/pending`):
   the builder estimated straight (`runs/fourth_pass.rst`). A tree built on
   the routed layer shares gained only 10 ps (`runs/estimates.rst`), and
   eight earlier trees, our own trunk and taps among them, met neither
-  figure (`runs/clock_tree_balanced.rst`). Repeaters on the branches into
-  the ring block are the next change.
+  figure (`runs/clock_tree_balanced.rst`). One repeater on that branch,
+  tried on the global route stage's database, took the late end from
+  526.2 to 489.9 ps and the spread from 162.5 to 126.1 ps on global route
+  estimates; repeaters on the branches into the ring block, then the gated
+  branches' balance, are the next change.
 - `make signoff` has not run from a clean checkout. A full pass with its
   ECO, final stage, views and sign-off takes about five hours at 8 to 12
   threads, and the committed views must come from a database that the
@@ -187,13 +190,14 @@ count.
 | `make ci-place` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 
-The test command is `bash .ci/run`. At commit `3247139` it passed 4 of 4
-steps in a fresh clone with an empty HOME in 11.1 minutes.
+The test command is `bash .ci/run`. At commit `434b4ab` it passed 4 of 4
+steps in a fresh clone with an empty HOME in 11.3 minutes.
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
-of `runs/grid.rst` (`grid_trial.tcl`), and the path study and clock layer
+of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer
 shares of `runs/estimates.rst` (`path_study.tcl`, `path_compare.py`,
-`def_layers.py`). The Tcl ones run through the flow's `run` target on a
+`def_layers.py`), and the clock branch repeater of `runs/fourth_pass.rst`
+(`branch_repeater.tcl`). The Tcl ones run through the flow's `run` target on a
 routed database.
 
 ### Project checks

@@ -190,8 +190,8 @@ count.
 | `make ci-place` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 
-The test command is `bash .ci/run`. At commit `434b4ab` it passed 4 of 4
-steps in a fresh clone with an empty HOME in 11.3 minutes.
+The test command is `bash .ci/run`. At commit `32a3a31` it passed 4 of 4
+steps in a fresh clone with an empty HOME in 11.2 minutes.
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer

@@ -1,0 +1,308 @@
+# Procedures of the ECO touch-up round (eco_touch.tcl): wire estimates
+# scaled to extraction, repair that holds nets with an incomplete global route, the
+# cells and nets that repair changed, legalization around locked cells,
+# the detailed route with its pin-access retry, and fill. The ECO round in
+# eco.tcl still carries its own copy of each; it moves onto these the next
+# time the ECO stage runs.
+
+# Steiner estimates of signal wires scaled so that they match extraction.
+# The ECO round took the factors from the third pass's failing paths
+# (median load 1.04 times, 1.08 over 10 fF, median wire delay 1.19 times)
+# and applies them to the layers of its global route estimates.
+proc eco_scale_wire { resistance_scale capacitance_scale } {
+  foreach scene [sta::scenes] {
+    set resistance [est::wire_signal_resistance $scene]
+    set capacitance [est::wire_signal_capacitance $scene]
+    set_wire_rc -signal -corner $scene \
+      -resistance [expr { $resistance * $resistance_scale / 1e9 }] \
+      -capacitance [expr { $capacitance * $capacitance_scale * 1e9 }]
+    set ratio_r [expr { [est::wire_signal_resistance $scene] / $resistance }]
+    set ratio_c [expr { [est::wire_signal_capacitance $scene] / $capacitance }]
+    if { abs($ratio_r - $resistance_scale) > 1e-6 || abs($ratio_c - $capacitance_scale) > 1e-6 } {
+      utl::error FLW 982 "Signal wire estimate at $scene scaled by $ratio_r and $ratio_c,\
+        not $resistance_scale and $capacitance_scale."
+    }
+  }
+}
+
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Each signal net's pins and each cell's master, place and orientation,
+# kept in ::eco_nets and ::eco_cells to find later what repair changed.
+proc eco_snapshot { } {
+  set ::eco_nets {}
+  set ::eco_cells {}
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set ::eco_nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [eco_cell $inst]
+  }
+}
+
+# Runs a repair step. Repair can stop with RSZ-0074 where the global route
+# kept for a net reaches fewer pins than the net has (fourth pass, net
+# fanout__014819__0_2_out, 8 of 9). That net is held with dont_touch and the
+# step runs again. Held nets are listed in ::eco_held_nets.
+set ::eco_held_nets {}
+proc eco_repair { step args } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { $step {*}$args } message]
+    set text [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]
+         || $attempt == 20 } {
+      utl::error FLW 983 "$step $args failed on attempt $attempt: $message"
+    }
+    set net [get_nets -quiet $name]
+    if { [llength $net] != 1 || $name in $::eco_held_nets } {
+      utl::error FLW 984 "RSZ-0074 names net $name, which cannot be held."
+    }
+    set_dont_touch $net
+    lappend ::eco_held_nets $name
+    utl::warn FLW 985 "Net $name has an incomplete global route; held and $step run again."
+  }
+}
+
+proc eco_release_held { } {
+  foreach name $::eco_held_nets {
+    unset_dont_touch [get_nets $name]
+  }
+  utl::info FLW 986 "[llength $::eco_held_nets] nets held during repair: $::eco_held_nets"
+}
+
+# Only new and resized cells may move: every other placed cell is locked for
+# the placer and released afterwards. Where the new cells do not fit between
+# locked ones, the placer runs again with every placed cell free.
+proc eco_legalize { } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $::eco_cells $name]
+         && [dict get $::eco_cells $name] == [eco_cell $inst] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set legal [expr { ![catch { log_cmd detailed_placement } message] }]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { !$legal } {
+    utl::warn FLW 979 "Legalization around locked cells failed ($message), so unchanged cells may move too."
+    log_cmd detailed_placement
+  }
+  check_placement -verbose
+}
+
+# The signal nets that repair or legalization changed: new nets, nets whose
+# pins changed, and nets on a cell that is new, resized or moved.
+proc eco_touched_nets { } {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] != [eco_cell $inst] } {
+      dict set changed $name 1
+    }
+  }
+  set touched {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set hit [expr { ![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] != [eco_net_pins $net] }]
+    if { !$hit } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $changed [[$iterm getInst] getName]] } {
+          set hit 1
+          break
+        }
+      }
+    }
+    if { $hit } {
+      lappend touched $net
+    }
+  }
+  utl::info FLW 970 "[dict size $changed] cells changed or added, [llength $touched] nets changed or touch them."
+  return $touched
+}
+
+# Every unrouted net with pins on both ends must have guides.
+proc eco_check_guides { } {
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+      incr unguided
+    }
+  }
+  if { $unguided > 0 } {
+    utl::error FLW 971 "$unguided unrouted nets have no global route guides."
+  }
+}
+
+# Detailed route with the route stage's options, the markers written to
+# DRC_REPORT. The router can stop at pin access (DRT-1231) on a pin of a
+# net that repair did not touch: that net loses its wires too, keeps its
+# guides, and the route runs again, up to three times. Any marker left
+# stops the session.
+proc eco_detailed_route { drc_report } {
+  set block [ord::get_db_block]
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -output_drc $drc_report -verbose 1
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { log_cmd detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3 } {
+      utl::error FLW 972 "Detailed route failed on attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        utl::error FLW 973 "DRT-1231 names $pin, which is on no net."
+      }
+      set wire [[$iterm getNet] getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 974 "No access point on $pin: net [[$iterm getNet] getName] is routed again."
+    }
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 975 "Nets are left unrouted after the ECO route."
+  }
+  set markers [drt::detailed_route_num_drvs]
+  if { $markers > 0 } {
+    utl::error FLW 976 "ECO route left $markers DRC markers."
+  }
+}
+
+# Fill, supplies, and a check that every new cell's supply pins joined.
+proc eco_fill { } {
+  set block [ord::get_db_block]
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  set floating 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $::eco_cells [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+        incr floating
+      }
+    }
+  }
+  if { $floating > 0 } {
+    utl::error FLW 977 "$floating supply pins of new cells are left unconnected."
+  }
+}
+
+# The lead of a register's clock pin on the mean clock arrival of all
+# registers, in ps at each corner, as the port budgets and sign-off's port
+# skew read them (midway between early and late latency, macros left out).
+proc eco_clock_lead { pin_name clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+  set leads {}
+  dict for {corner mean} $means {
+    if { ![dict exists $times $clock $corner] } {
+      utl::error FLW 990 "$pin_name has no $clock latency at $corner."
+    }
+    dict set leads $corner [expr { [sta::time_sta_ui $mean] - [sta::time_sta_ui [dict get $times $clock $corner]] }]
+  }
+  return $leads
+}
+
+# Delays one register's clock by a buffer ahead of its clock pin when the
+# pin leads the mean by more than limit_ps at some corner. Each master in
+# turn drives the pin, and the one whose lead at the first corner comes
+# nearest target_ps, with every corner inside limit_ps, stays. The buffer
+# stands beside the register until legalization.
+proc eco_delay_clock_pin { pin_name clock target_ps limit_ps masters } {
+  set block [ord::get_db_block]
+  set leads [eco_clock_lead $pin_name $clock]
+  set report [lmap {corner lead} $leads { format "%s %.1f ps" $corner $lead }]
+  set worst [tcl::mathfunc::max {*}[lmap {corner lead} $leads { expr { abs($lead) } }]]
+  if { $worst <= $limit_ps } {
+    utl::info FLW 991 "$pin_name leads the mean $clock arrival by [join $report {, }]; no buffer."
+    return
+  }
+  report_checks -from [get_pins $pin_name] -path_delay max -format end -group_path_count 5
+  set iterm [$block findITerm $pin_name]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set name eco_clkbuf_[string map {. _ / _} [$inst getName]]
+  insert_buffer -buffer_cell [lindex $masters 0] -net [$net getName] -load_pins [get_pins $pin_name] \
+    -buffer_name $name -net_name ${name}_net
+  # With one load pin, insert_buffer may name the buffer itself.
+  set new_net [$iterm getNet]
+  set buffer [[$new_net getFirstOutput] getInst]
+  set name [$buffer getName]
+  $new_net setSigType CLOCK
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+
+  set best ""
+  foreach master $masters {
+    replace_cell $name $master
+    foreach changed [list $net $new_net] {
+      est::estimate_parasitic_net [get_nets [$changed getName]]
+    }
+    set leads [eco_clock_lead $pin_name $clock]
+    set worst [tcl::mathfunc::max {*}[lmap {corner lead} $leads { expr { abs($lead) } }]]
+    set error [expr { abs([dict get $leads [lindex $::env(CORNERS) 0]] - $target_ps) }]
+    utl::info FLW 992 "$pin_name behind $master: lead [join [lmap {corner lead} $leads { format "%s %.1f ps" $corner $lead }] {, }]."
+    if { $worst <= $limit_ps && ($best eq "" || $error < [lindex $best 1]) } {
+      set best [list $master $error]
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 993 "No buffer in $masters brings $pin_name within $limit_ps ps of the mean $clock arrival."
+  }
+  replace_cell $name [lindex $best 0]
+  foreach changed [list $net $new_net] {
+    est::estimate_parasitic_net [get_nets [$changed getName]]
+  }
+  set leads [eco_clock_lead $pin_name $clock]
+  report_checks -from [get_pins $pin_name] -path_delay max -format end -group_path_count 5
+  utl::info FLW 994 "$pin_name: [lindex $best 0] ahead of it, lead\
+    [join [lmap {corner lead} $leads { format "%s %.1f ps" $corner $lead }] {, }] (was [join $report {, }])."
+}

@@ -162,11 +162,94 @@ proc eco_check_guides { } {
   }
 }
 
+# A net that reaches a clock pin.
+proc eco_clock_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The signal nets that DRC markers in a router report name, and the signal
+# nets of every cell within margin_um of a marker, whose pins the router
+# reaches through the marker's area. Clock nets count only where a marker
+# names them, so that the tree's routes stay as they are.
+proc eco_marker_nets { drc_report margin_um } {
+  set block [ord::get_db_block]
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set names {}
+  set boxes {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [regexp {^net:(.+)$} $source -> name] } {
+          dict set names $name 1
+        }
+      }
+    } elseif { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer} \
+                  $line -> x1 y1 x2 y2] } {
+      lappend boxes [list [expr { $x1 - $margin_um }] [expr { $y1 - $margin_um }] \
+                          [expr { $x2 + $margin_um }] [expr { $y2 + $margin_um }]]
+    } elseif { ![regexp {^\s*$|^violation type:|^\s*comment:|^\s*layer} $line] } {
+      utl::error FLW 995 "Unparsed line in $drc_report: $line"
+    }
+  }
+  if { [llength $boxes] == 0 } {
+    utl::error FLW 996 "No marker found in $drc_report."
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [kiensa_um [$box xMin]]
+    set y1 [kiensa_um [$box yMin]]
+    set x2 [kiensa_um [$box xMax]]
+    set y2 [kiensa_um [$box yMax]]
+    foreach marker $boxes {
+      lassign $marker mx1 my1 mx2 my2
+      if { $x1 <= $mx2 && $x2 >= $mx1 && $y1 <= $my2 && $y2 >= $my1 } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![eco_clock_net $net] } {
+            dict set names [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      # The report may write a name with or without the escapes of the database.
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 997 "$drc_report names net $name, which is not in the database."
+    }
+    if { ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  return [list [llength $boxes] $nets]
+}
+
 # Detailed route with the route stage's options, the markers written to
 # DRC_REPORT. The router can stop at pin access (DRT-1231) on a pin of a
 # net that repair did not touch: that net loses its wires too, keeps its
-# guides, and the route runs again, up to three times. Any marker left
-# stops the session.
+# guides, and the route runs again. Around the kept wires the router can
+# also end with markers that its iterations do not clear (fifth pass
+# touch-up: 49 markers, shorts and spacing between new nets, kept nets and
+# the rails, left for 55 iterations). The nets that the markers name, and
+# those of the cells within 0.5 um of them, then lose their wires, and the
+# route runs again. Five routes at most; any marker left after them stops
+# the session.
 proc eco_detailed_route { drc_report } {
   set block [ord::get_db_block]
   set route_args {}
@@ -183,31 +266,45 @@ proc eco_detailed_route { drc_report } {
     utl::teeStringBegin
     set failed [catch { log_cmd detailed_route {*}$route_args } message]
     set route_log [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3 } {
-      utl::error FLW 972 "Detailed route failed on attempt $attempt: $message"
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-        utl::error FLW 973 "DRT-1231 names $pin, which is on no net."
+    if { $failed } {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+      if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5 } {
+        utl::error FLW 972 "Detailed route failed on attempt $attempt: $message"
       }
-      set wire [[$iterm getNet] getWire]
-      if { $wire != "NULL" } {
-        odb::dbWire_destroy $wire
+      foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+          utl::error FLW 973 "DRT-1231 names $pin, which is on no net."
+        }
+        set wire [[$iterm getNet] getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+        utl::warn FLW 974 "No access point on $pin: net [[$iterm getNet] getName] is routed again."
       }
-      utl::warn FLW 974 "No access point on $pin: net [[$iterm getNet] getName] is routed again."
+      continue
     }
-  }
-  if { ![design_is_routed] } {
-    utl::error FLW 975 "Nets are left unrouted after the ECO route."
-  }
-  set markers [drt::detailed_route_num_drvs]
-  if { $markers > 0 } {
-    utl::error FLW 976 "ECO route left $markers DRC markers."
+    if { ![design_is_routed] } {
+      utl::error FLW 975 "Nets are left unrouted after the ECO route."
+    }
+    set markers [drt::detailed_route_num_drvs]
+    if { $markers == 0 } {
+      return
+    }
+    if { $attempt == 5 } {
+      utl::error FLW 976 "ECO route left $markers DRC markers after $attempt routes."
+    }
+    file copy -force $drc_report $drc_report.$attempt
+    lassign [eco_marker_nets $drc_report 0.5] boxes nets
+    set removed 0
+    foreach net $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    utl::warn FLW 998 "Route $attempt left $markers markers ($boxes in the report): wires of $removed nets\
+      around them removed, and the route runs again."
   }
 }
 

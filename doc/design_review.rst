@@ -166,8 +166,11 @@ F9    minor    Hold buffer count is a symptom of the tree          Count and spr
                                                                    set ahead of their flops on the timed tree
 F10   minor    The flow's outline comment derives from ``LANES`` = Derived from the frozen RTL's placement       ``runs/outline.rst``
                2 estimates
-F11   serious  Port skew 64 ps against 48 ps on the core reset     The frozen RTL changed this path. On the      sign-off clocks
-               synchronizer that drove ``eg*_req_ready``           third pass the sign-off clocks check passes
+F11   serious  Port skew 64 ps against 48 ps on the core reset     The frozen RTL changed this path. The third   sign-off clocks
+               synchronizer that drove ``eg*_req_ready``           and fourth passes passed sign-off clocks; the
+                                                                   fifth pass failed it at 49.9 ps after the
+                                                                   clock adjustments moved the synchronizer
+                                                                   (F21). Open
 F12   serious  Static IR drop never measured                       Measured on the third pass: VDD 11.2% and VSS sign-off ir, ``make vdda-
                                                                    5.7% against 3%, VDDA 0.2% against 2%. Grid   drop``, ``runs/grid.rst``
                                                                    trials on its routed database found a rail
@@ -216,14 +219,32 @@ F18   minor    Run as a hook inside the global route session, the  The adjustmen
                17 minutes lost)
 F19   serious  The core reset synchronizer's synchronous clear to  The synchronizer is moved to the nearby tree  sign-off slack and clocks, ``runs/fifth_pass.rst``
                port 1's head registers misses setup by 45 ps,      net that puts it closest to 30 ps ahead of
-               launched 11 ps after the port registers' mean and   the port mean, within the 48 ps port skew (13
-               captured 40 ps before it                            ps ahead on the fourth pass's tree). Fifth
-                                                                   pass: the path is gone from the worst before
-                                                                   its ECO, which ends at -2.3 ps on one other
-                                                                   endpoint (flow figures; sign-off not yet run)
+               launched 11 ps after the port registers' mean and   the mean, within the 48 ps port skew (13 ps
+               captured 40 ps before it                            ahead on the fourth pass's tree). Fifth pass
+                                                                   sign-off: the clear paths meet setup; one
+                                                                   other endpoint misses by 2.3 ps (F22), and
+                                                                   the port skew fails (F21)
 F20   minor    The ECO met the shift-mode output hold of           The ECO's constraints lower the scan outputs' sign-off slack, shift mode
                scan_out[0] by 15 ps on its estimates, and it read  minimum output delay by 20 ps, so repair
-               -4.1 ps extracted                                   leaves that much more delay. Fifth pass: +6.3
-                                                                   ps against the mode's own requirement (flow
-                                                                   figures)
+               -4.1 ps extracted                                   leaves that much more delay. Fifth pass sign-
+                                                                   off: +6.2 ps in shift mode at FF. Closed
+F21   serious  Sign-off read the core reset synchronizer's clock   The touch-up round measures the lead on the   sign-off clocks, ``runs/fifth_pass.rst``
+               49.9 ps ahead of the registers' mean at SS, over    ECO's extraction as sign-off does and puts a
+               the 48 ps port skew (fifth pass); the clock         buffer ahead of the clock pin when it is over
+               adjustments had put it 13.1 ps ahead on their first 40 ps: BUFx2 SL, 29.9 ps ahead at SS and 21.5
+               global route                                        at FF before the route. Open until a sign-off
+                                                                   run
+F22   serious  The ECO round's route of the whole block moves the  A touch-up round on the ECO's result and its  sign-off slack and electrical, ``runs/fifth_pass.rst``
+               nets it repaired off their estimates: setup -2.3 ps own extraction (``make eco-touch``) repairs
+               on one endpoint (+25.3 ps on estimates) and 2 slew  only what misses or comes near a limit, with
+               pins at 325 ps against 320 (15% margin on           narrower margins, and routes only the nets it
+               estimates)                                          changed around the kept wires: 160 cells and
+                                                                   315 nets on the fifth pass. Open until a
+                                                                   sign-off run
+F23   minor    The touch-up's route around the kept wires stopped  The nets that the markers name and the signal ``runs/fifth_pass.rst``
+               at pin access (DRT-1231) and ended with 49 markers  nets of the cells within 0.5 um lose their
+               that 55 iterations left (shorts and spacing between wires and the route runs again, five routes
+               new nets, kept nets and the rails)                  at most; the report parser stops on an
+                                                                   unparsed line (seen on a report with an added
+                                                                   line). Open
 ===== ======== =================================================== ============================================= ==============================

@@ -44,6 +44,8 @@ fifth pass (18)     cts     n/a      n/a      n/a       n/a     n/a    131,946 1
 fifth pass (19)     grt     +0.2     0.000    +5.9 (2)  0       n/a    133,386 13,730    118 (3)     48 min     6.0 GB
 fifth pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         48 min     29.9 GB
 fifth pass (20)     eco     -2.3     -0.002   -13.7     0       0 (4)  n/a     n/a       n/a         72 min     34.9 GB
+fifth pass          final   n/a      n/a      n/a       n/a     n/a    135,850 14,605    149 (8)     8 min      n/a
+fifth pass (21)     signoff -2.3     -0.002   +6.2      0       0 (5)  135,850 14,605    149 (8)     44 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -118,6 +120,11 @@ Notes:
      constraints and the ECO's additions; 2 slew pins 5 ps over 320 ps.
      Hold is ``scan_out[0]`` against the ECO's 20 ps stricter minimum
      output delay, +6.3 ps against the shift mode's.
+
+(21) ``make signoff`` on the saved stages: SIGNOFF FAIL on electrical (2
+     slew pins at 325 ps) and clocks (port skew of the core reset
+     synchronizer 49.9 ps against 48), setup open at -2.3 ps on one
+     endpoint; hold is shift mode at FF, function mode +7.3 ps.
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

@@ -127,12 +127,99 @@ cells                             138,444        135,850
 The routed tree follows its global route estimate within 1 ps at the late
 end (503.2 ps there). Both clock figures still miss their limits.
 
-Not run yet
------------
+Sign-off
+--------
 
 The hand-off views were built from the final database and committed
-(``8f561f4``), and ``make signoff`` was started again on the saved stages
-so that sign-off compares against them. It was stopped unfinished at the
-end of the session, so the fifth pass has no sign-off verdict yet, and of
-the project's checks only ``make clock-tree`` has run on it. The next
-``make signoff`` in the same clone goes on from the final stage's stamp.
+(``8f561f4``). ``make signoff NUM_CORES=12`` then ran in the same clone on
+the saved stages (commit ``e364225``, whose changes after ``8f561f4`` are
+documents only). The first attempt of the session died after the crossings
+check, when the pipe of the command that had started it closed. The
+second was stopped at once, since its lock check found no locked limits
+beside the clone and passed as not applicable; with them in reach, the
+third compared them (lock passed) and ran to the end. Sign-off took 44 minutes, the whole target about an hour.
+
+Its verdict::
+
+    SIGNOFF FAIL kiensa_rde (not signed off): 26 passed; failed: clocks,
+    electrical; open: slack, record; not applicable: frozen, antenna,
+    levels, faults
+
+    fail slew/func/SS: 2 pins over; worst _166604_/A2 0.325 ns (at most
+    0.32), _188675_/A2 0.325 ns (at most 0.32)
+    fail setup/func/SS: -0.002324 ns (at least 0),
+    g_xbar[1].u_xbar.ring[2]_reg/QN to g_ring[2].u_ring.fill[2]_reg/D;
+    1 of 49156 endpoints miss, by 0.002324 ns in all
+    fail port_skew/func/SS/clk_core: 0.049916 ns (at most 0.048),
+    u_clkrst.u_rst_core.u_stage2/CLK at 0.3613, mean 0.4112; 1 of 649
+    port registers over
+
+Sign-off's setup and slew figures equal the ECO's own report to the
+0.01 ps. Hold met in both modes (function +7.3 ps, shift +6.2 ps at FF).
+DRC, LVS, routing, IR (VDD 1.69%), grid, macros and the rest passed.
+
+The port skew miss is new. The clock adjustments put the core reset
+synchronizer 13.1 ps ahead of the registers' mean on their global route
+(they aimed at 30); the stage's own global route and the detailed route
+left it 49.9 ps ahead, 1.9 ps over the 48 ps limit (review F21).
+
+Of the project's checks, ``make clock-tree`` failed on insertion (503.5 ps,
+limit 350) and spread (148.6 ps, limit 40), as expected; ``vdda-drop``,
+``slvt``, ``latency``, ``xcheck``, ``scan-shift``, ``check-floorplan`` and
+the hand-off checks passed.
+
+The net with the two slew pins is driven by the QN of
+``g_ring[3].u_ring.rt_data[5]_reg`` (SDFHx1) into two OAI22 gates and the
+next flop's scan input. The ECO repaired it on estimates with 15% of
+margin; routed with the whole block again, it came out 20% slower.
+
+All three misses are left by the whole-block route of the ECO round, so
+they are repaired by a second round on the ECO's result, which routes only
+what it changes (``flow/eco_touch.tcl``, review F22).
+
+Touch-up round
+--------------
+
+``flow/eco_touch.tcl`` (``make eco-touch``, stamped between the ECO and
+the final stage) reads the ECO's database with the ECO's own extraction
+of it. It measures the reset synchronizer's lead on the mean clock
+arrival of all registers as the port budgets and sign-off read it, and
+puts a buffer ahead of its clock pin when the lead is over 40 ps; it
+repairs slew and capacitance with 8% of margin and setup with 10 ps
+(the ECO round: 15% and 25 ps), hold with 15 ps, and routes again only the
+nets that it changed, around the wires of all others. Changed nets are
+estimated from placement, with the ECO's scaling: the global routes read
+back from the ECO's database miss pins on many nets, and a first trial
+stopped on RSZ-0074 thirteen times in six minutes.
+
+Trial and runs, all on the fifth pass's ECO database:
+
+- A trial beside the sign-off run (4 threads) repaired 7 slew nets (10
+  buffers), 1 setup endpoint (one Vt swap) and 143 hold endpoints at the
+  15 ps margin (141 buffers), and was killed by the kernel for memory in
+  its detailed route (30 GB beside the sign-off run's 10 GB).
+- The reset step chose among four buffers by timing each:
+
+  ================== ============ ============
+  buffer             lead at SS   lead at FF
+  ================== ============ ============
+  none               49.9 ps      32.4 ps
+  BUFx2 SL (taken)   29.9 ps      21.5 ps
+  BUFx2 L            24.5 ps      19.5 ps
+  BUFx3 L            25.9 ps      20.1 ps
+  BUFx4 L            16.4 ps      14.1 ps
+  ================== ============ ============
+
+  The clear paths from the synchronizer then had 6.4 ps of setup at
+  worst (21.0 before), which setup repair took up.
+- The first run in the clean clone (12 threads) changed 160 cells and 315
+  nets. Its route stopped once at pin access (DRT-1231 on a scan enable
+  pin of an untouched flop, whose net was freed) and then ended with 49
+  markers (26 M2 shorts, spacing to the rails, between new nets and kept
+  ones) that 55 iterations did not move; the session stopped on them
+  (FLW-0976). Each route took 12 to 25 minutes at 33 GB, since the router
+  reads the whole block however few nets it routes.
+- The route now frees the nets that the markers name and the signal nets
+  of the cells within 0.5 um of them (809 nets on that report, clock nets
+  only where a marker names them; the parser stops on a report with an
+  added line), and routes again, five routes at most.

@@ -178,10 +178,12 @@ VSSA   PLL                 4 um strap, x 24.66 to 28.66 um, y 2.16 to     2%
 ====== =================== ============================================== ===============
 
 For IR analysis each ring macro draws 4 mW, each FIFO macro 1.5 mW and the
-PLL 3 mW on VDDA. The drop has not been measured on the first pass, because
-the sign-off power check could not read its final netlist. Drop maps of VDD
-and VDDA are drawn from the sign-off ir check's voltage files by
-``make handoff-drop-maps``.
+PLL 3 mW on VDDA, on top of the macros' own Liberty power. The fifth
+pass's sign-off read a static drop of 1.69% on VDD (11.8 mV at a clock
+buffer above the ring block), 1.60% on VSS, 0.196% on VDDA and 0.27% on
+VSSA, with the bumps of the table above as the only sources. The drop maps
+in ``handoff/pictures/`` (``drop_vdd.png``, ``drop_vdda.png``) are drawn
+from that run's voltage files by ``make handoff-drop-maps``.
 
 .. image:: ../handoff/pictures/corner_pll.png
 

@@ -223,3 +223,13 @@ Trial and runs, all on the fifth pass's ECO database:
   of the cells within 0.5 um of them (809 nets on that report, clock nets
   only where a marker names them; the parser stops on a report with an
   added line), and routes again, five routes at most.
+
+Drop maps
+---------
+
+``make handoff-drop-maps`` drew the VDD and VDDA maps in
+``handoff/pictures/`` from the sign-off run's ir check::
+
+   drop_map: VDD worst 11.803 mV (1.686% of 0.7 V) at clkbuf_sram_23 (100.548, 138.51),
+     349600 points
+   drop_map: VDDA worst 1.375 mV (0.196% of 0.7 V) at u_clkrst.u_pll (15.104, 14.41), 1 points

@@ -116,8 +116,8 @@ Closed:
   pass's final database; its sign-off's rebuilt check held them equal to
   the views rebuilt from it, and the hand-off checks passed
   (`runs/handoff.rst`, `runs/fifth_pass.rst`). The VDD and VDDA drop maps
-  (`handoff/pictures/drop_vdd.png`, `drop_vdda.png`) are still the fourth
-  pass's, drawn by `make handoff-drop-maps` from its ir check.
+  (`handoff/pictures/drop_vdd.png`, `drop_vdda.png`) are drawn by
+  `make handoff-drop-maps` from the fifth pass's sign-off ir check.
 
 Open (also in `signoff/pending` where sign-off judges them):
 

@@ -294,11 +294,13 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 OWN_CHECKS := latency xcheck slvt clock-tree vdda-drop scan-shift check-floorplan
 
 .PHONY: signoff own-checks
+# SIGNOFF_ARGS adds options to the signoff run, such as --record.
+SIGNOFF_ARGS ?=
 signoff: final
 	@test "$(WORK)" = "$(abspath build/flow)" || { echo "make signoff needs BUILD=build/flow" >&2; exit 1; }
 	@status=0; \
 	$(MAKE) handoff-views || status=1; \
-	signoff run signoff/kiensa_rde.toml -j $(NUM_CORES) --out $(WORK)/signoff || status=1; \
+	signoff run signoff/kiensa_rde.toml -j $(NUM_CORES) --out $(WORK)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks handoff-checks || status=1; \
 	exit $$status
 

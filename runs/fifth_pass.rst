@@ -223,6 +223,12 @@ Trial and runs, all on the fifth pass's ECO database:
   of the cells within 0.5 um of them (809 nets on that report, clock nets
   only where a marker names them; the parser stops on a report with an
   added line), and routes again, five routes at most.
+- Bad-input case of the reset step (``flow/trials/reset_lead_case.tcl``,
+  2 threads): asked for a lead within 5 ps, it timed BUFx2 SL (29.9 ps)
+  and BUFx4 L (16.4 ps) and stopped::
+
+     [ERROR FLW-0993] No buffer in BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L brings
+     u_clkrst.u_rst_core.u_stage2/CLK within 5.0 ps of the mean clk_core arrival.
 
 Drop maps
 ---------

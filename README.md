@@ -226,9 +226,10 @@ running detailed route.
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer
 shares of `runs/estimates.rst` (`path_study.tcl`, `path_compare.py`,
-`def_layers.py`), and the clock branch repeater of `runs/fourth_pass.rst`
-(`branch_repeater.tcl`), and the bad-input case of the touch-up's reset step (`reset_lead_case.tcl`, `runs/fifth_pass.rst`). The Tcl ones run through the flow's `run` target on a
-routed database.
+`def_layers.py`), the clock branch repeater of `runs/fourth_pass.rst`
+(`branch_repeater.tcl`), and the bad-input case of the touch-up's reset
+step (`reset_lead_case.tcl`, `runs/fifth_pass.rst`). The Tcl ones run
+through the flow's `run` target on a routed database.
 
 ### Project checks
 

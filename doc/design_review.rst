@@ -237,14 +237,15 @@ F21   serious  Sign-off read the core reset synchronizer's clock   The touch-up 
 F22   serious  The ECO round's route of the whole block moves the  A touch-up round on the ECO's result and its  sign-off slack and electrical, ``runs/fifth_pass.rst``
                nets it repaired off their estimates: setup -2.3 ps own extraction (``make eco-touch``) repairs
                on one endpoint (+25.3 ps on estimates) and 2 slew  only what misses or comes near a limit, with
-               pins at 325 ps against 320 (15% margin on           narrower margins, and routes only the nets it
-               estimates)                                          changed around the kept wires: 160 cells and
-                                                                   315 nets on the fifth pass. Open until a
-                                                                   sign-off run
-F23   minor    The touch-up's route around the kept wires stopped  The nets that the markers name and the signal ``runs/fifth_pass.rst``
-               at pin access (DRT-1231) and ended with 49 markers  nets of the cells within 0.5 um lose their
-               that 55 iterations left (shorts and spacing between wires and the route runs again, five routes
-               new nets, kept nets and the rails)                  at most; the report parser stops on an
-                                                                   unparsed line (seen on a report with an added
-                                                                   line). Open
+               pins at 325 ps against 320 (15% margin on           narrower margins: 160 cells and 315 nets on
+               estimates)                                          the fifth pass, setup +10.3 ps on estimates.
+                                                                   Its route did not converge (F23), so it
+                                                                   stands outside the stage chain. Open
+F23   serious  The touch-up's route of the changed nets around the The nets that the markers name and the signal ``runs/fifth_pass.rst``
+               kept wires stopped at pin access (DRT-1231) and     nets of the cells within 0.5 um lose their
+               ended with 49 markers that 55 iterations left       wires and the route runs again: the markers
+               (shorts and spacing between new nets, kept nets and grew to 438 and then to 24,051, and the run
+               the rails)                                          was stopped. Next: the touch-up's repairs
+                                                                   with a route of the whole block from its
+                                                                   guides, or folded into the ECO round. Open
 ===== ======== =================================================== ============================================= ==============================

@@ -46,6 +46,9 @@ fifth pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n
 fifth pass (20)     eco     -2.3     -0.002   -13.7     0       0 (4)  n/a     n/a       n/a         72 min     34.9 GB
 fifth pass          final   n/a      n/a      n/a       n/a     n/a    135,850 14,605    149 (8)     8 min      n/a
 fifth pass (21)     signoff -2.3     -0.002   +6.2      0       0 (5)  135,850 14,605    149 (8)     44 min     n/a
+touch-up trial (22) touch   n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         n/a        30 GB
+fifth pass (23)     touch   n/a      n/a      n/a       n/a     49 (4) n/a     n/a       n/a         46 min     34.0 GB
+fifth pass (24)     touch   n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         114 min    35.0 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -125,6 +128,18 @@ Notes:
      slew pins at 325 ps) and clocks (port skew of the core reset
      synchronizer 49.9 ps against 48), setup open at -2.3 ps on one
      endpoint; hold is shift mode at FF, function mode +7.3 ps.
+
+(22) The touch-up round on the fifth pass's ECO database, 4 threads, beside
+     the sign-off run: killed by the kernel for memory in its detailed
+     route.
+
+(23) The touch-up round in the clean clone, 12 threads: 160 cells and 315
+     nets changed; the route stopped once at pin access and then left 49
+     markers that its iterations did not move (FLW-0976).
+
+(24) Again with the nets around markers freed: the markers grew from 49 to
+     438 and to 24,051 after the first iteration of the fifth route, which
+     was stopped (``fifth_pass.rst``, Touch-up round).
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

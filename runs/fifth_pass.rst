@@ -217,12 +217,25 @@ Trial and runs, all on the fifth pass's ECO database:
   pin of an untouched flop, whose net was freed) and then ended with 49
   markers (26 M2 shorts, spacing to the rails, between new nets and kept
   ones) that 55 iterations did not move; the session stopped on them
-  (FLW-0976). Each route took 12 to 25 minutes at 33 GB, since the router
+  (FLW-0976). Each route took 12 to 25 minutes at 33 to 35 GB, since the router
   reads the whole block however few nets it routes.
 - The route now frees the nets that the markers name and the signal nets
   of the cells within 0.5 um of them (809 nets on that report, clock nets
   only where a marker names them; the parser stops on a report with an
   added line), and routes again, five routes at most.
+- The second run in the clean clone repeated the first exactly up to its
+  second route (160 cells, 315 nets, DRT-1231 on the same pin, 49
+  markers). Freeing 850 nets around those markers, the third route
+  stopped at pin access on another untouched flop (6,618 and 438 markers
+  after its first two iterations); the fourth ended with 438 markers
+  (158 shorts, 144 end-of-line keep-outs, 75 spacing), which its
+  iterations did not move, and freed 3,730 nets for the fifth. The markers
+  grew with each round of freed nets: the router places the freed nets
+  among the kept wires but does not clear conflicts with them, as on the
+  third pass's route of changed nets (5,780 markers).
+  The fifth route read 24,051 markers after its first iteration and was
+  stopped, 114 minutes after the session began, so the touch-up's changes
+  were never routed and have no extracted figure or sign-off run.
 - Bad-input case of the reset step (``flow/trials/reset_lead_case.tcl``,
   2 threads): asked for a lead within 5 ps, it timed BUFx2 SL (29.9 ps)
   and BUFx4 L (16.4 ps) and stopped::
@@ -239,3 +252,15 @@ Drop maps
    drop_map: VDD worst 11.803 mV (1.686% of 0.7 V) at clkbuf_sram_23 (100.548, 138.51),
      349600 points
    drop_map: VDDA worst 1.375 mV (0.196% of 0.7 V) at u_clkrst.u_pll (15.104, 14.41), 1 points
+
+Where the touch-up stands
+-------------------------
+
+Its repairs hold on estimates: the reset synchronizer 29.9 ps ahead of
+the mean at SS, 7 slew nets buffered, the setup endpoint at +10.3 ps, hold
+at the 15 ps margin. Its route of only the changed nets among kept wires
+does not converge on this block. Two ways remain, each about an hour of
+route: the touch-up routing the whole block again from its guides, as
+the ECO round does, with the risk that its figures move off their
+estimates as the ECO round's did (within 28 ps on the fifth pass); or the
+reset step and the narrower margins folded into the ECO round itself.

@@ -222,8 +222,8 @@ stages are not known to repeat across thread counts.
 | `make ci-place` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 
-The test command is `bash .ci/run`. At commit `633a43e` it passed 4 of 4
-steps in a fresh clone with an empty HOME in 14.1 minutes, beside a
+The test command is `bash .ci/run`. At commit `19ebdc8` it passed 4 of 4
+steps in a fresh clone with an empty HOME in 14.6 minutes, beside a
 running detailed route.
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials

@@ -264,3 +264,9 @@ route: the touch-up routing the whole block again from its guides, as
 the ECO round does, with the risk that its figures move off their
 estimates as the ECO round's did (within 28 ps on the fifth pass); or the
 reset step and the narrower margins folded into the ECO round itself.
+
+A trial of the touch-up with every signal wire removed and the whole block
+routed from its guides (12 threads, on a copy of the ECO's database) was
+started near the end of the session; its route read 70,602 markers after
+its first iteration, as a route of the whole block does, and had not
+finished when the session ended, so its result is not known.

@@ -266,7 +266,15 @@ estimates as the ECO round's did (within 28 ps on the fifth pass); or the
 reset step and the narrower margins folded into the ECO round itself.
 
 A trial of the touch-up with every signal wire removed and the whole block
-routed from its guides (12 threads, on a copy of the ECO's database) was
-started near the end of the session; its route read 70,602 markers after
-its first iteration, as a route of the whole block does, and had not
-finished when the session ended, so its result is not known.
+routed from its guides (12 threads, on a copy of the ECO's database, the
+script a copy of ``flow/eco_touch.tcl`` with that one change) routed
+clean: 70,602, 14,499, 12,217, 474, 53, 2, 2 and 0 markers, 65 minutes
+for the session, 35.4 GB. Its extraction, with the ECO's report::
+
+   slow setup WNS (ps)   -0.8   (one endpoint, g_ring[2].u_ring.fill[2]_reg/D)
+   slow slew violators      0
+   slow cap violators       0
+   fast hold WNS (ps)    10.2   (against the ECO's stricter scan output delay)
+
+The reset synchronizer's lead was not measured on it, and it has no
+sign-off run.

@@ -141,9 +141,11 @@ Open (also in `signoff/pending` where sign-off judges them):
   changed around the kept wires. That route does not converge here: it
   left 49 markers, and freeing the nets around them raised the count to
   438 and then to 24,051, so the run was stopped and the touch-up has no
-  routed result (`runs/fifth_pass.rst`, Touch-up round). Next: the same
-  repairs with a route of the whole block from its guides, or folded into
-  the ECO round; either takes about an hour of route. Until then the
+  routed result (`runs/fifth_pass.rst`, Touch-up round). A trial of the
+  same repairs with a route of the whole block from its guides routed
+  clean and read, extracted, setup -0.8 ps on the same endpoint and no
+  slew, capacitance or hold miss; it has no sign-off run. Next: that
+  route in the stage, about an hour. Until then the
   touch-up stands outside the stage chain (`make eco-touch` runs it alone),
   and `make signoff` builds the fifth pass's chain.
 - Insertion delay and spread of `clk_core`: 503.5 ps against 350 ps and

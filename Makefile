@@ -59,12 +59,14 @@ FLOOR_FILES := flow/pins.tcl flow/pin_order.tsv flow/floorplan.tcl flow/pdn.tcl 
 GPL_FILES   := flow/fanout.tcl flow/place.tcl $(SCAN_STITCH)
 PLACE_FILES := flow/place_repair.tcl
 ECO_SDC     := flow/sdc/kiensa_rde_eco.sdc
-ECO_FILES   := flow/eco.tcl flow/eco_lib.tcl flow/eco_extract.tcl $(ECO_SDC)
-TOUCH_FILES := flow/eco_touch.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl $(ECO_SDC)
+ECO_FILES   := flow/eco.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl $(ECO_SDC)
+TOUCH_FILES := flow/eco_touch.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl $(ECO_SDC)
 SWAP_FILES  := flow/eco_swap.tcl flow/eco_lib.tcl $(ECO_SDC)
-CTS_FILES   := flow/backend.mk flow/clock_pre.tcl flow/clock.tcl flow/clock_out.tcl flow/clock_sram.tcl \
-               flow/scan/reorder.tcl flow/clock_repair.tcl
-GRT_FILES   := flow/clock_route.tcl flow/global_route.tcl
+CTS_FILES   := flow/backend.mk flow/clock_build.tcl flow/clock_pre.tcl flow/clock_top.tcl flow/clock_local.tcl \
+               flow/clock.tcl flow/clock_lib.tcl flow/clock_layers.tcl flow/clock_balance.tcl flow/clock_out.tcl \
+               flow/clock_sram.tcl flow/scan/reorder.tcl flow/clock_repair.tcl
+GRT_FILES   := flow/global_route.tcl flow/clock_layers.tcl flow/clock_lib.tcl
+ROUTE_FILES := flow/clock_wires.tcl
 
 # Stages are stamped with a hash of their files, their settings and the
 # hash of the stage before, not with file dates, because the checkout is
@@ -78,7 +80,7 @@ H_GPL   := $(call stage_hash,$(GPL_FILES),$(H_FLOOR))
 H_PLACE := $(call stage_hash,$(PLACE_FILES),$(H_GPL))
 H_CTS   := $(call stage_hash,$(CTS_FILES),$(H_PLACE))
 H_GRT   := $(call stage_hash,$(GRT_FILES),$(H_CTS))
-H_ROUTE := $(call stage_hash,,$(H_GRT))
+H_ROUTE := $(call stage_hash,$(ROUTE_FILES),$(H_GRT))
 H_ECO   := $(call stage_hash,$(ECO_FILES),$(H_ROUTE))
 H_TOUCH := $(call stage_hash,$(TOUCH_FILES),$(H_ECO))
 H_SWAP  := $(call stage_hash,$(SWAP_FILES),$(H_TOUCH))
@@ -144,23 +146,25 @@ $(STAMPS)/place.$(H_PLACE): $(STAMPS)/gpl.$(H_GPL)
 	  POST_DETAIL_PLACE_TCL=$(abspath flow/place_repair.tcl)
 	@touch $@
 
-# CLOCK TREES, with SRAM clock pins hung on the register tree and timing
-# repaired against the built tree
+# CLOCK TREES, in two sessions: the core clock's top level by script and
+# the local trees by the tree builder; then a global route of the tree, the
+# balance of its taps and gates, the reset synchronizer's lead, the
+# forwarded clock, the SRAM clock points and the scan order on that route
+# (4_2_cts_tree.odb), and setup and hold repair on the balanced tree and
+# its route
 $(STAMPS)/cts.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 	$(call check_inputs,$(CTS_FILES) $(FLOW_SDC))
 	$(call restamp,cts grt route eco eco_touch eco_swap final)
 	rm -f $(RESULTS)/4_*
-	$(ORFS_BACK) do-4_1_cts
-	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_repair
+	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_build.tcl) RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=4_2_cts_tree
 	@touch $@
 
-# GLOBAL ROUTE with repair and antenna repair, after the clock branches
-# have been adjusted on a first global route in a session of their own
+# GLOBAL ROUTE with repair and antenna repair
 $(STAMPS)/grt.$(H_GRT): $(STAMPS)/cts.$(H_CTS)
 	$(call check_inputs,$(GRT_FILES))
 	$(call restamp,grt route eco eco_touch eco_swap final)
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
-	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_route.tcl) RUN_LOG_NAME_STEM=5_0_clock_route
 	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt
 	@touch $@
 

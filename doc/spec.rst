@@ -550,35 +550,69 @@ settings only while the PLL is disabled. Counters cross by request and
 acknowledge (``rde_snapshot``).
 
 The PLL multiplies the reference by ``fb_div / ref_div``; the reset values
-20 and 3 give 960 ps. ``clk_core`` leaves the PLL's north side and passes
-the test mux, which the tree builder places at the centre of its sinks,
-then a tree balanced by the builder, gated branches included. The first
-five stages from the PLL keep double spacing on M5 to M7. A trunk of our
-own from the PLL toward the sinks was built and measured slower than the
-builder's root buffering, so it is not used (the clock tree record in
-``runs/``). SRAM clock pins hang on their own buffers, fed from a nearby
-free-running tree net that clocks each SRAM about 60 ps ahead of the flops
-that launch its inputs, because the macros need 50 ps of hold on every
-input. ``clk_core_out`` is driven from the tree net near its port that
-puts its edge closest to the mean of the egress port flops, within 30 ps.
+20 and 3 give 960 ps.
 
-The tree builder estimates every branch as a straight wire, and balances
-the gated branches against the free-running tree only coarsely. Three
-adjustments are therefore made on a first global route of the built tree,
-before the route and repair of that stage:
+Core clock tree
+~~~~~~~~~~~~~~~
 
-* A branch whose wire to a clock buffer or gate takes more than 30 ps at SS
-  gets a repeater (BUFx12f, SLVT) at the corner of the L from its driver to
-  that load that lies off the macros. Such branches are the ones routed
-  around the ring macros.
-* A clock gate whose registers arrive more than 10 ps ahead of the
-  free-running registers within 30 um of them is delayed by buffers (BUFx4,
-  SLVT) ahead of the gate, one at a time.
+``clk_core`` leaves the PLL's north side and passes the test mux, which
+stands just north of the PLL halo at the ``clk_out`` pin. From there it is a
+designed structure in two parts.
+
+* The top level is built by script (``flow/clock_top.tcl``). A buffer beside
+  the mux drives a trunk north and then east to the root of a binary tree,
+  with a repeater every 130 um at most. The registers, gated ones included,
+  fall into 16 regions by a size-limited k-means, which keeps a region to
+  one side of the ring macros, and the regions pair up by halving the list
+  of region centres down to single regions. Each node of the tree stands
+  midway between its two children, so the two branches out of a node have
+  the same length. Buffers (BUFx24) stand at the root and at the second
+  level, each driving an H of wire to four nodes two levels down, and at
+  the third level where a node's children lie more than 30 um away. Each
+  region has a tap buffer (BUFx16f) at its centre. All top-level cells are
+  fixed once placed.
+* Below each tap the tree builder builds the local tree of that region's
+  free-running registers on the tap's root net (``tap<N>_clk_core``), with
+  leaf clusters of up to 30 sinks within 60 um. The builder's root buffer,
+  which it puts beside the tap buffer, is taken out, so a tap drives its
+  first local level itself.
+
+A clock gate hangs on the branch net that feeds its tap buffer, not on the
+tap's root net, so that on a gated register's path the gate takes the place
+of the tap buffer: a gated register and a free-running register of one
+region are the same number of stages from the branch. The builder builds
+each gate's tree from the gate, and the gate (ICGx1 in the RTL) is sized by
+script to ICGx2 to ICGx5 for the first level of that tree. No repair step
+sizes a gate again, because every ICG is on the don't-use list.
+
+The top level's nets carry the rule ``clock_top``, 0.16 um wide with
+0.072 um spacing on M6 and M7, the nearest width that the width table of
+the technology LEF allows to twice the minimum. Clock nets that drive no
+register take M6 and M7 (``flow/clock_layers.tcl``); nets that reach
+registers stay on the signal range. The extraction and the flow's
+estimates hold one resistance per layer, so no figure credits the wide wire
+with less resistance (the wide wire record in ``runs/``).
+
+The tree stage then global-routes the tree and balances it there
+(``flow/clock_balance.tcl``). Each tap and each gate, with the registers
+below it, is brought to within 6 ps of the latest one's mean arrival at SS
+by buffers (BUFx4, SLVT) ahead of it. Only then are these clock points set,
+in this order, each on the same route:
+
 * The core reset synchronizer, whose synchronous clear reaches every core
-  register, is clocked about 30 ps ahead of the mean of the ``clk_core``
-  port registers at SS. That gives the clear more of the cycle, and keeps
-  the synchronizer, which also drives the port ready outputs, within the
-  48 ps port skew.
+  register and which also drives the port ready outputs, moves to the
+  free-running net near it that clocks it about 35 ps ahead of the mean of
+  the ``clk_core`` port registers at SS.
+* ``clk_core_out`` is driven from the free-running net near its port that
+  puts its edge closest to the mean of the egress port flops.
+* The SRAM clock pins stay off the builder's trees. Each ring pair and each
+  FIFO bank (one register file) has a clock point of its own, a buffer
+  (BUFx12f) at its clock pins, moved to the free-running net near it that
+  clocks it about 60 ps ahead of the mean of the flops that launch its
+  inputs, because the macros need 50 ps of hold on every input.
+* The scan chains are ordered by clock leaf.
+
+Setup and hold are repaired after these steps, on the same global route.
 
 Clock tree limits
 ~~~~~~~~~~~~~~~~~
@@ -592,9 +626,23 @@ load and one gate adds about 8 ps. Its data input needs about 7 ps of hold,
 and the hold uncertainty is 10 ps. That leaves 23 ps at FF for a capture
 clock that arrives later than the launch clock. Clock buffers (BUFx12f,
 SLVT) are 0.62 times as slow at FF as at SS, so the spread of ``clk_core``
-over every register and SRAM clock pin, gated registers included, is held
-to 40 ps at SS. A wider spread is paid for with hold buffers on the short
-paths between the early and the late sinks.
+at SS is held as follows. Two kinds of sink lead on purpose and have
+windows of their own.
+
+=============================== ============================================ ===========
+sinks                           measure at SS, late arrival                  limit
+=============================== ============================================ ===========
+registers, gated ones included, spread of the arrival                        40 ps
+except the core reset
+synchronizer
+SRAM clock pins                 lead over the mean of the registers that     45 to 75 ps
+                                launch their inputs
+core reset synchronizer         lead over the mean of the egress port flops  30 to 40 ps
+                                (midway between early and late)
+=============================== ============================================ ===========
+
+A wider register spread is paid for with hold buffers on the short paths
+between the early and the late registers.
 
 Resets
 ------

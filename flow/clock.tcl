@@ -61,34 +61,87 @@ proc nearest_leaf { leaves x y } {
   return $best
 }
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a leaf buffer of its own beside the macro, fed
-# from the net ahead of the leaf whose sinks lie nearest, so the macro sits
-# at the depth of the flops around it. On the leaf itself the pin's load
-# and wire made that leaf the tree's slowest (114 ps, 462 ps insertion).
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+# SRAM CLOCK POINTS
+# The core clock's SRAM pins stay off the builder's trees. Each ring pair
+# and each FIFO bank (one register file, whose read clock pin alone takes
+# 25 fF) get a clock point, a buffer at the middle of their clock pins. It
+# is fed from the input net of the nearest tap, which is a tap buffer and a
+# local tree ahead of the registers, and clock_sram.tcl then moves it to
+# the net that gives it about 60 ps of lead over its launch registers. The FIFO write clocks (rx_clk) hang on buffers of their own
+# beside the nearest leaf of that tree.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set groups [dict create]
+set rx_pins {}
+foreach pair $::kiensa_detached {
+  lassign $pair iterm root
+  if { $root ne $core_net } {
+    lappend rx_pins $pair
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if { [regexp {g_ring\\?\[(\d)\\?\]} $name -> ring] } {
+    dict lappend groups ring_pair[expr { $ring / 2 }] $iterm
+  } elseif { [regexp {u_bank\\?\[(\d)\\?\]} $name -> bank] } {
+    dict lappend groups fifo_bank$bank $iterm
+  }
+}
+if { [dict size $groups] != 13 } {
+  utl::error FLW 948 "Expected four ring pairs and nine FIFO banks on clk_core, found [dict keys $groups]."
+}
+
+proc nearest_tap { x y } {
+  set best {}
+  set best_distance 0
+  foreach tap $::kiensa_taps {
+    lassign $tap index tap_net input tap_x tap_y
+    set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+dict for {group iterms} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr { $sum_x / [llength $iterms] }]
+  set y [expr { $sum_y / [llength $iterms] }]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$group]
+  set net [odb::dbNet_create $block clknet_sram_$group]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [nearest_tap [kiensa_um $x] [kiensa_um $y]]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lassign [top_legal [kiensa_um $x] [kiensa_um $y]] x y
+  $buffer setLocation [kiensa_dbu $x] [kiensa_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
 array unset leaves_of
 set index 0
-foreach pair $::kiensa_detached {
+foreach pair $rx_pins {
   lassign $pair iterm root
   set key [$root getName]
   if { ![info exists leaves_of($key)] } {
     set leaves_of($key) [leaf_nets_below $root]
   }
   lassign [$iterm getAvgXY] found x y
-  if { !$found } {
-    set box [[$iterm getInst] getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  }
   set leaf [nearest_leaf $leaves_of($key) $x $y]
   set feed $root
   if { $leaf != "NULL" } {
     set leaf_buffer [clock_buffer_driving $leaf]
     set feed [expr { $leaf_buffer == "NULL" ? $leaf : [[$leaf_buffer findITerm A] getNet] }]
   }
-
-  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -99,7 +152,7 @@ foreach pair $::kiensa_detached {
   incr index
 }
 global_connect
-utl::info FLW 947 "Hung $index SRAM clock pins on buffers of their own."
+utl::info FLW 947 "[dict size $groups] SRAM clock points on clk_core and $index write clock buffers on rx_clk."
 
 # FORWARDED CLOCK ON THE EGRESS BRANCH
 # The egress flops launch the eg* and occ* outputs, through port buffers at
@@ -169,36 +222,3 @@ $::kiensa_clock_out_input connect $egress_parent
 $::kiensa_clock_out_buffer setDoNotTouch 1
 utl::info FLW 942 "clk_core_out joins [$egress_parent getName] beside [$egress_leaf_buffer getName],\
   [format %.1f [kiensa_um $nearest]] um away ($counted of [llength $egress_flops] egress flops on free-running leaves)."
-
-# TRUNK RULE
-# The core clock from the PLL through the test mux and the first three
-# buffer stages keeps double spacing on M5 to M7, to keep its coupling and
-# slew low over the 440 um to the egress flops. The width stays the
-# default: the kit's rules forbid even multiples of the minimum width on
-# M5 to M7 (M5.W.3, M6.W.3, M7.W.3), and double-width M5 also left "Rect
-# Only" markers after routing.
-create_ndr -name clock_trunk -spacing {M5:M7 *2}
-set trunk_nets {}
-set frontier [list [[[$block findInst u_clkrst.u_pll] findITerm clk_out] getNet]]
-for { set depth 0 } { $depth < 5 && [llength $frontier] } { incr depth } {
-  set next {}
-  foreach net $frontier {
-    lappend trunk_nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { ![$iterm isInputSignal] || ![regexp {^(BUF|AO22)} $master] } {
-        continue
-      }
-      if { $inst == $::kiensa_clock_out_buffer } {
-        continue
-      }
-      lappend next [[$inst getFirstOutput] getNet]
-    }
-  }
-  set frontier $next
-}
-foreach net [lsort -unique $trunk_nets] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-utl::info FLW 943 "Trunk rule on [llength [lsort -unique $trunk_nets]] clk_core nets."

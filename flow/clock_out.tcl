@@ -6,26 +6,6 @@
 # The latest arrival is the slow corner's.
 set block [ord::get_db_block]
 
-# A net is free-running when the way up to its root passes no clock gate.
-proc kiensa_free_running { net } {
-  while { $net ne "NULL" } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return 1
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match ICG* $master] } {
-      return 0
-    }
-    if { ![regexp {^(BUF|INV)} $master] } {
-      return 1
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 1
-}
-
 set clock_out_buffer [[[[$block findBTerm clk_core_out] getNet] getFirstOutput] getInst]
 set clock_out_input [$clock_out_buffer findITerm A]
 set input_pin [get_pins [$clock_out_buffer getName]/A]
@@ -86,7 +66,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
   set net [lindex $candidate 1]
   $clock_out_input disconnect
   $clock_out_input connect $net
-  estimate_parasitics -placement
+  kiensa_estimate
   set error [expr { abs([get_property $output_pin arrival_max_rise] - $egress_mean) }]
   if { $error < $best_error } {
     set best $net
@@ -95,7 +75,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
 }
 $clock_out_input disconnect
 $clock_out_input connect $best
-estimate_parasitics -placement
+kiensa_estimate
 $clock_out_buffer setDoNotTouch 1
 set after [expr { [get_property $output_pin arrival_max_rise] - $egress_mean }]
 utl::info FLW 961 [format "clk_core_out buffer on %s: %+.1f ps from the mean of %d egress flops, %+.1f ps before." \

@@ -1,41 +1,36 @@
+# The balance session sources this file once it has written the tree, so
+# the design and its global route are usually in memory already.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_cts.odb 3_place.sdc
+load_design 4_2_cts_tree.odb 4_2_cts_tree.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # CONSTRAINTS AFTER THE TREE
-# The tree is built in a session of its own and repaired in this one,
-# because the timer loses clk_core after the tree builder in the same
-# session. The port budgets count from the built tree's mean arrival, so
-# the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(KIENSA_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set clock_pins [llength [all_registers -clock clk_core -clock_pins]]
 if { $clock_pins < 10000 } {
   utl::error FLW 944 "Only $clock_pins register clock pins see clk_core after the tree."
 }
 
-# CLOCK ADJUSTMENTS ON THE TIMED TREE
-# The scripts below compare arrivals of the functional clocks. With
-# test_mode free, scan_clk reaches every register too and its later edge
-# would win each comparison, so test_mode is held at 0 while they run.
-set_case_analysis 0 [get_ports test_mode]
-source $::env(KIENSA_FLOW)/clock_out.tcl
-source $::env(KIENSA_FLOW)/clock_sram.tcl
-source $::env(KIENSA_FLOW)/scan/reorder.tcl
-unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
-
-# REPAIR
-# Setup and hold at both corners, with the hold margin from the settings.
+# REPAIR ON THE TREE'S GLOBAL ROUTE
+# Setup and hold at both corners, with the hold margin from the settings,
+# on the route that the taps were balanced on, so that hold is repaired on
+# the arrivals that the balance left.
+if { ![grt::have_routes] } {
+  source $::env(KIENSA_FLOW)/clock_layers.tcl
+  log_cmd global_route -congestion_iterations 30
+}
+kiensa_estimate_routed
+global_route -start_incremental
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+kiensa_estimate_routed
 
 # REPORT
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt

@@ -1,9 +1,10 @@
 # SRAM CLOCKS AHEAD OF THEIR FLOPS
 # The SRAMs need 50 ps of hold on every input at every corner, which took up
-# to five hold buffers an input on the second pass. Each SRAM clock buffer
-# therefore moves to the clock net near it that lets the SRAM clock arrive
-# sram_lead_ps ahead of the flops that launch its inputs, at the slow
-# corner. Read data leaves the SRAM 218 ps after its clock, so the read
+# to five hold buffers an input on the second pass. Each SRAM clock point
+# (a ring pair, the FIFO bank's read side, or one FIFO write clock)
+# therefore moves to the clock net near it that lets its SRAM clocks arrive
+# sram_lead_ps ahead of the mean of the flops that launch their inputs, at
+# the slow corner. Read data leaves the SRAM 218 ps after its clock, so the read
 # side's hold is not at stake, and the write side gives up the same time
 # in setup, which the repair that follows sees.
 set block [ord::get_db_block]
@@ -27,47 +28,52 @@ foreach buffer [$block getInsts] {
     continue
   }
   set buffer_input [$buffer findITerm A]
-  set sram_pin {}
+  set sram_pins {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
-      set sram_pin $iterm
+      lappend sram_pins $iterm
     }
   }
-  if { $sram_pin eq "" } {
+  if { ![llength $sram_pins] } {
     utl::error FLW 980 "[$buffer getName] drives no SRAM clock pin."
   }
-  set sram [$sram_pin getInst]
-  set clock_pin_name [[$sram_pin getMTerm] getName]
-  if { ![dict exists $inputs_of $clock_pin_name] } {
-    utl::error FLW 981 "Unknown SRAM clock pin [$sram getName]/$clock_pin_name."
-  }
 
-  # Launch flops of the SRAM's inputs on this clock pin.
-  set data_pins {}
-  foreach name [dict get $inputs_of $clock_pin_name] {
-    lappend data_pins {*}[get_pins -quiet [$sram getName]/${name}*]
-  }
+  # Launch flops of the inputs behind every clock pin of the point
   set total 0.0
   set count 0
-  foreach pin [get_fanin -to $data_pins -startpoints_only -flat] {
-    set instance [$pin instance]
-    if { $instance eq "NULL" } {
-      continue
+  foreach sram_pin $sram_pins {
+    set sram [$sram_pin getInst]
+    set clock_pin_name [[$sram_pin getMTerm] getName]
+    if { ![dict exists $inputs_of $clock_pin_name] } {
+      utl::error FLW 981 "Unknown SRAM clock pin [$sram getName]/$clock_pin_name."
     }
-    set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
-    if { ![llength $clock_pin] } {
-      continue
+    set data_pins {}
+    foreach name [dict get $inputs_of $clock_pin_name] {
+      lappend data_pins {*}[get_pins -quiet [$sram getName]/${name}*]
     }
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if { $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" } {
-      continue
+    foreach pin [get_fanin -to $data_pins -startpoints_only -flat] {
+      set instance [$pin instance]
+      if { $instance eq "NULL" } {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+      if { ![llength $clock_pin] } {
+        continue
+      }
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if { $arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" } {
+        continue
+      }
+      set total [expr { $total + $arrival }]
+      incr count
     }
-    set total [expr { $total + $arrival }]
-    incr count
   }
   if { $count == 0 } {
-    utl::error FLW 982 "No clocked flop launches the inputs of [$sram getName]/$clock_pin_name."
+    utl::error FLW 982 "No clocked flop launches the inputs behind [$buffer getName]."
   }
+  set sram_pin [lindex $sram_pins 0]
+  set sram [$sram_pin getInst]
+  set clock_pin_name "[[$sram_pin getMTerm] getName] ([llength $sram_pins] pins)"
   set target [expr { $total / $count - $sram_lead_ps }]
   set sram_sta_pin [pin_of $sram_pin]
   set before [get_property $sram_sta_pin arrival_max_rise]
@@ -110,7 +116,7 @@ foreach buffer [$block getInsts] {
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
     $buffer_input disconnect
     $buffer_input connect [lindex $candidate 1]
-    estimate_parasitics -placement
+    kiensa_estimate
     set error [expr { abs([get_property $sram_sta_pin arrival_max_rise] - $target) }]
     if { $error < $best_error } {
       set best [lindex $candidate 1]
@@ -119,7 +125,7 @@ foreach buffer [$block getInsts] {
   }
   $buffer_input disconnect
   $buffer_input connect $best
-  estimate_parasitics -placement
+  kiensa_estimate
   set after [get_property $sram_sta_pin arrival_max_rise]
   if { abs($after - $before) > 0.5 } {
     incr moved

@@ -1,10 +1,3 @@
-# Procedures of the ECO touch-up round (eco_touch.tcl): wire estimates
-# scaled to extraction, repair that holds nets with an incomplete global route, the
-# cells and nets that repair changed, legalization around locked cells,
-# the detailed route with its pin-access retry, and fill. The ECO round in
-# eco.tcl still carries its own copy of each; it moves onto these the next
-# time the ECO stage runs.
-
 # Steiner estimates of signal wires scaled so that they match extraction.
 # The ECO round took the factors from the third pass's failing paths
 # (median load 1.04 times, 1.08 over 10 fF, median wire delay 1.19 times)
@@ -148,6 +141,49 @@ proc eco_touched_nets { } {
   return $touched
 }
 
+proc eco_clock_top { net } {
+  set rule [$net getNonDefaultRule]
+  return [expr { $rule ne "NULL" && [$rule getName] eq "clock_top" }]
+}
+
+# Removes the wires of the given nets and returns how many lost them. Nets
+# of the clock_top rule keep their wires and guides: the top level was
+# routed and balanced before the local trees, and a new route on the
+# router's choice of tracks would move the balance measured on it.
+proc eco_remove_wires { nets } {
+  set removed 0
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" && ![eco_clock_top $net] } {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Every signal net but the clock_top ones loses its wires, so that the
+# block is routed again from its guides. A clock_top net that repair or
+# legalization changed would no longer meet its kept wire, so it stops the
+# session.
+proc eco_unroute { } {
+  foreach net [eco_touched_nets] {
+    if { [eco_clock_top $net] } {
+      utl::error FLW 1034 "clock_top net [$net getName] was changed by repair or legalization\
+        and no longer meets its kept wire."
+    }
+  }
+  set signal_nets {}
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      lappend signal_nets $net
+      incr kept [eco_clock_top $net]
+    }
+  }
+  set removed [eco_remove_wires $signal_nets]
+  utl::info FLW 989 "Wires of $removed signal nets removed; $kept clock_top nets keep theirs."
+}
+
 # Every unrouted net with pins on both ends must have guides.
 proc eco_check_guides { } {
   set unguided 0
@@ -241,16 +277,17 @@ proc eco_marker_nets { drc_report margin_um } {
 }
 
 # Detailed route with the route stage's options, the markers written to
-# DRC_REPORT. The router can stop at pin access (DRT-1231) on a pin of a
-# net that repair did not touch: that net loses its wires too, keeps its
-# guides, and the route runs again. Around the kept wires the router can
-# also end with markers that its iterations do not clear (fifth pass
-# touch-up: 49 markers, shorts and spacing between new nets, kept nets and
-# the rails, left for 55 iterations). The nets that the markers name, and
+# drc_report, in at most the given number of routes. The router can stop
+# at pin access (DRT-1231) on a pin of a net that repair did not touch:
+# that net loses its wires too, keeps its guides, and the route runs again.
+# Around the kept wires the router can also end with markers that its
+# iterations do not clear (fifth pass touch-up: 49 markers, shorts and
+# spacing between new nets, kept nets and the rails, left for 55
+# iterations). With clear_markers set, the nets that the markers name, and
 # those of the cells within 0.5 um of them, then lose their wires, and the
-# route runs again. Five routes at most; any marker left after them stops
-# the session.
-proc eco_detailed_route { drc_report } {
+# route runs again. Any marker left after the last route, or after the
+# first one without clear_markers, stops the session.
+proc eco_detailed_route { drc_report routes clear_markers } {
   set block [ord::get_db_block]
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
@@ -268,7 +305,7 @@ proc eco_detailed_route { drc_report } {
     set route_log [utl::teeStringEnd]
     if { $failed } {
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-      if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 5 } {
+      if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == $routes } {
         utl::error FLW 972 "Detailed route failed on attempt $attempt: $message"
       }
       foreach {match pin} $pins {
@@ -276,11 +313,12 @@ proc eco_detailed_route { drc_report } {
         if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
           utl::error FLW 973 "DRT-1231 names $pin, which is on no net."
         }
-        set wire [[$iterm getNet] getWire]
-        if { $wire != "NULL" } {
-          odb::dbWire_destroy $wire
+        set net [$iterm getNet]
+        if { [eco_clock_top $net] } {
+          utl::error FLW 1035 "DRT-1231 names $pin on clock_top net [$net getName], which keeps its wires."
         }
-        utl::warn FLW 974 "No access point on $pin: net [[$iterm getNet] getName] is routed again."
+        eco_remove_wires [list $net]
+        utl::warn FLW 974 "No access point on $pin: net [$net getName] is routed again."
       }
       continue
     }
@@ -291,18 +329,12 @@ proc eco_detailed_route { drc_report } {
     if { $markers == 0 } {
       return
     }
-    if { $attempt == 5 } {
-      utl::error FLW 976 "ECO route left $markers DRC markers after $attempt routes."
+    if { !$clear_markers || $attempt == $routes } {
+      utl::error FLW 976 "ECO route left $markers DRC markers after route $attempt."
     }
     file copy -force $drc_report $drc_report.$attempt
     lassign [eco_marker_nets $drc_report 0.5] boxes nets
-    set removed 0
-    foreach net $nets {
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
-    }
+    set removed [eco_remove_wires $nets]
     utl::warn FLW 998 "Route $attempt left $markers markers ($boxes in the report): wires of $removed nets\
       around them removed, and the route runs again."
   }

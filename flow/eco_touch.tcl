@@ -6,14 +6,14 @@
 # over the 48 ps of port skew (runs/fifth_pass.rst). This round reads that
 # result with its own extraction, delays that clock pin if it still leads
 # by over 40 ps, repairs only what misses or comes near a limit, and routes
-# the whole block again from the guides. A route of only the changed nets
-# among the kept wires did not converge (runs/fifth_pass.rst).
+# the block again from the guides, all but the clock_top top level. A route
+# of only the changed nets among the kept wires did not converge
+# (runs/fifth_pass.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
 
 eco_load $::env(RESULTS_DIR)/5_4_eco.odb
-set block [ord::get_db_block]
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 eco_constraints
 eco_mark constraints
@@ -78,24 +78,18 @@ eco_legalize
 eco_mark placement
 
 # ROUTE
-# Every signal net loses its wires and is routed again from its guide, as
-# in the ECO round. The guides of the touched nets come from the
-# incremental global route, every other net keeps its own.
-eco_touched_nets
-set removed 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-}
-utl::info FLW 989 "Wires of $removed signal nets removed."
+# Every signal net but the clock_top ones loses its wires and is routed
+# again from its guide, as in the ECO round. The guides of the touched nets
+# come from the incremental global route, every other net keeps its own.
+eco_unroute
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_touch_congestion.rpt
 eco_check_guides
 eco_mark incremental_end
 
-eco_detailed_route $::env(REPORTS_DIR)/5_5_eco_touch_drc.rpt
+eco_detailed_route $::env(REPORTS_DIR)/5_5_eco_touch_drc.rpt 5 1
+set clock_wires_stage 5_5_eco_touch
+source [file join [file dirname [info script]] clock_wires.tcl]
 eco_mark detailed_route
 eco_fill
 eco_mark fill

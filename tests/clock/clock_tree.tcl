@@ -2,6 +2,10 @@ set insertion_limit_ps 350.0
 set insertion_target_ps 320.0
 set clock_out_limit_ps 30.0
 set skew_limit_ps 40.0
+set sram_lead_low_ps 45.0
+set sram_lead_high_ps 75.0
+set reset_lead_low_ps 30.0
+set reset_lead_high_ps 40.0
 set failures 0
 
 proc verdict {name ok text} {
@@ -72,6 +76,7 @@ proc statistics {values} {
 
 proc measure {} {
   global insertion_limit_ps insertion_target_ps clock_out_limit_ps skew_limit_ps
+  global sram_lead_low_ps sram_lead_high_ps reset_lead_low_ps reset_lead_high_ps
 
   # INPUTS
   if {[info exists ::env(CLOCK_LIMITS)]} {
@@ -207,8 +212,21 @@ proc measure {} {
     if {![grt::have_routes]} {
       stop parasitics "$odb_file holds no global route"
     }
+    # The estimate would give the top level's wide wire a fifth of the
+    # minimum-width resistance, which the extraction that signs off does not
+    # give it (runs/wide_wire.rst), so the rule is off for the estimate.
+    set rule [$block findNonDefaultRule clock_top]
+    set ruled {}
+    if {$rule ne "NULL"} {
+      foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq $rule} {
+          lappend ruled $net
+          $net setNonDefaultRule NULL
+        }
+      }
+    }
     estimate_parasitics -global_routing
-    set parasitics "global route estimate"
+    set parasitics "global route estimate, [llength $ruled] wide-rule nets at minimum-width resistance"
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -217,6 +235,76 @@ proc measure {} {
   }
   sta::worst_slack_cmd max
   puts "clock_tree: $odb_file, slow corner, $parasitics, $tree_buffers tree buffers"
+
+  # HOLD BUFFERS BY CLASS
+  # Each chain of hold buffers is counted by the pin it ends on: a scan
+  # input, an SRAM input, a register whose launching registers run on
+  # another functional clock (such paths meet only on scan_clk in test
+  # mode), or a functional path.
+  set classes [dict create scan 0 sram 0 crossing 0 functional 0]
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set ends {}
+    set frontier [list [[$inst findITerm Y] getNet]]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^hold[0-9]+$} [[$iterm getInst] getName]]} {
+          lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend ends $iterm
+        }
+      }
+    }
+    set start [[$inst findITerm A] getNet]
+    while {[set driver [$start getFirstOutput]] ne "NULL" && [regexp {^hold[0-9]+$} [[$driver getInst] getName]]} {
+      set start [[[$driver getInst] findITerm A] getNet]
+    }
+    set class functional
+    foreach iterm $ends {
+      set end_inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set class scan
+        break
+      }
+      if {[[$end_inst getMaster] isBlock]} {
+        set class sram
+        break
+      }
+      set end_clock [get_pins -quiet [$end_inst getName]/CLK]
+      if {![llength $end_clock]} {
+        continue
+      }
+      set end_clocks [lsort [lmap clock [get_property $end_clock clocks] {get_name $clock}]]
+      set driver [$start getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set launch_pins [get_fanin -to [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+        -startpoints_only -flat]
+      foreach pin $launch_pins {
+        set launch_inst [$pin instance]
+        if {$launch_inst eq "NULL"} {
+          continue
+        }
+        set launch_clock [get_pins -quiet [get_full_name $launch_inst]/CLK]
+        if {[llength $launch_clock]
+            && [lsort [lmap clock [get_property $launch_clock clocks] {get_name $clock}]] ne $end_clocks} {
+          set class crossing
+          break
+        }
+      }
+    }
+    dict incr classes $class
+  }
+  verdict hold_classes 1 [format "%d hold buffers: %d on scan links, %d on SRAM inputs, %d on crossings timed together on scan_clk, %d on functional paths (recorded, no limit)" \
+    $hold_buffers [dict get $classes scan] [dict get $classes sram] [dict get $classes crossing] [dict get $classes functional]]
 
   set clock_name clk_core
   if {[llength [sta::find_clock $clock_name]] == 0 || [sta::find_clock $clock_name] eq "NULL"} {
@@ -275,6 +363,8 @@ proc measure {} {
   # Late arrivals, so the figure carries the SDC's slow-corner OCV derate.
   set late {}
   set register_late {}
+  set late_of [dict create]
+  set reset_sync_pin u_clkrst.u_rst_core.u_stage2/CLK
   set middle [dict create]
   set missing {}
   set index 0
@@ -287,7 +377,8 @@ proc measure {} {
       continue
     }
     lappend late [expr {$late_ps - $root_ps}]
-    if {$is_register} {
+    dict set late_of [get_full_name $pin] [expr {$late_ps - $root_ps}]
+    if {$is_register && [get_full_name $pin] ne $reset_sync_pin} {
       lappend register_late [expr {$late_ps - $root_ps}]
     }
     dict set middle $pin [expr {($early_ps + $late_ps) / 2 - $root_ps}]
@@ -321,16 +412,56 @@ proc measure {} {
     $clock_name $registers $macro_pins $low $mean $high $insertion_limit_ps $insertion_target_ps]
 
   # SKEW
-  # Spread of the late arrival over every register and SRAM clock pin,
-  # gated registers included. The SRAM clocks lead their flops on purpose,
-  # so the spread over the registers alone is recorded beside it.
-  verdict skew [expr {$high - $low <= $skew_limit_ps}] [format \
-    "%s at SS over %d sinks: %.1f ps from %.1f to %.1f ps (limit %.0f)" \
-    $clock_name [llength $late] [expr {$high - $low}] $low $high $skew_limit_ps]
+  # The spread of the late arrival is held over the registers, gated ones
+  # included. Two kinds of sink lead on purpose and are judged apart: the
+  # SRAM clock pins, against the mean of the registers that launch their
+  # inputs, and the core reset synchronizer, against the port registers
+  # (below). The spread over every sink is recorded beside them.
   lassign [statistics $register_late] register_low register_mean register_high
-  verdict skew_registers 1 [format \
-    "%s at SS over %d registers alone: %.1f ps from %.1f to %.1f ps (recorded, no limit)" \
-    $clock_name [llength $register_late] [expr {$register_high - $register_low}] $register_low $register_high]
+  verdict skew [expr {$register_high - $register_low <= $skew_limit_ps}] [format \
+    "%s at SS over %d registers: %.1f ps from %.1f to %.1f ps (limit %.0f; SRAM clocks and the core reset synchronizer apart)" \
+    $clock_name [llength $register_late] [expr {$register_high - $register_low}] $register_low $register_high $skew_limit_ps]
+  verdict skew_all 1 [format \
+    "%s at SS over %d sinks: %.1f ps from %.1f to %.1f ps (recorded, no limit)" \
+    $clock_name [llength $late] [expr {$high - $low}] $low $high]
+
+  # SRAM LEAD
+  set inputs_of [dict create clk {addr_in ce_in wd_in we_in} rclk {raddr_in ren_in}]
+  set leads {}
+  set outside {}
+  foreach {pin transition} [lrange $sinks [expr {2 * $registers}] end] {
+    set name [get_full_name $pin]
+    if {![dict exists $late_of $name]} {
+      continue
+    }
+    set macro [get_full_name [$pin instance]]
+    set launch {}
+    foreach input [dict get $inputs_of [get_property $pin lib_pin_name]] {
+      foreach start [get_fanin -to [get_pins $macro/${input}*] -startpoints_only -flat] {
+        set clock_pin [get_full_name $start]
+        if {[dict exists $late_of $clock_pin]} {
+          lappend launch [dict get $late_of $clock_pin]
+        } elseif {[$start instance] ne "NULL" && [dict exists $late_of [get_full_name [$start instance]]/CLK]} {
+          lappend launch [dict get $late_of [get_full_name [$start instance]]/CLK]
+        }
+      }
+    }
+    if {![llength $launch]} {
+      stop sram_lead "no launch register found for $name"
+    }
+    set lead [expr {[lindex [statistics $launch] 1] - [dict get $late_of $name]}]
+    lappend leads $lead
+    if {$lead < $sram_lead_low_ps || $lead > $sram_lead_high_ps} {
+      lappend outside [format "%s %.1f" $name $lead]
+    }
+  }
+  if {![llength $leads]} {
+    stop sram_lead "no SRAM clock pin measured"
+  }
+  lassign [statistics $leads] lead_low lead_mean lead_high
+  verdict sram_lead [expr {[llength $outside] == 0}] [format \
+    "%d SRAM clock pins lead their launch registers' mean by %.1f to %.1f ps, mean %.1f (window %.0f to %.0f) %s" \
+    [llength $leads] $lead_low $lead_high $lead_mean $sram_lead_low_ps $sram_lead_high_ps [lrange $outside 0 3]]
 
   # FORWARDED CLOCK
   # Both sides are taken midway between early and late arrival, as the port
@@ -379,6 +510,18 @@ proc measure {} {
   verdict clock_out [expr {abs($offset) <= $clock_out_limit_ps}] [format \
     "clk_core_out port at %.1f ps, %+.1f ps from the mean of %d egress flops (%.1f ps, spread %.1f to %.1f, %.1f ps wide; limit %.0f)" \
     $port_ps $offset [llength $arrivals] $mean $low $high [expr {$high - $low}] $clock_out_limit_ps]
+
+  # CORE RESET SYNCHRONIZER
+  # It leads the port registers, midway between early and late as above, so
+  # that its clear has more of the cycle and it stays inside the port skew.
+  set reset_pin [get_pins -quiet $reset_sync_pin]
+  if {![llength $reset_pin] || ![dict exists $middle $reset_pin]} {
+    stop reset_lead "no $clock_name arrival at $reset_sync_pin"
+  }
+  set reset_lead [expr {$mean - [dict get $middle $reset_pin]}]
+  verdict reset_lead [expr {$reset_lead >= $reset_lead_low_ps && $reset_lead <= $reset_lead_high_ps}] [format \
+    "%s at %.1f ps, %.1f ps ahead of the mean of the egress flops (window %.0f to %.0f)" \
+    $reset_sync_pin [dict get $middle $reset_pin] $reset_lead $reset_lead_low_ps $reset_lead_high_ps]
 }
 
 # A Tcl error inside the measurement is a failure too.

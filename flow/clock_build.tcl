@@ -1,0 +1,41 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# TOP LEVEL
+source $::env(KIENSA_FLOW)/clock_pre.tcl
+source $::env(KIENSA_FLOW)/clock_top.tcl
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $::kiensa_top_buffers {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# LOCAL TREES
+# One tree for each tap's root net, each gate's output and the two other
+# functional clocks. Listed nets are the only ones built, so the top level
+# keeps its buffers.
+set local_nets [lmap tap $::kiensa_taps { [lindex $tap 1] getName }]
+foreach pair $::kiensa_gate_taps {
+  lappend local_nets [[[[lindex $pair 0] findITerm GCLK] getNet] getName]
+}
+foreach mux {u_clkrst.u_mux_rx.u_mux u_clkrst.u_mux_apb.u_mux} {
+  lappend local_nets [[[[$block findInst $mux] findITerm Y] getNet] getName]
+}
+log_cmd clock_tree_synthesis -clk_nets [join $local_nets " "] {*}$::env(CTS_ARGS)
+
+source $::env(KIENSA_FLOW)/clock_local.tcl
+source $::env(KIENSA_FLOW)/clock.tcl
+
+# LEGALIZATION
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

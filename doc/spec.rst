@@ -614,6 +614,315 @@ in this order, each on the same route:
 
 Setup and hold are repaired after these steps, on the same global route.
 
+Clock budget
+~~~~~~~~~~~~
+
+``clk_core`` leaves the PLL at ``u_clkrst.u_pll/clk_out`` and passes the
+test mux (``u_clkrst.u_mux_core.u_mux``, AO22x2), which is placed just north
+of the PLL, 6.6 um from the pin. A BUFx16f beside the mux
+(``clkbuf_top_trunk_0``) and a second one 125 um further on
+(``clkbuf_top_trunk_1``) carry it 253 um to the root buffer
+(``clkbuf_top_0_``, BUFx24) near (208, 101) um. The root drives one H net to
+the four level-2 buffers (BUFx24). Where the two taps of a level-3 node lie
+more than 30 um from it, a level-3 buffer (BUFx24) stands at the node and
+drives them. Five level-3 buffers drive ten of the 16 taps, and the level-2
+buffers drive the other six directly. The tap buffers are BUFx16f.
+
+Below each tap the tree builder made a local tree of BUFx16f. The tap drives
+two or four level-A buffers, each level-A buffer drives up to 18 leaf
+buffers, and each leaf clocks up to 30 registers (SDFHx1 LVT for 96% of
+them). Tap 15 is the exception, because its 16 level-A buffers clock its 187
+registers directly. The 28 clock gates (ICGx2 to ICGx4) hang on the branch
+net that feeds their tap buffer. Each gate drives two level-A buffers and
+then leaf buffers. The SRAM clock points are BUFx12f buffers fed from the
+input net of the nearest tap, four for the ring pairs (two ``clk`` pins each)
+and nine for the FIFO banks (one 25 fF ``rclk`` pin each).
+
+The nets above the taps are listed below. The farthest length runs from the
+driver pin to the farthest load pin, and the total is the rectilinear
+spanning tree of all pins of the net.
+
+====================== ======= =========================================== ============= ==========
+net                    driver  loads                                       farthest (um) total (um)
+====================== ======= =========================================== ============= ==========
+``clknet_top_trunk_0`` trunk 0 trunk 1                                     125.1         125.1
+``clknet_top_trunk_1`` trunk 1 root                                        126.2         126.2
+``clknet_top_0_``      root    4 level 2                                   132.4         404.4
+``clknet_top_2_00``    level 2 1 level 3, 2 taps, 2 gates, 9 FIFO buffers  122.6         336.0
+``clknet_top_2_01``    level 2 2 level 3                                   73.5          112.4
+``clknet_top_2_10``    level 2 1 level 3, 2 taps, 8 gates                  55.8          137.9
+``clknet_top_2_11``    level 2 1 level 3, 2 taps, 3 gates, 1 ring buffer   73.3          163.1
+``clknet_top_3_000``   level 3 2 taps                                      32.4          63.0
+``clknet_top_3_010``   level 3 2 taps, 3 gates, 1 ring buffer              78.4          166.8
+``clknet_top_3_011``   level 3 2 taps, 3 gates, 1 ring buffer              44.2          119.0
+``clknet_top_3_100``   level 3 2 taps                                      34.2          67.1
+``clknet_top_3_111``   level 3 2 taps, 9 gates, 1 ring buffer              70.7          136.3
+====================== ======= =========================================== ============= ==========
+
+We budget this tree stage by stage at SS (0.63 V, 100 C) with the late
+derate of the constraints (1.05 on cells and nets), on the rising edge. The
+model is ``flow/trials/clock_budget.tcl``. It builds each path as a chain of
+kit cells from the stage table at the top of the script, writes a netlist
+and a SPEF, and times them in OpenSTA. The stage table follows the tree as
+built. Its geometry was read with a small OpenROAD query from the tree
+stage's first database of the trial.
+
+* A wire is the Manhattan distance from the driver pin to the pin of the
+  next cell on the path.
+* The rest of the net (its spanning tree less that wire) is lumped at the
+  driver as wire capacitance, and the net's other loads are tied there as
+  real input pins.
+* Nets that reach registers (the leaf nets) are taken on M2/M3. Every other
+  clock net is taken on M6/M7, the clock layer range of the flow.
+* Each wire is a distributed RC of five pi sections with the per-layer values
+  of the platform's RC file at minimum width, and a layer pair takes the mean
+  of its two layers. The extraction that signs off credits no resistance to
+  the wide rule of the top level, and the flow's estimates are held to the
+  same, so the model does not credit it either.
+* The chain input has a 40 ps transition, taken from the lock arc of the PLL
+  view because ``clk_out`` has no arc in the stand-in view.
+
+The figures below come from::
+
+   BUDGET_DIR=<scratch folder> sta -no_splash -exit flow/trials/clock_budget.tcl
+
+run at the top of the repository with ``FLOW_HOME`` set to the flow
+directory. The netlist and SPEF go to ``BUDGET_DIR`` (``/tmp`` if unset). The
+script exits non-zero if a Liberty, a cell, a figure or one of its two
+free-running paths is missing, or if a row of the table is malformed.
+
+===== ========== ======== =======
+layer width (um) ohm/um   fF/um
+===== ========== ======== =======
+M2    0.018      46.23    0.1845
+M3    0.018      36.33    0.1540
+M4    0.024      20.31    0.1894
+M5    0.024      19.30    0.1716
+M6    0.032      11.86    0.1761
+M7    0.032      12.53    0.1470
+===== ========== ======== =======
+
+We model six paths. Tap 10 has the shortest path from the root (106.5 um,
+through its level-2 buffer alone), and its nearest register is the earliest
+end point of the tree. To find the latest, we timed the farthest register of
+every leaf, free-running and gated (757 chains), in the same model. It is on
+tap 0, whose path from the root (208.4 um, through a level-3 buffer) is
+within 2.1 um of the longest (tap 14), at the end of a 49.4 um leaf wire.
+The gated paths end at the latest leaf below ``g_lane[1]`` and below the head
+gate of ``u_egress1``, both ICGx3. The SRAM paths end at the latest ring
+pair (pair 2, ``g_ring[4]``) and the latest FIFO bank (bank 4, the farthest
+from its feed).
+
+Every path shares the stages from the PLL pin to the root. Arrivals are at
+the input pin of the next cell, derated. The load is the whole net that the
+stage drives, side branches included.
+
+====== ============ ===== ========= ========= ========= ========= ============
+stage  cell         layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+====== ============ ===== ========= ========= ========= ========= ============
+pll    PLL clk_out  M6/M7 6.6       1.6       0.0       0.1       0.1
+mux    AO22x2 SLVT  M6/M7 2.4       2.7       28.7      0.1       28.9
+trunk0 BUFx16f SLVT M6/M7 125.1     22.6      22.5      16.0      67.4
+trunk1 BUFx16f SLVT M6/M7 126.2     22.7      27.4      16.2      111.1
+====== ============ ===== ========= ========= ========= ========= ============
+
+Nearest free-running register, tap 10:
+
+====== =============== ===== ========= ========= ========= ========= ============
+stage  cell            layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+====== =============== ===== ========= ========= ========= ========= ============
+root   BUFx24 SLVT     M6/M7 91.9      74.7      47.5      11.0      169.5
+level2 BUFx24 SLVT     M6/M7 14.6      46.4      42.1      0.7       212.3
+tap    BUFx16f SLVT    M6/M7 6.9       7.5       24.1      0.3       236.7
+levela BUFx16f SLVT    M6/M7 21.8      25.0      25.6      1.1       263.4
+leaf   BUFx16f SLVT    M2/M3 1.0       17.3      25.3      0.0       288.7
+reg    SDFHx1 LVT, CLK                                               288.7
+====== =============== ===== ========= ========= ========= ========= ============
+
+Farthest free-running register, tap 0:
+
+====== =============== ===== ========= ========= ========= ========= ============
+stage  cell            layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+====== =============== ===== ========= ========= ========= ========= ============
+root   BUFx24 SLVT     M6/M7 132.4     74.7      46.5      19.5      177.1
+level2 BUFx24 SLVT     M6/M7 43.7      86.6      53.7      3.3       234.0
+level3 BUFx24 SLVT     M6/M7 32.4      14.9      34.1      2.0       270.2
+tap    BUFx16f SLVT    M6/M7 28.3      22.8      26.6      1.7       298.4
+levela BUFx16f SLVT    M6/M7 24.0      49.9      35.7      1.3       335.5
+leaf   BUFx16f SLVT    M2/M3 49.4      22.4      29.2      8.8       373.5
+reg    SDFHx1 LVT, CLK                                               373.5
+====== =============== ===== ========= ========= ========= ========= ============
+
+Gated register behind ``g_lane[1]``:
+
+====== =============== ===== ========= ========= ========= ========= ============
+stage  cell            layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+====== =============== ===== ========= ========= ========= ========= ============
+root   BUFx24 SLVT     M6/M7 54.3      74.7      47.9      4.6       163.7
+level2 BUFx24 SLVT     M6/M7 73.5      22.9      34.6      7.3       205.5
+level3 BUFx24 SLVT     M6/M7 62.2      40.3      35.5      5.5       246.6
+gate   ICGx3 SLVT      M6/M7 11.2      14.4      40.5      0.5       287.5
+levela BUFx16f SLVT    M6/M7 38.9      32.2      34.3      2.7       324.5
+leaf   BUFx16f SLVT    M2/M3 52.8      24.8      28.2      9.8       362.6
+reg    SDFHx1 LVT, CLK                                               362.6
+====== =============== ===== ========= ========= ========= ========= ============
+
+Gated register behind the head gate of ``u_egress1``:
+
+====== =============== ===== ========= ========= ========= ========= ============
+stage  cell            layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+====== =============== ===== ========= ========= ========= ========= ============
+root   BUFx24 SLVT     M6/M7 125.8     74.7      46.7      18.1      175.8
+level2 BUFx24 SLVT     M6/M7 48.1      42.1      42.4      3.8       222.0
+level3 BUFx24 SLVT     M6/M7 41.6      48.2      39.1      2.9       264.0
+gate   ICGx3 SLVT      M6/M7 12.1      9.0       32.2      0.5       296.8
+levela BUFx16f SLVT    M6/M7 14.7      19.9      28.1      0.7       325.5
+leaf   BUFx16f SLVT    M2/M3 31.9      29.0      28.6      4.3       358.4
+reg    SDFHx1 LVT, CLK                                               358.4
+====== =============== ===== ========= ========= ========= ========= ============
+
+SRAM clock pin, ring pair 2:
+
+======= ==================== ===== ========= ========= ========= ========= ============
+stage   cell                 layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+======= ==================== ===== ========= ========= ========= ========= ============
+root    BUFx24 SLVT          M6/M7 125.8     74.7      46.7      18.1      175.8
+level2  BUFx24 SLVT          M6/M7 48.1      42.1      42.4      3.8       222.0
+level3  BUFx24 SLVT          M6/M7 42.4      48.2      39.1      3.1       264.2
+ringbuf BUFx12f SLVT         M6/M7 23.7      57.4      40.5      7.9       312.6
+ram     fakeram7_64x256, clk                                               312.6
+======= ==================== ===== ========= ========= ========= ========= ============
+
+SRAM clock pin, FIFO bank 4:
+
+======= ======================= ===== ========= ========= ========= ========= ============
+stage   cell                    layer wire (um) load (fF) cell (ps) wire (ps) arrival (ps)
+======= ======================= ===== ========= ========= ========= ========= ============
+root    BUFx24 SLVT             M6/M7 132.4     74.7      46.5      19.5      177.1
+level2  BUFx24 SLVT             M6/M7 122.6     86.6      52.6      17.7      247.3
+fifobuf BUFx12f SLVT            M6/M7 3.8       25.6      32.5      1.2       281.0
+regfile fakeregfile_64x64, rclk                                               281.0
+======= ======================= ===== ========= ========= ========= ========= ============
+
+The totals are set against the 350 ps limit and the 320 ps target. A margin
+is the limit or target less the arrival.
+
+============================== ============ ========== ===========
+end point                      arrival (ps) to 350 ps  to 320 ps
+============================== ============ ========== ===========
+nearest register, tap 10       288.7        +61.3      +31.3
+farthest register, tap 0       373.5        -23.5      -53.5
+gated register, ``g_lane[1]``  362.6        -12.6      -42.6
+gated register, ``u_egress1``  358.4        -8.4       -38.4
+SRAM ``clk``, ring pair 2      312.6        +37.4      +7.4
+SRAM ``rclk``, FIFO bank 4     281.0        +69.0      +39.0
+============================== ============ ========== ===========
+
+The registers spread over 84.8 ps (288.7 to 373.5 ps). The balance step that
+follows brings every tap and gate group to within its tolerance of the
+latest group's mean arrival, with buffers ahead of the group. The early taps
+therefore do not lower the insertion, and the late paths set it. No pin
+exceeds its slew or capacitance limit.
+
+The budget misses the limit by 23.5 ps at the farthest register of tap 0, and
+the target by 53.5 ps. Of its 373.5 ps, the mux and the trunk take 111.1 ps
+before the root, the root and level 2 take 122.9 ps, level 3 and the tap
+64.4 ps, and level A and the leaf 75.1 ps. The root and the level-2 buffer of
+the west quarter limit it.
+
+* The root drives 74.7 fF (404 um of net and four BUFx24 pins) in 66.0 ps with
+  its wire.
+* ``clknet_top_2_00`` carries the nine FIFO clock buffers and two gates
+  besides its three tree loads, over 336 um, so its buffer takes 57.0 ps into
+  86.6 fF. The other level-2 buffers drive 23 to 46 fF.
+* Each trunk repeater takes 38.5 to 43.7 ps for 125 um. The other stages
+  take 28 to 38 ps each.
+
+Each what-if below changes one thing in the geometry of the stage table, and
+the farthest register of every leaf is timed again. The shorter trunk keeps
+the PLL pin, mux and first repeater together and moves them 127 um nearer the
+root, so that the first repeater drives the root directly.
+
+============================================ ======================= ============
+change                                       latest end point        arrival (ps)
+============================================ ======================= ============
+none, as built                               tap 0                   373.5
+trunk 127 um shorter, one repeater fewer     tap 0                   330.0
+no level-3 buffers                           tap 2                   353.8
+no FIFO clock buffers on ``clknet_top_2_00`` ``g_lane[1]``           362.6
+no tap buffers                               ``u_egress1`` head gate 378.6
+BUFx24 trunk repeaters                       tap 0                   381.5
+============================================ ======================= ============
+
+The shorter trunk gains most. It takes 43.5 ps off the latest register and
+brings it to 330.0 ps, inside the limit but 10.0 ps over the target. That
+needs the PLL about 127 um nearer the root, which is a floorplan change.
+Within the tree, the largest gain is one buffer level fewer above the taps.
+Without the level-3 buffers (``top_reach_um`` in ``flow/clock_top.tcl``
+above the widest reach, 48.9 um) the latest register gains 19.7 ps, and tap
+2 at 353.8 ps is still 3.8 ps over the limit. Its level-2 net then also
+carries the taps below the old level-3 buffer and rises to 97.3 fF. With the
+FIFO buffers off ``clknet_top_2_00`` the tap 0 path gains 14.6 ps, but
+``g_lane[1]`` is then the latest at 362.6 ps.
+
+The ring-pair clock arrives at 312.6 ps and the FIFO bank at 281.0 ps.
+Against the free-running registers that is from 23.9 ps after the earliest
+to 60.9 ps ahead of the latest for the ring pair, and from 7.7 to 92.5 ps
+ahead for the FIFO bank. The SRAM step later moves each clock point to the
+net that gives it about 60 ps of lead over its own launch registers, so
+these figures are where that step starts, not where it ends.
+
+A clock gate takes its clock from the branch net ahead of its tap, so it is
+well ahead of the registers that launch its enable. We time the enable
+from a free-running SDFHx1 (LVT) at the latest register clock, through two
+AND2x2 (LVT) and 30 um of M2/M3, to ``ENA`` of each ICGx3. Both clocks take
+their latency and transition from the chains, so the common part of the tree
+cancels.
+
+=================================== =============== ==================
+enable path (ps)                    ``g_lane[1]``   ``u_egress1`` head
+=================================== =============== ==================
+launch register clock               373.5           373.5
+gate clock                          246.6           264.0
+gate ahead of the launch register   126.9           109.5
+clock to ``QN``                     61.4            61.4
+two gates and 30 um                 60.4            60.4
+setup at ``ENA``                    44.3            44.8
+setup uncertainty                   29              29
+slack                               638.0           654.9
+=================================== =============== ==================
+
+The lane gate's enable therefore has 759.8 ps, the 960 ps cycle less the
+uncertainty, the setup and the gate's lead, which is 79% of the cycle. The
+path uses 121.8 ps of it.
+
+With the resizer's default clock wire (51.4 ohm/um and 0.1445 fF/um) on every
+wire, the latest register arrives at 541.6 ps, so that value is not used for
+this tree. With a 0 ps transition at the chain input, which is what STA gives
+``clk_out`` in the stand-in view, every end point is 4.8 ps earlier. With
+every wire taken to the farthest load of its net instead of to the next cell
+on the path, the latest register arrives at 389.8 ps and the nearest at
+303.0 ps. Most of that comes from the 122.6 um of ``clknet_top_2_00`` out to
+its farthest FIFO buffer.
+
+The model leaves out the following:
+
+* Wires run straight from pin to pin. Detours around the macros (some
+  branches into the ring block are routed around the ring macros) and vias
+  are not modelled, and every wire is at minimum width.
+* The rest of each net is lumped at its driver. That overstates the driver's
+  load, because its resistance is ignored, and leaves out the transitions of
+  the side branches. The spanning tree is also longer than a routed Steiner
+  tree.
+* The geometry is that of the tree stage's first database. The balance step,
+  the SRAM moves and the repair come later and change the loads of several
+  nets.
+* One register is timed for each leaf, the farthest by distance. Only the
+  rising edge with the late derate is timed.
+* The clock inverters on some level-A and leaf nets (217 in all) count as
+  input pins only. The SRAM views are typical only, and only their pin
+  capacitance is used.
+
 Clock tree limits
 ~~~~~~~~~~~~~~~~~
 

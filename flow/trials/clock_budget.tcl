@@ -7,9 +7,9 @@
 # the row's layer (85um). Side pins are a count of the next row's cell, or
 # pairs of count and stage (or cell). A layer pair takes the mean of the two.
 # The rows follow the tree as built, as read from the tree stage's first
-# database of the trial (4_1_cts.odb). A wire is the Manhattan
-# distance between the two pins, and the side load is the rest of the net,
-# taken as the rectilinear spanning tree of its pins.
+# database of the trial (4_1_cts.odb). A wire is the Manhattan distance
+# between the two pins, and the side load is the rest of the net, taken as
+# the rectilinear spanning tree of its pins.
 set tree {
   {pll      -                          6.6    M6/M7  {}        0}
   {mux      AO22x2_ASAP7_75t_SL        2.4    M6/M7  {}        0}
@@ -290,8 +290,7 @@ proc cell_pins { cell } {
     CKINV*        { return {A Y} }
     AO22*         { return {A1 Y} }
     ICG*          { return {CLK GCLK} }
-    SDFH*         -
-    DFF*          { return {CLK QN} }
+    SDFH*         { return {CLK QN} }
     AND2*         { return {A Y} }
     fakeram7_*    { return {clk {}} }
     fakeregfile_* { return {rclk {}} }

@@ -64,8 +64,8 @@ TOUCH_FILES := flow/eco_touch.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_e
 SWAP_FILES  := flow/eco_swap.tcl flow/eco_lib.tcl $(ECO_SDC)
 CTS_FILES   := flow/backend.mk flow/clock_build.tcl flow/clock_pre.tcl flow/clock_top.tcl flow/clock_local.tcl \
                flow/clock.tcl flow/clock_lib.tcl flow/clock_layers.tcl flow/clock_balance.tcl flow/clock_out.tcl \
-               flow/clock_sram.tcl flow/scan/reorder.tcl flow/clock_repair.tcl
-GRT_FILES   := flow/global_route.tcl flow/clock_layers.tcl flow/clock_lib.tcl
+               flow/clock_sram.tcl flow/scan/reorder.tcl flow/clock_repair.tcl flow/clock_rule.tcl
+GRT_FILES   := flow/global_route.tcl flow/clock_layers.tcl
 ROUTE_FILES := flow/clock_wires.tcl
 
 # Stages are stamped with a hash of their files, their settings and the

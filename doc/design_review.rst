@@ -258,3 +258,72 @@ F24   serious  After the touch-up's route, the reset               ``make eco-sw
                moved the path back, so no margin on estimates
                settles the last picoseconds
 ===== ======== =================================================== ============================================= ==============================
+
+Release 1.1 clock review
+------------------------
+
+The plan for the rebuilt core clock tree (the specification's section on
+the core clock tree) was read with the requirements, the released clock
+scripts and their records by a reader who had no part in it, and the
+budget was computed again by hand from the kit's Liberty, ``setRC.tcl``
+and the technology LEF. No flow was run in that review. Four more faults
+came from a reading of release 1.0's records and of a clean ``make
+signoff`` of it (T1 to T4). The rows give the state after the trial of
+``runs/clock_tree_1_1.rst``.
+
+===== ======== =================================================== ============================================= ==============================
+id    severity failing case                                        fix                                           covered by
+===== ======== =================================================== ============================================= ==============================
+C1    serious  A gate on a middle net of a local tree needs a      Each gate hangs on the branch net that feeds  specification's clock budget,
+               buffer behind it (an ICGx1 drives 46 fF at SS       its tap buffer, in that buffer's place on the ``make clock-tree`` (gated and
+               against 92 to 125 fF of clock pins), so every       gated path, and is sized by script (ICGx2 to  free groups in
+               gated register reads about 372 ps derated           ICGx5). The balance step moves a late gate up ``4_2_clock_balance.rpt``)
+                                                                   the top level. The enable path has 638 ps of
+                                                                   slack in the budget
+C2    serious  Three times the minimum width is not in the width   Rule ``clock_top``: 0.16 um, spacing 0.072 um ``runs/wide_wire.rst``,
+               table of M6 and M7, and neither the extraction      on M6 and M7. Measured on one segment: the    ``signoff/pending``
+               rules nor ``setRC.tcl`` would credit a wide wire    global route estimate gives it a fifth of the (``wide_wire_extraction``)
+                                                                   resistance, the sign-off extraction none. The
+                                                                   budget is at minimum-width resistance, the
+                                                                   flow's estimates are held there, and the
+                                                                   extraction's reading is a tool row
+C3    serious  Hold is repaired on placement estimates before the  The tree stage has its own global route; the  ``runs/clock_tree_1_1.rst``
+               first global route, so the chain order, SRAM lead   taps and gates are balanced on it, then the
+               and clock-out match are made on arrivals that move  reset lead, clock-out, SRAM points and scan
+                                                                   order, then the repair, all on that route.
+                                                                   The release 1.0 adjustments
+                                                                   (``clock_route.tcl``) are dropped
+C4    serious  SRAM clock pins inside the builder's trees lead by  SRAM pins stay off the builder's trees; a     ``make clock-tree`` (``sram_lead``)
+               about 31 ps only, leaving about 4,000 more hold     clock point per ring pair and FIFO bank is
+               buffers                                             moved to the net that gives it about 60 ps
+                                                                   of lead over its launch registers
+C5    serious  The ECO round and the touch-up route every net      Nets of rule ``clock_top`` keep their wires   stage logs (FLW-1030, 1031),
+               again, clock nets included, so the balanced top     in both routes; their wire length and via     not yet run
+               level is routed anew twice                          count are printed after each stage that
+                                                                   routes (``flow/clock_wires.tcl``)
+C6    minor    A spread limit that exempts only the SRAM lead      The spread limit covers the registers less    ``make clock-tree``
+               fails once the latest register is 8 ps past the     the core reset synchronizer, which has its    (``skew``, ``reset_lead``)
+               mean, because the reset synchronizer leads by 30 ps own window of 30 to 40 ps
+C7    minor    The clock steps select nets by the builder's names, Tap root nets are named ``tap<N>_clk_core``,  the tree stage's run
+               so tap roots named otherwise stop them              so the builder's nets below them end in
+                                                                   ``_clk_core``; top-level cells are
+                                                                   ``clkbuf_top_*`` and ``clkbuf_tap_*``
+C8    minor    The straps take about 20% of M6 and M7, not 10%     Figure corrected; the trial's global route    ``runs/clock_tree_1_1.rst``
+                                                                   with the clock nets on M6 and M7 and the lane
+                                                                   buses over the rings has no overflow
+C9    minor    The earliest sink of release 1.0 (354.5 ps) is an   Figure corrected (earliest register about     none needed
+               SRAM clock pin that leads by design                 393 ps); the conclusion stands
+C10   minor    The first-pass finding P5 asked for three times the Answered by C2's rule                         sign-off drc and routing, not
+               width, which the width table does not allow                                                       yet run
+T1    serious  A clean ``make signoff`` of release 1.0 takes       Tree with fewer hold buffers; one routed ECO  not yet run
+               6 h 55 min at 12 threads, with the ECO round and    round if it suffices; stage times and peak
+               the touch-up each routing the whole block           memory recorded
+T2    minor    ``flow/eco.tcl`` keeps its own copies of the        Moved onto the shared procedures of           the ECO stage's run, not yet run
+               procedures in ``flow/eco_round.tcl``                ``flow/eco_round.tcl``
+T3    minor    Only the repair's figures are in the runs table,    Hold buffers (by class) and the spread go     runs table
+               not the tree's                                      into the runs table for every tree, trials
+                                                                   included
+T4    serious  Insertion 507 ps at SS against 350 in release 1.0   The designed tree; where it misses, the best  ``signoff/pending``
+                                                                   figure, the budget that names the limiting    (``clock_insertion_delay``)
+                                                                   stages and every attempt stay listed
+===== ======== =================================================== ============================================= ==============================

@@ -23,9 +23,12 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 source $::env(KIENSA_FLOW)/clock_layers.tcl
-log_cmd global_route -congestion_iterations 30 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
-kiensa_estimate_routed
+if { ![grt::have_routes] } {
+  log_cmd global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+  orfs_write_db $::env(RESULTS_DIR)/4_2_cts_route.odb
+}
+estimate_parasitics -global_routing
 set ::kiensa_on_global_route 1
 global_route -start_incremental
 set report [open $::env(REPORTS_DIR)/4_2_clock_balance.rpt w]
@@ -81,8 +84,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
       continue
     }
     set parent [[[$driver getInst] findITerm A] getNet]
-    $head disconnect
-    $head connect $parent
+    kiensa_reconnect $head $parent
     puts $report [format "gate %s: %.1f ps against the latest tap's %.1f ps, up to %s" \
       $name $mean $target [$parent getName]]
     incr moved
@@ -170,8 +172,7 @@ foreach net [$block getNets] {
 set best [$reset_pin getNet]
 set best_error [expr { abs($reset_before - $reset_target) }]
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
-  $reset_pin disconnect
-  $reset_pin connect [lindex $candidate 1]
+  kiensa_reconnect $reset_pin [lindex $candidate 1]
   kiensa_estimate
   set arrival [kiensa_arrival $reset_pin]
   set error [expr { abs($arrival - $reset_target) }]
@@ -180,8 +181,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
     set best_error $error
   }
 }
-$reset_pin disconnect
-$reset_pin connect $best
+kiensa_reconnect $reset_pin $best
 kiensa_estimate
 puts $report [format "reset synchronizer: %.1f -> %.1f ps, port registers' mean %.1f ps, on %s" \
   $reset_before [kiensa_arrival $reset_pin] $port_mean [$best getName]]

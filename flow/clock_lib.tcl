@@ -1,34 +1,5 @@
 # CLOCK STEP PROCEDURES
 
-# The global route estimate divides a layer's resistance by the rule's width
-# over the layer's width, so it gives the top level's 0.16 um wire a fifth
-# of the minimum-width resistance, where the extraction that signs off gives
-# it none (runs/wide_wire.rst). The top level's rule is taken off for the
-# estimate and put back, so that the flow balances and repairs the tree on
-# what the extraction will read.
-proc kiensa_estimate_routed { } {
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_top]
-  set nets {}
-  if { $rule ne "NULL" } {
-    foreach net [$block getNets] {
-      if { [$net getNonDefaultRule] eq $rule } {
-        lappend nets $net
-        $net setNonDefaultRule NULL
-      }
-    }
-  }
-  if { [llength [info commands kiensa_estimate_parasitics]] } {
-    kiensa_estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -global_routing
-  }
-  foreach net $nets {
-    $net setNonDefaultRule $rule
-  }
-  return [llength $nets]
-}
-
 # Parasitics after an edit to the tree, with new cells legalized first when
 # asked. Once the session has a global route,
 # the changed nets are routed again and the estimate is taken from the
@@ -39,7 +10,7 @@ proc kiensa_estimate { { legalize 0 } } {
       detailed_placement
     }
     global_route -end_incremental
-    kiensa_estimate_routed
+    estimate_parasitics -global_routing
     global_route -start_incremental
   } else {
     estimate_parasitics -placement
@@ -99,19 +70,39 @@ proc kiensa_mean_arrival { sinks } {
   return [expr { $total / $count }]
 }
 
-# Buffers in series ahead of one input pin, placed at the pin's cell
+# Buffers in series ahead of one input pin, placed at the pin's cell. They
+# are made in the database directly: insert_buffer stopped on EST-0104
+# (inconsistent parasitics state) on the global route estimates. The head's
+# cell may be a fixed top-level buffer, so its dont_touch is lifted for the
+# edit.
 proc kiensa_delay_ahead { iterm master count name } {
+  set block [ord::get_db_block]
   set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   lassign [$inst getLocation] x y
   for { set index 0 } { $index < $count } { incr index } {
-    set buffer_name ${name}_$index
-    insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -load_pins [list [kiensa_pin $iterm]] \
-      -buffer_name $buffer_name -net_name [string map {clkbuf_ clknet_} $buffer_name]
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    [$iterm getNet] setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} ${name}_$index]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
+  $inst setDoNotTouch $kept
+  global_connect
+}
+
+proc kiensa_reconnect { iterm net } {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
 }
 
 # A net is free-running when the way up to its root passes no clock gate.

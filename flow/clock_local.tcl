@@ -38,8 +38,9 @@ utl::info FLW 1015 "Took out $removed of [llength $roots] builder root buffers a
 # 200 to 270 registers. Each gate takes one drive unit for every 5 fF of
 # its load (pins, and a wire of twice the half perimeter of its pins at the
 # M3 figure), from ICGx2 to ICGx5; at one unit for 12 fF an ICGx2 took 43 ps
-# into 20 fF on a trial, a stage more than the tap buffer beside it. The kit's clock gates are all on the
-# don't-use list, so no repair step sizes them again.
+# into 20 fF on a trial, a stage more than the tap buffer beside it. The
+# kit's clock gates are all on the don't-use list, so no repair step sizes
+# them again.
 foreach pair $::kiensa_gate_taps {
   set gate [lindex $pair 0]
   set load 0.0
@@ -61,6 +62,5 @@ foreach pair $::kiensa_gate_taps {
   set drive [expr { min(5, max(2, int(ceil($load / 5.0)))) }]
   set chosen ICGx${drive}_ASAP7_75t_SL
   $gate swapMaster [[ord::get_db] findMaster $chosen]
-  $gate setDoNotTouch 1
   puts [format "gate %s: %.1f fF on GCLK, %s" [$gate getName] $load $chosen]
 }

@@ -21,7 +21,7 @@ if { ![grt::have_routes] } {
   source $::env(KIENSA_FLOW)/clock_layers.tcl
   log_cmd global_route -congestion_iterations 30
 }
-kiensa_estimate_routed
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
 set_placement_padding -global \
@@ -30,7 +30,7 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-kiensa_estimate_routed
+estimate_parasitics -global_routing
 
 # REPORT
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
@@ -41,5 +41,6 @@ report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 1 -fields {fanout} -digits 1 >> $report
 
+source $::env(KIENSA_FLOW)/clock_rule.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -225,12 +225,10 @@ proc top_buffer { master name input x y } {
   $inst setLocation [expr { [kiensa_dbu $x] - $width / 2 }] [expr { [kiensa_dbu $y] - $height / 2 }]
   $inst setPlacementStatus PLACED
   lappend ::kiensa_top_buffers $inst
-  lappend ::kiensa_top_nets $output
   return $output
 }
 
 set ::kiensa_top_buffers {}
-set ::kiensa_top_nets [list [$pll_pin getNet] $core_net]
 set ::kiensa_taps {}
 set trunk_master BUFx16f_ASAP7_75t_SL
 set branch_master BUFx24_ASAP7_75t_SL
@@ -353,13 +351,3 @@ foreach line $::kiensa_tap_summary {
 utl::info FLW 1012 [format "clk_core top level: %d trunk buffers over %.0f um, %d branch buffers, %d taps." \
   [expr { $repeaters + 1 }] $trunk_length [expr { [llength $::kiensa_top_buffers] - 3 - $repeaters - [llength $::kiensa_taps] }] \
   [llength $::kiensa_taps]]
-
-# TOP LEVEL RULE
-# Wide wire on M6 and M7 at the width table's 0.16 um with 0.072 um spacing.
-# The taps' root nets belong to the local trees and keep the default rule.
-create_ndr -name clock_top -width {M6:M7 0.16} -spacing {M6:M7 0.072}
-foreach net $::kiensa_top_nets {
-  if { ![regexp {_clk_core$} [$net getName]] } {
-    assign_ndr -ndr clock_top -net [$net getName]
-  }
-}

@@ -8,27 +8,26 @@ is hardened flat in ASAP7 with `clk_core` at 960 ps from its own PLL, nine
 register-file macros for the ingress FIFO and eight SRAM macros for the
 rings. `LANES` is 1.
 
-The design is signed off. Release 1.0 is tagged `v1.0`, and its
-design and flow files are those of the sixth pass. A `make signoff` in a
-fresh clone at commit `6b36490` passed every check of `signoff run` and
-wrote `runs/signoff.csv`; its verdict line read SIGNOFF FAIL only because
-the pending list still held a row for the record, which that run filled.
-The clone's build folder began empty for the fifth pass, every stage ran
-at 12 threads, and the sixth pass took the stages up to the ECO round as
-built, since their input hashes had not changed, and built the touch-up,
-the swaps, the final stage and the views anew. With the record committed
-and the row removed, `signoff run` on the same build at commit `03060e9`
-ended in SIGNOFF PASS (30 passed, none failed), and so did
-`signoff run signoff/kiensa_rde.toml --release` beside it. `make signoff`
-at the release commit (`999ff4c`) in the same clone, with every stage's
-stamp current, ran the sign-off and the project's checks again: SIGNOFF
-PASS, and the same figures; the make itself ends in an error, because
-`make clock-tree` fails as below. Of the
-project's checks only `make clock-tree` fails, on insertion (507.0 ps
-against 350) and spread (152.5 ps against 40), both in `signoff/pending`
-with their attempts (`runs/sixth_pass.rst`). The planned size is about
-105,000 cells at `LANES` = 1 (the first plan said 50,000; see the
-specification).
+Release 1.0 is signed off. It is tagged `v1.0` (commit `999ff4c`), and
+its design and flow files are those of the sixth pass: a `make signoff` in
+a fresh clone at `6b36490` passed every check of `signoff run` and wrote
+`runs/signoff.csv`, and with the record committed `signoff run` and
+`signoff run signoff/kiensa_rde.toml --release` at `03060e9` both ended in
+SIGNOFF PASS (30 passed). Of the project's checks only `make clock-tree`
+failed, on insertion (507.0 ps against 350) and spread (152.5 ps against
+40). The planned size is about 105,000 cells at `LANES` = 1 (the first plan
+said 50,000; see the specification).
+
+Release 1.1 is in progress. It rebuilds the core clock as a designed tree
+(the specification's section on the core clock tree): a top level by
+script from the test mux beside the PLL to 16 taps, local trees by the
+tree builder below each tap, the tree balanced on its own global route,
+and only then the clock points and the repair. The RTL, floorplan,
+grid and constraints are those of release 1.0. The new tree stage has
+been built on the released placement up to its repair (the trial of
+`runs/clock_tree_1_1.rst`), but no pass of the current flow has reached
+the final database yet, so every figure in the table below is still
+release 1.0's, made by the flow of `999ff4c`.
 
 ![routed layout](runs/layout_routed.png)
 
@@ -192,8 +191,8 @@ stages are not known to repeat across thread counts.
 | --- | --- |
 | `make synth` | synthesis (`make synth LANES=2` for another size) |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair and detailed placement with setup repair |
-| `make cts` | clock trees with balancing, then, in a session of its own on the timed tree, the clock-out buffer, SRAM clocks and scan chain order, and setup and hold repair |
-| `make grt`, `make route` | the clock adjustments on a first global route, in a session of their own; global route with repair; detailed route and fill |
+| `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`), and setup and hold repair on it (`4_cts.odb`) |
+| `make grt`, `make route` | global route with repair; detailed route and fill |
 | `make eco` | the ECO round on the routed database, in three sessions: extraction and a report; repair of slew, capacitance, setup and hold at both corners, legalization of the changed cells and a new route of the block from its guides; extraction and a report of the result |
 | `make eco-touch` | the touch-up round on the ECO's database and its extraction: the core reset synchronizer's clock delayed back inside the port skew if needed, repair of what misses or comes near a limit, and a new route of the block from its guides; extraction and a report (`5_5_eco_touch.rpt`) |
 | `make eco-swap` | threshold-voltage swaps from L to SL on the worst setup paths of the touch-up's routed database, which keep every wire and so the extraction; a report (`5_6_eco_swap.rpt`) and the list of swaps (`5_6_eco_swap.tsv`) |
@@ -225,7 +224,7 @@ failure; a missing file, report section or unreadable line is a failure.
 
 | command | what it measures | limit |
 | --- | --- | --- |
-| `make clock-tree` | `clk_core` insertion at SS from the PLL output to every register and SRAM clock pin, and its spread over them; `clk_core_out` against the egress flops' mean arrival; hold buffers added. It reads the SPEF given as `CLOCK_SPEF`, global route estimates with `CLOCK_GLOBAL_ROUTE=1`, and placement estimates otherwise | 350 ps; 40 ps; 30 ps; recorded |
+| `make clock-tree` | `clk_core` insertion at SS from the PLL output to every register and SRAM clock pin; the spread over the registers less the core reset synchronizer; each SRAM clock pin's lead over the mean of its launch registers; the reset synchronizer's lead over the egress flops; `clk_core_out` against the egress flops' mean arrival; hold buffers, by the pin they protect. It reads the SPEF given as `CLOCK_SPEF`, global route estimates with `CLOCK_GLOBAL_ROUTE=1` (the top level's wide rule at minimum-width resistance, as the extraction reads it), and placement estimates otherwise | 350 ps; 40 ps; 45 to 75 ps; 30 to 40 ps; 30 ps; recorded |
 | `make vdda-drop` | static drop on VDDA from the sign-off report | 2% |
 | `make slvt` | SLVT share of standard cells | 25% |
 | `make latency` | FIFO read of a packet's last beat to the occupancy that counts it, nearest and farthest ring | 14 cycles |

@@ -31,7 +31,7 @@ if { ![grt::have_routes] } {
 estimate_parasitics -global_routing
 set ::kiensa_on_global_route 1
 global_route -start_incremental
-set report [open $::env(REPORTS_DIR)/4_2_clock_balance.rpt w]
+set balance_report [open $::env(REPORTS_DIR)/4_2_clock_balance.rpt w]
 
 # TAPS AND GATES
 # A group is a tap buffer or a clock gate with the registers below it. Its
@@ -85,7 +85,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
     }
     set parent [[[$driver getInst] findITerm A] getNet]
     kiensa_reconnect $head $parent
-    puts $report [format "gate %s: %.1f ps against the latest tap's %.1f ps, up to %s" \
+    puts $balance_report [format "gate %s: %.1f ps against the latest tap's %.1f ps, up to %s" \
       $name $mean $target [$parent getName]]
     incr moved
   }
@@ -98,9 +98,11 @@ for { set round 1 } { $round <= 2 } { incr round } {
 
 # TAP BALANCE
 # Every group is brought to within balance_tolerance_ps of the target by
-# buffers ahead of its head. The first round takes a buffer for each
-# delay_step_ps of the gap, and later rounds what is left.
-set delay_step_ps 20.0
+# buffers ahead of its head. A round takes a buffer for each whole
+# delay_step_ps of the gap, at least one, and later rounds what is left.
+# A BUFx4 ahead of a tap or a gate took 22 to 25 ps at SS on the trial, so
+# the count rounds down: a group once past the target stays there.
+set delay_step_ps 24.0
 set delay_master BUFx4_ASAP7_75t_SL
 set added 0
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -111,7 +113,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { $gap <= $balance_tolerance_ps } {
       continue
     }
-    set count [expr { max(1, int(round($gap / $delay_step_ps))) }]
+    set count [expr { max(1, int($gap / $delay_step_ps)) }]
     if { $round > 1 && $gap < $delay_step_ps / 2.0 } {
       continue
     }
@@ -126,7 +128,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 foreach group $groups first $before last [group_means $groups] {
-  puts $report [format "group %-40s %5d registers: %6.1f -> %6.1f ps (target %.1f)" \
+  puts $balance_report [format "group %-40s %5d registers: %6.1f -> %6.1f ps (target %.1f)" \
     [lindex $group 0] [llength [lindex $group 2]] $first $last $target]
 }
 
@@ -183,7 +185,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
 }
 kiensa_reconnect $reset_pin $best
 kiensa_estimate
-puts $report [format "reset synchronizer: %.1f -> %.1f ps, port registers' mean %.1f ps, on %s" \
+puts $balance_report [format "reset synchronizer: %.1f -> %.1f ps, port registers' mean %.1f ps, on %s" \
   $reset_before [kiensa_arrival $reset_pin] $port_mean [$best getName]]
 
 # FORWARDED CLOCK, SRAM CLOCKS AND SCAN ORDER
@@ -194,7 +196,7 @@ kiensa_estimate
 global_route -end_incremental
 set ::kiensa_on_global_route 0
 unset_case_analysis [get_ports test_mode]
-close $report
+close $balance_report
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_cts_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_2_cts_tree.sdc

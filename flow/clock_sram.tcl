@@ -21,8 +21,7 @@ proc clock_names { pin } {
   return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
 }
 
-set moved 0
-set report {}
+set points {}
 foreach buffer [$block getInsts] {
   if { ![string match clkbuf_sram_* [$buffer getName]] } {
     continue
@@ -111,27 +110,41 @@ foreach buffer [$block getInsts] {
     lappend candidates [list [expr { abs($arrival + $buffer_delay - $target) }] $net]
   }
 
+  # On a global route each estimate is one of the whole block, so the
+  # candidate with the best predicted arrival is taken without a trial.
   set best [$buffer_input getNet]
   set best_error [expr { abs($before - $target) }]
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
-    $buffer_input disconnect
-    $buffer_input connect [lindex $candidate 1]
-    kiensa_estimate
-    set error [expr { abs([get_property $sram_sta_pin arrival_max_rise] - $target) }]
-    if { $error < $best_error } {
-      set best [lindex $candidate 1]
-      set best_error $error
+  set ranked [lsort -real -index 0 $candidates]
+  if { [info exists ::kiensa_on_global_route] && $::kiensa_on_global_route } {
+    if { [llength $ranked] && [lindex $ranked 0 0] < $best_error } {
+      set best [lindex $ranked 0 1]
+    }
+  } else {
+    foreach candidate [lrange $ranked 0 2] {
+      $buffer_input disconnect
+      $buffer_input connect [lindex $candidate 1]
+      kiensa_estimate
+      set error [expr { abs([get_property $sram_sta_pin arrival_max_rise] - $target) }]
+      if { $error < $best_error } {
+        set best [lindex $candidate 1]
+        set best_error $error
+      }
     }
   }
   $buffer_input disconnect
   $buffer_input connect $best
-  kiensa_estimate
+  lappend points [list $sram_sta_pin [$sram getName]/$clock_pin_name [expr { $total / $count }] $before]
+}
+kiensa_estimate
+set moved 0
+set sram_lines {}
+foreach point $points {
+  lassign $point sram_sta_pin name launch_mean before
   set after [get_property $sram_sta_pin arrival_max_rise]
   if { abs($after - $before) > 0.5 } {
     incr moved
   }
-  lappend report [format "%s/%s: launch mean %.1f ps, clock %.1f -> %.1f ps" \
-    [$sram getName] $clock_pin_name [expr { $total / $count }] $before $after]
+  lappend sram_lines [format "%s: launch mean %.1f ps, clock %.1f -> %.1f ps" $name $launch_mean $before $after]
 }
 # A gated net would stop the SRAM's clock with its gate.
 foreach buffer [$block getInsts] {
@@ -139,7 +152,7 @@ foreach buffer [$block getInsts] {
     utl::error FLW 984 "[$buffer getName] hangs on the gated net [[[$buffer findITerm A] getNet] getName]."
   }
 }
-foreach line $report {
+foreach line $sram_lines {
   puts $line
 }
-utl::info FLW 983 "Moved $moved of [llength $report] SRAM clock buffers to lead their flops by about $sram_lead_ps ps."
+utl::info FLW 983 "Moved $moved of [llength $sram_lines] SRAM clock buffers to lead their flops by about $sram_lead_ps ps."

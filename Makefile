@@ -146,11 +146,11 @@ $(STAMPS)/place.$(H_PLACE): $(STAMPS)/gpl.$(H_GPL)
 	  POST_DETAIL_PLACE_TCL=$(abspath flow/place_repair.tcl)
 	@touch $@
 
-# CLOCK TREES, in two sessions: the core clock's top level by script and
+# CLOCK TREES, in three sessions: the core clock's top level by script and
 # the local trees by the tree builder; then a global route of the tree, the
 # balance of its taps and gates, the reset synchronizer's lead, the
 # forwarded clock, the SRAM clock points and the scan order on that route
-# (4_2_cts_tree.odb), and setup and hold repair on the balanced tree and
+# (4_2_cts_tree.odb); then setup and hold repair on the balanced tree and
 # its route
 $(STAMPS)/cts.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 	$(call check_inputs,$(CTS_FILES) $(FLOW_SDC))
@@ -158,6 +158,7 @@ $(STAMPS)/cts.$(H_CTS): $(STAMPS)/place.$(H_PLACE)
 	rm -f $(RESULTS)/4_*
 	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_build.tcl) RUN_LOG_NAME_STEM=4_1_cts
 	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=4_2_cts_tree
+	$(ORFS_BACK) run RUN_SCRIPT=$(abspath flow/clock_repair.tcl) RUN_LOG_NAME_STEM=4_3_cts_repair
 	@touch $@
 
 # GLOBAL ROUTE with repair and antenna repair

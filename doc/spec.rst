@@ -595,9 +595,11 @@ with less resistance (the wide wire record in ``runs/``).
 
 The tree stage then global-routes the tree and balances it there
 (``flow/clock_balance.tcl``). Each tap and each gate, with the registers
-below it, is brought to within 6 ps of the latest one's mean arrival at SS
-by buffers (BUFx4, SLVT) ahead of it. Only then are these clock points set,
-in this order, each on the same route:
+below it, is brought to within 6 ps of the latest tap's mean arrival at SS
+by buffers (BUFx4, SLVT) ahead of it. A gate whose registers come later
+than that is left as it is, because moving it up the top level takes its
+clock ahead of the registers that launch its enable. Only then are these
+clock points set, in this order, each on the same route:
 
 * The core reset synchronizer, whose synchronous clear reaches every core
   register and which also drives the port ready outputs, moves to the
@@ -609,7 +611,9 @@ in this order, each on the same route:
   FIFO bank (one register file) has a clock point of its own, a buffer
   (BUFx12f) at its clock pins, moved to the free-running net near it that
   clocks it about 60 ps ahead of the mean of the flops that launch its
-  inputs, because the macros need 50 ps of hold on every input.
+  inputs, because the macros need 50 ps of hold on every input. The
+  balance buffers are no candidates, since a BUFx4 that takes such a load
+  slows its whole group.
 * The scan chains are ordered by clock leaf.
 
 Setup and hold are repaired after these steps, on the same global route.

@@ -57,12 +57,11 @@ proc group_means { groups } {
   return $means
 }
 
-# LATE GATES
+# TARGET
 # The target is the latest tap's mean arrival. A gate whose registers come
-# later than that by more than balance_tolerance_ps moves up the top level
-# to the branch net that feeds the buffer ahead of it, one level at a time,
-# two levels at the most, and the balance below delays it back if it lands
-# early.
+# later than that is left where it is and listed: moved up the top level,
+# the lane gate of the trial took its clock 150 ps earlier and its enable
+# missed setup by 237 ps at ENA.
 set balance_tolerance_ps 6.0
 set before [group_means $groups]
 set tap_means {}
@@ -72,28 +71,11 @@ foreach group $groups mean $before {
   }
 }
 set target [tcl::mathfunc::max {*}$tap_means]
-for { set round 1 } { $round <= 2 } { incr round } {
-  set moved 0
-  foreach group $groups mean [group_means $groups] {
-    lassign $group name head
-    if { [string match clkbuf_tap_* $name] || $mean <= $target + $balance_tolerance_ps } {
-      continue
-    }
-    set driver [[$head getNet] getFirstOutput]
-    if { $driver eq "NULL" || ![string match clkbuf_top_* [[$driver getInst] getName]] } {
-      continue
-    }
-    set parent [[[$driver getInst] findITerm A] getNet]
-    kiensa_reconnect $head $parent
-    puts $balance_report [format "gate %s: %.1f ps against the latest tap's %.1f ps, up to %s" \
-      $name $mean $target [$parent getName]]
-    incr moved
+foreach group $groups mean $before {
+  if { $mean > $target + $balance_tolerance_ps } {
+    puts $balance_report [format "group %s: %.1f ps, later than the latest tap's %.1f ps, left as it is" \
+      [lindex $group 0] $mean $target]
   }
-  if { !$moved } {
-    break
-  }
-  kiensa_estimate
-  utl::info FLW 1022 "Late gates, round $round: $moved gates moved up the top level."
 }
 
 # TAP BALANCE
@@ -148,8 +130,15 @@ set port_mean 0.0
 dict for {corner time} $means {
   set port_mean [expr { max($port_mean, [sta::time_sta_ui $time]) }]
 }
+# Both sides are taken midway between early and late, at the corner where
+# that is latest, as sign-off takes the port skew.
+proc reset_middle { iterm } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[kiensa_pin $iterm] vertices] 0] rise]
+  return [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [dict get $times clk_core]]]]
+}
 set reset_pin [$reset_flop findITerm CLK]
-set reset_before [kiensa_arrival $reset_pin]
+set reset_before [reset_middle $reset_pin]
 set reset_target [expr { $port_mean - $reset_lead_ps }]
 lassign [$reset_flop getLocation] reset_x reset_y
 set candidates {}
@@ -176,7 +165,7 @@ set best_error [expr { abs($reset_before - $reset_target) }]
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
   kiensa_reconnect $reset_pin [lindex $candidate 1]
   kiensa_estimate
-  set arrival [kiensa_arrival $reset_pin]
+  set arrival [reset_middle $reset_pin]
   set error [expr { abs($arrival - $reset_target) }]
   if { $error < $best_error && $port_mean - $arrival < 40.0 } {
     set best [lindex $candidate 1]
@@ -186,7 +175,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
 kiensa_reconnect $reset_pin $best
 kiensa_estimate
 puts $balance_report [format "reset synchronizer: %.1f -> %.1f ps, port registers' mean %.1f ps, on %s" \
-  $reset_before [kiensa_arrival $reset_pin] $port_mean [$best getName]]
+  $reset_before [reset_middle $reset_pin] $port_mean [$best getName]]
 
 # FORWARDED CLOCK, SRAM CLOCKS AND SCAN ORDER
 source $::env(KIENSA_FLOW)/clock_out.tcl
@@ -200,5 +189,3 @@ close $balance_report
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_cts_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_2_cts_tree.sdc
-
-source $::env(KIENSA_FLOW)/clock_repair.tcl

@@ -72,7 +72,7 @@ proc kiensa_mean_arrival { sinks } {
 
 # Buffers in series ahead of one input pin, placed at the pin's cell. They
 # are made in the database directly: insert_buffer stopped on EST-0104
-# (inconsistent parasitics state) on the global route estimates. The head's
+# (inconsistent parasitics state) inside an incremental global route. The head's
 # cell may be a fixed top-level buffer, so its dont_touch is lifted for the
 # edit.
 proc kiensa_delay_ahead { iterm master count name } {

@@ -1,7 +1,13 @@
-# The balance session sources this file once it has written the tree, so
-# the design and its global route are usually in memory already.
+# A session of its own: in the balance session the resizer stopped on
+# EST-0104 (inconsistent parasitics state) after the incremental routes of
+# the clock steps. The constraints from before the tree are read first and
+# then the flow SDC with the tree marked as built, because the tree stage's
+# own SDC already holds the port budgets' reference pins, and reading the
+# flow SDC over it crashed the timer (signal 11 in
+# ArrivalVisitor::enqueueRefPinInputDelays). The global route is the one
+# that the balance session saved with the tree.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_2_cts_tree.odb 4_2_cts_tree.sdc
+load_design 4_2_cts_tree.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # CONSTRAINTS AFTER THE TREE
@@ -22,11 +28,15 @@ if { ![grt::have_routes] } {
   log_cmd global_route -congestion_iterations 30
 }
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing_helper
+
+# The repaired cells are legalized inside an incremental route, which then
+# routes the nets that they changed. Repair itself runs outside it, since
+# the resizer stops on EST-0104 (inconsistent parasitics state) inside.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

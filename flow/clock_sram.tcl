@@ -92,7 +92,10 @@ foreach buffer [$block getInsts] {
       continue
     }
     set driver_inst [$driver getInst]
-    if { ![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]] || [string match clkbuf_sram_* [$driver_inst getName]] } {
+    # A balance buffer is a BUFx4 that delays one tap or gate; on the trial
+    # FIFO clock points hung on one made it take 72 ps with a 116 ps slew.
+    if { ![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]]
+         || [regexp {^clkbuf_(sram|balance)_} [$driver_inst getName]] } {
       continue
     }
     if { ![kiensa_free_running $net] } {
@@ -106,8 +109,12 @@ foreach buffer [$block getInsts] {
     if { [clock_names $driver_pin] ne $clocks } {
       continue
     }
+    # About 0.3 ps a micron of wire from the net's driver to the clock point;
+    # without it the points of the trial's global route came out 20 ps later
+    # than predicted.
     set arrival [get_property $driver_pin arrival_max_rise]
-    lappend candidates [list [expr { abs($arrival + $buffer_delay - $target) }] $net]
+    set distance [kiensa_um [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]]
+    lappend candidates [list [expr { abs($arrival + $buffer_delay + 0.3 * $distance - $target) }] $net]
   }
 
   # On a global route each estimate is one of the whole block, so the

@@ -56,6 +56,17 @@ sixth pass          final   n/a      n/a      n/a       n/a     n/a    136,008 1
 sixth pass (28)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     46 min     n/a
 sixth pass (29)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     57 min     n/a
 sixth pass (30)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     51 min     n/a
+tree run 1 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    73.8 (33)   1 min      n/a
+tree run 2 (31)     cts     n/a      n/a      n/a       0       n/a    109,411 0 (32)    121.9 (33)  1 min      n/a
+tree run 3 (31)     cts     n/a      n/a      n/a       n/a     n/a    109,439 0 (32)    116.1 (33)  1 min      n/a
+tree run 4 (31)     cts     n/a      n/a      n/a       n/a     n/a    109,411 0 (32)    119.9 (33)  1 min      n/a
+tree run 5 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    96.8 (33)   1 min      n/a
+tree run 6 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    96.8 (33)   1 min      n/a
+tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0 (32)    111.1 (34)  17 min     n/a
+1.1 trial (35)      place   n/a      n/a      n/a       n/a     n/a    108,393 n/a       n/a         39 min     2.1 GB
+1.1 trial (36)      cts     n/a      n/a      n/a       n/a     n/a    114,673 0 (32)    102.0 (33)  2 min      n/a
+1.1 trial (37)      cts     n/a      n/a      n/a       0       n/a    114,673 0 (32)    222.5 (34)  5 min      n/a   
+1.1 trial (38)      cts     n/a      n/a      n/a       0       n/a    114,771 0 (32)    97.5 (34)   13 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -173,6 +184,33 @@ Notes:
 (30) ``make signoff`` at the release commit ``999ff4c`` on the same build,
      12 threads, every stamp current: SIGNOFF PASS.
 
+(31) A tree of the release 1.1 tree stage's first session on the global
+     placement of the released RTL, in a scratch build folder, 1 to 3
+     threads; runs 1 to 7 of ``clock_tree_1_1.rst``. Cells counted by
+     ``make clock-tree``.
+
+(32) A tree alone, not repaired.
+
+(33) Spread of ``clk_core`` at SS over the registers (``make
+     clock-tree``, placement parasitics).
+
+(34) As (33), on the tree's own global route, the top level at
+     minimum-width resistance; global route time in the time column.
+
+(35) ``make place`` of the released inputs, 12 threads, in an empty build
+     folder; placement stamps as release 1.0's. Cells and memory from the
+     detailed placement's log.
+
+(36) Release 1.1 tree stage, first session (top level, builder, gates, SRAM
+     points), on that placement, 12 threads.
+
+(37) The tree stage's global route (clock layers M5 to M7, no wide rule),
+     before the balance; no overflow.
+
+(38) After the balance (98 buffers), the reset synchronizer's lead, the
+     clock-out buffer, the SRAM points and the scan order, on the same
+     global route; before the faults of ``clock_tree_1_1.rst`` were fixed.
+
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the
 balanced tree and the steps on the timed tree (``clock_tree_balanced.rst``);
@@ -187,4 +225,5 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 ``cts_lanes1.rst``, ``first_pass.rst``, ``outline.rst``,
 ``clock_tree_balanced.rst``, ``second_pass_grt.rst``, ``third_pass.rst``,
 ``grid.rst``, ``handoff.rst``, ``estimates.rst``, ``fourth_pass.rst``,
-``clock_route.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``.
+``clock_route.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``,
+``wide_wire.rst``, ``clock_tree_1_1.rst``.

@@ -85,3 +85,86 @@ with an ICGx2 taking 43 ps into 20 fF and a level buffer 48 um from the
 gate. The gates are now sized at one drive unit for every 5 fF, and the
 balance step moves a gate that is later than the latest tap up the top
 level.
+
+The wide wire
+-------------
+
+Before the budget counted on the top level's 0.16 um rule, one segment of
+each width was drawn on M6 and M7, estimated on a global route and
+extracted as sign-off extracts (``wide_wire.rst``). The estimate gave the
+wide wire a fifth of the minimum-width resistance, as drawn; the
+extraction gave it none (11.88 ohm/um on M6 at either width). The budget
+is therefore at minimum-width resistance, the extraction's reading is a
+tool row in ``signoff/pending``, and the rule goes on at the end of the
+tree stage (``flow/clock_rule.tcl``), so that the tree is balanced and
+repaired on what the extraction will read. With the rule on and the clock
+layers held to M6 and M7, the trial's first global route took 2,915 s and
+dropped the rule on three nets:
+
+::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_top_3_100
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_top_trunk_0
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_top_2_11
+   Took 2915 seconds: global_route -congestion_iterations 30 ...
+
+Without the rule in the tree stage and with the clock layers at M5 to M7,
+the same global route took 264 s with no overflow. M6 and M7 alone
+without the rule took 333 s on a copy of the same tree and gave the same
+mean arrival (418.9 against 417.9 ps), so M5 costs the tree little.
+
+Trial on the released placement
+-------------------------------
+
+The tree stage was run on the released placement (stage stamps of release
+1.0 up to ``make place``, rebuilt in this build folder in 39 minutes at 12
+threads) at 12 threads. The first session (top level, builder, gates,
+SRAM points, legalization) took about 2 minutes. The figures below are
+from ``make clock-tree`` at SS, late arrival from the PLL output.
+
+===================================== ================= ============== ==============================
+database                              insertion         register       notes
+                                      min/mean/max (ps) spread (ps)
+===================================== ================= ============== ==============================
+first session, placement estimates    326.2/387.8/440.0 102.0          clock wires at the M5 figures
+the tree's own global route, before   347.8/417.9/583.2 222.5          ``g_lane[1]``'s gate: 486.6 to
+the balance                                                            583.2 ps
+after the balance and the clock       377.9/455.7/502.1 97.5           73.6 ps without ``g_lane[1]``'s
+points (first run of the session)                                      gate; SRAM leads 15.5 to 66.6
+                                                                       ps; reset lead 66.9 ps
+===================================== ================= ============== ==============================
+
+The balance put 98 buffers ahead of 44 groups in three rounds, to a
+target of 457.0 ps (the latest tap, tap 5). Its report
+(``4_2_clock_balance.rpt``) gives every group before and after:
+
+::
+
+   group clkbuf_tap_10                              375 registers:  366.8 ->  476.0 ps (target 457.0)
+   group clkbuf_tap_5                              1041 registers:  457.0 ->  456.9 ps (target 457.0)
+   group u_egress0.g_entry\[3\].u_icg.u_cell        266 registers:  385.6 ->  474.2 ps (target 457.0)
+
+The clock points that followed moved the groups off the balance again (tap
+13 from 456 to 480 ps mean). The latest register's clock path shows why:
+
+::
+
+     1   25.3   18.4   51.8 1052.3 ^ clkbuf_top_trunk_1/Y (BUFx16f_ASAP7_75t_SL)
+     4   68.5   51.4   73.7 1126.1 ^ clkbuf_top_0_/Y (BUFx24_ASAP7_75t_SL)
+     5   32.6   34.0   70.4 1196.5 ^ clkbuf_top_2_00/Y (BUFx24_ASAP7_75t_SL)
+     7   39.3  115.9   71.6 1268.1 ^ clkbuf_balance_1_22_0/Y (BUFx4_ASAP7_75t_SL)
+     4   16.5   24.8   30.8 1298.9 ^ clkbuf_tap_2/Y (BUFx16f_ASAP7_75t_SL)
+     7   37.2   36.6   31.4 1330.3 ^ clkbuf_2_0_0_tap2_clk_core/Y (BUFx16f_ASAP7_75t_SL)
+    27   28.9   27.7   38.3 1368.6 ^ clkbuf_leaf_32_tap2_clk_core/Y (BUFx16f_ASAP7_75t_SL)
+                78.7   22.5 1391.1 ^ u_pktctl.cnt_core[135]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+The SRAM step had hung FIFO clock points on a balance buffer, a BUFx4
+that then drove 7 loads with a 116 ps slew. Three more faults came out of
+this session and are fixed in the flow: the SRAM points landed about 20 ps
+later than predicted (the prediction now counts the wire to the point),
+the reset step compared the synchronizer's late arrival with the port
+registers' mean arrival (it now takes both midway between early and late,
+as sign-off does), and a gate moved up the top level to meet the target
+(``g_lane[1]``) took its clock 150 ps ahead and missed enable setup by
+237 ps at ENA in the repair that followed, so a late gate is now left as
+it is.

@@ -77,6 +77,12 @@ from that run.
 
 Closed:
 
+- Release 1.1 so far: the specification's clock budget by stages, the
+  wide-wire check (`runs/wide_wire.rst`), the scripts of the top level
+  and its taps (`flow/clock_top.tcl`, `flow/clock_local.tcl`), the balance
+  on the tree's own global route (`flow/clock_balance.tcl`), and the
+  trial's record with its tree picture (`runs/clock_tree_1_1.rst`,
+  `runs/clock_tree_1_1_trial.png`); review rows C1 to C10 and T1 to T4.
 - Specification, interface notes, integration notes and review table
   (`doc/`).
 - Full RTL of every unit with all 17 macros behind wrappers, the project's
@@ -125,23 +131,30 @@ Closed:
 Open (in `signoff/pending`, with the project's own keys):
 
 - Insertion delay and spread of `clk_core`: 507.0 ps against 350 ps and
-  152.5 ps against 40 ps on the sixth pass (503.5 and 148.6 ps on the
-  fifth, 536.5 and 172.7 ps on the fourth). The free-running tree reaches
-  the ring block in the south-east about 100 ps after the west, and gated
-  branches there came 60 to 70 ps before the free registers beside them.
-  A tree built on the routed layer shares gained only 10 ps
-  (`runs/estimates.rst`), and eight earlier trees, our own trunk and taps
-  among them, met neither figure (`runs/clock_tree_balanced.rst`). The
-  clock adjustments on a first global route (`flow/clock_route.tcl`:
-  repeaters on branches whose wire takes over 30 ps, buffers ahead of
-  clock gates whose registers come over 10 ps early) took the late end to
-  464.2 ps and the spread to 112.3 ps on their global route
-  (`runs/clock_route.rst`); the stage's own global route gave back 39 ps
-  by routing three clock branch nets 30 to 50 um longer. Keeping the clock
-  routes, or adjusting again on the stage's route, is the next change to
-  the tree. The SRAM clocks' intended 60 ps lead is part of the spread.
-  Setup and hold are met with this tree, at a cost of 14,752 hold
-  buffers.
+  152.5 ps against 40 ps on the sixth pass (release 1.0), with 14,752
+  hold buffers; earlier attempts in `runs/clock_route.rst`,
+  `runs/estimates.rst` and `runs/clock_tree_balanced.rst`. Release 1.1's
+  designed tree is budgeted at 373.5 ps at its latest register on
+  straight minimum-width wires, limited by the root's H net, the west
+  level-2 net and the 253 um trunk; a trunk 127 um shorter would give
+  330 ps, but that moves the PLL, which this release keeps where it is
+  (the specification's clock budget). On the trial's own global route the
+  tree read 583.2 ps before its balance and 502.1 ps after it, 80 to
+  110 ps later than the budget (`runs/clock_tree_1_1.rst`).
+- Release 1.1, not yet done: a `make signoff` of the current flow from a
+  clean checkout, and so the routed and extracted figures of the new tree,
+  the hold buffers by class after the full pass, the comparison of
+  estimate and extraction at the farthest register, the merge of the ECO
+  round and the touch-up, and the stage times of a clean run. The tree
+  stage's three sessions were run on the released placement, each after
+  fixes that the trial called for; the ECO round's move onto the shared
+  procedures and the kept top-level wires (`flow/clock_wires.tcl`) have
+  not been run, since no routed database of the current flow exists.
+- The wide rule of the top level: the sign-off extraction gives a 0.16 um
+  wire on M6 and M7 the resistance of a minimum-width one, where the flow's
+  estimate gives it a fifth, as drawn (`runs/wide_wire.rst`; a `tool:`
+  row in `signoff/pending`). The tree stage therefore works without the
+  rule and puts it on at its end.
 - Throughput below line rate for frames of one record, for records over 64
   bytes and for two rings drained at line rate (stated limits).
 - Known weaknesses: two mutants survive (a credit-pacing bit that moves one
@@ -158,12 +171,14 @@ Open (in `signoff/pending`, with the project's own keys):
   swaps settle only where an L cell with an SL twin lies on the path; the
   ECO holds a net whose kept global route misses a pin (RSZ-0074) out of
   repair, so such a net keeps its violations; the estimate scaling comes
-  from 99 paths of the third pass only; `flow/eco.tcl` still carries its
-  own copies of the procedures that the touch-up shares
-  (`flow/eco_round.tcl`), to be moved onto them the next time the ECO
-  stage runs, since any edit to it starts that stage over; the touch-up's
+  from 99 paths of the third pass only; the touch-up's
   extraction reuses the ECO's report, whose column beside it is the figure
-  before the ECO round.
+  before the ECO round. In the release 1.1 tree stage: the SRAM clock
+  points land 20 to 40 ps off the predicted lead, the clock points moved
+  the balanced groups again by up to 23 ps, the lane gate `g_lane[1]`
+  drives registers on both sides of the ring macros R0 and R2 and its own
+  tree spreads 98 ps, and each clock step's trial takes an estimate of
+  the whole block (about 30 s).
 
 ## RTL freeze
 

@@ -275,11 +275,14 @@ signoff`` of it (T1 to T4). The rows give the state after the trial of
 id    severity failing case                                        fix                                           covered by
 ===== ======== =================================================== ============================================= ==============================
 C1    serious  A gate on a middle net of a local tree needs a      Each gate hangs on the branch net that feeds  specification's clock budget,
-               buffer behind it (an ICGx1 drives 46 fF at SS       its tap buffer, in that buffer's place on the ``make clock-tree`` (gated and
-               against 92 to 125 fF of clock pins), so every       gated path, and is sized by script (ICGx2 to  free groups in
-               gated register reads about 372 ps derated           ICGx5). The balance step moves a late gate up ``4_2_clock_balance.rpt``)
-                                                                   the top level. The enable path has 638 ps of
-                                                                   slack in the budget
+               buffer behind it (an ICGx1 drives 46 fF at SS       its tap buffer, in that buffer's place on the ``4_2_clock_balance.rpt``,
+               against 92 to 125 fF of clock pins), so every       gated path, and is sized by script (ICGx2 to  ``runs/clock_tree_1_1.rst``
+               gated register reads about 372 ps derated           ICGx5). The enable path has 638 ps of slack
+                                                                   in the budget. On the trial the gates' groups
+                                                                   balanced with the taps but for the lane gate
+                                                                   ``g_lane[1]``, whose tree spans the ring
+                                                                   macros; moved up the top level it missed
+                                                                   enable setup by 237 ps, so it stays. Open
 C2    serious  Three times the minimum width is not in the width   Rule ``clock_top``: 0.16 um, spacing 0.072 um ``runs/wide_wire.rst``,
                table of M6 and M7, and neither the extraction      on M6 and M7. Measured on one segment: the    ``signoff/pending``
                rules nor ``setRC.tcl`` would credit a wide wire    global route estimate gives it a fifth of the (``wide_wire_extraction``)
@@ -292,25 +295,34 @@ C3    serious  Hold is repaired on placement estimates before the  The tree stag
                and clock-out match are made on arrivals that move  reset lead, clock-out, SRAM points and scan
                                                                    order, then the repair, all on that route.
                                                                    The release 1.0 adjustments
-                                                                   (``clock_route.tcl``) are dropped
+                                                                   (``clock_route.tcl``) are dropped. Trial:
+                                                                   12,551 hold buffers (5,013 scan, 1,512 SRAM,
+                                                                   92 crossing, 5,934 functional), because the
+                                                                   clock points moved the groups again. Open
 C4    serious  SRAM clock pins inside the builder's trees lead by  SRAM pins stay off the builder's trees; a     ``make clock-tree`` (``sram_lead``)
                about 31 ps only, leaving about 4,000 more hold     clock point per ring pair and FIFO bank is
                buffers                                             moved to the net that gives it about 60 ps
-                                                                   of lead over its launch registers
+                                                                   of lead over its launch registers. Trial:
+                                                                   leads 15.5 to 66.6 ps, 1,512 hold buffers on
+                                                                   SRAM inputs. Open
 C5    serious  The ECO round and the touch-up route every net      Nets of rule ``clock_top`` keep their wires   stage logs (FLW-1030, 1031),
                again, clock nets included, so the balanced top     in both routes; their wire length and via     not yet run
                level is routed anew twice                          count are printed after each stage that
                                                                    routes (``flow/clock_wires.tcl``)
 C6    minor    A spread limit that exempts only the SRAM lead      The spread limit covers the registers less    ``make clock-tree``
                fails once the latest register is 8 ps past the     the core reset synchronizer, which has its    (``skew``, ``reset_lead``)
-               mean, because the reset synchronizer leads by 30 ps own window of 30 to 40 ps
+               mean, because the reset synchronizer leads by 30 ps own window of 30 to 40 ps, measured midway
+                                                                   between early and late as sign-off does
 C7    minor    The clock steps select nets by the builder's names, Tap root nets are named ``tap<N>_clk_core``,  the tree stage's run
                so tap roots named otherwise stop them              so the builder's nets below them end in
                                                                    ``_clk_core``; top-level cells are
                                                                    ``clkbuf_top_*`` and ``clkbuf_tap_*``
-C8    minor    The straps take about 20% of M6 and M7, not 10%     Figure corrected; the trial's global route    ``runs/clock_tree_1_1.rst``
-                                                                   with the clock nets on M6 and M7 and the lane
-                                                                   buses over the rings has no overflow
+C8    minor    The straps take about 20% of M6 and M7, not 10%     Figure corrected. The trial's global routes   ``runs/clock_tree_1_1.rst``
+                                                                   with the lane buses over the rings have no
+                                                                   overflow; with the wide rule on M6 and M7
+                                                                   alone the router dropped the rule on three
+                                                                   nets and took 49 minutes, so the clock nets
+                                                                   take M5 to M7
 C9    minor    The earliest sink of release 1.0 (354.5 ps) is an   Figure corrected (earliest register about     none needed
                SRAM clock pin that leads by design                 393 ps); the conclusion stands
 C10   minor    The first-pass finding P5 asked for three times the Answered by C2's rule                         sign-off drc and routing, not

@@ -67,6 +67,8 @@ tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0
 1.1 trial (36)      cts     n/a      n/a      n/a       n/a     n/a    114,673 0 (32)    102.0 (33)  2 min      n/a
 1.1 trial (37)      cts     n/a      n/a      n/a       0       n/a    114,673 0 (32)    222.5 (34)  5 min      n/a   
 1.1 trial (38)      cts     n/a      n/a      n/a       0       n/a    114,771 0 (32)    97.5 (34)   13 min     n/a
+1.1 trial (39)      cts     -2.2     -0.002   -95.7(40) 0       n/a    127,395 12,551    97.5 (34)   52 min     n/a
+1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -210,6 +212,17 @@ Notes:
 (38) After the balance (98 buffers), the reset synchronizer's lead, the
      clock-out buffer, the SRAM points and the scan order, on the same
      global route; before the faults of ``clock_tree_1_1.rst`` were fixed.
+
+(39) The tree stage's repair session on (38), 12 threads, on the tree's
+     global route with the flow's 15 ps hold margin, both corners loaded;
+     hold buffers by class: 5,013 scan links, 1,512 SRAM inputs, 92
+     crossings on ``scan_clk``, 5,934 functional. Spread as before the
+     repair.
+
+(40) ``scan_clk`` at a synchronizer's first stage; ``clk_core`` -2.0 ps.
+
+(41) The balance session again with the fixes, on a copy of (37), 6
+     threads; its repair had not finished when the session ended.
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

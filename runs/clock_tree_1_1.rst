@@ -111,7 +111,11 @@ dropped the rule on three nets:
 Without the rule in the tree stage and with the clock layers at M5 to M7,
 the same global route took 264 s with no overflow. M6 and M7 alone
 without the rule took 333 s on a copy of the same tree and gave the same
-mean arrival (418.9 against 417.9 ps), so M5 costs the tree little.
+mean arrival (418.9 against 417.9 ps), so M5 costs the tree little. With
+the rule put on that tree's 14 top-level nets, as the end of the tree
+stage does, a global route at M5 to M7 took 502 s at 3 threads and
+dropped the rule on no net, which is the route that the global route
+stage will make.
 
 Trial on the released placement
 -------------------------------
@@ -168,3 +172,74 @@ as sign-off does), and a gate moved up the top level to meet the target
 (``g_lane[1]``) took its clock 150 ps ahead and missed enable setup by
 237 ps at ENA in the repair that followed, so a late gate is now left as
 it is.
+
+Repair on the balanced tree
+---------------------------
+
+The repair session (``flow/clock_repair.tcl``, 12 threads) read the
+balanced tree of the first run of the balance session with its global
+route and repaired setup and hold at both corners with the flow's 15 ps
+hold margin. It took 2,908 s in ``repair_timing`` and 52 minutes in all.
+
+::
+
+   [INFO RSZ-0094] Found 953 endpoints with setup violations.
+   [INFO RSZ-0046] Found 7110 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Took 2908 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+   worst slack max -2.2
+   worst slack min -95.7
+
+The worst hold is ``u_snap_core.u_sync_request.u_stage1/D`` on
+``scan_clk`` (a synchronizer's first stage, timed with ``test_mode``
+free), and ``clk_core``'s worst is -2.0 ps at
+``g_xbar[1].u_xbar.data[464]_reg/D``. ``make clock-tree`` on the repaired
+database counts the hold buffers by the pin that each chain ends on:
+
+================================================= ============= ====================
+class                                             hold buffers  release 1.0, routed
+================================================= ============= ====================
+scan links (``SI``)                               5,013         not counted by class
+SRAM inputs                                       1,512         not counted by class
+crossings that meet only on ``scan_clk``          92            not counted by class
+functional paths                                  5,934         not counted by class
+all                                               12,551        14,752
+================================================= ============= ====================
+
+The tree's register spread of 97.5 ps is what the functional and scan
+classes pay for; with the SRAM leads at 15.5 to 66.6 ps instead of 45 to
+75, the SRAM inputs take 1,512. The aim of 5,000 is not met. Each class
+needs the tree itself closer: the groups held to the balance through the
+clock points, the lane gate's tree kept to one side of the ring macros,
+and the SRAM points at their lead.
+
+Second run of the balance
+-------------------------
+
+The balance session was run again with the fixes above, on a copy of the
+same global route (6 threads, in a scratch build folder). It put 96
+buffers ahead of the groups; the lane gate stayed late, as intended:
+
+================================ ================= ============== ===========================
+database                         insertion         register       notes
+                                 min/mean/max (ps) spread (ps)
+================================ ================= ============== ===========================
+after the balance and the clock  339.9/457.1/536.5 111.4          SRAM leads -1.5 to 100.2
+points (second run)                                               ps; reset lead 19.7 ps;
+                                                                  clock-out -3.1 ps
+================================ ================= ============== ===========================
+
+Left late, the lane gate's registers set the spread. The SRAM points still
+land 20 to 40 ps off their predicted lead in both directions, so the
+prediction without a trial estimate is not good enough, and the reset
+step undershot its 35 ps lead.
+
+What was not run
+----------------
+
+No detailed route, extraction or sign-off of the new tree. The ECO round's
+move onto the shared procedures, the kept top-level wires in its route and
+the touch-up's, and the wire report after each route
+(``flow/clock_wires.tcl``) have not run. The estimate and extraction at
+the farthest register could not be compared, for want of a routed
+database.

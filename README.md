@@ -140,7 +140,9 @@ Open (in `signoff/pending`, with the project's own keys):
   330 ps, but that moves the PLL, which this release keeps where it is
   (the specification's clock budget). On the trial's own global route the
   tree read 583.2 ps before its balance and 502.1 ps after it, 80 to
-  110 ps later than the budget (`runs/clock_tree_1_1.rst`).
+  110 ps later than the budget, with a register spread of 97.5 ps, and
+  its repair took 12,551 hold buffers (5,013 on scan links, 1,512 on SRAM
+  inputs, 92 on crossings, 5,934 functional; `runs/clock_tree_1_1.rst`).
 - Release 1.1, not yet done: a `make signoff` of the current flow from a
   clean checkout, and so the routed and extracted figures of the new tree,
   the hold buffers by class after the full pass, the comparison of
@@ -225,8 +227,11 @@ The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer
 shares of `runs/estimates.rst` (`path_study.tcl`, `path_compare.py`,
 `def_layers.py`), the clock branch repeater of `runs/fourth_pass.rst`
-(`branch_repeater.tcl`), and the bad-input case of the touch-up's reset
-step (`reset_lead_case.tcl`, `runs/fifth_pass.rst`). The Tcl ones run
+(`branch_repeater.tcl`), the bad-input case of the touch-up's reset
+step (`reset_lead_case.tcl`, `runs/fifth_pass.rst`), the clock budget
+model of the specification (`clock_budget.tcl`, run in `sta`) and the
+wide-wire check of `runs/wide_wire.rst` (`wide_wire.tcl`, run in
+`openroad` on a copy of the placed database). The Tcl ones run
 through the flow's `run` target on a routed database.
 
 ### Project checks

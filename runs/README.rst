@@ -69,6 +69,7 @@ tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0
 1.1 trial (38)      cts     n/a      n/a      n/a       0       n/a    114,771 0 (32)    97.5 (34)   13 min     n/a
 1.1 trial (39)      cts     -2.2     -0.002   -95.7(40) 0       n/a    127,395 12,551    97.5 (34)   52 min     n/a
 1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min     n/a
+1.1 trial (42)      cts     n/a      n/a      n/a       0       n/a    114,811 0 (32)    97.4 (34)   17 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -222,7 +223,10 @@ Notes:
 (40) ``scan_clk`` at a synchronizer's first stage; ``clk_core`` -2.0 ps.
 
 (41) The balance session again with the fixes, on a copy of (37), 6
-     threads; its repair had not finished when the session ended.
+     threads; 56.5 ps without the lane gate ``g_lane[1]``.
+
+(42) As (41) with a second balance after the clock points, 6 threads;
+     72.3 ps without the lane gate. Not taken.
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

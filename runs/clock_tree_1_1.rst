@@ -229,10 +229,18 @@ points (second run)                                               ps; reset lead
                                                                   clock-out -3.1 ps
 ================================ ================= ============== ===========================
 
-Left late, the lane gate's registers set the spread. The SRAM points still
-land 20 to 40 ps off their predicted lead in both directions, so the
-prediction without a trial estimate is not good enough, and the reset
-step undershot its 35 ps lead.
+Left late, the lane gate's registers set the spread; without them the
+registers spread 56.5 ps (425.1 to 481.6 ps), against 73.6 ps in the
+first run, so keeping the SRAM points off the balance buffers paid. The
+SRAM points still land 20 to 40 ps off their predicted lead in both
+directions, so the prediction without a trial estimate is not good
+enough, and the reset step undershot its 35 ps lead.
+
+A second balance after the clock-out buffer and the SRAM points, to the
+latest tap as it then stood, was tried on another copy (42 more buffers).
+It made the tree later and no tighter: 339.8/477.8/536.5 ps, registers
+without the lane gate from 448.8 to 521.1 ps (72.3 ps), so it is not in
+the flow.
 
 What was not run
 ----------------
@@ -243,3 +251,18 @@ the touch-up's, and the wire report after each route
 (``flow/clock_wires.tcl``) have not run. The estimate and extraction at
 the farthest register could not be compared, for want of a routed
 database.
+
+Bad inputs of the clock check
+-----------------------------
+
+``make check-cases`` on the repaired trial database, whose limits file
+(``tests/cases/clock_tree_tight.tcl``) sets windows below the trial's
+figures, fails as it must, on the two new items among others:
+
+::
+
+   FAIL sram_lead: 17 SRAM clock pins lead their launch registers' mean by 16.3 to 64.8 ps, mean 39.8 (window 74 to 75) ...
+   FAIL reset_lead: u_clkrst.u_rst_core.u_stage2/CLK at 332.1 ps, 63.2 ps ahead of the mean of the egress flops (window 39 to 40)
+
+Those lines are on placement estimates, the check's default, which is why
+they differ from the global route figures above.

@@ -122,7 +122,8 @@ Trial on the released placement
 
 The tree stage was run on the released placement (stage stamps of release
 1.0 up to ``make place``, rebuilt in this build folder in 39 minutes at 12
-threads) at 12 threads. The first session (top level, builder, gates,
+threads) at 12 threads, by the flow of ``2a7114f`` for the balance
+session and of ``d42fdc6`` for the repair session. The first session (top level, builder, gates,
 SRAM points, legalization) took about 2 minutes. The figures below are
 from ``make clock-tree`` at SS, late arrival from the PLL output.
 

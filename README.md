@@ -25,7 +25,8 @@ tree builder below each tap, the tree balanced on its own global route,
 and only then the clock points and the repair. The RTL, floorplan,
 grid and constraints are those of release 1.0. The new tree stage has
 been built on the released placement up to its repair (the trial of
-`runs/clock_tree_1_1.rst`), but no pass of the current flow has reached
+`runs/clock_tree_1_1.rst`, by the flow of `2a7114f` for the balance and
+`d42fdc6` for the repair), but no pass of the current flow has reached
 the final database yet, so every figure in the table below is still
 release 1.0's, made by the flow of `999ff4c`.
 
@@ -208,7 +209,7 @@ stages are not known to repeat across thread counts.
 | --- | --- |
 | `make synth` | synthesis (`make synth LANES=2` for another size) |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair and detailed placement with setup repair |
-| `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`), and setup and hold repair on it (`4_cts.odb`) |
+| `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`); and in a third, setup and hold repair on that tree and route, after which the top level takes its wide rule (`4_cts.odb`) |
 | `make grt`, `make route` | global route with repair; detailed route and fill |
 | `make eco` | the ECO round on the routed database, in three sessions: extraction and a report; repair of slew, capacitance, setup and hold at both corners, legalization of the changed cells and a new route of the block from its guides; extraction and a report of the result |
 | `make eco-touch` | the touch-up round on the ECO's database and its extraction: the core reset synchronizer's clock delayed back inside the port skew if needed, repair of what misses or comes near a limit, and a new route of the block from its guides; extraction and a report (`5_5_eco_touch.rpt`) |

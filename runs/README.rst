@@ -69,6 +69,7 @@ tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0
 1.1 trial (38)      cts     n/a      n/a      n/a       0       n/a    114,771 0 (32)    97.5 (34)   13 min     n/a
 1.1 trial (39)      cts     -2.2     -0.002   -95.7(40) 0       n/a    127,395 12,551    97.5 (34)   52 min     n/a
 1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min     n/a
+1.1 trial (43)      cts     -3.7     -0.004   +1.5      0       n/a    128,570 13,718    111.4 (34)  63 min     n/a
 1.1 trial (42)      cts     n/a      n/a      n/a       0       n/a    114,811 0 (32)    97.4 (34)   17 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
@@ -224,6 +225,10 @@ Notes:
 
 (41) The balance session again with the fixes, on a copy of (37), 6
      threads; 56.5 ps without the lane gate ``g_lane[1]``.
+
+(43) The repair session on (41), 6 threads: hold met at both corners;
+     hold buffers by class: 5,047 scan links, 2,139 SRAM inputs, 96
+     crossings on ``scan_clk``, 6,436 functional.
 
 (42) As (41) with a second balance after the clock points, 6 threads;
      72.3 ps without the lane gate. Not taken.

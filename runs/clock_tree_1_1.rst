@@ -237,6 +237,22 @@ SRAM points still land 20 to 40 ps off their predicted lead in both
 directions, so the prediction without a trial estimate is not good
 enough, and the reset step undershot its 35 ps lead.
 
+Its repair session (6 threads, 63 minutes, 3,562 s in ``repair_timing``)
+met hold at both corners, where the first run's had not:
+
+::
+
+   [INFO RSZ-0046] Found 6716 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9122 hold buffers.
+   worst slack max -3.7
+   worst slack min 1.5
+
+``make clock-tree`` on that database counts 13,718 hold buffers: 5,047 on
+scan links, 2,139 on SRAM inputs, 96 on crossings that meet only on
+``scan_clk`` and 6,436 on functional paths, against 12,551 after the first
+run (which left a hold miss of -95.7 ps). The late lane gate and the SRAM
+leads cost the difference. Neither run comes near the aim of 5,000.
+
 A second balance after the clock-out buffer and the SRAM points, to the
 latest tap as it then stood, was tried on another copy (42 more buffers).
 It made the tree later and no tighter: 339.8/477.8/536.5 ps, registers

@@ -143,7 +143,10 @@ Open (in `signoff/pending`, with the project's own keys):
   tree read 583.2 ps before its balance and 502.1 ps after it, 80 to
   110 ps later than the budget, with a register spread of 97.5 ps, and
   its repair took 12,551 hold buffers (5,013 on scan links, 1,512 on SRAM
-  inputs, 92 on crossings, 5,934 functional; `runs/clock_tree_1_1.rst`).
+  inputs, 92 on crossings, 5,934 functional) and left hold at -95.7 ps on
+  a synchronizer; a second run with the trial's fixes met hold with
+  13,718 (5,047, 2,139, 96, 6,436; `runs/clock_tree_1_1.rst`). The aim of
+  5,000 is not met.
 - Release 1.1, not yet done: a `make signoff` of the current flow from a
   clean checkout, and so the routed and extracted figures of the new tree,
   the hold buffers by class after the full pass, the comparison of

@@ -298,7 +298,8 @@ C3    serious  Hold is repaired on placement estimates before the  The tree stag
                                                                    (``clock_route.tcl``) are dropped. Trial:
                                                                    12,551 hold buffers (5,013 scan, 1,512 SRAM,
                                                                    92 crossing, 5,934 functional), because the
-                                                                   clock points moved the groups again. Open
+                                                                   clock points moved the groups again; 13,718
+                                                                   with hold met on the second run. Open
 C4    serious  SRAM clock pins inside the builder's trees lead by  SRAM pins stay off the builder's trees; a     ``make clock-tree`` (``sram_lead``)
                about 31 ps only, leaving about 4,000 more hold     clock point per ring pair and FIFO bank is
                buffers                                             moved to the net that gives it about 60 ps

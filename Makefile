@@ -192,26 +192,47 @@ $(STAMPS)/eco.$(H_ECO): $(STAMPS)/route.$(H_ROUTE)
 	$(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_after \
 	  ECO_ODB=$(abspath $(RESULTS))/5_4_eco.odb ECO_SPEF=$(abspath $(RESULTS))/5_4_eco.spef \
-	  ECO_STAGE=after
+	  ECO_STAGE=after ECO_VERDICT=$(abspath $(RESULTS))/5_4_eco_after.verdict
 	@touch $@
 
 # ECO TOUCH-UP
-# A second round on the ECO round's result and its extraction: repair of
-# what misses or comes near a limit, and a new route of the whole block from
-# the guides (flow/eco_touch.tcl). Its extraction and report reuse the ECO
-# stage's session, with the report written to 5_5_eco_touch.rpt; the
-# column beside it is the figure before the ECO round. Its result goes to
-# the swaps below.
+# A second round on the ECO round's result and its extraction, run only
+# when the verdict after the ECO round is not clean (setup or hold below
+# zero, a slew or capacitance violator, or the core reset synchronizer more
+# than 40 ps off the mean; eco_verdict in flow/eco_round.tcl). The round
+# repairs what misses or comes near a limit and routes the whole block again
+# from the guides (flow/eco_touch.tcl). Its extraction and report reuse the
+# ECO stage's session, with the report written to 5_5_eco_touch.rpt; the
+# column beside it is the figure before the ECO round. With a clean verdict
+# the ECO round's database, constraints and extraction are taken as they
+# are, and 5_5_eco_touch.rpt is the ECO round's report under a line that
+# says so. The result goes to the swaps below.
 $(STAMPS)/eco_touch.$(H_TOUCH): $(STAMPS)/eco.$(H_ECO)
-	$(call check_inputs,$(TOUCH_FILES) $(FLOW_SDC) $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef)
+	$(call check_inputs,$(TOUCH_FILES) $(FLOW_SDC) $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef \
+	  $(RESULTS)/5_4_eco_after.verdict)
 	$(call restamp,eco_touch eco_swap final)
 	rm -rf $(RESULTS)/5_5_* $(RESULTS)/5_6_* $(RESULTS)/5_route.* $(REPORTS)/eco_touch
 	mkdir -p $(REPORTS)/eco_touch
-	$(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_touch.tcl) RUN_LOG_NAME_STEM=5_5_eco_touch
-	$(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_eco_touch_after \
-	  ECO_ODB=$(abspath $(RESULTS))/5_5_eco_touch.odb ECO_SPEF=$(abspath $(RESULTS))/5_5_eco_touch.spef \
-	  ECO_STAGE=after REPORTS_DIR=$(REPORTS)/eco_touch
-	mv $(REPORTS)/eco_touch/5_4_eco_after.rpt $(REPORTS)/5_5_eco_touch.rpt
+	@verdict=$$(head -n 1 $(RESULTS)/5_4_eco_after.verdict); \
+	case "$$verdict" in \
+	  clean) echo "ECO round clean: no touch-up round." ;; \
+	  again) echo "ECO round leaves:"; tail -n +2 $(RESULTS)/5_4_eco_after.verdict ;; \
+	  *) echo "Unparsed verdict in $(RESULTS)/5_4_eco_after.verdict: $$verdict" >&2; exit 1 ;; \
+	esac
+	if [ "$$(head -n 1 $(RESULTS)/5_4_eco_after.verdict)" = clean ]; then \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_eco_touch.odb; \
+	  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_5_eco_touch.sdc; \
+	  cp $(RESULTS)/5_4_eco.spef $(RESULTS)/5_5_eco_touch.spef; \
+	  { echo "No touch-up round: the ECO round's verdict was clean. ECO round report follows."; \
+	    cat $(REPORTS)/5_4_eco_after.rpt; } > $(REPORTS)/5_5_eco_touch.rpt; \
+	else \
+	  $(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_touch.tcl) RUN_LOG_NAME_STEM=5_5_eco_touch && \
+	  $(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_eco_touch_after \
+	    ECO_ODB=$(abspath $(RESULTS))/5_5_eco_touch.odb ECO_SPEF=$(abspath $(RESULTS))/5_5_eco_touch.spef \
+	    ECO_STAGE=after REPORTS_DIR=$(REPORTS)/eco_touch \
+	    ECO_VERDICT=$(abspath $(RESULTS))/5_5_eco_touch_after.verdict && \
+	  mv $(REPORTS)/eco_touch/5_4_eco_after.rpt $(REPORTS)/5_5_eco_touch.rpt; \
+	fi
 	@touch $@
 
 # ECO SWAPS

@@ -64,6 +64,19 @@ est::set_parasitics_src global_routing
 eco_mark incremental_start
 
 eco_snapshot
+
+# CORE RESET SYNCHRONIZER
+# Its output leaves as the egress ports' ready, so its clock stays within
+# the port skew of the mean. The tree stage set its lead on the tree's own
+# global route; on the fifth pass the detailed route and extraction left it
+# 49.9 ps ahead, over the 48 ps of port skew (runs/fifth_pass.rst). Where it
+# leads by over 40 ps, a buffer ahead of its clock pin brings it back to
+# about 30 ps, and setup repair then sees the clear paths that the later
+# launch costs. The touch-up round does the same on its own extraction.
+eco_delay_clock_pin u_clkrst.u_rst_core.u_stage2/CLK clk_core 30.0 40.0 \
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+eco_mark reset_clock
+
 eco_repair repair_design_helper
 eco_mark repair_design
 eco_repair repair_timing_helper -setup

@@ -2,8 +2,11 @@
 # the kit's rules, writes ECO_SPEF, and reports its timing as ECO_STAGE
 # (before or after). The database is never written here, since extraction
 # rewrites its wires. The report after repair stands beside the one before.
+# After repair, with ECO_VERDICT set, it also writes whether the result
+# needs another round (eco_verdict in eco_round.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_round.tcl]
 
 eco_load $::env(ECO_ODB)
 
@@ -29,7 +32,10 @@ switch $::env(ECO_STAGE) {
     set file [open $summary_file]
     set before [read $file]
     close $file
-    eco_report after $before
+    set after [eco_report after $before]
+    if { [info exists ::env(ECO_VERDICT)] } {
+      eco_verdict $after $::env(ECO_VERDICT)
+    }
   }
   default {
     utl::error FLW 981 "ECO_STAGE is $::env(ECO_STAGE), not before or after."

@@ -435,3 +435,38 @@ proc eco_delay_clock_pin { pin_name clock target_ps limit_ps masters } {
   utl::info FLW 994 "$pin_name: [lindex $best 0] ahead of it, lead\
     [join [lmap {corner lead} $leads { format "%s %.1f ps" $corner $lead }] {, }] (was [join $report {, }])."
 }
+
+# Whether a routed and extracted round leaves anything for another round:
+# setup or hold below zero at either corner (flow SDC and ECO additions),
+# any slew or capacitance violator, or the core reset synchronizer's clock
+# more than 40 ps off the registers' mean. Writes "clean" or "again" on the
+# first line of the file and one line for each reason after it.
+proc eco_verdict { summary file_name } {
+  set reasons {}
+  foreach corner $::env(CORNERS) {
+    foreach key {setup_wns hold_wns} {
+      set value [dict get $summary $corner $key]
+      if { $value < 0 } {
+        lappend reasons "$corner $key $value ps"
+      }
+    }
+    foreach check {max_slew max_capacitance} {
+      set count [dict get $summary $corner $check]
+      if { $count > 0 } {
+        lappend reasons "$corner $check violators $count"
+      }
+    }
+  }
+  dict for {corner lead} [eco_clock_lead u_clkrst.u_rst_core.u_stage2/CLK clk_core] {
+    if { abs($lead) > 40.0 } {
+      lappend reasons [format "%s core reset synchronizer lead %.1f ps" $corner $lead]
+    }
+  }
+  set file [open $file_name w]
+  puts $file [expr { [llength $reasons] == 0 ? "clean" : "again" }]
+  foreach reason $reasons {
+    puts $file $reason
+  }
+  close $file
+  utl::info FLW 1036 "Verdict after the round: [expr { [llength $reasons] == 0 ? {clean} : [join $reasons {; }] }]."
+}

@@ -74,6 +74,11 @@ puts "wrote $::env(HANDOFF_CORNER_DATA)"
 # CLOCK TREES
 # Each tree is walked from the output of its test mux through buffers,
 # inverters and clock gates. A net is drawn from its driver to every sink.
+# The core clock's top level is written as TOP_EDGE and TOP_BUFFER: the
+# mux's net and the nets of the clkbuf_top_* buffers, down to the input pins
+# of the taps and gates. The balance buffers (clkbuf_balance_*) stand ahead
+# of a tap or a gate, so their nets count as top level too, or the taps of
+# a balanced tree would hang off the H-tree.
 set out [open $::env(HANDOFF_CLOCK_DATA) w]
 puts $out "DIE [box_um $die]"
 foreach inst [$block getInsts] {
@@ -106,18 +111,25 @@ proc tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]
 }
 
+proc top_cell {inst} {
+  return [regexp {^clkbuf_(top|balance)_} [$inst getName]]
+}
+
 foreach {domain mux} {clk_core u_clkrst.u_mux_core.u_mux rx_clk u_clkrst.u_mux_rx.u_mux apb_pclk u_clkrst.u_mux_apb.u_mux} {
   set root [$block findInst $mux]
   if {$root eq "NULL"} {
     error "no clock mux $mux"
   }
-  set queue [list [list [[$root findITerm Y] getNet] 0]]
+  set queue [list [list [[$root findITerm Y] getNet] 0 [expr {$domain eq "clk_core"}]]]
   set nets 0
+  set top_nets 0
   set sinks 0
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net level
+    lassign $entry net level top
     incr nets
+    incr top_nets $top
+    set prefix [expr {$top ? "TOP_" : ""}]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -129,12 +141,13 @@ foreach {domain mux} {clk_core u_clkrst.u_mux_core.u_mux rx_clk u_clkrst.u_mux_r
         continue
       }
       set inst [$iterm getInst]
-      puts $out "EDGE $domain $level $driver [centre_um [$iterm getBBox]]"
+      puts $out "${prefix}EDGE $domain $level $driver [centre_um [$iterm getBBox]]"
       if {[tree_cell $inst]} {
-        puts $out "BUFFER $domain $level [centre_um [$inst getBBox]] [[$inst getMaster] getName] [$inst getName]"
+        puts $out "${prefix}BUFFER $domain $level [centre_um [$inst getBBox]] [[$inst getMaster] getName] [$inst getName]"
+        set below [expr {$top && [top_cell $inst]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [list [$output getNet] [expr {$level + 1}]]
+            lappend queue [list [$output getNet] [expr {$level + 1}] $below]
           }
         }
       } else {
@@ -142,7 +155,7 @@ foreach {domain mux} {clk_core u_clkrst.u_mux_core.u_mux rx_clk u_clkrst.u_mux_r
       }
     }
   }
-  puts "clock tree $domain: $nets nets, $sinks sinks"
+  puts "clock tree $domain: $nets nets, $top_nets of the top level, $sinks sinks"
 }
 close $out
 puts "wrote $::env(HANDOFF_CLOCK_DATA)"

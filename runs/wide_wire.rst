@@ -172,3 +172,13 @@ Not checked
   stopped at FLW-1046 (``m7_wide has no wire``). The checks for a net
   missing from the estimate (FLW-1045) and from either SPEF (FLW-1049,
   FLW-1050) were not triggered on purpose.
+
+Run again
+---------
+
+The tool row was tried again with OpenROAD 26Q2 and signoff 1.6d, with
+the same script on a fresh copy of the same placed database (sha1
+``837411695ed1``), at 4 threads: 8 min 34 s and 2.8 GB. Every figure of the
+table above came out the same, to the last digit. The extraction still
+reads 11.880 ohm/um on M6 and 12.509 ohm/um on M7 for the 0.16 um wire,
+and the row stays open.

@@ -291,7 +291,7 @@ clean:
 	  $(WORK)/objects/asap7/kiensa_rde/$(VARIANT)
 
 # PROJECT CHECKS
-.PHONY: check-floorplan latency xcheck scan-shift slvt clock-tree vdda-drop check-cases
+.PHONY: check-floorplan latency xcheck scan-shift slvt clock-tree compare-arrivals vdda-drop check-cases
 
 # The placed database against the floorplan and scan targets. CHECK_LEGAL=1
 # also judges cell positions, which only a detailed placement makes legal.
@@ -319,6 +319,12 @@ clock-tree:
 	  $(if $(CLOCK_ARRIVALS),CLOCK_ARRIVALS=$(abspath $(CLOCK_ARRIVALS))) \
 	  openroad -exit -no_init tests/clock/clock_tree.tcl
 
+# The tree's arrivals on the global route estimate against the extracted
+# final database, at the latest register (ARRIVALS_ESTIMATE and
+# ARRIVALS_EXTRACTED from make clock-tree CLOCK_ARRIVALS=...).
+compare-arrivals:
+	$(PYTHON_EXE) tests/clock/compare_arrivals.py $(ARRIVALS_ESTIMATE) $(ARRIVALS_EXTRACTED)
+
 vdda-drop:
 	$(PYTHON_EXE) tests/power/vdda_drop.py $(or $(SIGNOFF_REPORT),$(WORK)/signoff/report.json)
 
@@ -328,6 +334,8 @@ check-cases:
 	  openroad -exit -no_init tests/clock/clock_tree.tcl
 	! $(PYTHON_EXE) tests/power/vdda_drop.py tests/cases/vdda_drop_high.json
 	! $(PYTHON_EXE) tests/power/vdda_drop.py tests/cases/ir_without_vdda.json
+	! $(PYTHON_EXE) tests/clock/compare_arrivals.py tests/cases/arrivals_estimate.tsv \
+	  tests/cases/arrivals_extracted_late.tsv
 
 # SIGN-OFF
 # The hand-off views are built first, since sign-off holds the committed

@@ -59,7 +59,8 @@ FLOOR_FILES := flow/pins.tcl flow/pin_order.tsv flow/floorplan.tcl flow/pdn.tcl 
 GPL_FILES   := flow/fanout.tcl flow/place.tcl $(SCAN_STITCH)
 PLACE_FILES := flow/place_repair.tcl
 ECO_SDC     := flow/sdc/kiensa_rde_eco.sdc
-ECO_FILES   := flow/eco.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl $(ECO_SDC)
+ECO_FILES   := flow/eco.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl \
+               flow/clock_lib.tcl $(ECO_SDC)
 TOUCH_FILES := flow/eco_touch.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl $(ECO_SDC)
 SWAP_FILES  := flow/eco_swap.tcl flow/eco_lib.tcl $(ECO_SDC)
 CTS_FILES   := flow/backend.mk flow/clock_build.tcl flow/clock_pre.tcl flow/clock_top.tcl flow/clock_local.tcl \

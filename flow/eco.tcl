@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
+source [file join [file dirname [info script]] clock_lib.tcl]
 
 # DATABASE
 # The routed database is read without its stage SDC. That SDC already holds
@@ -60,22 +61,32 @@ if { ![grt::have_routes] } {
   utl::error FLW 969 "5_3_fillcell.odb holds no complete set of global route guides."
 }
 log_cmd global_route -start_incremental
-est::set_parasitics_src global_routing
 eco_mark incremental_start
 
 eco_snapshot
 
-# CORE RESET SYNCHRONIZER
+# CLOCK POINTS
+# Both steps below measure on the extraction of the detailed route and
+# estimate only the nets they change, from placement, as the touch-up round
+# does. Repair then estimates from the global route.
+est::set_parasitics_src placement
+
+# Core reset synchronizer
 # Its output leaves as the egress ports' ready, so its clock stays within
 # the port skew of the mean. The tree stage set its lead on the tree's own
 # global route; on the fifth pass the detailed route and extraction left it
 # 49.9 ps ahead, over the 48 ps of port skew (runs/fifth_pass.rst). Where it
 # leads by over 40 ps, a buffer ahead of its clock pin brings it back to
 # about 30 ps, and setup repair then sees the clear paths that the later
-# launch costs. The touch-up round does the same on its own extraction.
+# launch costs.
 eco_delay_clock_pin u_clkrst.u_rst_core.u_stage2/CLK clk_core 30.0 40.0 \
   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 eco_mark reset_clock
+
+# SRAM clock points
+eco_sram_clocks 60.0 45.0 75.0 80.0
+eco_mark sram_clocks
+est::set_parasitics_src global_routing
 
 eco_repair repair_design_helper
 eco_mark repair_design

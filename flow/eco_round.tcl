@@ -470,3 +470,236 @@ proc eco_verdict { summary file_name } {
   close $file
   utl::info FLW 1036 "Verdict after the round: [expr { [llength $reasons] == 0 ? {clean} : [join $reasons {; }] }]."
 }
+
+# SRAM CLOCK POINTS
+# Each SRAM clock point (clkbuf_sram_*) should let its SRAM clocks arrive
+# about 60 ps ahead of the mean of the registers that launch their inputs at
+# the slow corner, within 45 to 75 ps. The tree stage picks the point's net
+# on its global route, and on the trial the extracted leads came out from
+# -1.5 to 100 ps. A point outside the window moves to the clock net nearby
+# whose trial estimate brings its lead nearest the aim: free-running tree
+# nets of the same clock within reach_um, not the top level's clock_top
+# nets, which keep their wires, nor balance or other SRAM buffers.
+set ::eco_sram_inputs [dict create clk {addr_in ce_in wd_in we_in} rclk {raddr_in ren_in} \
+  wclk {waddr_in wdata_in wen_in wmask_in}]
+
+# SRAM clock pins behind a point, through the delay buffers after it
+proc eco_sram_pins { buffer } {
+  set pins {}
+  set nets [list [[$buffer findITerm Y] getNet]]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_sram_lead { buffer } {
+  set total 0.0
+  set count 0
+  set arrivals {}
+  foreach iterm [eco_sram_pins $buffer] {
+    set sram [$iterm getInst]
+    set clock_pin [[$iterm getMTerm] getName]
+    if { ![dict exists $::eco_sram_inputs $clock_pin] } {
+      utl::error FLW 1067 "Unknown SRAM clock pin [$sram getName]/$clock_pin on [$buffer getName]."
+    }
+    lappend arrivals [kiensa_arrival $iterm]
+    set data_pins {}
+    foreach name [dict get $::eco_sram_inputs $clock_pin] {
+      lappend data_pins {*}[get_pins -quiet [$sram getName]/${name}*]
+    }
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+      if { [$start instance] eq "NULL" } {
+        continue
+      }
+      set launch [get_pins -quiet [get_full_name [$start instance]]/CLK]
+      if { ![llength $launch] } {
+        continue
+      }
+      set arrival [get_property $launch arrival_max_rise]
+      if { $arrival in {"" INF -INF} } {
+        continue
+      }
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 || ![llength $arrivals] } {
+    utl::error FLW 1068 "No launch register or no SRAM clock pin behind [$buffer getName]."
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set mean [expr { $total / $count }]
+  return [list [expr { $mean - $latest }] [expr { $mean - $earliest }]]
+}
+
+proc eco_sram_estimate { nets } {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+
+# A point that leads by more than the aim, on a top-level net that must keep
+# its pins, is delayed by up to two buffers between it and its SRAM pins.
+# Each master in turn is estimated, and the one that brings the lead nearest
+# the aim stays. The buffer stands at the point and drives its wire to the
+# SRAMs, so the smaller masters delay too much: on the trial a BUFx4 took a
+# FIFO bank's lead from 95 to 45 ps.
+set ::eco_sram_delay_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc eco_sram_delay { buffer target_ps high_ps } {
+  set block [ord::get_db_block]
+  lassign [eco_sram_lead $buffer] low_lead high_lead
+  set before [format "%.1f to %.1f ps" $low_lead $high_lead]
+  set driver $buffer
+  for { set stage 0 } { $stage < 2 && ($low_lead + $high_lead) / 2 > $target_ps + 5.0 } { incr stage } {
+    set output_net [[$driver findITerm Y] getNet]
+    set name eco_clkbuf_[$buffer getName]_$stage
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::eco_sram_delay_masters 0]] $name]
+    set delay_net [odb::dbNet_create $block eco_clknet_[$buffer getName]_$stage]
+    $delay_net setSigType CLOCK
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    [$delay findITerm A] connect $output_net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation {*}[$driver getLocation]
+    $delay setPlacementStatus PLACED
+    global_connect
+
+    set best ""
+    foreach master $::eco_sram_delay_masters {
+      replace_cell $name $master
+      eco_sram_estimate [list $output_net $delay_net]
+      lassign [eco_sram_lead $buffer] low high
+      set error [expr { abs(($low + $high) / 2 - $target_ps) }]
+      utl::info FLW 1074 [format "%s behind %s: lead %.1f to %.1f ps." [$buffer getName] $master $low $high]
+      if { $best eq "" || $error < [lindex $best 1] } {
+        set best [list $master $error]
+      }
+    }
+    # No master nearer the aim than no buffer: the buffer comes out again.
+    if { [lindex $best 1] >= abs(($low_lead + $high_lead) / 2 - $target_ps) } {
+      foreach iterm [$delay_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $output_net
+        }
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      eco_sram_estimate [list $output_net]
+      lassign [eco_sram_lead $buffer] low_lead high_lead
+      break
+    }
+    replace_cell $name [lindex $best 0]
+    eco_sram_estimate [list $output_net $delay_net]
+    lassign [eco_sram_lead $buffer] low_lead high_lead
+    set driver $delay
+  }
+  utl::info FLW 1075 [format "%s delayed by %d buffers: lead %s before, %.1f to %.1f ps after." \
+    [$buffer getName] $stage $before $low_lead $high_lead]
+}
+
+proc eco_sram_clocks { target_ps low_ps high_ps reach_um } {
+  set block [ord::get_db_block]
+  set reach [kiensa_dbu $reach_um]
+  set moved 0
+  set points 0
+  foreach buffer [$block getInsts] {
+    if { ![string match clkbuf_sram_* [$buffer getName]] } {
+      continue
+    }
+    incr points
+    set input [$buffer findITerm A]
+    set home [$input getNet]
+    lassign [eco_sram_lead $buffer] low_lead high_lead
+    set before [format "%.1f to %.1f ps" $low_lead $high_lead]
+    if { $low_lead >= $low_ps && $high_lead <= $high_ps } {
+      utl::info FLW 1069 "[$buffer getName] on [$home getName]: lead $before, kept."
+      continue
+    }
+    if { $low_lead > $target_ps } {
+      eco_sram_delay $buffer $target_ps $high_ps
+      incr moved
+      continue
+    }
+
+    # Candidates ranked by the driver's arrival and 0.3 ps a micron of wire
+    set arrival_now [kiensa_arrival $input]
+    set clocks [lsort [lmap clock [get_property [kiensa_pin $input] clocks] { get_name $clock }]]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set middle_lead [expr { ($low_lead + $high_lead) / 2 }]
+    set ranked {}
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" || $net eq $home || [eco_clock_top $net] } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if { ![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]]
+           || [regexp {^clkbuf_(sram|balance)_} [$driver_inst getName]] || ![kiensa_free_running $net] } {
+        continue
+      }
+      lassign [$driver_inst getLocation] x y
+      set distance [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]
+      if { $distance > $reach } {
+        continue
+      }
+      set driver_pin [kiensa_pin $driver]
+      if { [lsort [lmap clock [get_property $driver_pin clocks] { get_name $clock }]] ne $clocks } {
+        continue
+      }
+      set shift [expr { [get_property $driver_pin arrival_max_rise] + 0.3 * [kiensa_um $distance] - $arrival_now }]
+      lappend ranked [list [expr { abs($middle_lead - $shift - $target_ps) }] $net]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+
+    # Trial estimates of the best four
+    set best $home
+    set best_error [expr { abs($middle_lead - $target_ps) }]
+    foreach candidate [lrange $ranked 0 3] {
+      set net [lindex $candidate 1]
+      kiensa_reconnect $input $net
+      eco_sram_estimate [list $home $net]
+      lassign [eco_sram_lead $buffer] low high
+      set error [expr { abs(($low + $high) / 2 - $target_ps) }]
+      utl::info FLW 1070 [format "%s on %s: lead %.1f to %.1f ps." [$buffer getName] [$net getName] $low $high]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+      kiensa_reconnect $input $home
+      eco_sram_estimate [list $home $net]
+    }
+    if { $best ne $home } {
+      kiensa_reconnect $input $best
+      eco_sram_estimate [list $home $best]
+      incr moved
+    }
+    lassign [eco_sram_lead $buffer] low_lead high_lead
+    utl::info FLW 1071 [format "%s from %s to %s: lead %s before, %.1f to %.1f ps after." \
+      [$buffer getName] [$home getName] [$best getName] $before $low_lead $high_lead]
+  }
+  if { $points == 0 } {
+    utl::error FLW 1072 "No SRAM clock point found."
+  }
+  utl::info FLW 1073 "$moved of $points SRAM clock points moved."
+}

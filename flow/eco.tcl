@@ -78,9 +78,12 @@ est::set_parasitics_src placement
 # 49.9 ps ahead, over the 48 ps of port skew (runs/fifth_pass.rst). Where it
 # leads by over 40 ps, a buffer ahead of its clock pin brings it back to
 # about 30 ps, and setup repair then sees the clear paths that the later
-# launch costs.
+# launch costs. One that leads by less than 30 ps moves to an earlier tree
+# net nearby, for the clear's share of the cycle: the trial's tree stage left
+# it 19.5 ps ahead at SS.
 eco_delay_clock_pin u_clkrst.u_rst_core.u_stage2/CLK clk_core 30.0 40.0 \
   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+eco_advance_clock_pin u_clkrst.u_rst_core.u_stage2/CLK clk_core 35.0 30.0 40.0 60.0
 eco_mark reset_clock
 
 # SRAM clock points

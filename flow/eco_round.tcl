@@ -544,7 +544,7 @@ proc eco_sram_lead { buffer } {
   return [list [expr { $mean - $latest }] [expr { $mean - $earliest }]]
 }
 
-proc eco_sram_estimate { nets } {
+proc eco_estimate_nets { nets } {
   foreach net $nets {
     est::estimate_parasitic_net [get_nets [$net getName]]
   }
@@ -584,7 +584,7 @@ proc eco_sram_delay { buffer target_ps high_ps } {
     set best ""
     foreach master $::eco_sram_delay_masters {
       replace_cell $name $master
-      eco_sram_estimate [list $output_net $delay_net]
+      eco_estimate_nets [list $output_net $delay_net]
       lassign [eco_sram_lead $buffer] low high
       set error [expr { abs(($low + $high) / 2 - $target_ps) }]
       utl::info FLW 1074 [format "%s behind %s: lead %.1f to %.1f ps." [$buffer getName] $master $low $high]
@@ -602,12 +602,12 @@ proc eco_sram_delay { buffer target_ps high_ps } {
       }
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $delay_net
-      eco_sram_estimate [list $output_net]
+      eco_estimate_nets [list $output_net]
       lassign [eco_sram_lead $buffer] low_lead high_lead
       break
     }
     replace_cell $name [lindex $best 0]
-    eco_sram_estimate [list $output_net $delay_net]
+    eco_estimate_nets [list $output_net $delay_net]
     lassign [eco_sram_lead $buffer] low_lead high_lead
     set driver $delay
   }
@@ -615,9 +615,91 @@ proc eco_sram_delay { buffer target_ps high_ps } {
     [$buffer getName] $stage $before $low_lead $high_lead]
 }
 
-proc eco_sram_clocks { target_ps low_ps high_ps reach_um } {
+# Clock nets that an input pin of the clock tree may move to, best first:
+# free-running tree nets of the same clocks within reach_um, not the top
+# level's clock_top nets, which keep their wires, nor balance or SRAM
+# buffers' nets. They are ranked by how near the driver's arrival and
+# 0.3 ps a micron of wire come to shifting the pin's arrival by shift_ps.
+proc eco_clock_candidates { iterm shift_ps reach_um } {
   set block [ord::get_db_block]
   set reach [kiensa_dbu $reach_um]
+  set home [$iterm getNet]
+  set arrival_now [kiensa_arrival $iterm]
+  set clocks [lsort [lmap clock [get_property [kiensa_pin $iterm] clocks] { get_name $clock }]]
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set ranked {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || $net eq $home || [eco_clock_top $net] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if { ![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]]
+         || [regexp {^clkbuf_(sram|balance)_} [$driver_inst getName]] || ![kiensa_free_running $net] } {
+      continue
+    }
+    lassign [$driver_inst getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance > $reach } {
+      continue
+    }
+    set driver_pin [kiensa_pin $driver]
+    if { [lsort [lmap clock [get_property $driver_pin clocks] { get_name $clock }]] ne $clocks } {
+      continue
+    }
+    set shift [expr { [get_property $driver_pin arrival_max_rise] + 0.3 * [kiensa_um $distance] - $arrival_now }]
+    lappend ranked [list [expr { abs($shift - $shift_ps) }] $net]
+  }
+  return [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+}
+
+# The core reset synchronizer's clock pin, when it leads the registers' mean
+# by less than low_ps at the slow corner, moves to the nearby tree net whose
+# trial estimate comes nearest target_ps with every corner within limit_ps.
+# A lead that is too large is taken by eco_delay_clock_pin.
+proc eco_advance_clock_pin { pin_name clock target_ps low_ps limit_ps reach_um } {
+  set block [ord::get_db_block]
+  set slow [lindex $::env(CORNERS) 0]
+  set iterm [$block findITerm $pin_name]
+  set home [$iterm getNet]
+  set leads [eco_clock_lead $pin_name $clock]
+  set report [join [lmap {corner lead} $leads { format "%s %.1f ps" $corner $lead }] {, }]
+  set lead [dict get $leads $slow]
+  if { $lead >= $low_ps } {
+    utl::info FLW 1076 "$pin_name leads the mean $clock arrival by $report; kept on [$home getName]."
+    return
+  }
+  set best $home
+  set best_error [expr { abs($lead - $target_ps) }]
+  foreach net [lrange [eco_clock_candidates $iterm [expr { $lead - $target_ps }] $reach_um] 0 3] {
+    kiensa_reconnect $iterm $net
+    eco_estimate_nets [list $home $net]
+    set trial [eco_clock_lead $pin_name $clock]
+    set worst [tcl::mathfunc::max {*}[lmap {corner value} $trial { expr { abs($value) } }]]
+    set error [expr { abs([dict get $trial $slow] - $target_ps) }]
+    utl::info FLW 1077 "$pin_name on [$net getName]: lead\
+      [join [lmap {corner value} $trial { format "%s %.1f ps" $corner $value }] {, }]."
+    if { $worst <= $limit_ps && $error < $best_error } {
+      set best $net
+      set best_error $error
+    }
+    kiensa_reconnect $iterm $home
+    eco_estimate_nets [list $home $net]
+  }
+  if { $best ne $home } {
+    kiensa_reconnect $iterm $best
+    eco_estimate_nets [list $home $best]
+  }
+  set leads [eco_clock_lead $pin_name $clock]
+  utl::info FLW 1078 "$pin_name from [$home getName] to [$best getName]: lead\
+    [join [lmap {corner value} $leads { format "%s %.1f ps" $corner $value }] {, }] (was $report)."
+}
+
+proc eco_sram_clocks { target_ps low_ps high_ps reach_um } {
+  set block [ord::get_db_block]
   set moved 0
   set points 0
   foreach buffer [$block getInsts] {
@@ -639,46 +721,15 @@ proc eco_sram_clocks { target_ps low_ps high_ps reach_um } {
       continue
     }
 
-    # Candidates ranked by the driver's arrival and 0.3 ps a micron of wire
-    set arrival_now [kiensa_arrival $input]
-    set clocks [lsort [lmap clock [get_property [kiensa_pin $input] clocks] { get_name $clock }]]
-    lassign [$buffer getLocation] buffer_x buffer_y
     set middle_lead [expr { ($low_lead + $high_lead) / 2 }]
-    set ranked {}
-    foreach net [$block getNets] {
-      if { [$net getSigType] ne "CLOCK" || $net eq $home || [eco_clock_top $net] } {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" } {
-        continue
-      }
-      set driver_inst [$driver getInst]
-      if { ![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]]
-           || [regexp {^clkbuf_(sram|balance)_} [$driver_inst getName]] || ![kiensa_free_running $net] } {
-        continue
-      }
-      lassign [$driver_inst getLocation] x y
-      set distance [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]
-      if { $distance > $reach } {
-        continue
-      }
-      set driver_pin [kiensa_pin $driver]
-      if { [lsort [lmap clock [get_property $driver_pin clocks] { get_name $clock }]] ne $clocks } {
-        continue
-      }
-      set shift [expr { [get_property $driver_pin arrival_max_rise] + 0.3 * [kiensa_um $distance] - $arrival_now }]
-      lappend ranked [list [expr { abs($middle_lead - $shift - $target_ps) }] $net]
-    }
-    set ranked [lsort -real -index 0 $ranked]
+    set ranked [eco_clock_candidates $input [expr { $middle_lead - $target_ps }] $reach_um]
 
     # Trial estimates of the best four
     set best $home
     set best_error [expr { abs($middle_lead - $target_ps) }]
-    foreach candidate [lrange $ranked 0 3] {
-      set net [lindex $candidate 1]
+    foreach net [lrange $ranked 0 3] {
       kiensa_reconnect $input $net
-      eco_sram_estimate [list $home $net]
+      eco_estimate_nets [list $home $net]
       lassign [eco_sram_lead $buffer] low high
       set error [expr { abs(($low + $high) / 2 - $target_ps) }]
       utl::info FLW 1070 [format "%s on %s: lead %.1f to %.1f ps." [$buffer getName] [$net getName] $low $high]
@@ -687,11 +738,11 @@ proc eco_sram_clocks { target_ps low_ps high_ps reach_um } {
         set best_error $error
       }
       kiensa_reconnect $input $home
-      eco_sram_estimate [list $home $net]
+      eco_estimate_nets [list $home $net]
     }
     if { $best ne $home } {
       kiensa_reconnect $input $best
-      eco_sram_estimate [list $home $best]
+      eco_estimate_nets [list $home $best]
       incr moved
     }
     lassign [eco_sram_lead $buffer] low_lead high_lead

@@ -198,9 +198,10 @@ $(STAMPS)/eco.$(H_ECO): $(STAMPS)/route.$(H_ROUTE)
 
 # ECO TOUCH-UP
 # A second round on the ECO round's result and its extraction, run only
-# when the verdict after the ECO round is not clean (setup or hold below
-# zero, a slew or capacitance violator, or the core reset synchronizer more
-# than 40 ps off the mean; eco_verdict in flow/eco_round.tcl). The round
+# when the verdict after the ECO round is not clean (setup below -10 ps,
+# hold below zero, a slew or capacitance violator, or the core reset
+# synchronizer more than 40 ps off the mean; eco_verdict in
+# flow/eco_round.tcl). The round
 # repairs what misses or comes near a limit and routes the whole block again
 # from the guides (flow/eco_touch.tcl). Its extraction and report reuse the
 # ECO stage's session, with the report written to 5_5_eco_touch.rpt; the

@@ -437,16 +437,19 @@ proc eco_delay_clock_pin { pin_name clock target_ps limit_ps masters } {
 }
 
 # Whether a routed and extracted round leaves anything for another round:
-# setup or hold below zero at either corner (flow SDC and ECO additions),
-# any slew or capacitance violator, or the core reset synchronizer's clock
-# more than 40 ps off the registers' mean. Writes "clean" or "again" on the
-# first line of the file and one line for each reason after it.
+# setup below -10 ps or hold below zero at either corner (flow SDC and ECO
+# additions), any slew or capacitance violator, or the core reset
+# synchronizer's clock more than 40 ps off the registers' mean. Setup
+# misses down to -10 ps are left to the threshold-voltage swaps after the
+# rounds, which took the sixth pass from -1.9 to +16.5 ps without a route.
+# Writes "clean" or "again" on the first line of the file and one line for
+# each reason after it.
 proc eco_verdict { summary file_name } {
   set reasons {}
   foreach corner $::env(CORNERS) {
-    foreach key {setup_wns hold_wns} {
+    foreach {key floor} {setup_wns -10.0 hold_wns 0.0} {
       set value [dict get $summary $corner $key]
-      if { $value < 0 } {
+      if { $value < $floor } {
         lappend reasons "$corner $key $value ps"
       }
     }

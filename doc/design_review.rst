@@ -299,7 +299,11 @@ C3    serious  Hold is repaired on placement estimates before the  The tree stag
                                                                    12,551 hold buffers (5,013 scan, 1,512 SRAM,
                                                                    92 crossing, 5,934 functional), because the
                                                                    clock points moved the groups again; 13,718
-                                                                   with hold met on the second run. Open
+                                                                   with hold met on the second run. Seventh
+                                                                   pass: 11,759 after the tree stage (4,935 /
+                                                                   1,534 / 49 / 5,241), hold left at -196.2 ps
+                                                                   on a ``scan_clk`` synchronizer, which the
+                                                                   global route stage met with 533 more. Open
 C4    serious  SRAM clock pins inside the builder's trees lead by  SRAM pins stay off the builder's trees; a     ``make clock-tree`` (``sram_lead``)
                about 31 ps only, leaving about 4,000 more hold     clock point per ring pair and FIFO bank is
                buffers                                             moved to the net that gives it about 60 ps
@@ -318,12 +322,16 @@ C7    minor    The clock steps select nets by the builder's names, Tap root nets
                so tap roots named otherwise stop them              so the builder's nets below them end in
                                                                    ``_clk_core``; top-level cells are
                                                                    ``clkbuf_top_*`` and ``clkbuf_tap_*``
-C8    minor    The straps take about 20% of M6 and M7, not 10%     Figure corrected. The trial's global routes   ``runs/clock_tree_1_1.rst``
-                                                                   with the lane buses over the rings have no
+C8    minor    The straps take about 20% of M6 and M7, not 10%     Figure corrected. The trial's global routes   ``runs/clock_tree_1_1.rst``,
+                                                                   with the lane buses over the rings have no    ``runs/seventh_pass.rst``
                                                                    overflow; with the wide rule on M6 and M7
                                                                    alone the router dropped the rule on three
                                                                    nets and took 49 minutes, so the clock nets
-                                                                   take M5 to M7
+                                                                   take M5 to M7. The seventh pass's global
+                                                                   route stage, with the hold buffers in, ended
+                                                                   with five M6 edges one track over beside the
+                                                                   ring macros (GRT-0116); with 15% adjustment
+                                                                   on M5 and M6 in place of 25% it had none
 C9    minor    The earliest sink of release 1.0 (354.5 ps) is an   Figure corrected (earliest register about     none needed
                SRAM clock pin that leads by design                 393 ps); the conclusion stands
 C10   minor    The first-pass finding P5 asked for three times the Answered by C2's rule                         sign-off drc and routing, not

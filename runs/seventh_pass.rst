@@ -1,0 +1,109 @@
+Seventh pass: the designed core clock through the routed stages
+================================================================
+
+The seventh pass is the first full pass of release 1.1's core clock: the
+top level by script, the local trees by the builder, the balance on the
+tree's own global route, and the repair on it (``runs/clock_tree_1_1.rst``
+for the trial that led there). It was built on the released placement,
+whose stamps are those of release 1.0 (place hash ``64f25e5315d5a9d4``,
+rebuilt in this build folder in 39 minutes at 12 threads), so it is not
+a clean ``make signoff``: synthesis, floorplan and placement were not run
+again. Every later stage ran at 12 threads.
+
+The tree stage and the first global route ran by ``make route`` at
+``8ae1f3e``, the second global route and the detailed route by ``make
+route`` with the flow of ``e6de242`` (the tree stage's inputs unchanged,
+so its stamp stood), and the ECO and later stages at the commits named in
+their sections.
+
+Tree stage
+----------
+
+The three sessions took 1.5, 18.5 and 42.5 minutes (62.5 in all, peak
+4.8 GB for the whole ``make``). The balance put 92 buffers ahead of 44
+groups in three rounds (42, 18 and 2 groups) to a target of 457.0 ps, the
+latest tap's mean. The lane gate ``g_lane[1]`` read 527.6 ps and was left
+in place, as the trial had shown it must be, and the clock points then
+took it to 483.4 ps. The reset step moved the core reset synchronizer to
+``clknet_2_3_0_tap2_clk_core``, 32.6 ps ahead of the port registers' mean.
+
+``make clock-tree CLOCK_GLOBAL_ROUTE=1`` on the stage's databases, at SS
+with the wide rule held at minimum-width resistance:
+
+============================ ================= ========== ================ ======== ==========================
+database                     insertion         register   SRAM leads (ps)  reset    hold buffers (scan / SRAM
+                             min/mean/max (ps) spread (ps)                 lead (ps) / crossing / functional)
+============================ ================= ========== ================ ======== ==========================
+``4_2_cts_tree.odb``,        335.4/456.8/539.2 111.5      11.1 to 112.3    34.3     0
+its own global route
+``4_cts.odb``, after repair  335.4/456.8/539.2 111.5      11.1 to 112.3    34.3     11,759 (4,935 / 1,534 /
+                                                                                    49 / 5,241)
+``5_1_grt.odb``, the global  307.8/422.8/453.3 65.2       19.4 to 98.7     46.3     12,984 (5,564 / 1,534 /
+route stage's route                                                                 63 / 5,823)
+============================ ================= ========== ================ ======== ==========================
+
+The repair found 1,173 setup and 6,228 hold endpoints and left setup at
++0.07 ps, but hold at -196.2 ps on ``u_snap_core.u_sync_request.u_stage1/D``
+(the synchronizer's first stage, timed on ``scan_clk`` in test mode) with
+-3.19 ns of hold TNS::
+
+   final |       0 |      42 |            0 |    +2.5% | -196.208 | -3187.796 | u_snap_core.u_sync_request.u_stage1/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The trial's second run, with the same flow at 6 threads, had met hold in
+the same session. The global route stage's repair took the endpoint to
++15.0 ps (below).
+
+The tree read 86 ps earlier at its latest register on the global route
+stage's route than on the tree stage's own, with the same clock nets. The
+top level's guides lay 68% on M5 to M7 on the tree stage's route and 91%
+on the later one (``flow/trials/clock_layers_used.tcl``; guide lengths,
+so the via stacks to the pins count as wire on M1 to M4):
+
+======== ===== ======== ====== ====== ====== ====== ====== ====== ====== =====
+kind     nets  um       M1     M2     M3     M4     M5     M6     M7     M5-M7
+======== ===== ======== ====== ====== ====== ====== ====== ====== ====== =====
+top      16    2,211    2.0%   2.0%   2.0%   2.9%   46.0%  44.9%  0.1%   91.0%
+tap      16    1,342    3.8%   3.8%   3.8%   11.1%  47.4%  28.9%  1.1%   77.4%
+gate     28    937      5.1%   5.1%   5.1%   15.5%  26.9%  39.1%  3.3%   69.2%
+branch   128   11,155   5.9%   8.1%   7.1%   14.6%  38.4%  25.6%  0.3%   64.3%
+balance  92    610      16.3%  16.3%  15.3%  16.7%  24.4%  11.0%  0.0%   35.4%
+sram     22    314      4.0%   8.9%   4.7%   58.6%  4.4%   19.4%  0.0%   23.8%
+leaf     782   74,303   17.6%  48.3%  30.7%  2.5%   0.2%   0.6%   0.0%   0.8%
+======== ===== ======== ====== ====== ====== ====== ====== ====== ====== =====
+
+The leaf nets, which reach registers, stay on the signal range as the
+router spares them; every net above them keeps the clock range M5 to M7
+for most of its length. The top level's share on the tree stage's route
+was 68.3%, with 18.8% on M4.
+
+Global route
+------------
+
+The first global route stage, on the repaired tree, ran its 30 congestion
+iterations and stopped::
+
+   M6             1021479        256206           25.08%             4 /  0 / 500
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its congestion report names five M6 edges, each at a capacity of 6 and a
+usage of 7, at y = 53 um between x = 183 and 234 um, in the channels
+beside the ring macros where the lane buses cross (nets of
+``g_lane[0].u_lane.data``). The stage took 25 minutes to fail. The
+platform's 25% adjustment on every layer leaves these edges six tracks.
+The stage now sets 15% on M5 and M6 (``flow/global_route.tcl``); the other
+layers keep 25%.
+
+The second run cleared the overflow in nine iterations::
+
+   M2             1396101        533467           38.21%             0 /  0 /  0
+   M3             1908035        777419           40.74%             0 /  0 /  0
+   M6             1163000        283338           24.36%             0 /  0 /  0
+   M7             1020100         70074            6.87%             0 /  0 /  0
+   Total          8611939       2438451           28.31%             0 /  0 /  0
+
+Its repair fixed 240 slew and 3 capacitance violations (392 buffers on
+243 nets, 46 cells resized), took setup to +1.2 ps, and put in 533 hold
+buffers for 939 endpoints, the synchronizer's among them, to the 15 ps
+margin. Antenna repair found nothing. The stage took 36 minutes.

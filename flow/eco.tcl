@@ -65,13 +65,12 @@ eco_mark incremental_start
 
 eco_snapshot
 
-# CLOCK POINTS
-# Both steps below measure on the extraction of the detailed route and
+# CORE RESET SYNCHRONIZER
+# The steps below measure on the extraction of the detailed route and
 # estimate only the nets they change, from placement, as the touch-up round
 # does. Repair then estimates from the global route.
 est::set_parasitics_src placement
 
-# Core reset synchronizer
 # Its output leaves as the egress ports' ready, so its clock stays within
 # the port skew of the mean. The tree stage set its lead on the tree's own
 # global route; on the fifth pass the detailed route and extraction left it
@@ -86,9 +85,6 @@ eco_delay_clock_pin u_clkrst.u_rst_core.u_stage2/CLK clk_core 30.0 40.0 \
 eco_advance_clock_pin u_clkrst.u_rst_core.u_stage2/CLK clk_core 35.0 30.0 40.0 60.0
 eco_mark reset_clock
 
-# SRAM clock points
-eco_sram_clocks 60.0 45.0 75.0 80.0
-eco_mark sram_clocks
 est::set_parasitics_src global_routing
 
 eco_repair repair_design_helper

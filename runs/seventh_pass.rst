@@ -107,3 +107,49 @@ Its repair fixed 240 slew and 3 capacitance violations (392 buffers on
 243 nets, 46 cells resized), took setup to +1.2 ps, and put in 533 hold
 buffers for 939 endpoints, the synchronizer's among them, to the 15 ps
 margin. Antenna repair found nothing. The stage took 36 minutes.
+
+Detailed route
+--------------
+
+The route stage took 68 minutes at a peak of 29.8 GB and ended clean; the
+router's markers went 64,444, 12,894, 11,220, 544, 50, 17, 11, 11 and 0.
+Its hook (``flow/clock_wires.tcl``) read the top level's 14 nets of rule
+``clock_top`` after the route::
+
+   [INFO FLW-1031] 5_2_route clock_top total: 14 nets, 1882.547 um, 564 vias.
+
+The longest are the root's H net ``clknet_top_0_`` (354.2 um, 91 vias)
+and the west level-2 net ``clknet_top_2_00`` (313.6 um, 101 vias).
+
+ECO round
+---------
+
+The extraction before the ECO took 7 minutes and read, with the flow's
+constraints and the ECO's additions::
+
+   slow setup WNS (ps)               -55.7
+   slow hold WNS (ps)                -62.0
+   slow slew violators                3205
+   slow worst slew slack (ps)        -94.8
+   fast hold WNS (ps)                -65.9
+   fast slew violators                 271
+   setup endpoints failing 66, hold endpoints failing 50 (all corners)
+
+The first ECO round of the pass (flow of ``29f0226``) stopped 5.5 minutes
+in, in its new SRAM clock step, at the second trial estimate of the first
+clock point (``clkbuf_sram_8``, on the ``rx_clk`` tree)::
+
+   [INFO FLW-1070] clkbuf_sram_8 on clknet_1_1_0_clk_rx: lead -3.5 to -3.5 ps.
+   [INFO FLW-1070] clkbuf_sram_8 on clknet_1_0_0_clk_rx: lead -9.0 to -9.0 ps.
+   Signal 11 received
+    2# est::EstimateParasitics::computeAverageCutResistance(sta::Scene*) in /usr/local/bin/openroad.bin
+    3# est::EstimateParasitics::parasiticNodeConnectPins(...)
+    4# est::EstimateParasitics::estimateWireParasiticSteiner(sta::Pin const*, sta::Net const*, sta::SpefWriter*)
+
+On the trial, the same step had run through all 22 points on the tree
+stage's database with global route estimates. Here the session had read
+the extraction and scaled the layers' resistance and capacitance for the
+repair's estimates before the step. The step was taken out of the round
+and the stage run again from its extraction; the reset synchronizer's
+steps stayed, and made no estimate, since the lead was 30.5 ps at SS and
+14.1 ps at FF, inside both windows.

@@ -153,3 +153,15 @@ repair's estimates before the step. The step was taken out of the round
 and the stage run again from its extraction; the reset synchronizer's
 steps stayed, and made no estimate, since the lead was 30.5 ps at SS and
 14.1 ps at FF, inside both windows.
+
+The stop was repeated twice on copies of the routed database and its
+extraction, with and without the layer scaling, and it came each time at
+the same point: the estimate of ``clknet_leaf_4_clk_rx`` (33 pins, with
+its routed wire and extracted parasitics), the fifth net that the step
+estimated. With ``estimate_parasitics -placement`` run over the whole
+block first, the same calls went through (leads -59.0 and -42.2 ps for
+that point on two leaf nets). The estimator therefore stops on a net that
+carries extracted parasitics in a session that has made no estimate of
+the whole block yet. The reset synchronizer's steps call the same
+estimator, and on a lead outside 30 to 40 ps they would meet the same
+fault; on this pass they made no call.

@@ -71,6 +71,11 @@ tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0
 1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min     n/a
 1.1 trial (43)      cts     -3.7     -0.004   +1.5      0       n/a    128,570 13,718    111.4 (34)  63 min     n/a
 1.1 trial (42)      cts     n/a      n/a      n/a       0       n/a    114,811 0 (32)    97.4 (34)   17 min     n/a
+seventh pass (44)   cts     +0.1     n/a      -196 (40) 0       n/a    126,596 11,759    111.5 (34)  63 min     4.8 GB
+seventh pass (45)   grt     n/a      n/a      n/a       500     n/a    n/a     n/a       n/a         25 min     n/a
+seventh pass (46)   grt     +1.2     n/a      +15.0 (2) 0       n/a    128,213 12,984    65.2 (34)   36 min     n/a
+seventh pass        route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         68 min     29.8 GB
+seventh pass (47)   eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         6 min      6.2 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -233,6 +238,21 @@ Notes:
 (42) As (41) with a second balance after the clock points, 6 threads;
      72.3 ps without the lane gate. Not taken.
 
+(44) The tree stage of the seventh pass, 12 threads, on the released
+     placement (``seventh_pass.rst``). Hold buffers by class: 4,935 on scan
+     links, 1,534 on SRAM inputs, 49 on crossings, 5,241 functional. Hold
+     left at -196.2 ps on the ``scan_clk`` synchronizer of (40).
+
+(45) Stopped with GRT-0116: five M6 edges one track over (the router's
+     total overflow figure is 500). Memory not recorded.
+
+(46) With 15% adjustment on M5 and M6: no overflow; by class 5,564 /
+     1,534 / 63 / 5,823. Spread and hold buffers from ``make clock-tree``
+     on its global route.
+
+(47) The first ECO round: signal 11 in the estimator in the SRAM clock
+     step (``seventh_pass.rst``).
+
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the
 balanced tree and the steps on the timed tree (``clock_tree_balanced.rst``);
@@ -240,7 +260,8 @@ fourth, the third with the power grid of ``grid.rst`` (commit ``c99836f``)
 and, from the ECO on, estimates scaled to extraction (``estimates.rst``);
 fifth, the fourth from a clean checkout with the clock adjustments
 (``fifth_pass.rst``); sixth, the fifth with the touch-up's route of the
-whole block and the Vt swaps (``sixth_pass.rst``).
+whole block and the Vt swaps (``sixth_pass.rst``); seventh, release 1.1's
+designed core clock on the released placement (``seventh_pass.rst``).
 Area is the frozen outline throughout: core 68,211 um2.
 
 Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
@@ -248,4 +269,4 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 ``clock_tree_balanced.rst``, ``second_pass_grt.rst``, ``third_pass.rst``,
 ``grid.rst``, ``handoff.rst``, ``estimates.rst``, ``fourth_pass.rst``,
 ``clock_route.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``,
-``wide_wire.rst``, ``clock_tree_1_1.rst``.
+``wide_wire.rst``, ``clock_tree_1_1.rst``, ``seventh_pass.rst``.

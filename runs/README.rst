@@ -71,7 +71,7 @@ tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0
 1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min     n/a
 1.1 trial (43)      cts     -3.7     -0.004   +1.5      0       n/a    128,570 13,718    111.4 (34)  63 min     n/a
 1.1 trial (42)      cts     n/a      n/a      n/a       0       n/a    114,811 0 (32)    97.4 (34)   17 min     n/a
-seventh pass (44)   cts     +0.1     n/a      -196 (40) 0       n/a    126,596 11,759    111.5 (34)  63 min     4.8 GB
+seventh pass (44)   cts     +0.1     n/a      -196      0       n/a    126,596 11,759    111.5 (34)  63 min     4.8 GB
 seventh pass (45)   grt     n/a      n/a      n/a       500     n/a    n/a     n/a       n/a         25 min     n/a
 seventh pass (46)   grt     +1.2     n/a      +15.0 (2) 0       n/a    128,213 12,984    65.2 (34)   36 min     n/a
 seventh pass        route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         68 min     29.8 GB
@@ -241,7 +241,8 @@ Notes:
 (44) The tree stage of the seventh pass, 12 threads, on the released
      placement (``seventh_pass.rst``). Hold buffers by class: 4,935 on scan
      links, 1,534 on SRAM inputs, 49 on crossings, 5,241 functional. Hold
-     left at -196.2 ps on the ``scan_clk`` synchronizer of (40).
+     left at -196.2 ps (both corners loaded) on the ``scan_clk``
+     synchronizer of (40).
 
 (45) Stopped with GRT-0116: five M6 edges one track over (the router's
      total overflow figure is 500). Memory not recorded.

@@ -165,3 +165,74 @@ carries extracted parasitics in a session that has made no estimate of
 the whole block yet. The reset synchronizer's steps call the same
 estimator, and on a lead outside 30 to 40 ps they would meet the same
 fault; on this pass they made no call.
+
+The second ECO round (flow of ``9fe51c2``, the SRAM step out) ran on the
+shared procedures of ``flow/eco_round.tcl`` and took 72.5 minutes at a
+peak of 34.5 GB, of which the route of the whole block was 50 minutes.
+Repair put in 631 buffers on 439 nets for slew and capacitance, resized
+280 cells for setup (+24.8 ps on its estimates against the 25 ps margin)
+and met hold on its estimates; 2,957 cells changed or were added and
+5,524 nets changed or touch them. Every signal wire was removed and the
+block routed again from its guides, but for the 14 nets of rule
+``clock_top``, which kept theirs::
+
+   [INFO FLW-0989] Wires of 128071 signal nets removed; 14 clock_top nets keep theirs.
+   [INFO FLW-1031] 5_4_eco clock_top total: 14 nets, 1882.547 um, 564 vias.
+
+Wire length and via count of the top level are the detailed route's to
+the last digit. The extraction after the round (6 minutes) read:
+
+========================== ========== ==========
+figure                     after      before
+========================== ========== ==========
+slow setup WNS (ps)        +17.3      -55.7
+slow setup TNS (ps)        0.0        -908.3
+slow slew violators        5          3,205
+slow worst slew slack (ps) -29.9      -94.8
+fast hold WNS (ps)         -0.3       -65.9
+fast hold TNS (ps)         -0.3       -712.7
+========================== ========== ==========
+
+Setup came out 17.3 ps clear, where the sixth pass's ECO round had left
+-2.3 ps. The round's verdict was not clean::
+
+   [INFO FLW-1036] Verdict after the round: slow max_slew violators 5; fast hold_wns -0.3 ps.
+
+The five slew pins are on signal nets (up to 349.9 ps against 320), and
+the hold miss is the shift mode's reset removal at
+``u_clkrst.u_rst_core_cnt.u_stage1/RESETN`` (-0.25 ps), a check that the
+ECO's constraints add because sign-off makes it. So one routed round did
+not suffice on this pass, and the touch-up round followed.
+
+Stage times
+-----------
+
+At 12 threads, from the stage logs; memory is the peak of the stage's
+largest session where it was recorded.
+
+=========================== ========== =========
+stage                       time       memory
+=========================== ========== =========
+synthesis to placement (1)  39 min     2.1 GB
+tree stage                  62.5 min   4.8 GB
+global route                36 min     n/a
+detailed route and fill     68.5 min   29.8 GB
+ECO round with extractions  85.5 min   34.5 GB
+=========================== ========== =========
+
+(1) The release 1.0 placement rebuilt in this build folder before the
+pass (``runs/clock_tree_1_1.rst``).
+
+With the sixth pass's figures for the rest (touch-up 80 minutes, swaps 7,
+final 10, views and sign-off about 60), a clean ``make signoff`` of this
+flow would take about 7 h 30 min with the touch-up and 6 h 10 min
+without it. Neither is inside six hours.
+
+Not run
+-------
+
+The touch-up round was running when this record was written, and the
+swaps, the final stage, the views, ``signoff run``, the project's checks
+and the comparison of estimate and extraction (``make compare-arrivals``
+against the global route stage's arrivals) had not run. No figure of this
+pass is a sign-off figure.

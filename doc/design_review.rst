@@ -268,8 +268,8 @@ scripts and their records by a reader who had no part in it, and the
 budget was computed again by hand from the kit's Liberty, ``setRC.tcl``
 and the technology LEF. No flow was run in that review. Four more faults
 came from a reading of release 1.0's records and of a clean ``make
-signoff`` of it (T1 to T4). The rows give the state after the trial of
-``runs/clock_tree_1_1.rst``.
+signoff`` of it (T1 to T4), and one from the seventh pass (T5). The rows
+give the state after the seventh pass's ECO round (``runs/seventh_pass.rst``).
 
 ===== ======== =================================================== ============================================= ==============================
 id    severity failing case                                        fix                                           covered by
@@ -309,11 +309,18 @@ C4    serious  SRAM clock pins inside the builder's trees lead by  SRAM pins sta
                buffers                                             moved to the net that gives it about 60 ps
                                                                    of lead over its launch registers. Trial:
                                                                    leads 15.5 to 66.6 ps, 1,512 hold buffers on
-                                                                   SRAM inputs. Open
+                                                                   SRAM inputs. Seventh pass: 19.4 to 98.7 ps on
+                                                                   the global route stage's route; an ECO step
+                                                                   that moves or delays the points on the
+                                                                   extraction stopped the session in the
+                                                                   estimator (signal 11) and is out. Open
 C5    serious  The ECO round and the touch-up route every net      Nets of rule ``clock_top`` keep their wires   stage logs (FLW-1030, 1031),
-               again, clock nets included, so the balanced top     in both routes; their wire length and via     not yet run
+               again, clock nets included, so the balanced top     in both routes; their wire length and via     ``runs/seventh_pass.rst``
                level is routed anew twice                          count are printed after each stage that
-                                                                   routes (``flow/clock_wires.tcl``)
+                                                                   routes (``flow/clock_wires.tcl``). Seventh
+                                                                   pass: 14 nets, 1,882.547 um and 564 vias
+                                                                   after the detailed route and after the ECO
+                                                                   round alike; the touch-up not yet read
 C6    minor    A spread limit that exempts only the SRAM lead      The spread limit covers the registers less    ``make clock-tree``
                fails once the latest register is 8 ps past the     the core reset synchronizer, which has its    (``skew``, ``reset_lead``)
                mean, because the reset synchronizer leads by 30 ps own window of 30 to 40 ps, measured midway
@@ -336,15 +343,24 @@ C9    minor    The earliest sink of release 1.0 (354.5 ps) is an   Figure correc
                SRAM clock pin that leads by design                 393 ps); the conclusion stands
 C10   minor    The first-pass finding P5 asked for three times the Answered by C2's rule                         sign-off drc and routing, not
                width, which the width table does not allow                                                       yet run
-T1    serious  A clean ``make signoff`` of release 1.0 takes       Tree with fewer hold buffers; one routed ECO  not yet run
-               6 h 55 min at 12 threads, with the ECO round and    round if it suffices; stage times and peak
-               the touch-up each routing the whole block           memory recorded
-T2    minor    ``flow/eco.tcl`` keeps its own copies of the        Moved onto the shared procedures of           the ECO stage's run, not yet run
-               procedures in ``flow/eco_round.tcl``                ``flow/eco_round.tcl``
+T1    serious  A clean ``make signoff`` of release 1.0 takes       Tree with fewer hold buffers; the touch-up    ``runs/seventh_pass.rst``
+               6 h 55 min at 12 threads, with the ECO round and    runs only when the ECO round's extracted
+               the touch-up each routing the whole block           verdict is not clean; stage times and peak
+                                                                   memory recorded. Seventh pass: the ECO round
+                                                                   left 5 slew pins and -0.3 ps of hold, so the
+                                                                   touch-up ran; about 7 h 30 min with it and
+                                                                   6 h 10 min without. Open
+T2    minor    ``flow/eco.tcl`` keeps its own copies of the        Moved onto the shared procedures of           the seventh pass's ECO round
+               procedures in ``flow/eco_round.tcl``                ``flow/eco_round.tcl``                        (``runs/seventh_pass.rst``)
 T3    minor    Only the repair's figures are in the runs table,    Hold buffers (by class) and the spread go     runs table
                not the tree's                                      into the runs table for every tree, trials
                                                                    included
 T4    serious  Insertion 507 ps at SS against 350 in release 1.0   The designed tree; where it misses, the best  ``signoff/pending``
                                                                    figure, the budget that names the limiting    (``clock_insertion_delay``)
                                                                    stages and every attempt stay listed
+T5    serious  The estimator stops the session (signal 11 in       The SRAM step is out of the ECO round. It     ``runs/seventh_pass.rst``
+               ``computeAverageCutResistance``) when one net with  went through once the whole block had been
+               extracted parasitics is estimated in a session      estimated; the reset synchronizer's steps
+               that has estimated no whole block, as the ECO       use the same call and would meet the fault
+               round's SRAM clock step did                         on a lead outside 30 to 40 ps. Open
 ===== ======== =================================================== ============================================= ==============================

@@ -30,17 +30,17 @@ took it to 483.4 ps. The reset step moved the core reset synchronizer to
 ``make clock-tree CLOCK_GLOBAL_ROUTE=1`` on the stage's databases, at SS
 with the wide rule held at minimum-width resistance:
 
-============================ ================= ========== ================ ======== ==========================
-database                     insertion         register   SRAM leads (ps)  reset    hold buffers (scan / SRAM
-                             min/mean/max (ps) spread (ps)                 lead (ps) / crossing / functional)
-============================ ================= ========== ================ ======== ==========================
-``4_2_cts_tree.odb``,        335.4/456.8/539.2 111.5      11.1 to 112.3    34.3     0
+============================ ================= =========== ================ ========= ==========================
+database                     insertion         register    SRAM leads (ps)  reset     hold buffers (scan / SRAM
+                             min/mean/max (ps) spread (ps)                  lead (ps) / crossing / functional)
+============================ ================= =========== ================ ========= ==========================
+``4_2_cts_tree.odb``,        335.4/456.8/539.2 111.5       11.1 to 112.3    34.3      0
 its own global route
-``4_cts.odb``, after repair  335.4/456.8/539.2 111.5      11.1 to 112.3    34.3     11,759 (4,935 / 1,534 /
-                                                                                    49 / 5,241)
-``5_1_grt.odb``, the global  307.8/422.8/453.3 65.2       19.4 to 98.7     46.3     12,984 (5,564 / 1,534 /
-route stage's route                                                                 63 / 5,823)
-============================ ================= ========== ================ ======== ==========================
+``4_cts.odb``, after repair  335.4/456.8/539.2 111.5       11.1 to 112.3    34.3      11,759 (4,935 / 1,534 /
+                                                                                      49 / 5,241)
+``5_1_grt.odb``, the global  307.8/422.8/453.3 65.2        19.4 to 98.7     46.3      12,984 (5,564 / 1,534 /
+route stage's route                                                                   63 / 5,823)
+============================ ================= =========== ================ ========= ==========================
 
 The repair found 1,173 setup and 6,228 hold endpoints and left setup at
 +0.07 ps, but hold at -196.2 ps on ``u_snap_core.u_sync_request.u_stage1/D``

@@ -23,12 +23,14 @@ Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 script from the test mux beside the PLL to 16 taps, local trees by the
 tree builder below each tap, the tree balanced on its own global route,
 and only then the clock points and the repair. The RTL, floorplan,
-grid and constraints are those of release 1.0. The new tree stage has
-been built on the released placement up to its repair (the trial of
-`runs/clock_tree_1_1.rst`, by the flow of `2a7114f` for the balance and
-`d42fdc6` for the repair), but no pass of the current flow has reached
-the final database yet, so every figure in the table below is still
-release 1.0's, made by the flow of `999ff4c`.
+grid and constraints are those of release 1.0. The seventh pass, the
+first of this flow past the tree stage, was built on the released
+placement through the detailed route and the ECO round
+(`runs/seventh_pass.rst`, flow of `8ae1f3e` for the tree, `e6de242` for
+the routes and `9fe51c2` for the ECO round); its touch-up round, final
+stage and sign-off had not run when this was written. Nothing of release
+1.1 is signed off, and every figure in the table below is still release
+1.0's, made by the flow of `999ff4c`.
 
 ![routed layout](runs/layout_routed.png)
 
@@ -83,7 +85,14 @@ Closed:
   and its taps (`flow/clock_top.tcl`, `flow/clock_local.tcl`), the balance
   on the tree's own global route (`flow/clock_balance.tcl`), and the
   trial's record with its tree picture (`runs/clock_tree_1_1.rst`,
-  `runs/clock_tree_1_1_trial.png`); review rows C1 to C10 and T1 to T4.
+  `runs/clock_tree_1_1_trial.png`); review rows C1 to C10 and T1 to T5.
+- Release 1.1's seventh pass up to the ECO round (`runs/seventh_pass.rst`):
+  global route without overflow once M5 and M6 keep 15% in hand, clean
+  detailed route, and an ECO round that took setup from -55.7 to +17.3 ps
+  and 3,205 slew violators to 5, with the top level's wires kept to the
+  last digit (1,882.5 um, 564 vias). The ECO stage now runs the touch-up
+  only when the ECO round's extracted verdict is not clean, and the ECO
+  round uses the shared procedures of `flow/eco_round.tcl`.
 - Specification, interface notes, integration notes and review table
   (`doc/`).
 - Full RTL of every unit with all 17 macros behind wrappers, the project's
@@ -147,15 +156,21 @@ Open (in `signoff/pending`, with the project's own keys):
   a synchronizer; a second run with the trial's fixes met hold with
   13,718 (5,047, 2,139, 96, 6,436; `runs/clock_tree_1_1.rst`). The aim of
   5,000 is not met.
-- Release 1.1, not yet done: a `make signoff` of the current flow from a
-  clean checkout, and so the routed and extracted figures of the new tree,
-  the hold buffers by class after the full pass, the comparison of
-  estimate and extraction at the farthest register, the merge of the ECO
-  round and the touch-up, and the stage times of a clean run. The tree
-  stage's three sessions were run on the released placement, each after
-  fixes that the trial called for; the ECO round's move onto the shared
-  procedures and the kept top-level wires (`flow/clock_wires.tcl`) have
-  not been run, since no routed database of the current flow exists.
+- Release 1.1, not yet done: the seventh pass's touch-up, swaps, final
+  stage and sign-off; a `make signoff` of the current flow from a clean
+  checkout; the extracted figures of the new tree and the hold buffers by
+  class after the ECO rounds; the comparison of estimate and extraction
+  at the latest register (`make compare-arrivals`); the release run. On
+  the seventh pass the ECO round left 5 slew pins and -0.3 ps of hold on
+  the shift mode's reset removal, so one routed round did not suffice; its
+  stage times put a clean `make signoff` at about 7 h 30 min with the
+  touch-up and 6 h 10 min without it, over the six hours asked for.
+- SRAM clock leads: 19.4 to 98.7 ps on the seventh pass's global route
+  against 45 to 75 ps. An ECO step that moves or delays the clock points on
+  the extraction stopped the session in OpenROAD's estimator (signal 11 in
+  `computeAverageCutResistance`, on a net with extracted parasitics in a
+  session that has estimated no whole block) and is out of the flow; the
+  reset synchronizer's ECO steps use the same call.
 - The wide rule of the top level: the sign-off extraction gives a 0.16 um
   wire on M6 and M7 the resistance of a minimum-width one, where the flow's
   estimate gives it a fifth, as drawn (`runs/wide_wire.rst`; a `tool:`
@@ -179,12 +194,16 @@ Open (in `signoff/pending`, with the project's own keys):
   repair, so such a net keeps its violations; the estimate scaling comes
   from 99 paths of the third pass only; the touch-up's
   extraction reuses the ECO's report, whose column beside it is the figure
-  before the ECO round. In the release 1.1 tree stage: the SRAM clock
-  points land 20 to 40 ps off the predicted lead, the clock points moved
-  the balanced groups again by up to 23 ps, the lane gate `g_lane[1]`
-  drives registers on both sides of the ring macros R0 and R2 and its own
-  tree spreads 98 ps, and each clock step's trial takes an estimate of
-  the whole block (about 30 s).
+  before the ECO round. In the release 1.1 tree stage: the clock points
+  moved the balanced groups again by up to 23 ps, the lane gate
+  `g_lane[1]` drives registers on both sides of the ring macros R0 and R2
+  and its own tree spreads 98 ps, each clock step's trial takes an
+  estimate of the whole block (about 30 s), the tree reads 86 ps later at
+  its latest register on its own global route than on the global route
+  stage's (the top level's guides 68% against 91% on M5 to M7), so it is
+  balanced on a route it does not keep, and its repair left hold at
+  -196.2 ps on a `scan_clk` synchronizer for the global route stage to
+  meet.
 
 ## RTL freeze
 

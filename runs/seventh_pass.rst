@@ -166,6 +166,14 @@ the whole block yet. The reset synchronizer's steps call the same
 estimator, and on a lead outside 30 to 40 ps they would meet the same
 fault; on this pass they made no call.
 
+A third copy estimated the whole block from placement first (15 s) and
+then ran the step through: it delayed four points that led by 79 to 94 ps
+(FIFO banks 0, 1 and 4, ring pair 1) to 57 to 61 ps, all on those
+estimates. Reading the extraction back afterwards, so that repair would
+see it again, stopped on the step's new nets, which the extraction does
+not hold (FLW-0965). A step built this way needs those nets estimated
+after the extraction is read again; it has not been written or run.
+
 The second ECO round (flow of ``9fe51c2``, the SRAM step out) ran on the
 shared procedures of ``flow/eco_round.tcl`` and took 72.5 minutes at a
 peak of 34.5 GB, of which the route of the whole block was 50 minutes.

@@ -212,6 +212,18 @@ the hold miss is the shift mode's reset removal at
 ECO's constraints add because sign-off makes it. So one routed round did
 not suffice on this pass, and the touch-up round followed.
 
+Touch-up round
+--------------
+
+The touch-up round (flow of ``9fe51c2``) read the ECO round's extraction,
+found the reset synchronizer 30.1 ps ahead of the registers' mean at SS
+and 13.3 ps at FF and left it, put 3 buffers on the 2 slew nets that its
+narrower margin found, resized 4 cells and put in 359 hold buffers for
+384 endpoints under the 15 ps margin; 386 cells and 781 nets changed. It
+then removed the wires of 133,626 signal nets, kept the 14 of rule
+``clock_top``, and routed the block again from its guides, 9 minutes into
+the session. That route was running when this record was written.
+
 Stage times
 -----------
 
@@ -239,8 +251,8 @@ without it. Neither is inside six hours.
 Not run
 -------
 
-The touch-up round was running when this record was written, and the
-swaps, the final stage, the views, ``signoff run``, the project's checks
+The touch-up round's route was running when this record was written, and
+the swaps, the final stage, the views, ``signoff run``, the project's checks
 and the comparison of estimate and extraction (``make compare-arrivals``
 against the global route stage's arrivals) had not run. No figure of this
 pass is a sign-off figure.

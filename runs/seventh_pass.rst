@@ -212,6 +212,14 @@ the hold miss is the shift mode's reset removal at
 ECO's constraints add because sign-off makes it. So one routed round did
 not suffice on this pass, and the touch-up round followed.
 
+The tree on the ECO round's routed database (``clock_tree_seventh_pass.png``,
+drawn by ``flow/handoff/picture_data.tcl`` and
+``flow/handoff/picture_clock.py`` from ``5_4_eco.odb``): the top level in
+navy from the test mux in the south-west over the macros to the 16 taps,
+drawn straight from driver to load, with the local trees in light blue.
+
+.. image:: clock_tree_seventh_pass.png
+
 Touch-up round
 --------------
 

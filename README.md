@@ -234,7 +234,7 @@ stages are not known to repeat across thread counts.
 | `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`); and in a third, setup and hold repair on that tree and route, after which the top level takes its wide rule (`4_cts.odb`) |
 | `make grt`, `make route` | global route with repair; detailed route and fill |
 | `make eco` | the ECO round on the routed database, in three sessions: extraction and a report; repair of slew, capacitance, setup and hold at both corners, legalization of the changed cells and a new route of the block from its guides; extraction and a report of the result |
-| `make eco-touch` | the touch-up round on the ECO's database and its extraction: the core reset synchronizer's clock delayed back inside the port skew if needed, repair of what misses or comes near a limit, and a new route of the block from its guides; extraction and a report (`5_5_eco_touch.rpt`) |
+| `make eco-touch` | the touch-up round, only when the ECO round's extracted verdict (`5_4_eco_after.verdict`) names setup below -10 ps, hold below zero, a slew or capacitance violator or the core reset synchronizer more than 40 ps off the mean; otherwise the ECO round's database goes on as it is. The round reads the ECO's database and its extraction, delays the reset synchronizer's clock back inside the port skew if needed, repairs what misses or comes near a limit, and routes the block again from its guides; extraction and a report (`5_5_eco_touch.rpt`) |
 | `make eco-swap` | threshold-voltage swaps from L to SL on the worst setup paths of the touch-up's routed database, which keep every wire and so the extraction; a report (`5_6_eco_swap.rpt`) and the list of swaps (`5_6_eco_swap.tsv`) |
 | `make final` | final report, netlist, SPEF and GDS from the swaps' database |
 | `make handoff` | hand-off views from the final database (abstract, Liberty per corner, integration SDCs, netlists, SPEF, GDS, pin tables, pictures) and their checks; `make handoff-update` copies the small views into `handoff/`, `make handoff-cases` runs the checks on bad inputs, `make handoff-drop-maps` draws the VDD and VDDA drop maps from the sign-off ir check |
@@ -254,20 +254,23 @@ shares of `runs/estimates.rst` (`path_study.tcl`, `path_compare.py`,
 step (`reset_lead_case.tcl`, `runs/fifth_pass.rst`), the clock budget
 model of the specification (`clock_budget.tcl`, run in `sta`) and the
 wide-wire check of `runs/wide_wire.rst` (`wide_wire.tcl`, run in
-`openroad` on a copy of the placed database). The Tcl ones run
-through the flow's `run` target on a routed database.
+`openroad` on a copy of the placed database), and the clock wire by layer
+and kind of net of `runs/seventh_pass.rst` (`clock_layers_used.tcl`, run
+in `openroad` with `LAYERS_ODB` naming a database). The other Tcl ones
+run through the flow's `run` target on a routed database.
 
 ### Project checks
 
 `signoff` does not measure these targets, so short scripts of the project
 do. Each prints its figures with PASS or FAIL and exits non-zero on a
 failure; a missing file, report section or unreadable line is a failure.
-`make check-cases` runs the clock and VDDA checks on bad inputs kept in
-`tests/cases/`, where each must fail.
+`make check-cases` runs the clock, arrival and VDDA checks on bad inputs
+kept in `tests/cases/`, where each must fail.
 
 | command | what it measures | limit |
 | --- | --- | --- |
 | `make clock-tree` | `clk_core` insertion at SS from the PLL output to every register and SRAM clock pin; the spread over the registers less the core reset synchronizer; each SRAM clock pin's lead over the mean of its launch registers; the reset synchronizer's lead over the egress flops; `clk_core_out` against the egress flops' mean arrival; hold buffers, by the pin they protect. It reads the SPEF given as `CLOCK_SPEF`, global route estimates with `CLOCK_GLOBAL_ROUTE=1` (the top level's wide rule at minimum-width resistance, as the extraction reads it), and placement estimates otherwise | 350 ps; 40 ps; 45 to 75 ps; 30 to 40 ps; 30 ps; recorded |
+| `make compare-arrivals` | the register arrivals of `make clock-tree CLOCK_ARRIVALS=...` on a global route estimate (`ARRIVALS_ESTIMATE`) against those on the extracted database (`ARRIVALS_EXTRACTED`), at the latest register and at insertion | 20 ps |
 | `make vdda-drop` | static drop on VDDA from the sign-off report | 2% |
 | `make slvt` | SLVT share of standard cells | 25% |
 | `make latency` | FIFO read of a packet's last beat to the occupancy that counts it, nearest and farthest ring | 14 cycles |

@@ -59,9 +59,11 @@ FLOOR_FILES := flow/pins.tcl flow/pin_order.tsv flow/floorplan.tcl flow/pdn.tcl 
 GPL_FILES   := flow/fanout.tcl flow/place.tcl $(SCAN_STITCH)
 PLACE_FILES := flow/place_repair.tcl
 ECO_SDC     := flow/sdc/kiensa_rde_eco.sdc
+ECO_REPAIR_SDC := flow/sdc/kiensa_rde_eco_repair.sdc
 ECO_FILES   := flow/eco.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl \
-               flow/clock_lib.tcl $(ECO_SDC)
-TOUCH_FILES := flow/eco_touch.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl flow/clock_wires.tcl $(ECO_SDC)
+               flow/clock_lib.tcl $(ECO_SDC) $(ECO_REPAIR_SDC)
+TOUCH_FILES := flow/eco_fix.tcl flow/eco_touch.tcl flow/eco_round.tcl flow/eco_lib.tcl flow/eco_extract.tcl \
+               flow/clock_wires.tcl $(ECO_SDC) $(ECO_REPAIR_SDC)
 SWAP_FILES  := flow/eco_swap.tcl flow/eco_lib.tcl $(ECO_SDC)
 CTS_FILES   := flow/backend.mk flow/clock_build.tcl flow/clock_pre.tcl flow/clock_top.tcl flow/clock_local.tcl \
                flow/clock.tcl flow/clock_lib.tcl flow/clock_layers.tcl flow/clock_balance.tcl flow/clock_out.tcl \
@@ -182,7 +184,7 @@ $(STAMPS)/route.$(H_ROUTE): $(STAMPS)/grt.$(H_GRT)
 # the whole block; extraction of the result and the report after it. It reads
 # 5_3_fillcell.odb, so it restarts from the detailed route, and its result
 # goes to the touch-up below.
-ORFS_ECO = $(ORFS_BACK) run KIENSA_ECO_SDC=$(abspath $(ECO_SDC))
+ORFS_ECO = $(ORFS_BACK) run KIENSA_ECO_SDC=$(abspath $(ECO_SDC)) KIENSA_ECO_REPAIR_SDC=$(abspath $(ECO_REPAIR_SDC))
 $(STAMPS)/eco.$(H_ECO): $(STAMPS)/route.$(H_ROUTE)
 	$(call check_inputs,$(ECO_FILES) $(FLOW_SDC) $(RESULTS)/5_3_fillcell.odb)
 	$(call restamp,eco eco_touch eco_swap final)
@@ -196,28 +198,31 @@ $(STAMPS)/eco.$(H_ECO): $(STAMPS)/route.$(H_ROUTE)
 	  ECO_STAGE=after ECO_VERDICT=$(abspath $(RESULTS))/5_4_eco_after.verdict
 	@touch $@
 
-# ECO TOUCH-UP
-# A second round on the ECO round's result and its extraction, run only
-# when the verdict after the ECO round is not clean (setup below -10 ps,
-# hold below zero, a slew or capacitance violator, or the core reset
+# ECO FIX AND TOUCH-UP
+# Run only when the verdict after the ECO round is not clean (setup below
+# -10 ps, hold below zero, a slew or capacitance violator, or the core reset
 # synchronizer more than 40 ps off the mean; eco_verdict in
-# flow/eco_round.tcl). The round
-# repairs what misses or comes near a limit and routes the whole block again
-# from the guides (flow/eco_touch.tcl). Its extraction and report reuse the
-# ECO stage's session, with the report written to 5_5_eco_touch.rpt; the
-# column beside it is the figure before the ECO round. With a clean verdict
-# the ECO round's database, constraints and extraction are taken as they
-# are, and 5_5_eco_touch.rpt is the ECO round's report under a line that
-# says so. The result goes to the swaps below.
+# flow/eco_round.tcl). First the fix round: threshold-voltage swaps that
+# move no wire, on the ECO round's database and extraction, minutes long
+# (flow/eco_fix.tcl), with its own verdict. Where that verdict is clean, its
+# database goes on with the ECO round's extraction, which the swaps leave
+# exact. Otherwise the touch-up round repairs what misses or comes near a
+# limit and routes the whole block again from the guides, over an hour
+# (flow/eco_touch.tcl); its extraction and report reuse the ECO stage's
+# session. The report is 5_5_eco_touch.rpt in every case, under a line that
+# says which round made it; the column beside its figures is the one before
+# the round. With a clean verdict after the ECO round its database,
+# constraints and extraction are taken as they are. The result goes to the
+# swaps below.
 $(STAMPS)/eco_touch.$(H_TOUCH): $(STAMPS)/eco.$(H_ECO)
 	$(call check_inputs,$(TOUCH_FILES) $(FLOW_SDC) $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.spef \
 	  $(RESULTS)/5_4_eco_after.verdict)
 	$(call restamp,eco_touch eco_swap final)
-	rm -rf $(RESULTS)/5_5_* $(RESULTS)/5_6_* $(RESULTS)/5_route.* $(REPORTS)/eco_touch
-	mkdir -p $(REPORTS)/eco_touch
+	rm -rf $(RESULTS)/5_5_* $(RESULTS)/5_6_* $(RESULTS)/5_route.* $(REPORTS)/eco_touch $(REPORTS)/eco_fix
+	mkdir -p $(REPORTS)/eco_touch $(REPORTS)/eco_fix
 	@verdict=$$(head -n 1 $(RESULTS)/5_4_eco_after.verdict); \
 	case "$$verdict" in \
-	  clean) echo "ECO round clean: no touch-up round." ;; \
+	  clean) echo "ECO round clean: no fix or touch-up round." ;; \
 	  again) echo "ECO round leaves:"; tail -n +2 $(RESULTS)/5_4_eco_after.verdict ;; \
 	  *) echo "Unparsed verdict in $(RESULTS)/5_4_eco_after.verdict: $$verdict" >&2; exit 1 ;; \
 	esac
@@ -225,15 +230,33 @@ $(STAMPS)/eco_touch.$(H_TOUCH): $(STAMPS)/eco.$(H_ECO)
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_eco_touch.odb; \
 	  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_5_eco_touch.sdc; \
 	  cp $(RESULTS)/5_4_eco.spef $(RESULTS)/5_5_eco_touch.spef; \
-	  { echo "No touch-up round: the ECO round's verdict was clean. ECO round report follows."; \
+	  { echo "No fix or touch-up round: the ECO round's verdict was clean. ECO round report follows."; \
 	    cat $(REPORTS)/5_4_eco_after.rpt; } > $(REPORTS)/5_5_eco_touch.rpt; \
+	  exit 0; \
+	fi; \
+	$(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_fix.tcl) RUN_LOG_NAME_STEM=5_5_eco_fix \
+	  REPORTS_DIR=$(REPORTS)/eco_fix ECO_VERDICT=$(abspath $(RESULTS))/5_5_eco_fix.verdict || exit 1; \
+	verdict=$$(head -n 1 $(RESULTS)/5_5_eco_fix.verdict); \
+	case "$$verdict" in \
+	  clean) echo "Fix round clean: no touch-up round." ;; \
+	  again) echo "Fix round leaves:"; tail -n +2 $(RESULTS)/5_5_eco_fix.verdict ;; \
+	  *) echo "Unparsed verdict in $(RESULTS)/5_5_eco_fix.verdict: $$verdict" >&2; exit 1 ;; \
+	esac; \
+	mv $(REPORTS)/eco_fix/5_5_eco_fix.tsv $(REPORTS)/5_5_eco_fix.tsv; \
+	if [ "$$verdict" = clean ]; then \
+	  cp $(RESULTS)/5_5_eco_fix.odb $(RESULTS)/5_5_eco_touch.odb; \
+	  cp $(RESULTS)/5_5_eco_fix.sdc $(RESULTS)/5_5_eco_touch.sdc; \
+	  cp $(RESULTS)/5_4_eco.spef $(RESULTS)/5_5_eco_touch.spef; \
+	  { echo "Fix round (swaps in $(REPORTS)/5_5_eco_fix.tsv), no touch-up round. Its report follows."; \
+	    cat $(REPORTS)/eco_fix/5_4_eco_after.rpt; } > $(REPORTS)/5_5_eco_touch.rpt; \
 	else \
 	  $(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_touch.tcl) RUN_LOG_NAME_STEM=5_5_eco_touch && \
 	  $(ORFS_ECO) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_eco_touch_after \
 	    ECO_ODB=$(abspath $(RESULTS))/5_5_eco_touch.odb ECO_SPEF=$(abspath $(RESULTS))/5_5_eco_touch.spef \
 	    ECO_STAGE=after REPORTS_DIR=$(REPORTS)/eco_touch \
 	    ECO_VERDICT=$(abspath $(RESULTS))/5_5_eco_touch_after.verdict && \
-	  mv $(REPORTS)/eco_touch/5_4_eco_after.rpt $(REPORTS)/5_5_eco_touch.rpt; \
+	  { echo "Touch-up round. Its report follows."; \
+	    cat $(REPORTS)/eco_touch/5_4_eco_after.rpt; } > $(REPORTS)/5_5_eco_touch.rpt; \
 	fi
 	@touch $@
 
@@ -340,35 +363,45 @@ check-cases:
 	  tests/cases/arrivals_extracted_late.tsv
 
 # SIGN-OFF
-# The hand-off views are built first, since sign-off holds the committed
-# ones to them. Then every check of the sign-off command in both modes on
-# the final database, the project's own measurements on the same database
-# and the checks of the views. Every part runs even when one before it
-# fails, and the target fails if any did. The sign-off configuration names
-# the files under build/flow.
+# The committed hand-off views are built first, since sign-off holds the
+# committed ones to them. Then, side by side, every check of the sign-off
+# command in both modes on the final database (SIGNOFF_JOBS jobs), the rest
+# of the views and the project's own measurements on the same database
+# (OWN_CORES threads each); then the VDDA drop, which reads the sign-off
+# run's IR results, and the checks of the views. Every part runs even when
+# one before it fails, and the target fails if any did. The sign-off
+# configuration names the files under build/flow.
 FINAL_ODB := $(RESULTS)/6_final.odb
-OWN_CHECKS := latency xcheck slvt clock-tree vdda-drop scan-shift check-floorplan
+OWN_CHECKS_DB := latency xcheck slvt clock-tree scan-shift check-floorplan
+OWN_CHECKS := $(OWN_CHECKS_DB) vdda-drop
+SIGNOFF_JOBS ?= $(NUM_CORES)
+OWN_CORES ?= 2
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-run own-checks own-checks-db
 # SIGNOFF_ARGS adds options to the signoff run, such as --record.
 SIGNOFF_ARGS ?=
 signoff: final
 	@test "$(WORK)" = "$(abspath build/flow)" || { echo "make signoff needs BUILD=build/flow" >&2; exit 1; }
 	@status=0; \
-	$(MAKE) handoff-views || status=1; \
-	signoff run signoff/kiensa_rde.toml -j $(NUM_CORES) --out $(WORK)/signoff $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks handoff-checks || status=1; \
+	$(MAKE) -j4 $(HANDOFF_COMMITTED) || status=1; \
+	$(MAKE) -k -j6 signoff-run handoff-views own-checks-db NUM_CORES=$(OWN_CORES) \
+	  SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k vdda-drop handoff-checks || status=1; \
 	exit $$status
 
-own-checks: $(OWN_CHECKS)
+signoff-run:
+	signoff run signoff/kiensa_rde.toml -j $(SIGNOFF_JOBS) --out $(WORK)/signoff $(SIGNOFF_ARGS)
 
-own-checks: SLVT_ODB = $(FINAL_ODB)
-own-checks: CLOCK_ODB = $(FINAL_ODB)
-own-checks: CLOCK_SPEF = $(RESULTS)/6_final.spef
-own-checks: CHECK_ODB = $(FINAL_ODB)
-own-checks: SCAN_ODB = $(FINAL_ODB)
-own-checks: SCAN_CHAINS = $(RESULTS)/4_scan_chains.tsv
-own-checks: export CHECK_LEGAL = 1
+own-checks: $(OWN_CHECKS)
+own-checks-db: $(OWN_CHECKS_DB)
+
+own-checks own-checks-db: SLVT_ODB = $(FINAL_ODB)
+own-checks own-checks-db: CLOCK_ODB = $(FINAL_ODB)
+own-checks own-checks-db: CLOCK_SPEF = $(RESULTS)/6_final.spef
+own-checks own-checks-db: CHECK_ODB = $(FINAL_ODB)
+own-checks own-checks-db: SCAN_ODB = $(FINAL_ODB)
+own-checks own-checks-db: SCAN_CHAINS = $(RESULTS)/4_scan_chains.tsv
+own-checks own-checks-db: export CHECK_LEGAL = 1
 
 # HAND-OFF
 include flow/handoff.mk

@@ -16,6 +16,8 @@ source [file join [file dirname [info script]] clock_lib.tcl]
 eco_load $::env(RESULTS_DIR)/5_3_fillcell.odb
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_constraints
+# Repair margins that the reports and the verdict do not read.
+read_sdc $::env(KIENSA_ECO_REPAIR_SDC)
 eco_mark constraints
 
 # REPAIR

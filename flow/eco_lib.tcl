@@ -178,3 +178,42 @@ proc eco_report { stage before } {
 proc eco_cell { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+# The twin of a cell in another threshold-voltage flavour (suffix _L, _SL),
+# with the same size and pin boxes, or "" where there is none. A swap to it
+# moves no wire, so an extraction of the routed block stays exact.
+proc eco_vt_twin { master from to } {
+  set name [$master getName]
+  if { ![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" twin_name] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if { $twin == "NULL" || [$twin getWidth] != [$master getWidth]
+       || [$twin getHeight] != [$master getHeight] } {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if { $other == "NULL" } {
+      return ""
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if { [$box $side] != [$other_box $side] } {
+        return ""
+      }
+    }
+  }
+  return $twin
+}
+
+# The cell pin of a timing pin, or NULL for a port. Names go through the
+# timer: the database keeps the escapes of bracketed names
+# (g_ring\[2\].u_ring...), which reports and get_full_name drop.
+proc eco_db_iterm { pin } {
+  if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "" } {
+    return NULL
+  }
+  return $iterm
+}

@@ -33,33 +33,6 @@ foreach corner $::env(CORNERS) {
 set ::slew_floor [sta::max_slew_violation_count]
 set ::cap_floor [sta::max_capacitance_violation_count]
 
-# The SL twin of an L cell, with the same size and pin boxes, or "".
-proc swap_twin { master } {
-  set name [$master getName]
-  if { ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] } {
-    return ""
-  }
-  set twin [[ord::get_db] findMaster $twin_name]
-  if { $twin == "NULL" || [$twin getWidth] != [$master getWidth]
-       || [$twin getHeight] != [$master getHeight] } {
-    return ""
-  }
-  foreach mterm [$master getMTerms] {
-    set other [$twin findMTerm [$mterm getName]]
-    if { $other == "NULL" } {
-      return ""
-    }
-    set box [$mterm getBBox]
-    set other_box [$other getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if { [$box $side] != [$other_box $side] } {
-        return ""
-      }
-    }
-  }
-  return $twin
-}
-
 # The cells that drive the data stages of the worst setup path at SS,
 # endpoint first, and the endpoint. The walk stops at the launching
 # register's clock pin.
@@ -68,10 +41,9 @@ proc swap_worst_path { corner } {
   set end [lindex [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack] 0]
   set slack [sta::time_sta_ui [$end slack]]
   set endpoint [get_full_name [$end pin]]
-  set names [lmap pin [[$end path] pins] { get_full_name $pin }]
   set cells {}
-  foreach name $names {
-    set iterm [$block findITerm $name]
+  foreach pin [[$end path] pins] {
+    set iterm [eco_db_iterm $pin]
     if { $iterm == "NULL" } {
       continue
     }
@@ -117,7 +89,7 @@ while { [llength $swaps] < $max_swaps } {
     }
     dict set tried $name 1
     set master [$inst getMaster]
-    set twin [swap_twin $master]
+    set twin [eco_vt_twin $master L SL]
     if { $twin == "" || [$inst isFixed] } {
       continue
     }

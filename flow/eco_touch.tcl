@@ -16,6 +16,8 @@ source [file join [file dirname [info script]] eco_round.tcl]
 eco_load $::env(RESULTS_DIR)/5_4_eco.odb
 eco_read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 eco_constraints
+# Repair margins that the reports and the verdict do not read.
+read_sdc $::env(KIENSA_ECO_REPAIR_SDC)
 eco_mark constraints
 
 # MARGINS AND ESTIMATES

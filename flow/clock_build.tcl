@@ -6,6 +6,36 @@ set block [ord::get_db_block]
 # TOP LEVEL
 source $::env(KIENSA_FLOW)/clock_pre.tcl
 source $::env(KIENSA_FLOW)/clock_top.tcl
+
+# SCAN CLOCK PORT
+# scan_clk reaches the B1 pins of the three test muxes, and no tree is
+# built on it. Sign-off asks for a buffer between every port and the logic
+# it meets (electrical, port_buffers), which the seventh pass failed on
+# this port. One clock buffer beside the port drives the three muxes, and
+# the placement below moves it into a legal site.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
+                   clkbuf_port_scan_clk]
+set scan_buffered [odb::dbNet_create $block clknet_port_scan_clk]
+$scan_buffered setSigType CLOCK
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $scan_buffered
+  $inst setDoNotTouch $kept
+}
+[$scan_buffer findITerm A] connect $scan_net
+[$scan_buffer findITerm Y] connect $scan_buffered
+set core [$block getCoreArea]
+set port_box [$scan_port getBBox]
+$scan_buffer setLocation [expr { max([$port_box xMin], [$core xMin]) }] \
+  [expr { max([$port_box yMin], [$core yMin]) }]
+$scan_buffer setPlacementStatus PLACED
+utl::info FLW 1048 "scan_clk drives [$scan_buffer getName], which drives\
+  [expr { [$scan_buffered getITermCount] - 1 }] pins on [$scan_buffered getName]."
 global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -20,6 +20,11 @@ eco_constraints
 read_sdc $::env(KIENSA_ECO_REPAIR_SDC)
 eco_mark constraints
 
+# Clock nets to split for sink slew (eco_split_clock_net), found on the
+# extraction before anything changes: over 50 ps at a sink, 10 ps inside the
+# sign-off limit, with at least 8 loads (the SRAM clock nets have 3).
+set clock_slew_nets [eco_clock_slew_nets 50.0 8]
+
 # REPAIR
 # Untouched nets keep their extracted parasitics, and nets that repair
 # changes get global route estimates. Against those estimates repair aims
@@ -89,6 +94,14 @@ eco_mark reset_clock
 
 est::set_parasitics_src global_routing
 
+# CLOCK SINK SLEW
+# The split nets lose their extraction and are estimated from the global
+# route, as every net that repair changes.
+foreach entry $clock_slew_nets {
+  eco_split_clock_net [lindex $entry 0]
+}
+eco_mark clock_split
+
 eco_repair repair_design_helper
 eco_mark repair_design
 eco_repair repair_timing_helper -setup
@@ -125,7 +138,10 @@ eco_mark incremental_end
 # DETAILED ROUTE
 # Pin access failures (DRT-1231) take up to three routes. Markers are not
 # cleared here: any marker after a route stops the session.
+# Keep-outs beside the kept wide wires (eco_wide_keepouts).
+eco_wide_keepouts
 eco_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt 3 0
+eco_remove_keepouts
 set clock_wires_stage 5_4_eco
 source [file join [file dirname [info script]] clock_wires.tcl]
 eco_mark detailed_route

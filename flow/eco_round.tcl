@@ -562,3 +562,206 @@ proc eco_advance_clock_pin { pin_name clock target_ps low_ps limit_ps reach_um }
   utl::info FLW 1078 "$pin_name from [$home getName] to [$best getName]: lead\
     [join [lmap {corner value} $leads { format "%s %.1f ps" $corner $value }] {, }] (was $report)."
 }
+
+# CLOCK SINK SLEW
+# Sign-off holds every clock pin to 60 ps of slew at TT. On the seventh pass
+# 24 pins missed it (up to 75.5 ps), on three builder nets: a leaf of tap 7
+# whose 32 sinks straddle rings 1 and 3 (77.9 ps at SS extracted), a leaf of
+# tap 2 (64.3 ps) and the tap 2 net that carries the core reset
+# synchronizer (81.0 ps); SS read within 3 ps of TT on those pins. Repair
+# leaves clock nets alone, so the ECO round splits such a net itself.
+
+# The clock nets with at least min_sinks loads of which some register clock
+# pin reads over limit_ps of slew on the extraction, worst first, as
+# {net slew} pairs. clock_top nets keep their wires, so they and the nets
+# that hang on them are left out, as are nets whose driver has no input A.
+proc eco_clock_slew_nets { limit_ps min_sinks } {
+  set worst {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $limit_ps } {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set name [$net getName]
+    if { ![dict exists $worst $name] || [dict get $worst $name] < $slew } {
+      dict set worst $name $slew
+    }
+  }
+  set nets {}
+  dict for {name slew} $worst {
+    set net [[ord::get_db_block] findNet $name]
+    set loads [expr { [$net getITermCount] - 1 }]
+    set driver [$net getFirstOutput]
+    set input [expr { $driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A] }]
+    set parent [expr { $input eq "NULL" ? "NULL" : [$input getNet] }]
+    if { [eco_clock_top $net] || $loads < $min_sinks || $parent eq "NULL" || [eco_clock_top $parent] } {
+      utl::info FLW 1044 [format "Clock net %s: %.1f ps at a sink, %d loads; not split." $name $slew $loads]
+      continue
+    }
+    lappend nets [list $net $slew]
+  }
+  return [lsort -real -decreasing -index 1 $nets]
+}
+
+# Splits a clock net in two at the median of its loads along its longer
+# side: a copy of its driver, fed from the driver's own input net and placed
+# at the centre of its half, takes the far half of the loads on a new net.
+# Both halves keep the same depth, so the split moves their arrival only by
+# the lighter load. The driver's input net must not be a clock_top net.
+proc eco_split_clock_net { net } {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    utl::error FLW 1045 "[$inst getName] has no input A on a net; [$net getName] cannot be split."
+  }
+  set parent [$input getNet]
+  if { [eco_clock_top $parent] } {
+    utl::error FLW 1046 "[$net getName] hangs on clock_top net [$parent getName], which keeps its wires."
+  }
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $driver } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $span_x >= $span_y ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  lassign [$inst getLocation] driver_x driver_y
+  # The half farther from the driver moves to the copy.
+  set first [lrange $sorted 0 [expr { $half - 1 }]]
+  set second [lrange $sorted $half end]
+  set position [expr { $axis == 1 ? $driver_x : $driver_y }]
+  set moved [expr { abs([lindex $second 0 $axis] - $position) > abs([lindex $first end $axis] - $position)
+                    ? $second : $first }]
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  # A core clock net's copy keeps the _clk_core ending that the clock
+  # steps and make clock-tree select by.
+  set name [$net getName]
+  if { [regsub {_clk_core$} $name {_split_clk_core} copy_name] == 0 } {
+    set copy_name ${name}_split
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [string map {clknet_ clkbuf_} $copy_name]]
+  set copy_net [odb::dbNet_create $block $copy_name]
+  $copy_net setSigType CLOCK
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    $copy_net setNonDefaultRule $rule
+  }
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    set load_inst [$iterm getInst]
+    set kept [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy_net
+    $load_inst setDoNotTouch $kept
+  }
+  set master [$inst getMaster]
+  $copy setLocation [expr { $sum_x / [llength $moved] - [$master getWidth] / 2 }] \
+    [expr { $sum_y / [llength $moved] - [$master getHeight] / 2 }]
+  $copy setPlacementStatus PLACED
+  $copy setDoNotTouch [$inst isDoNotTouch]
+  global_connect
+  utl::info FLW 1047 "[$net getName]: [llength $moved] of [llength $loads] loads moved to\
+    [$copy getName] on [$copy_net getName]."
+}
+
+# KEEP-OUTS BESIDE THE KEPT WIDE WIRES
+# The tech LEF's spacing table asks 0.072 um between a wire 0.033 um or
+# wider and any other on M6 and M7. Routing the whole block at once, the
+# router keeps it: the seventh pass's detailed route has no signal wire
+# nearer than that to a clock_top wire. Routing around the kept clock_top
+# wires, it does not: after the ECO round, sign-off's routing check found
+# 92 signal wires 0.032 um from them on M6, on the track next but one. So
+# for the ECO rounds' routes every wide segment gets obstructions 0.032 um
+# wide, 0.072 um off each side and end, which close the two nearest tracks
+# on each side to other nets and themselves keep the table's spacing from
+# the wire. One that would meet another clock_top shape is left out. They
+# are removed before the database is written.
+proc eco_wide_keepouts { } {
+  set block [ord::get_db_block]
+  set gap [kiensa_dbu 0.072]
+  set strip [kiensa_dbu 0.032]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set wide {}
+  foreach net [$block getNets] {
+    if { ![eco_clock_top $net] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          continue
+        }
+        set layer [$shape getTechLayer]
+        if { [$layer getName] ni {M6 M7} } {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if { min([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) < [kiensa_dbu 0.033] } {
+          continue
+        }
+        lappend wide [list $layer {*}$box]
+      }
+    }
+  }
+  set ::eco_keepouts {}
+  foreach entry $wide {
+    lassign $entry layer x1 y1 x2 y2
+    set reach [expr { $gap + $strip }]
+    set strips [list \
+      [list [expr { $x1 - $reach }] [expr { $y2 + $gap }] [expr { $x2 + $reach }] [expr { $y2 + $reach }]] \
+      [list [expr { $x1 - $reach }] [expr { $y1 - $reach }] [expr { $x2 + $reach }] [expr { $y1 - $gap }]] \
+      [list [expr { $x2 + $gap }] [expr { $y1 - $gap }] [expr { $x2 + $reach }] [expr { $y2 + $gap }]] \
+      [list [expr { $x1 - $reach }] [expr { $y1 - $gap }] [expr { $x1 - $gap }] [expr { $y2 + $gap }]]]
+    foreach box $strips {
+      lassign $box a1 b1 a2 b2
+      set clear 1
+      foreach other $wide {
+        lassign $other other_layer c1 d1 c2 d2
+        if { $other_layer eq $layer && $a1 < $c2 + $gap && $c1 < $a2 + $gap
+             && $b1 < $d2 + $gap && $d1 < $b2 + $gap } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        lappend ::eco_keepouts [odb::dbObstruction_create $block $layer $a1 $b1 $a2 $b2]
+      }
+    }
+  }
+  utl::info FLW 1049 "[llength $::eco_keepouts] keep-outs beside [llength $wide] wide clock_top segments on M6 and M7."
+}
+
+proc eco_remove_keepouts { } {
+  foreach obstruction $::eco_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  utl::info FLW 1050 "[llength $::eco_keepouts] keep-outs removed."
+  set ::eco_keepouts {}
+}

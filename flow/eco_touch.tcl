@@ -89,7 +89,10 @@ log_cmd global_route -end_incremental \
 eco_check_guides
 eco_mark incremental_end
 
+# Keep-outs beside the kept wide wires (eco_wide_keepouts).
+eco_wide_keepouts
 eco_detailed_route $::env(REPORTS_DIR)/5_5_eco_touch_drc.rpt 5 1
+eco_remove_keepouts
 set clock_wires_stage 5_5_eco_touch
 source [file join [file dirname [info script]] clock_wires.tcl]
 eco_mark detailed_route

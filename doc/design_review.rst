@@ -268,8 +268,9 @@ scripts and their records by a reader who had no part in it, and the
 budget was computed again by hand from the kit's Liberty, ``setRC.tcl``
 and the technology LEF. No flow was run in that review. Four more faults
 came from a reading of release 1.0's records and of a clean ``make
-signoff`` of it (T1 to T4), and one from the seventh pass (T5). The rows
-give the state after the seventh pass's ECO round (``runs/seventh_pass.rst``).
+signoff`` of it (T1 to T4), and seven from the seventh pass and its
+sign-off (T5 to T11). The rows
+give the state after the seventh pass's sign-off (``runs/seventh_pass.rst``).
 
 ===== ======== =================================================== ============================================= ==============================
 id    severity failing case                                        fix                                           covered by
@@ -319,8 +320,9 @@ C5    serious  The ECO round and the touch-up route every net      Nets of rule 
                level is routed anew twice                          count are printed after each stage that
                                                                    routes (``flow/clock_wires.tcl``). Seventh
                                                                    pass: 14 nets, 1,882.547 um and 564 vias
-                                                                   after the detailed route and after the ECO
-                                                                   round alike; the touch-up not yet read
+                                                                   after the detailed route, the ECO round and
+                                                                   the touch-up alike. Beside the kept wide
+                                                                   wires the router broke the LEF spacing (T10)
 C6    minor    A spread limit that exempts only the SRAM lead      The spread limit covers the registers less    ``make clock-tree``
                fails once the latest register is 8 ps past the     the core reset synchronizer, which has its    (``skew``, ``reset_lead``)
                mean, because the reset synchronizer leads by 30 ps own window of 30 to 40 ps, measured midway
@@ -343,24 +345,71 @@ C9    minor    The earliest sink of release 1.0 (354.5 ps) is an   Figure correc
                SRAM clock pin that leads by design                 393 ps); the conclusion stands
 C10   minor    The first-pass finding P5 asked for three times the Answered by C2's rule                         sign-off drc and routing, not
                width, which the width table does not allow                                                       yet run
-T1    serious  A clean ``make signoff`` of release 1.0 takes       Tree with fewer hold buffers; the touch-up    ``runs/seventh_pass.rst``
-               6 h 55 min at 12 threads, with the ECO round and    runs only when the ECO round's extracted
-               the touch-up each routing the whole block           verdict is not clean; stage times and peak
-                                                                   memory recorded. Seventh pass: the ECO round
-                                                                   left 5 slew pins and -0.3 ps of hold, so the
-                                                                   touch-up ran; about 7 h 30 min with it and
-                                                                   6 h 10 min without. Open
+T1    serious  A clean ``make signoff`` of release 1.0 takes 6 h   Tree with fewer hold buffers; after the ECO   ``runs/seventh_pass.rst``
+               55 min at 12 threads, with the ECO round and the    round a fix round of threshold-voltage swaps
+               touch-up each routing the whole block               that routes nothing, and the touch-up only
+                                                                   when the fix round's verdict is not clean;
+                                                                   views and the project's checks beside the
+                                                                   sign-off run; stage times and peak memory
+                                                                   recorded. Seventh pass: the ECO round left 5
+                                                                   slew pins and -0.3 ps of hold; the touch-up
+                                                                   took 68 minutes to clear them, the fix round
+                                                                   on a copy 8 minutes (3 swaps, verdict clean),
+                                                                   and that path went through sign-off with
+                                                                   setup and hold met. A clean run of this flow
+                                                                   still adds to about 6 h 30 min. Open
 T2    minor    ``flow/eco.tcl`` keeps its own copies of the        Moved onto the shared procedures of           the seventh pass's ECO round
                procedures in ``flow/eco_round.tcl``                ``flow/eco_round.tcl``                        (``runs/seventh_pass.rst``)
 T3    minor    Only the repair's figures are in the runs table,    Hold buffers (by class) and the spread go     runs table
                not the tree's                                      into the runs table for every tree, trials
                                                                    included
 T4    serious  Insertion 507 ps at SS against 350 in release 1.0   The designed tree; where it misses, the best  ``signoff/pending``
-                                                                   figure, the budget that names the limiting    (``clock_insertion_delay``)
-                                                                   stages and every attempt stay listed
+                                                                   figure, the budget that names the limiting    (``clock_insertion_delay``),
+                                                                   stages and every attempt stay listed. Seventh ``runs/seventh_pass.rst``
+                                                                   pass: 435.1 ps extracted at SS (mean 401.2
+                                                                   ps); the global route stage's estimate read
+                                                                   453.3 ps, and at the latest register estimate
+                                                                   and extraction agree within 14.9 ps (``make
+                                                                   compare-arrivals``). Open
 T5    serious  The estimator stops the session (signal 11 in       The SRAM step is out of the ECO round. It     ``runs/seventh_pass.rst``
                ``computeAverageCutResistance``) when one net with  went through once the whole block had been
                extracted parasitics is estimated in a session      estimated; the reset synchronizer's steps
                that has estimated no whole block, as the ECO       use the same call and would meet the fault
                round's SRAM clock step did                         on a lead outside 30 to 40 ps. Open
+T6    minor    ``flow/eco_swap.tcl`` looks cells up by the names   Pins are looked up through the timer          ``flow/eco_lib.tcl``
+               that reports print, which drop the escapes that the (``eco_db_iterm``), in the swaps and the fix
+               database keeps in bracketed names, so no register   round alike. Found while writing the fix
+               was ever a swap candidate                           round; the swaps have not yet met a path
+                                                                   below their target since
+T7    serious  The ECO round repairs hold with 15 ps of margin on  The repair sessions read a minimum input      ``runs/seventh_pass.rst``
+               estimates, and its route of the whole block took    delay on ``rst_n`` 20 ps lower
+               the shift-mode reset removal at the core counter    (``flow/sdc/kiensa_rde_eco_repair.sdc``),
+               synchronizer to -0.25 ps                            which the reports and verdicts do not read;
+                                                                   the fix round may swap the endpoint register
+                                                                   to its SL twin, which cleared it on the
+                                                                   seventh pass (+3.3 ps). The margin has not
+                                                                   run in an ECO round yet
+T8    serious  Sign-off reads 24 clock pins over 60 ps of slew at  The ECO round splits every clock net of 8 or  sign-off clocks,
+               TT (75.5 ps) on three builder nets of the new tree: more loads with a sink over 50 ps on the      ``runs/seventh_pass.rst``
+               a tap 7 leaf across rings 1 and 3, a tap 2 leaf and extraction, a copy of its driver taking the
+               the tap 2 net of the core reset synchronizer        far half of the loads
+                                                                   (``eco_split_clock_net``). Tried on a copy of
+                                                                   the final database (six nets split); not yet
+                                                                   in an ECO round. Open
+T9    serious  ``scan_clk`` meets the three test muxes with no     The tree stage puts ``clkbuf_port_scan_clk``  sign-off electrical
+               buffer (sign-off electrical, ``port_buffers``): the beside the port to drive the three muxes;
+               tree builder no longer builds a tree on it          tried on the released placement, not yet in a
+                                                                   tree stage. Open
+T10   serious  Sign-off reads 92 signal wires 0.032 um from the    For the ECO rounds' routes, obstructions      sign-off routing,
+               kept 0.16 um ``clock_top`` wires on M6, where the   0.032 um wide 0.072 um off each wide segment  ``runs/seventh_pass.rst``
+               tech LEF asks 0.072 um; the router keeps that       (``eco_wide_keepouts``), removed before the
+               spacing when it routes every net at once, but not   database is written; 274 beside 81 segments
+               beside wires that it keeps                          on the final database. Not yet routed with.
+                                                                   Open
+T11   minor    ``make clock-tree`` reads the core reset            Found on the seventh pass. The two references ``make clock-tree``
+               synchronizer 20.1 ps ahead of the egress flops'     differ by about 10 ps on this tree; the steps (``reset_lead``)
+               mean (window 30 to 40), where the tree stage and    and the check are to use one. Open
+               the ECO steps aim at 30 to 40 ps ahead of the port
+               registers' mean that sign-off's port skew uses
+               (30.1 ps on the same database)
 ===== ======== =================================================== ============================================= ==============================

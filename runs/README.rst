@@ -76,6 +76,13 @@ seventh pass (45)   grt     n/a      n/a      n/a       500     n/a    n/a     n
 seventh pass (46)   grt     +1.2     n/a      +15.0 (2) 0       n/a    128,213 12,984    65.2 (34)   36 min     n/a
 seventh pass        route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         68 min     29.8 GB
 seventh pass (47)   eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         6 min      6.2 GB
+seventh pass (48)   eco     +17.3    0.000    -0.3      0       0 (4)  130,719 14,014    n/a         86 min     34.5 GB
+seventh pass (49)   eco     +17.3    0.000    +2.3      n/a     n/a    130,719 14,014    n/a         8 min      6.3 GB
+seventh pass (50)   eco     +21.0    0.000    +11.7     0       0 (4)  131,100 14,392    n/a         68 min     34.7 GB
+seventh pass        swap    +21.0    0.000    +11.7     n/a     n/a    131,100 n/a       n/a         8 min      6.2 GB
+seventh pass        final   n/a      n/a      n/a       n/a     n/a    131,100 n/a       n/a         12.5 min   6.3 GB
+seventh pass (51)   signoff +21.0    0.000    +12.5     0       0 (5)  131,100 14,392    74.4 (34)   79 min     13.6 GB
+seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 14,014    78.2 (34)   83 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -253,6 +260,26 @@ Notes:
 
 (47) The first ECO round: signal 11 in the estimator in the SRAM clock
      step (``seventh_pass.rst``).
+
+(48) The second ECO round (flow of ``9fe51c2``), with its two
+     extractions. Hold -0.25 ps at the shift mode's reset removal, and 5
+     slew pins left; verdict not clean.
+
+(49) Fix round (flow of ``b9cebe4``) on a copy of (48), 3 threads:
+     three threshold-voltage swaps, verdict clean.
+
+(50) Touch-up round on (48) (flow of ``797f8d5``), with its extraction;
+     verdict clean.
+
+(51) ``signoff run -j 12 --record`` on the final database of (50), beside
+     the project's checks. Failed routing (111 spacing markers beside
+     kept wide wires), clocks (27 clock pins over 60 ps of slew at TT, worst
+     70.5 ps) and electrical (``scan_clk`` unbuffered).
+
+(52) The fix path: (49) through the swaps, final stage, views and
+     ``signoff run -j 6`` in a build folder of its own. Failed routing
+     (92 spacing markers beside kept wide wires), clocks (24 clock pins
+     over 60 ps of slew at TT) and electrical (``scan_clk`` unbuffered).
 
 The passes: first, flow of ``cb4d6ea`` on the RTL of ``2cc0a92``; second,
 frozen RTL with the tree of ``2c5b471``; third, frozen RTL with the

@@ -24,13 +24,17 @@ script from the test mux beside the PLL to 16 taps, local trees by the
 tree builder below each tap, the tree balanced on its own global route,
 and only then the clock points and the repair. The RTL, floorplan,
 grid and constraints are those of release 1.0. The seventh pass, the
-first of this flow past the tree stage, was built on the released
-placement through the detailed route and the ECO round
-(`runs/seventh_pass.rst`, flow of `8ae1f3e` for the tree, `e6de242` for
-the routes and `9fe51c2` for the ECO round); its touch-up round, final
-stage and sign-off had not run when this was written. Nothing of release
-1.1 is signed off, and every figure in the table below is still release
-1.0's, made by the flow of `999ff4c`.
+first of this flow through sign-off, was built on the released placement
+(`runs/seventh_pass.rst`; flow of `8ae1f3e` for the tree, `e6de242` for
+the routes, `9fe51c2` for the ECO round and `797f8d5` from the touch-up
+on). Its insertion is 435.1 ps extracted at SS against release 1.0's
+507.0, but its sign-off failed three checks that the new tree brought:
+24 clock pins over the 60 ps slew limit at TT, `scan_clk` reaching the
+test muxes without a buffer, and 92 signal wires too near the kept wide
+top-level wires after the ECO routes. The fixes (`5ea69f5`) are in the
+flow but have not yet run in a pass. Nothing of release 1.1 is signed
+off, and every figure in the table below is still release 1.0's, made by
+the flow of `999ff4c`.
 
 ![routed layout](runs/layout_routed.png)
 
@@ -85,14 +89,20 @@ Closed:
   and its taps (`flow/clock_top.tcl`, `flow/clock_local.tcl`), the balance
   on the tree's own global route (`flow/clock_balance.tcl`), and the
   trial's record with its tree picture (`runs/clock_tree_1_1.rst`,
-  `runs/clock_tree_1_1_trial.png`); review rows C1 to C10 and T1 to T5.
-- Release 1.1's seventh pass up to the ECO round (`runs/seventh_pass.rst`):
+  `runs/clock_tree_1_1_trial.png`); review rows C1 to C10 and T1 to T11.
+- Release 1.1's seventh pass through sign-off (`runs/seventh_pass.rst`):
   global route without overflow once M5 and M6 keep 15% in hand, clean
-  detailed route, and an ECO round that took setup from -55.7 to +17.3 ps
-  and 3,205 slew violators to 5, with the top level's wires kept to the
-  last digit (1,882.5 um, 564 vias). The ECO stage now runs the touch-up
-  only when the ECO round's extracted verdict is not clean, and the ECO
-  round uses the shared procedures of `flow/eco_round.tcl`.
+  detailed route, an ECO round that took setup from -55.7 to +17.3 ps and
+  3,205 slew violators to 5, and the top level's wires kept to the last
+  digit through every route (1,882.5 um, 564 vias). Sign-off met setup
+  and hold in both modes, DRC, LVS, IR and the bench; estimate and
+  extraction agree within 14.9 ps at the latest register
+  (`make compare-arrivals`). What the ECO round left (two slew nets,
+  -0.25 ps of hold) a fix round of threshold-voltage swaps cleared in 8
+  minutes without a route, where the touch-up took 68; the ECO stage now
+  runs the fix round first and the touch-up only when the fix round's
+  verdict is not clean, and the ECO round uses the shared procedures of
+  `flow/eco_round.tcl`.
 - Specification, interface notes, integration notes and review table
   (`doc/`).
 - Full RTL of every unit with all 17 macros behind wrappers, the project's
@@ -156,16 +166,23 @@ Open (in `signoff/pending`, with the project's own keys):
   a synchronizer; a second run with the trial's fixes met hold with
   13,718 (5,047, 2,139, 96, 6,436; `runs/clock_tree_1_1.rst`). The aim of
   5,000 is not met.
-- Release 1.1, not yet done: the seventh pass's touch-up, swaps, final
-  stage and sign-off; a `make signoff` of the current flow from a clean
-  checkout; the extracted figures of the new tree and the hold buffers by
-  class after the ECO rounds; the comparison of estimate and extraction
-  at the latest register (`make compare-arrivals`); the release run. On
-  the seventh pass the ECO round left 5 slew pins and -0.3 ps of hold on
-  the shift mode's reset removal, so one routed round did not suffice; its
-  stage times put a clean `make signoff` at about 7 h 30 min with the
-  touch-up and 6 h 10 min without it, over the six hours asked for.
-- SRAM clock leads: 19.4 to 98.7 ps on the seventh pass's global route
+- Release 1.1, not yet done: a pass with the fixes for the seventh pass's
+  three sign-off failures (clock nets split for sink slew in the ECO
+  round, a buffer on the `scan_clk` port in the tree stage, keep-outs
+  beside the kept wide wires in the ECO routes; review rows T8 to T10),
+  none of which has run in a pass; a `make signoff` of the current flow
+  from a clean checkout; the release run. The seventh pass's stage times
+  with the fix round in place of the touch-up add to about 6 h 30 min for
+  a clean `make signoff` at 12 threads, over the six hours asked for; a
+  route stage that stops after the router's first iteration, since the
+  ECO round routes the block again, is on trial.
+- Seventh pass, `make clock-tree` on the final database: insertion 435.1
+  ps (mean 401.2), register spread 74.4 ps, SRAM leads 14.5 to 94.4 ps,
+  14,392 hold buffers (6,643 on scan links, 1,534 on SRAM inputs, 69 on
+  crossings, 6,146 functional), and the core reset synchronizer 20.1 ps
+  ahead of the egress flops' mean (window 30 to 40), where the flow's
+  steps aim at sign-off's port-register mean (30.1 ps; review row T11).
+- SRAM clock leads: 14.5 to 94.4 ps on the seventh pass's final database
   against 45 to 75 ps. An ECO step that moves or delays the clock points on
   the extraction stopped the session in OpenROAD's estimator (signal 11 in
   `computeAverageCutResistance`, on a net with extracted parasitics in a
@@ -186,10 +203,11 @@ Open (in `signoff/pending`, with the project's own keys):
   its packed-array member selects; the latency bench probes internal names;
   the PLL model drops lock only when its enable falls;
   `apb_pwdata[31:16]` and `apb_pstrb[3:2]` reach no register; the ECO
-  round and the touch-up each route the whole block again (about 75
-  minutes and 35 GB each), since routing only the changed nets failed
-  three times, and their results move off their estimates, which the Vt
-  swaps settle only where an L cell with an SL twin lies on the path; the
+  round, and the touch-up when it runs, route the whole block again
+  (50 to 75 minutes and 35 GB each), since routing only the changed nets
+  failed three times, and their results move off their estimates, which
+  the fix round and the Vt swaps settle only where a cell with a twin of
+  the other flavour lies on the path or drives the net; the
   ECO holds a net whose kept global route misses a pin (RSZ-0074) out of
   repair, so such a net keeps its violations; the estimate scaling comes
   from 99 paths of the third pass only; the touch-up's
@@ -234,11 +252,11 @@ stages are not known to repeat across thread counts.
 | `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`); and in a third, setup and hold repair on that tree and route, after which the top level takes its wide rule (`4_cts.odb`) |
 | `make grt`, `make route` | global route with repair; detailed route and fill |
 | `make eco` | the ECO round on the routed database, in three sessions: extraction and a report; repair of slew, capacitance, setup and hold at both corners, legalization of the changed cells and a new route of the block from its guides; extraction and a report of the result |
-| `make eco-touch` | the touch-up round, only when the ECO round's extracted verdict (`5_4_eco_after.verdict`) names setup below -10 ps, hold below zero, a slew or capacitance violator or the core reset synchronizer more than 40 ps off the mean; otherwise the ECO round's database goes on as it is. The round reads the ECO's database and its extraction, delays the reset synchronizer's clock back inside the port skew if needed, repairs what misses or comes near a limit, and routes the block again from its guides; extraction and a report (`5_5_eco_touch.rpt`) |
+| `make eco-touch` | only when the ECO round's extracted verdict (`5_4_eco_after.verdict`) names setup below -10 ps, hold below zero, a slew or capacitance violator or the core reset synchronizer more than 40 ps off the mean: first the fix round, threshold-voltage swaps that move no wire (a slew net's driver to SL; for a hold miss an SL data cell to L or the endpoint register to SL), with its own verdict (`5_5_eco_fix.verdict`, swaps in `5_5_eco_fix.tsv`); only if that is not clean, the touch-up round, which repairs what misses or comes near a limit and routes the block again from its guides. The report is `5_5_eco_touch.rpt` in every case |
 | `make eco-swap` | threshold-voltage swaps from L to SL on the worst setup paths of the touch-up's routed database, which keep every wire and so the extraction; a report (`5_6_eco_swap.rpt`) and the list of swaps (`5_6_eco_swap.tsv`) |
 | `make final` | final report, netlist, SPEF and GDS from the swaps' database |
 | `make handoff` | hand-off views from the final database (abstract, Liberty per corner, integration SDCs, netlists, SPEF, GDS, pin tables, pictures) and their checks; `make handoff-update` copies the small views into `handoff/`, `make handoff-cases` runs the checks on bad inputs, `make handoff-drop-maps` draws the VDD and VDDA drop maps from the sign-off ir check |
-| `make signoff` | everything above from a clean checkout, the hand-off views, then `signoff run` in both modes, the project's own checks and the views' checks |
+| `make signoff` | everything above from a clean checkout, the committed hand-off views, then `signoff run` in both modes (`SIGNOFF_JOBS`, default `NUM_CORES`) beside the other views and the project's own checks (`OWN_CORES` threads each, default 2), then the VDDA drop and the views' checks |
 | `make ci-place` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 

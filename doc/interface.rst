@@ -70,11 +70,12 @@ Egress
 ------
 
 A request is taken on a cycle with ``req_valid`` and ``req_ready`` high.
+Its fields are read at that edge and may change while ``req_ready`` is low.
 ``req_ready`` is low while the port has a request in service, while the core
 is in reset, and in the first cycle after a request is taken. A taken
 request is granted at once: it gets the oldest ungranted committed words of
-its ring, up to its count, and occupancy drops by that number in the next
-few cycles.
+its ring, up to its count, and ``occ_words`` shows the drop from the third
+clock edge after the one that takes the request.
 
 The response is one ``rsp_valid`` word per granted ring word, in ring order,
 each with the record-start marks of its dwords, and ``rsp_last`` on the
@@ -139,6 +140,8 @@ address name           type  reset        fields
 0x03C   DROP_OVERFLOW  RO    0            packets dropped, FIFO overflow
 0x040   DROP_IDLE      RO    0            packets dropped, disabled or in reset
 ======= ============== ===== ============ ==============================================
+
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 ``ENABLE`` lets ingress in from the next sop. ``UDP_PORT`` is changed only
 while ``ENABLE`` is 0, and ``PLL_CFG`` only while ``PLL_EN`` is 0.

@@ -89,7 +89,8 @@ At the end of a committed packet, a ring whose last ring word is partly
 filled (1 to 7 dwords) is closed with a pad that fills the rest of the ring
 word. The pad's first dword is a header with length ``4 x (8 - fill)``
 bytes (4 to 28, below the record minimum), handler equal to the ring and
-PAD set. Its other dwords are zero. A pad carries no start mark. A reader
+a flags byte of exactly 0x01 (PAD set, every other flag bit 0). Its other
+dwords are zero. A pad carries no start mark. A reader
 that walks a ring word by record lengths skips a header with PAD set to the
 end of the ring word.
 
@@ -115,6 +116,10 @@ record      an invalid record header, or a record that overruns the    ``DROP_RE
 ring full   a ring has no room for the packet's ring words             ``DROP_RING_FULL``
 good        none of the above                                          ``PKT_GOOD``
 =========== ========================================================== ==================
+
+A filter test applies only to a field inside the frame, so a frame that
+ends before the field is malformed. With an IPv4 IHL under 5 the port is not
+compared, and a packet that no other filter drops is malformed.
 
 The length checks are exact. For IPv4 the total length must equal
 ``4 x IHL`` plus the UDP length. For IPv6 the payload length must equal the
@@ -191,7 +196,15 @@ the pointers are kept. Each sop refused during reset, while disabled or
 before the core is up counts one ``DROP_IDLE``. A sop inside an open frame
 is a MAC framing error: the writer closes the open frame with an abort beat,
 which the core discards without a count, and refuses the new frame, which
-counts one ``DROP_OVERFLOW`` (or ``DROP_IDLE`` while refusing).
+counts one ``DROP_OVERFLOW`` (or ``DROP_IDLE`` while refusing). The refused
+frame is not open, so a sop inside it starts a new frame.
+
+A sop is taken or refused at the ``rx_clk`` edge after the one that samples
+it, when the writer acts on its input register, and the state at that later
+edge decides. This matters only when ``rx_clk`` stops just after a sop and a
+core reset or a change of ``ENABLE`` comes while it is stopped. A sop sampled
+before a core reset then counts one ``DROP_IDLE`` rather than being cut
+without a count.
 
 FIFO reader
 ~~~~~~~~~~~
@@ -524,8 +537,9 @@ open.
 ``FIGURE line_rate_pct`` is the share of offered record bytes that reach
 the egress ports in the workload run, in which the MAC sends back-to-back
 beats, the records are of the smallest line-rate size, handlers go round
-the eight rings and both ports drain. A deficit overflows the FIFO within
-a few hundred beats and shows as dropped bytes.
+the eight rings and both ports drain. A deficit of a share d of the line
+rate fills the 64-entry FIFO in about 64 / d beats (over 1,000 beats at 5%),
+and then shows as dropped bytes.
 
 Clocks
 ------

@@ -63,6 +63,7 @@ module rde_pktctl #(
   // END DECISION
   // Only a ring that holds words or a partial word of the packet gets the
   // END, so a ring that the packet passed by keeps its staging clock off.
+  // The lanes of an END slot add to its words and pads like any other.
   logic [7:0] pad;
   logic [7:0] touched;
   logic       ring_full;
@@ -72,9 +73,9 @@ module rde_pktctl #(
   always_comb begin
     ring_full = 1'b0;
     for (int r = 0; r < 8; r++) begin
-      pad[r]     = fill[r] != 3'd0;
-      touched[r] = pad[r] | spec_tail[r] != commit_tail[r];
-      ring_full |= full[r] | pad[r] & ~room[r];
+      pad[r]     = fill_sum[r][2:0] != 3'd0;
+      touched[r] = pad[r] | word[r] | spec_tail[r] != commit_tail[r];
+      ring_full |= blocked[r] | pad[r] & ~room[r];
     end
     commit = ~sc_discard & ~ring_full;
     starts = '0;
@@ -100,8 +101,8 @@ module rde_pktctl #(
       if (sc_end) begin
         for (int r = 0; r < 8; r++) begin
           if (commit) begin
-            spec_tail[r]   <= spec_tail[r] + 7'(pad[r]);
-            commit_tail[r] <= spec_tail[r] + 7'(pad[r]);
+            spec_tail[r]   <= spec_tail[r] + 7'(pad[r] | word[r]);
+            commit_tail[r] <= spec_tail[r] + 7'(pad[r] | word[r]);
           end else begin
             spec_tail[r] <= commit_tail[r];
           end
@@ -139,7 +140,7 @@ module rde_pktctl #(
       outcome[DROP_MALFORMED] <= sc_end & sc_discard & sc_reason == 3'd3;
       outcome[DROP_RECORD]    <= sc_end & sc_discard & sc_reason == 3'd5;
       outcome[DROP_RING_FULL] <= sc_end & ~sc_discard & ring_full;
-      rec_add                 <= rec_count;
+      rec_add                 <= rec_count + 12'(starts);
     end
   end
 

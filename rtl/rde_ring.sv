@@ -67,13 +67,16 @@ module rde_ring #(
   // The new dwords run upward from the fill position, so they complete a ring
   // word exactly when they reach position 7. This keeps the popcount off the
   // write decision.
+  // The dwords that come with a commit END never pass position 7, because
+  // the scanner sends such an END in a slot of its own. The END therefore
+  // writes either the completed word or the padded partial word.
   assign fill_sum  = fill + new_dwords;
   assign word_full = xb_valid & xb_mask[7];
-  assign flush     = xb_end & xb_commit & (fill != 3'd0);
+  assign flush     = xb_end & xb_commit & ~word_full & (fill != 3'd0 | xb_valid);
   assign write     = word_full | flush;
 
-  // The pad length is 4 x (8 - fill) bytes, so 8 - fill sits in bits 12:10.
-  assign pad_len   = 3'd0 - fill;
+  // The pad length is 4 x (8 - fill_sum) bytes, so 8 - fill_sum sits in bits 12:10.
+  assign pad_len   = 3'd0 - fill_sum;
   assign pad_dword = {8'h01, 8'(RING), 3'b000, pad_len, 2'b00, 8'h00};
 
   // Ring word and next staging word. The staging selects also clear in
@@ -81,8 +84,8 @@ module rde_ring #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       below_fill[i] = 3'(i) < fill;
-      from_input[i] = ~below_fill[i] & ~xb_end;
-      pad_here[i]   = flush & (fill == 3'(i));
+      from_input[i] = ~below_fill[i];
+      pad_here[i]   = flush & (fill_sum == 3'(i));
       keep_stage[i] = below_fill[i] & ~word_full & ~xb_end & ~rst;
       load_input[i] = ~keep_stage[i] & ~xb_end & ~rst;
 
@@ -133,7 +136,7 @@ module rde_ring #(
         spec_tail <= spec_tail + 7'd1;
 
       if (xb_end && xb_commit)
-        commit_tail <= spec_tail + 7'(flush);
+        commit_tail <= spec_tail + 7'(write);
 
       if (xb_end)
         fill <= '0;

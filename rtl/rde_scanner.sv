@@ -257,6 +257,8 @@ module rde_scanner #(
   end
 
   // RING FILLS AFTER THE PREVIOUS SLOT
+  // An END slot closes every ring word, including the words of the lanes
+  // that share its slot.
   logic [7:0][2:0] fill_now;
 
   always_comb begin
@@ -266,6 +268,9 @@ module rde_scanner #(
         if (sc_lane_valid[k] && sc_lane_ring[k] == 3'(r)) begin
           fill_now[r] = fill_now[r] + sc_lane_len[k][2:0];
         end
+      end
+      if (sc_end) begin
+        fill_now[r] = '0;
       end
     end
   end
@@ -692,11 +697,52 @@ module rde_scanner #(
     end
   end
 
+  // PACKET START AFTER THE LAST BEAT
+  logic [3:0]  first_next;
+  logic [15:0] first_next_hot;
+
+  assign first_next = next_valid ? next.first : pb_first;
+
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      first_next_hot[x] = first_next == 4'(x);
+    end
+  end
+
   assign pop_early  = ~end_wait & head_valid & (head.none | bad_record | spent);
   assign pop        = pop_early | active & consumed;
-  assign q_hot_next = pop ? open_hot[39:16] : open_hot[23:0];
-  assign q_bin_next = pop ? open_bin - 9'd16 : open_bin;
-  assign p_next     = pop ? (extend ? stop_hot[31:16] : 16'd1) : stop_hot[15:0];
+  assign q_hot_next = pop ? (head.eop ? 24'(first_next_hot) : open_hot[39:16]) : open_hot[23:0];
+  assign q_bin_next = pop ? (head.eop ? 9'(first_next) : open_bin - 9'd16) : open_bin;
+  assign p_next     = pop ? (extend ? stop_hot[31:16] : head.eop ? first_next_hot : 16'd1) : stop_hot[15:0];
+
+  // END WITH THE LAST WINDOW
+  // The END goes out with the window that consumes the packet's last beat
+  // unless a ring crosses a ring word boundary in that window, where the ring
+  // would have to write the full word and the padded rest in one cycle. The
+  // sums take whole record lengths, which arrive well before the window end.
+  // They are exact for every window that commits, because a window that
+  // stops inside a record discards its packet.
+  logic [7:0][6:0] ring_sum;
+  logic            end_fits;
+  logic            end_now;
+
+  always_comb begin
+    end_fits = 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      ring_sum[r] = 7'(fill_now[r]);
+      if (rem_any && carry_ring == 3'(r)) begin
+        ring_sum[r] = ring_sum[r] + 7'(carry_len);
+      end
+      for (int k = 1; k <= LANES; k++) begin
+        if (|(start[k][NP-1:0] & in_win) && ring_at[k] == 3'(r)) begin
+          ring_sum[r] = ring_sum[r] + 7'(len_at[k]);
+        end
+      end
+      end_fits &= ring_sum[r] <= 7'd8;
+    end
+  end
+
+  assign end_now = active & consumed & head.eop & end_fits;
 
   // END SLOT
   logic        end_slot;
@@ -752,10 +798,11 @@ module rde_scanner #(
         q_hot      <= q_hot_next;
         q_bin      <= q_bin_next;
         carry_ring <= open_ring;
-        in_record  <= in_record_next;
+        in_record  <= in_record_next & ~end_now;
         bad_record <= bad_next;
-        end_wait   <= pop & head.eop;
+        end_wait   <= pop & head.eop & ~end_fits;
         spent      <= extend & consumed_next;
+        fresh      <= pop & head.eop & ~next_valid & ~pb_valid;
         end_drop   <= head_drop;
         end_reason <= head_reason;
       end else if (spent) begin
@@ -766,7 +813,7 @@ module rde_scanner #(
         q_bin      <= 9'(pb_first);
         fresh      <= 1'b0;
       end
-      fill <= end_slot ? '0 : fill_now;
+      fill <= fill_now;
     end
   end
 
@@ -788,7 +835,7 @@ module rde_scanner #(
       sc_end        <= 1'b0;
     end else begin
       sc_lane_valid <= {LANES+1{active}} & {used[LANES:1], rem_any};
-      sc_end        <= end_slot;
+      sc_end        <= end_slot | end_now;
     end
   end
 
@@ -804,7 +851,7 @@ module rde_scanner #(
       sc_lane_len[k]  <= lane_len[k];
       sc_lane_rot[k]  <= lane_rot[k];
     end
-    sc_discard <= end_drop_now | bad_record | in_record;
+    sc_discard <= end_drop_now | bad_record | (end_slot ? in_record : in_record_next);
     sc_reason  <= end_drop_now ? end_reason_now : 3'd5;
   end
 

@@ -323,9 +323,21 @@ the data input of each field flop.
 
 When the window ends inside a record, that record becomes the carry. When
 the header check fails, the scanner sends nothing more of the packet,
-consumes it to its end and sends the END slot with a discard. When the
-packet's last beat has been consumed, the next cycle is the packet's END
-slot. At END a record still in flight (*rem* above 0) has overrun the UDP
+consumes it to its end and sends the END slot with a discard.
+
+The END slot normally goes out in the slot of the window that consumes the
+packet's last beat as B0, and the next packet's first window can follow in
+the next cycle. The END takes a cycle of its own after the last window
+when:
+
+* a ring would pass a ring-word boundary in the last window (its fill plus
+  the window's dwords to it above 8), because the ring would then have to
+  write a full word and a padded partial word in one cycle;
+* the last beat was consumed as B1, so its pop needs the next cycle;
+* the packet is skipped after a failed header check, or ends with a beat
+  that holds no region dword.
+
+At END a record still in flight (*rem* above 0) has overrun the UDP
 datagram, and the packet is discarded. After END every ring's fill is 0,
 whether the packet was committed (the pad closes each ring word) or
 discarded (tails return to ring-word boundaries).
@@ -342,7 +354,7 @@ signal                bits   meaning
 ``sc_lane_len[k]``    4      its length, 1 to 8 dwords
 ``sc_lane_rot[k]``    3      ring-word position of its first dword
 ``sc_lane_start[k]``  1      the segment opens a record (never on lane 0)
-``sc_end``            1      END slot: no lane is valid
+``sc_end``            1      END slot, alone or with the packet's last window
 ``sc_discard``        1      with ``sc_end``: discard the packet
 ``sc_reason``         3      with ``sc_discard``: parser reasons, or 5 record
 ===================== ====== ==================================================

@@ -620,7 +620,9 @@ clock points set, in this order, each on the same route:
   free-running net near it that clocks it about 35 ps ahead of the mean of
   the ``clk_core`` port registers at SS.
 * ``clk_core_out`` is driven from the free-running net near its port that
-  puts its edge closest to the mean of the egress port flops.
+  puts its edge closest to the middle of the earliest and the latest egress
+  port flop. The pin must lie within 30 ps of every egress flop, so the
+  flops' own spread may be at most 60 ps.
 * The SRAM clock pins stay off the builder's trees. Each ring pair and each
   FIFO bank (one register file) has a clock point of its own, a buffer
   (BUFx12f) at its clock pins, moved to the free-running net near it that

@@ -2,7 +2,8 @@
 # The tree session hangs the clock-out buffer on the net ahead of the
 # nearest egress leaf, without a timer. Here, with the tree timed, the
 # buffer moves to the free-running clk_core net near it whose arrival
-# brings its output closest to the mean arrival of the egress port flops.
+# brings its output closest to the middle of the earliest and the latest
+# egress port flop, since the pin must lie within 30 ps of each of them.
 # The latest arrival is the slow corner's.
 set block [ord::get_db_block]
 
@@ -26,16 +27,17 @@ foreach pin [concat [get_fanin -to $egress_outputs -startpoints_only -flat] \
   }
 }
 set egress_clock_pins [lsort -unique $egress_clock_pins]
-set total 0.0
-foreach name $egress_clock_pins {
-  set total [expr { $total + [get_property [get_pins $name] arrival_max_rise] }]
-}
 if { [llength $egress_clock_pins] < 100 } {
   utl::error FLW 960 "Found only [llength $egress_clock_pins] egress port flops."
 }
-set egress_mean [expr { $total / [llength $egress_clock_pins] }]
+set egress_arrivals {}
+foreach name $egress_clock_pins {
+  lappend egress_arrivals [get_property [get_pins $name] arrival_max_rise]
+}
+set egress_arrivals [lsort -real $egress_arrivals]
+set egress_middle [expr { ([lindex $egress_arrivals 0] + [lindex $egress_arrivals end]) / 2.0 }]
 set buffer_delay [expr { [get_property $output_pin arrival_max_rise] - [get_property $input_pin arrival_max_rise] }]
-set before [expr { [get_property $output_pin arrival_max_rise] - $egress_mean }]
+set before [expr { [get_property $output_pin arrival_max_rise] - $egress_middle }]
 
 # Candidates are ranked by the arrival at their driver, and the five best
 # are tried in place, so that the wire to the buffer counts too.
@@ -56,7 +58,7 @@ foreach net [$block getNets] {
     continue
   }
   set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-  lappend candidates [list [expr { abs($arrival + $buffer_delay - $egress_mean) }] $net]
+  lappend candidates [list [expr { abs($arrival + $buffer_delay - $egress_middle) }] $net]
 }
 
 $clock_out_buffer setDoNotTouch 0
@@ -67,7 +69,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
   $clock_out_input disconnect
   $clock_out_input connect $net
   kiensa_estimate
-  set error [expr { abs([get_property $output_pin arrival_max_rise] - $egress_mean) }]
+  set error [expr { abs([get_property $output_pin arrival_max_rise] - $egress_middle) }]
   if { $error < $best_error } {
     set best $net
     set best_error $error
@@ -77,6 +79,6 @@ $clock_out_input disconnect
 $clock_out_input connect $best
 kiensa_estimate
 $clock_out_buffer setDoNotTouch 1
-set after [expr { [get_property $output_pin arrival_max_rise] - $egress_mean }]
-utl::info FLW 961 [format "clk_core_out buffer on %s: %+.1f ps from the mean of %d egress flops, %+.1f ps before." \
-  [$best getName] $after [llength $egress_clock_pins] $before]
+set after [expr { [get_property $output_pin arrival_max_rise] - $egress_middle }]
+utl::info FLW 961 [format "clk_core_out buffer on %s: %+.1f ps from the middle of %d egress flops (%.1f to %.1f ps), %+.1f ps before." \
+  [$best getName] $after [llength $egress_clock_pins] [lindex $egress_arrivals 0] [lindex $egress_arrivals end] $before]

@@ -506,10 +506,11 @@ proc measure {} {
   }
   set port_ps [expr {($port_early + $port_late) / 2 - $root_ps}]
   lassign [statistics $arrivals] low mean high
-  set offset [expr {$port_ps - $mean}]
-  verdict clock_out [expr {abs($offset) <= $clock_out_limit_ps}] [format \
-    "clk_core_out port at %.1f ps, %+.1f ps from the mean of %d egress flops (%.1f ps, spread %.1f to %.1f, %.1f ps wide; limit %.0f)" \
-    $port_ps $offset [llength $arrivals] $mean $low $high [expr {$high - $low}] $clock_out_limit_ps]
+  set before_port [expr {$port_ps - $low}]
+  set after_port [expr {$high - $port_ps}]
+  verdict clock_out [expr {abs($before_port) <= $clock_out_limit_ps && abs($after_port) <= $clock_out_limit_ps}] [format \
+    "clk_core_out port at %.1f ps, %+.1f ps from the earliest and %+.1f ps from the latest of %d egress flops (%.1f to %.1f ps, mean %.1f; limit %.0f each)" \
+    $port_ps $before_port [expr {-$after_port}] [llength $arrivals] $low $high $mean $clock_out_limit_ps]
 
   # CORE RESET SYNCHRONIZER
   # It leads the port registers, midway between early and late as above, so

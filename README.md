@@ -73,7 +73,7 @@ from that run.
 | utilization | 50% at the start | 53.4% of the core after routing (cells, taps and macros) | `signoff` placement, sixth pass |
 | insertion delay from the PLL at SS | 350 ps | 507.0 ps max, mean 439.2 ps | `make clock-tree`, sixth pass, extracted |
 | spread of `clk_core` over registers and SRAM clock pins at SS | 40 ps | 152.5 ps (354.5 to 507.0 ps); registers alone 113.6 ps | `make clock-tree`, sixth pass, extracted |
-| `clk_core_out` to egress flops | 30 ps | -0.9 ps from the mean of 649 egress flops | `make clock-tree`, sixth pass, extracted |
+| `clk_core_out` to each egress flop | 30 ps | -0.9 ps from the mean of 649 egress flops, the only figure that the check gave then; the earliest and latest flop were not recorded. The check now judges both: on the seventh pass the latest flop lies 30.3 ps after the pin, a miss | `make clock-tree`, sixth and seventh passes, extracted |
 | port skew and clock slew | `signoff` clocks | pass: core reset synchronizer 31.9 ps ahead of the mean at SS (limit 48); clock slew 32.7 ps at TT (limit 60) | `signoff` clocks, sixth pass |
 | SLVT share of cells | 25% | 4.61% of 136,008 cells | `make slvt`, sixth pass |
 | static IR drop, VDD and VSS / VDDA | 3% / 2% | VDD 1.69% (11.8 mV), VSS 1.60% / VDDA 0.196% | `signoff` ir, `make vdda-drop`, sixth pass |
@@ -287,7 +287,7 @@ kept in `tests/cases/`, where each must fail.
 
 | command | what it measures | limit |
 | --- | --- | --- |
-| `make clock-tree` | `clk_core` insertion at SS from the PLL output to every register and SRAM clock pin; the spread over the registers less the core reset synchronizer; each SRAM clock pin's lead over the mean of its launch registers; the reset synchronizer's lead over the egress flops; `clk_core_out` against the egress flops' mean arrival; hold buffers, by the pin they protect. It reads the SPEF given as `CLOCK_SPEF`, global route estimates with `CLOCK_GLOBAL_ROUTE=1` (the top level's wide rule at minimum-width resistance, as the extraction reads it), and placement estimates otherwise | 350 ps; 40 ps; 45 to 75 ps; 30 to 40 ps; 30 ps; recorded |
+| `make clock-tree` | `clk_core` insertion at SS from the PLL output to every register and SRAM clock pin; the spread over the registers less the core reset synchronizer; each SRAM clock pin's lead over the mean of its launch registers; the reset synchronizer's lead over the egress flops; `clk_core_out` against the earliest and the latest egress flop; hold buffers, by the pin they protect. It reads the SPEF given as `CLOCK_SPEF`, global route estimates with `CLOCK_GLOBAL_ROUTE=1` (the top level's wide rule at minimum-width resistance, as the extraction reads it), and placement estimates otherwise | 350 ps; 40 ps; 45 to 75 ps; 30 to 40 ps; 30 ps; recorded |
 | `make compare-arrivals` | the register arrivals of `make clock-tree CLOCK_ARRIVALS=...` on a global route estimate (`ARRIVALS_ESTIMATE`) against those on the extracted database (`ARRIVALS_EXTRACTED`), at the latest register and at insertion | 20 ps |
 | `make vdda-drop` | static drop on VDDA from the sign-off report | 2% |
 | `make slvt` | SLVT share of standard cells | 25% |

@@ -1,7 +1,9 @@
 // Bench that times a packet from the FIFO read of its last beat to occ_words.
 `timescale 1ps/1ps
 
-module latency_tb;
+module latency_tb #(
+  parameter int LANES = 1
+);
 
   localparam int RX_HALF     = 640;
   localparam int APB_HALF    = 5000;
@@ -77,7 +79,7 @@ module latency_tb;
   logic              rst_n = 1'b0;
   logic [15:0]       scan_out;
 
-  kiensa_rde dut (
+  kiensa_rde #(.LANES(LANES)) dut (
     .rx_clk        (rx_clk),
     .rx_valid      (rx_valid),
     .rx_sop        (rx_sop),
@@ -485,6 +487,7 @@ module latency_tb;
     // Line rate needs 48 bytes per window, shared by the LANES starts.
     lanes = dut.LANES;
     line_rate_bytes = (48 / lanes + 3) / 4 * 4;
+    $display("LANES %0d", lanes);
 
     // Reset, PLL and enable
     #50000;

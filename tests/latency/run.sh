@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 set -u
 
-usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1] [BUILD_DIR]"
+usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1] [--lanes 1,3] [BUILD_DIR]"
 limit=14
 cases="idle held16 linerate p1"
+lanes_list=1
 build=build/latency
 
 while [ $# -gt 0 ]; do
   case $1 in
     --limit) limit=${2:-}; shift 2 || { echo "$usage" >&2; exit 2; } ;;
     --cases) cases=${2//,/ }; shift 2 || { echo "$usage" >&2; exit 2; } ;;
+    --lanes) lanes_list=${2//,/ }; shift 2 || { echo "$usage" >&2; exit 2; } ;;
     -h|--help) echo "$usage"; exit 0 ;;
     -*) echo "$usage" >&2; exit 2 ;;
     *) build=$1; shift ;;
@@ -20,6 +22,13 @@ if ! [[ $limit =~ ^[0-9]+$ ]]; then
   echo "latency: the limit must be a number of cycles" >&2
   exit 2
 fi
+
+for lanes in $lanes_list; do
+  if ! [[ $lanes =~ ^[123]$ ]]; then
+    echo "latency: LANES must be 1, 2 or 3" >&2
+    exit 2
+  fi
+done
 
 build=$(realpath -m "$build")
 cd "$(dirname "$0")/../.."
@@ -48,42 +57,52 @@ for file in "${sources[@]}"; do
   fi
 done
 
-# BUILD
-mkdir -p "$build"
-rm -f "$build/latency_tb" "$build"/*.log
-if ! verilator --binary --timing --timescale 1ps/1ps -j 3 --top-module latency_tb \
-    -Mdir "$build/obj" -o "$build/latency_tb" "${sources[@]}" > "$build/build.log" 2>&1; then
-  tail -n 20 "$build/build.log"
-  echo "latency: build failed, see $build/build.log" >&2
-  exit 1
-fi
-
-# CASES
 passed=0
 failed=0
 
-for name in $cases; do
-  log=$build/$name.log
-  timeout 60 "$build/latency_tb" +case="$name" > "$log" 2>&1
-  status=$?
-  grep '^ERROR' "$log"
+for lanes in $lanes_list; do
+  dir=$build/lanes$lanes
 
-  rings=0
-  while read -r _ case_name ring cycles; do
-    echo "LATENCY $case_name $ring $cycles"
-    rings=$((rings + 1))
-    if [ "$cycles" -le "$limit" ]; then
-      passed=$((passed + 1))
-    else
-      echo "FAIL $case_name ring $ring: $cycles cycles over $limit"
+  # BUILD
+  mkdir -p "$dir"
+  rm -f "$dir/latency_tb" "$dir"/*.log
+  if ! verilator --binary --timing --timescale 1ps/1ps -j 3 --top-module latency_tb -GLANES="$lanes" \
+      -Mdir "$dir/obj" -o "$dir/latency_tb" "${sources[@]}" > "$dir/build.log" 2>&1; then
+    tail -n 20 "$dir/build.log"
+    echo "latency: build at LANES $lanes failed, see $dir/build.log" >&2
+    exit 1
+  fi
+
+  # CASES
+  for name in $cases; do
+    log=$dir/$name.log
+    timeout 60 "$dir/latency_tb" +case="$name" > "$log" 2>&1
+    status=$?
+    grep '^ERROR' "$log"
+    grep '^MIXED' "$log" | sed "s/\$/ (LANES $lanes)/"
+
+    rings=0
+    while read -r _ case_name ring cycles; do
+      echo "LATENCY $case_name $ring $cycles (LANES $lanes)"
+      rings=$((rings + 1))
+      if [ "$cycles" -le "$limit" ]; then
+        passed=$((passed + 1))
+      else
+        echo "FAIL $case_name ring $ring at LANES $lanes: $cycles cycles over $limit"
+        failed=$((failed + 1))
+      fi
+    done < <(grep -E "^LATENCY $name [0-7] [0-9]+$" "$log")
+
+    # The bench prints the LANES of the core it built, which catches a build that ignored -G.
+    if ! grep -qx "LANES $lanes" "$log"; then
+      echo "FAIL $name: the core did not report LANES $lanes, see $log"
       failed=$((failed + 1))
     fi
-  done < <(grep -E "^LATENCY $name [0-7] [0-9]+$" "$log")
-
-  if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $name$" "$log" || [ "$rings" -ne 2 ]; then
-    echo "FAIL $name: bench did not complete (exit $status, $rings rings measured), see $log"
-    failed=$((failed + 1))
-  fi
+    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $name$" "$log" || [ "$rings" -ne 2 ]; then
+      echo "FAIL $name at LANES $lanes: bench did not complete (exit $status, $rings rings measured), see $log"
+      failed=$((failed + 1))
+    fi
+  done
 done
 
 echo "latency: $passed passed, $failed failed"

@@ -285,7 +285,9 @@ module latency_tb #(
 
   // EGRESS DRAIN
   // Each port keeps a request up and steps to the next ring when it is taken.
-  // Port 1 starts half way round.
+  // Port 1 starts half way round. Requests ask for 64 words, because with 16
+  // the drain falls behind 16-byte records at line rate and the rings fill
+  // until packets are dropped.
   bit         drain = 1'b0;
   logic [1:0] ready_seen = '0;
 
@@ -293,7 +295,7 @@ module latency_tb #(
     for (int p = 0; p < 2; p++) begin
       if (req_valid[p] && ready_seen[p]) req_ring[p] = req_ring[p] + 3'd1;
       req_valid[p] = drain;
-      req_words[p] = 7'd16;
+      req_words[p] = 7'd64;
       rsp_ready[p] = 1'b1;
       ready_seen[p] = req_ready[p];
     end
@@ -328,6 +330,16 @@ module latency_tb #(
       entry_packet[dut.u_fifo_wr.wr_addr] = writing;
       entry_eop[dut.u_fifo_wr.wr_addr]    = dut.u_fifo_wr.wr_entry[513];
     end
+  end
+
+  // DROPS
+  // A dropped packet never gets its count, so the drop is reported as it
+  // happens rather than as a time-out.
+  string drop_names [7] = '{"", "", "MAC error", "filter", "malformed", "record", "ring full"};
+
+  always @(negedge clk_core_out) begin
+    for (int i = 2; i < 7; i++)
+      if (dut.u_pktctl.outcome[i]) fail($sformatf("packet dropped by the core, %s", drop_names[i]));
   end
 
   // OCCUPANCY PROBES

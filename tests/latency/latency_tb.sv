@@ -179,6 +179,7 @@ module latency_tb #(
     byte         bytes[$];
     int          records;
     int          ring_words[8];
+    int          cycles[8];
   endclass
 
   frame_t frames[$];
@@ -196,6 +197,7 @@ module latency_tb #(
     ip_length  = 20 + udp_length;
     f.id = frames.size();
     f.records = lengths.size();
+    f.cycles = '{default: -1};
 
     // Ethernet
     f.bytes = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,
@@ -432,6 +434,7 @@ module latency_tb #(
           automatic int cycles = int'(core_cycle - done.issued);
           if (verbose)
             $display("cycle %0d: packet %0d on ring %0d after %0d cycles", core_cycle, done.packet, r, cycles);
+          frames[done.packet].cycles[r] = cycles;
           if (measured[r] == 0 || cycles > worst[r]) worst[r] = cycles;
           if (measured[r] == 0 || cycles < best[r]) best[r] = cycles;
           measured[r]++;
@@ -449,6 +452,7 @@ module latency_tb #(
   // held16    16-byte records, several windows per beat, so beats wait in the queue
   // linerate  records of the smallest line-rate size, 1,500-byte packets back to back
   // p1        one 1,024-byte record into one ring behind a backlog
+  // mixed     48-byte records on every ring, then a tail of 16-byte records to ring 0 or 7
   string case_name = "idle";
   int    lanes;
   int    line_rate_bytes;
@@ -486,6 +490,44 @@ module latency_tb #(
     end
   endtask
 
+  // MIXED PACKETS
+  // Each packet has 24 records of 48 bytes on rings 0 to 7 in turn, then a
+  // tail of 16-byte records to ring 0 or 7. Its latency is the larger of its
+  // counts at rings 0 and 7.
+  int tail_rings [2] = '{0, 7};
+  int tail_sizes [6] = '{4, 8, 12, 16, 24, 32};
+  int tail_sent  [2][6];
+  int tail_best  [2][6];
+  int tail_worst [2][6];
+
+  task automatic send_mixed(int t, int n);
+    int     lengths[$];
+    int     rings[$];
+    frame_t f;
+    int     cycles;
+
+    for (int i = 0; i < 24; i++) begin
+      lengths.push_back(48);
+      rings.push_back(i % 8);
+    end
+    for (int i = 0; i < tail_sizes[n]; i++) begin
+      lengths.push_back(16);
+      rings.push_back(tail_rings[t]);
+    end
+    f = build_frame(lengths, rings);
+    mac_queue.push_back(f);
+    settle();
+
+    if (f.cycles[0] < 0 || f.cycles[7] < 0) begin
+      fail($sformatf("packet %0d not measured on rings 0 and 7", f.id));
+      return;
+    end
+    cycles = f.cycles[0] > f.cycles[7] ? f.cycles[0] : f.cycles[7];
+    if (tail_sent[t][n] == 0 || cycles < tail_best[t][n]) tail_best[t][n] = cycles;
+    if (tail_sent[t][n] == 0 || cycles > tail_worst[t][n]) tail_worst[t][n] = cycles;
+    tail_sent[t][n]++;
+  endtask
+
   // MAIN
   logic [31:0] value;
   int          records_sent;
@@ -493,6 +535,7 @@ module latency_tb #(
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
+    if (case_name == "mixed") timeout_ns = 100000;  // 144 packets, about 40 us
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     verbose = $test$plusargs("verbose");
 
@@ -533,6 +576,21 @@ module latency_tb #(
         settle();
         queue_long(7, 4);
         settle();
+      end
+      "mixed": begin
+        // The count can depend on the packet before by a cycle, so on each
+        // ring every tail size is sent after every tail size.
+        foreach (tail_rings[t]) begin
+          foreach (tail_sizes[m]) begin
+            foreach (tail_sizes[n]) begin
+              send_mixed(t, m);
+              send_mixed(t, n);
+            end
+          end
+        end
+        foreach (tail_sent[t, n])
+          $display("MIXED %0d records of 16 bytes to ring %0d: %0d to %0d cycles in %0d packets",
+                   tail_sizes[n], tail_rings[t], tail_best[t][n], tail_worst[t][n], tail_sent[t][n]);
       end
       default: begin
         fail($sformatf("unknown case %s", case_name));

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 set -u
 
-usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1] [--lanes 1,3] [BUILD_DIR]"
+usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed] [--lanes 1,3] [BUILD_DIR]"
 limit=14
-cases="idle held16 linerate p1"
+cases="idle held16 linerate p1 mixed"
 lanes_list=1
 build=build/latency
 

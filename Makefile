@@ -325,7 +325,7 @@ check-floorplan:
 	  openroad -exit -no_init -threads $(NUM_CORES) tests/floorplan/check_floorplan.tcl
 
 latency:
-	tests/latency/run.sh $(WORK)/latency
+	tests/latency/run.sh --lanes $(LANES) $(WORK)/latency
 
 xcheck:
 	tests/xcheck/run.sh $(WORK)/xcheck

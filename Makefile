@@ -405,3 +405,12 @@ own-checks own-checks-db: export CHECK_LEGAL = 1
 
 # HAND-OFF
 include flow/handoff.mk
+
+# TESTBENCH AT ANOTHER LANE COUNT
+# The sign-off bench runs the RTL's default LANES only. This builds the same
+# bench from a copy of the RTL with the default set to LANES, and runs every
+# entry of its run list (BENCH_RUNS='+test=midsize' for some).
+BENCH_RUNS ?=
+.PHONY: bench-lanes
+bench-lanes:
+	tests/bench/lanes.sh --lanes $(LANES) $(WORK)/bench/$(VARIANT) $(BENCH_RUNS)

@@ -15,13 +15,28 @@ module DFFHQNx1_ASAP7_75t_L (output reg QN, input D, input CLK);
 endmodule
 
 module DFFASRHQNx1_ASAP7_75t_L (output reg QN, input D, input SETN, input RESETN, input CLK);
-  always @(posedge CLK or negedge SETN or negedge RESETN)
+  wire preset_only = SETN & ~RESETN;
+
+  // Clear (SETN low) and preset (RESETN low) are levels, clear first. A
+  // preset still held when a clear ends acts at once.
+  always @(posedge CLK or negedge SETN or posedge preset_only)
     if (!SETN)
       QN <= 1'b0;
     else if (!RESETN)
       QN <= 1'b1;
     else
       QN <= ~D;
+
+  // A level held from time 0 has no edge, so it is applied once at the start.
+  /* verilator lint_off INITIALDLY */
+  initial begin
+    #0;
+    if (!SETN)
+      QN <= 1'b0;
+    else if (!RESETN)
+      QN <= 1'b1;
+  end
+  /* verilator lint_on INITIALDLY */
 endmodule
 
 module INVx1_ASAP7_75t_SL (output Y, input A);

@@ -64,18 +64,18 @@
     ],
     "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=long",
-      "+test=midsize",
-      "+test=formats",
-      "+test=drops",
-      "+test=egress",
-      "+test=overflow",
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=latency +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=long +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=midsize +verilator+rand+reset+2 +verilator+seed+26",
+      "+test=formats +verilator+rand+reset+2 +verilator+seed+27",
+      "+test=drops +verilator+rand+reset+2 +verilator+seed+34",
+      "+test=egress +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=overflow +verilator+rand+reset+2 +verilator+seed+4",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps"

@@ -57,12 +57,49 @@ module rde_fifo_wr (
     .q   (enable_sync)
   );
 
+  // FRAME BEATS FROM THE FIRST BEAT
+  // The IP length gives the frame's beats, limited to LONG_BEATS. A frame
+  // without an IPv4 or IPv6 type is taken as LONG_BEATS long.
+  localparam logic [5:0] LONG_BEATS = 6'd56;
+
+  logic [63:0][7:0] in_byte;
+  logic [15:0]      type_field [3];  // after 0, 1 and 2 tags
+  logic [1:0]       tag_tpid;
+  logic [16:0]      ip4_end    [3];  // frame bytes plus 63
+  logic [16:0]      ip6_end    [3];
+  logic [5:0]       need_of    [3];
+  logic [1:0]       vlan;
+  logic [5:0]       need;
+
+  function automatic logic [5:0] beats_of(input logic [16:0] frame_end);
+    return (frame_end[16:6] > 11'(LONG_BEATS)) ? LONG_BEATS : frame_end[11:6];
+  endfunction
+
+  assign in_byte = in_data;
+
+  for (genvar t = 0; t < 3; t++) begin : g_type
+    assign type_field[t] = {in_byte[12+4*t], in_byte[13+4*t]};
+    assign ip4_end[t]    = {1'b0, in_byte[16+4*t], in_byte[17+4*t]} + 17'(14 + 4*t + 63);
+    assign ip6_end[t]    = {1'b0, in_byte[18+4*t], in_byte[19+4*t]} + 17'(54 + 4*t + 63);
+    assign need_of[t]    = (type_field[t] == 16'h0800) ? beats_of(ip4_end[t])
+                         : (type_field[t] == 16'h86DD) ? beats_of(ip6_end[t])
+                         : LONG_BEATS;
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_tpid
+    assign tag_tpid[t] = (type_field[t] == 16'h8100) | (type_field[t] == 16'h88A8);
+  end
+
+  assign vlan = ~tag_tpid[0] ? 2'd0 : ~tag_tpid[1] ? 2'd1 : 2'd2;
+  assign need = need_of[vlan];
+
   // FREE ENTRIES
   logic [6:0] rd_ptr_next;
   logic [6:0] rd_ptr;        // read pointer, one cycle behind its synchronizer
   logic [6:0] wr_ptr;
   logic [6:0] used;
   logic       room;          // two or more entries free
+  logic       fits;          // the frame's beats and the reserve are free
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -82,6 +119,7 @@ module rde_fifo_wr (
   // before a reset, and it reads as full.
   assign used = wr_ptr - rd_ptr;
   assign room = ~used[6] & (used[5:0] != 6'd63);
+  assign fits = ~used[6] & (need <= 6'd63 - used[5:0]);
 
   // PACKET DECISIONS
   logic in_packet;           // an accepted packet is open
@@ -100,11 +138,11 @@ module rde_fifo_wr (
   assign sop_beat  = in_valid & in_sop;
   assign mid_beat  = in_valid & ~in_sop & in_packet & ~rst;
 
-  assign accept      = sop_beat & open_gate & ~in_packet & room;
+  assign accept      = sop_beat & open_gate & ~in_packet & fits;
   assign keep        = mid_beat & room;
   assign cut_full    = mid_beat & ~room;
   assign refuse_idle = sop_beat & ~open_gate;
-  assign refuse_full = sop_beat & open_gate & (in_packet | ~room);
+  assign refuse_full = sop_beat & open_gate & (in_packet | ~fits);
 
   // A sop inside an open packet closes that packet with an abort beat in the
   // reserved entry and refuses the new one, so every packet in the FIFO ends.

@@ -178,14 +178,37 @@ The writer registers the MAC inputs, then writes one FIFO entry per valid
 beat. An entry holds 576 bits: data in 511:0, then sop (512), eop (513),
 err (514), empty (520:515), abort (521) and zeros in 575:522.
 
-The writer keeps one entry in reserve. A packet whose sop finds fewer than
-two free entries is dropped whole and counted as an overflow. A packet that
-runs out of room mid-way writes its next beat into the reserved entry as an
-abort beat (eop and abort set, data of that beat kept) and drops the rest of
-the packet. The core discards an aborted packet without counting it again.
-The free count uses the write pointer and the read pointer synchronized into
-``rx_clk``, which is stale by up to three cycles, so the writer never
-overwrites an unread entry.
+The writer keeps one entry in reserve and takes a packet at its sop only
+when the free entries cover the packet's beats and the reserve. Otherwise
+the packet is dropped whole, takes no entry and is counted as an overflow.
+The beats are read from the first beat, after zero to two VLAN tags (*v*):
+
+* IPv4: ``14 + 4v`` bytes plus the total length;
+* IPv6: ``54 + 4v`` bytes plus the payload length;
+* any other type, a third tag included: 56 beats.
+
+The byte count is rounded up to whole beats and limited to 56 beats. A
+packet that is taken is therefore never cut when its frame is at most 56
+beats (3,584 bytes) and no longer than its IP length says.
+
+The limit of 56 leaves room for the four entries that the free count shows
+in use when frames follow each other and the core keeps up, so a long frame
+behind another is still taken. A frame of 144 beats (9,216 bytes) of 1 KB
+records adds about 48 entries while it arrives, because the core reads
+such records at 32 bytes per cycle, so it is not cut either when it finds
+at most seven entries in use. The rule does not count the beats that the
+core reads while a packet arrives, which costs some of the burst that the
+FIFO absorbs. Frames of one 1 KB record over two rings, sent back to back
+while both ports drain, lose their first frame after 9 frames (about
+9.7 KB).
+
+A packet that still runs out of room mid-way (a frame longer than its IP
+length, or a frame over 56 beats behind a slow core) writes its next beat
+into the reserved entry as an abort beat (eop and abort set, data of that
+beat kept) and drops the rest of the packet. The core discards an aborted
+packet without counting it again. The free count uses the write pointer and
+the read pointer synchronized into ``rx_clk``, which is stale by up to three
+cycles, so the writer never overwrites an unread entry.
 
 While the FIFO unit is in reset the writer holds its pointer at 0 and drops
 every beat. A packet in flight when the reset starts is cut, and is lost

@@ -58,8 +58,9 @@ module rde_fifo_wr (
   );
 
   // FRAME BEATS FROM THE FIRST BEAT
-  // The IP length gives the frame's beats, limited to LONG_BEATS. A frame
-  // without an IPv4 or IPv6 type is taken as LONG_BEATS long.
+  // A frame without an IPv4 or IPv6 type counts as LONG_BEATS. The limit
+  // leaves out the entries that the pointer round trip shows in use at line
+  // rate, so a jumbo frame right behind another is still taken.
   localparam logic [5:0] LONG_BEATS = 6'd56;
 
   logic [63:0][7:0] in_byte;

@@ -63,25 +63,28 @@ module rde_fifo_wr (
   // rate, so a jumbo frame right behind another is still taken.
   localparam logic [5:0] LONG_BEATS = 6'd56;
 
-  logic [63:0][7:0] in_byte;
-  logic [15:0]      type_field [3];  // after 0, 1 and 2 tags
-  logic [1:0]       tag_tpid;
-  logic [16:0]      ip4_end    [3];  // frame bytes plus 63
-  logic [16:0]      ip6_end    [3];
-  logic [5:0]       need_of    [3];
-  logic [1:0]       vlan;
-  logic [5:0]       need;
+  logic [15:0] type_field [3];  // after 0, 1 and 2 tags
+  logic [1:0]  tag_tpid;
+  logic [15:0] ip4_length [3];
+  logic [15:0] ip6_length [3];
+  logic [16:0] ip4_end    [3];  // frame bytes plus 63
+  logic [16:0] ip6_end    [3];
+  logic [5:0]  need_of    [3];
+  logic [1:0]  vlan;
+  logic [5:0]  need;
 
   function automatic logic [5:0] beats_of(input logic [16:0] frame_end);
     return (frame_end[16:6] > 11'(LONG_BEATS)) ? LONG_BEATS : frame_end[11:6];
   endfunction
 
-  assign in_byte = in_data;
-
+  // Bytes are taken from in_data directly, because a byte-array alias of it
+  // renames the input flops that the scan and crossing lists name.
   for (genvar t = 0; t < 3; t++) begin : g_type
-    assign type_field[t] = {in_byte[12+4*t], in_byte[13+4*t]};
-    assign ip4_end[t]    = {1'b0, in_byte[16+4*t], in_byte[17+4*t]} + 17'(14 + 4*t + 63);
-    assign ip6_end[t]    = {1'b0, in_byte[18+4*t], in_byte[19+4*t]} + 17'(54 + 4*t + 63);
+    assign type_field[t] = {in_data[8*(12+4*t) +: 8], in_data[8*(13+4*t) +: 8]};
+    assign ip4_length[t] = {in_data[8*(16+4*t) +: 8], in_data[8*(17+4*t) +: 8]};
+    assign ip6_length[t] = {in_data[8*(18+4*t) +: 8], in_data[8*(19+4*t) +: 8]};
+    assign ip4_end[t]    = {1'b0, ip4_length[t]} + 17'(14 + 4*t + 63);
+    assign ip6_end[t]    = {1'b0, ip6_length[t]} + 17'(54 + 4*t + 63);
     assign need_of[t]    = (type_field[t] == 16'h0800) ? beats_of(ip4_end[t])
                          : (type_field[t] == 16'h86DD) ? beats_of(ip6_end[t])
                          : LONG_BEATS;

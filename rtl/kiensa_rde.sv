@@ -125,6 +125,7 @@ module kiensa_rde #(
   logic [6:0]   rd_gray_sync;
   logic [31:0]  cnt_overflow;
   logic [31:0]  cnt_idle;
+  logic [63:0]  entry_eop;
 
   rde_fifo_wr u_fifo_wr (
     .clk          (clk_rx),
@@ -159,7 +160,8 @@ module kiensa_rde #(
     .rd_entry     (rd_entry),
     .rd_gray      (rd_gray),
     .wr_gray_sync (wr_gray_sync),
-    .rd_gray_sync (rd_gray_sync)
+    .rd_gray_sync (rd_gray_sync),
+    .entry_eop    (entry_eop)
   );
 
   // CORE PIPELINE
@@ -175,11 +177,12 @@ module kiensa_rde #(
   logic [5:0]   fb_empty;
   logic         fb_abort;
 
-  rde_fifo_rd u_fifo_rd (
+  rde_fifo_rd #(.LANES(LANES)) u_fifo_rd (
     .clk          (clk_core),
     .rst          (rst_core),
     .wr_gray_sync (wr_gray_sync),
     .rd_entry     (rd_entry),
+    .entry_eop    (entry_eop),
     .credit_scan  (credit_scan),
     .credit_parse (credit_parse),
     .scan_window  (scan_window),

@@ -11,7 +11,8 @@ module rde_fifo (
   output logic [575:0] rd_entry,
   input  logic [6:0]   rd_gray,
   output logic [6:0]   wr_gray_sync,
-  output logic [6:0]   rd_gray_sync
+  output logic [6:0]   rd_gray_sync,
+  output logic [63:0]  entry_eop
 );
 
   // REGISTER FILE BANKS
@@ -27,6 +28,16 @@ module rde_fifo (
       .raddr (rd_addr),
       .rdata (rd_entry[64*b +: 64])
     );
+  end
+
+  // LAST BEAT FLAGS
+  // A copy of each entry's eop bit lets the reader see a last beat before it
+  // reads it. The reader looks only at entries that the synchronized write
+  // pointer covers, the same rule as for the banks, so the flag is stable.
+  always_ff @(posedge clk_wr) begin
+    if (wr_en) begin
+      entry_eop[wr_addr] <= wr_entry[513];
+    end
   end
 
   // POINTER SYNCHRONIZERS

@@ -177,7 +177,9 @@ module rde_fifo_rd #(
   end
 
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
+    if (rst) begin
+      tail <= '0;
+    end else if (entry_valid) begin
       tail <= rd_entry[511:496];
     end
   end

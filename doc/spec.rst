@@ -209,36 +209,45 @@ without a count.
 FIFO reader
 ~~~~~~~~~~~
 
-The reader reads one entry per cycle when the FIFO is not empty and more
-read credits are left than it holds in reserve. There are six credits. A
-credit is spent at each read and returned when the scanner pops a beat from
-its queue or when the parser swallows a beat that carries nothing for the
-scanner. The loop from read to return is about six cycles, so six credits
-carry the MAC's average of 0.75 beat per cycle with margin. The scanner can
-briefly take one beat per cycle (32-byte records on two rings), which the
-queue's backlog then covers. The scanner queue has six entries, so it never
-overflows.
+The reader reads one entry per cycle when the FIFO is not empty and a read
+credit is left. There are six credits. A credit is spent at each read and
+returned when the scanner pops a beat from its queue or when the parser
+swallows a beat that carries nothing for the scanner. Both returns come
+from registers, so the reader adds them to its count in the cycle they
+arrive and may spend them at once. The loop from a read to the read that
+its credit allows is then six cycles (five to the queue, one for the pop
+to return), and six credits carry the MAC's 0.75 beat per cycle with the
+window's head and next beats both present. The scanner queue has six
+entries, so it never overflows.
 
-The reserve keeps the scan work queued ahead of a read to a few cycles,
-because a queued beat waits for every window of the beats before it. The
-reader counts the windows that the scanner spends on each full beat (region
-dwords 0 to 15), 1 to 4 windows, each scanner cycle that runs a window
-without a pop being one more. The pace is the sum over two full beats in a
-row. The first and last beats of a packet are left out, because their
-short regions and the END slot say nothing about the records. At each pop
-of a full beat the reserve is set as follows:
+Only the read of a packet's last beat is held. A copy of each entry's eop
+bit is kept in flops beside the banks, written with the entry, so the
+reader sees a last beat before it reads it. The flag is read only at entries that the synchronized
+write pointer covers, as the banks are. The reader holds that read while
+its estimate of the scan work ahead is above five cycles, so that the
+last beat, which reaches the queue five cycles after its read, finds the
+scanner free. The estimate is the sum, over the beats read and not yet
+popped, of the windows each is expected to take, less the windows already
+run on the head beat:
 
-=============================== ======== ===================================
-condition                       reserve  typical traffic
-=============================== ======== ===================================
-last two paces 7 or more        4        16-byte records
-last two paces 5 or more        3        records of 20 to 28 bytes
-last three paces 4 or more      1        long records, 8 dwords per window
-otherwise                       0        records of 48 bytes or more
-=============================== ======== ===================================
+* a beat still in the macro counts as the worst case, 4 windows at
+  ``LANES`` = 1 and 2 otherwise;
+* a later beat counts its record starts divided by ``LANES``, at least 1
+  and at most the worst case, where a start is any dword on the parser's
+  grid that holds a valid record header (in a first beat only dwords 13 to
+  15 count);
+* three starts or more that all name one ring count as the worst case,
+  because a ring takes eight dwords per cycle;
+* no beat counts below half the scanner's pace, the windows it spent on
+  the last two full beats (region dwords 0 to 15), the lower of the last
+  two paces. This covers records longer than eight dwords in one ring,
+  which have few headers.
 
-A moderate pace must hold for three paces, because the short windows at
-the start of a packet often give two paces of 4 in a row.
+The estimates are formed as the entry leaves the macro and follow the
+beats through the read register and the parser. A beat that reaches the
+scanner queue moves into a six-entry copy of the queue and leaves it with
+its credit. Other reads are never held, because their wait in the queue
+does not add to the latency of any packet.
 
 Parser
 ~~~~~~
@@ -470,14 +479,25 @@ records, at most 14 cycles. A beat that is not held reaches the scanner
 window at stage 5. The last window of the packet is followed by its END slot
 one cycle later, which commits at the ring at stage 10, so the occupancy
 register holds the new count at stage 11 and ``occ_words`` at stage 12.
-Two cycles are spare for a beat held in the scanner queue. The reader's
-reserve keeps the queue that short when the scanner needs several windows
-per beat (16-byte records, or records over eight dwords in one ring). The
-reserve follows the pace of the last beats, so a packet whose last beats
-scan much more slowly than the beats read just before them can still wait
-longer. This path is therefore measured, not assumed. The project's own
-bench around the core pipeline measures it for the nearest and the farthest
-ring:
+Each window of the last beat past its first adds a cycle, so the two spare
+cycles cover a last beat of up to three windows.
+
+The reader reads the last beat only when its estimate of the scan work
+ahead is five cycles or less (see the FIFO reader), so the last beat finds
+the scanner free when the estimate is not below the true work. The bound
+then holds for any mix of record sizes, with these exceptions:
+
+* A last beat with four record starts at ``LANES`` = 1 takes four windows,
+  whatever the reader does, and gives 15 cycles. This needs 16-byte records
+  that start at dword 0 of the beat and fill it (for example IPv4 with
+  three option words).
+* Beats whose windows exceed their estimate add the excess. Records that
+  give one ring more than eight dwords per window take more windows than
+  they have starts, and the pace covers them only once two full beats of
+  them have been popped.
+
+The project's own bench around the core pipeline measures the path for the
+nearest and the farthest ring:
 
 ============================================== ========
 case                                           cycles
@@ -485,8 +505,12 @@ case                                           cycles
 idle, one packet at a time                     12
 16-byte records, beats held in the queue       12
 48-byte records at line rate                   12
-1 KB record behind a backlog of 1 KB records   14
+1 KB record behind a backlog of 1 KB records   13
 ============================================== ========
+
+A packet of 24 records of 48 bytes on rings 0 to 7 in turn, then 4 to 32
+records of 16 bytes all to ring 0 or all to ring 7, sent to an idle engine,
+gives 14 cycles at ``LANES`` = 1 and 13 or 14 at ``LANES`` = 3.
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.
@@ -515,6 +539,17 @@ The MAC delivers 48 bytes per core cycle on average (64 bytes at
 cycle when it holds ``LANES`` starts of records of ``48 / LANES`` to 64
 bytes that go to at least two rings, which is line rate. The batch and
 protocol headers and the END slots take less than the header bytes save.
+
+Six read credits on the reader's six-cycle loop keep the window's head and
+next beats in the queue at this rate. The hold on a packet's last beat
+costs scanner cycles when the estimate of the work ahead is above the true
+work, because the last beat is then read later than it could be and the
+scanner runs dry before it arrives. In runs of 4,000 beats after bring-up,
+frames of eight records of 52 or 56 bytes keep 90% and 87% of their frames
+at ``LANES`` = 1, frames of 25 records of 56 bytes 98.9%, and frames of
+eight records of 56 bytes 94% at ``LANES`` = 3. These are open misses. Frames of 27 records of 52 bytes and frames of 4 or more
+records of 60 or 64 bytes keep every frame at ``LANES`` = 1 and 3, and so
+do frames of 8 or 90 records of 16 bytes at ``LANES`` = 3.
 
 A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 64 bytes spend most windows inside one ring, so a run of long records

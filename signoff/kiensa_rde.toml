@@ -75,6 +75,11 @@ to = ["u_snap_core.dst_data[*]_reg", "u_snap_rx.dst_data[*]_reg"]
 reason = "counter copies are held in the source domain while the request is pending, and the APB copy loads on the synchronized acknowledge"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_eop[*]_reg"]
+reason = "each entry's last-beat flag is written with the entry, and the reader uses it only at the read pointer while the synchronized write pointer shows the entry written, the rule that the register-file banks follow"
+
+[[crossing]]
 scheme = "static"
 from = ["u_apb.udp_port[*]_reg"]
 to = ["u_parser.acc_filter_reg", "u_parser.pb_drop_reg", "u_parser.pb_reason[*]_reg"]

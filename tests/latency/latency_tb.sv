@@ -1,7 +1,9 @@
 // Bench that times a packet from the FIFO read of its last beat to occ_words.
 `timescale 1ps/1ps
 
-module latency_tb;
+module latency_tb #(
+  parameter int LANES = 1
+);
 
   localparam int RX_HALF     = 640;
   localparam int APB_HALF    = 5000;
@@ -77,7 +79,7 @@ module latency_tb;
   logic              rst_n = 1'b0;
   logic [15:0]       scan_out;
 
-  kiensa_rde dut (
+  kiensa_rde #(.LANES(LANES)) dut (
     .rx_clk        (rx_clk),
     .rx_valid      (rx_valid),
     .rx_sop        (rx_sop),
@@ -177,6 +179,7 @@ module latency_tb;
     byte         bytes[$];
     int          records;
     int          ring_words[8];
+    int          cycles[8];
   endclass
 
   frame_t frames[$];
@@ -194,6 +197,7 @@ module latency_tb;
     ip_length  = 20 + udp_length;
     f.id = frames.size();
     f.records = lengths.size();
+    f.cycles = '{default: -1};
 
     // Ethernet
     f.bytes = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,
@@ -283,7 +287,9 @@ module latency_tb;
 
   // EGRESS DRAIN
   // Each port keeps a request up and steps to the next ring when it is taken.
-  // Port 1 starts half way round.
+  // Port 1 starts half way round. Requests ask for 64 words, because with 16
+  // the drain falls behind 16-byte records at line rate and the rings fill
+  // until packets are dropped.
   bit         drain = 1'b0;
   logic [1:0] ready_seen = '0;
 
@@ -291,7 +297,7 @@ module latency_tb;
     for (int p = 0; p < 2; p++) begin
       if (req_valid[p] && ready_seen[p]) req_ring[p] = req_ring[p] + 3'd1;
       req_valid[p] = drain;
-      req_words[p] = 7'd16;
+      req_words[p] = 7'd64;
       rsp_ready[p] = 1'b1;
       ready_seen[p] = req_ready[p];
     end
@@ -326,6 +332,16 @@ module latency_tb;
       entry_packet[dut.u_fifo_wr.wr_addr] = writing;
       entry_eop[dut.u_fifo_wr.wr_addr]    = dut.u_fifo_wr.wr_entry[513];
     end
+  end
+
+  // DROPS
+  // A dropped packet never gets its count, so the drop is reported as it
+  // happens rather than as a time-out.
+  string drop_names [7] = '{"", "", "MAC error", "filter", "malformed", "record", "ring full"};
+
+  always @(negedge clk_core_out) begin
+    for (int i = 2; i < 7; i++)
+      if (dut.u_pktctl.outcome[i]) fail($sformatf("packet dropped by the core, %s", drop_names[i]));
   end
 
   // OCCUPANCY PROBES
@@ -418,6 +434,7 @@ module latency_tb;
           automatic int cycles = int'(core_cycle - done.issued);
           if (verbose)
             $display("cycle %0d: packet %0d on ring %0d after %0d cycles", core_cycle, done.packet, r, cycles);
+          frames[done.packet].cycles[r] = cycles;
           if (measured[r] == 0 || cycles > worst[r]) worst[r] = cycles;
           if (measured[r] == 0 || cycles < best[r]) best[r] = cycles;
           measured[r]++;
@@ -435,6 +452,7 @@ module latency_tb;
   // held16    16-byte records, several windows per beat, so beats wait in the queue
   // linerate  records of the smallest line-rate size, 1,500-byte packets back to back
   // p1        one 1,024-byte record into one ring behind a backlog
+  // mixed     48-byte records on every ring, then a tail of 16-byte records to ring 0 or 7
   string case_name = "idle";
   int    lanes;
   int    line_rate_bytes;
@@ -472,6 +490,44 @@ module latency_tb;
     end
   endtask
 
+  // MIXED PACKETS
+  // Each packet has 24 records of 48 bytes on rings 0 to 7 in turn, then a
+  // tail of 16-byte records to ring 0 or 7. Its latency is the larger of its
+  // counts at rings 0 and 7.
+  int tail_rings [2] = '{0, 7};
+  int tail_sizes [6] = '{4, 8, 12, 16, 24, 32};
+  int tail_sent  [2][6];
+  int tail_best  [2][6];
+  int tail_worst [2][6];
+
+  task automatic send_mixed(int t, int n);
+    int     lengths[$];
+    int     rings[$];
+    frame_t f;
+    int     cycles;
+
+    for (int i = 0; i < 24; i++) begin
+      lengths.push_back(48);
+      rings.push_back(i % 8);
+    end
+    for (int i = 0; i < tail_sizes[n]; i++) begin
+      lengths.push_back(16);
+      rings.push_back(tail_rings[t]);
+    end
+    f = build_frame(lengths, rings);
+    mac_queue.push_back(f);
+    settle();
+
+    if (f.cycles[0] < 0 || f.cycles[7] < 0) begin
+      fail($sformatf("packet %0d not measured on rings 0 and 7", f.id));
+      return;
+    end
+    cycles = f.cycles[0] > f.cycles[7] ? f.cycles[0] : f.cycles[7];
+    if (tail_sent[t][n] == 0 || cycles < tail_best[t][n]) tail_best[t][n] = cycles;
+    if (tail_sent[t][n] == 0 || cycles > tail_worst[t][n]) tail_worst[t][n] = cycles;
+    tail_sent[t][n]++;
+  endtask
+
   // MAIN
   logic [31:0] value;
   int          records_sent;
@@ -479,12 +535,14 @@ module latency_tb;
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
+    if (case_name == "mixed") timeout_ns = 100000;  // 144 packets, about 40 us
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     verbose = $test$plusargs("verbose");
 
     // Line rate needs 48 bytes per window, shared by the LANES starts.
     lanes = dut.LANES;
     line_rate_bytes = (48 / lanes + 3) / 4 * 4;
+    $display("LANES %0d", lanes);
 
     // Reset, PLL and enable
     #50000;
@@ -518,6 +576,21 @@ module latency_tb;
         settle();
         queue_long(7, 4);
         settle();
+      end
+      "mixed": begin
+        // The count can depend on the packet before by a cycle, so on each
+        // ring every tail size is sent after every tail size.
+        foreach (tail_rings[t]) begin
+          foreach (tail_sizes[m]) begin
+            foreach (tail_sizes[n]) begin
+              send_mixed(t, m);
+              send_mixed(t, n);
+            end
+          end
+        end
+        foreach (tail_sent[t, n])
+          $display("MIXED %0d records of 16 bytes to ring %0d: %0d to %0d cycles in %0d packets",
+                   tail_sizes[n], tail_rings[t], tail_best[t][n], tail_worst[t][n], tail_sent[t][n]);
       end
       default: begin
         fail($sformatf("unknown case %s", case_name));

@@ -572,8 +572,19 @@ Throughput
 The MAC delivers 48 bytes per core cycle on average (64 bytes at
 781.25 MHz against 1.0417 GHz). A window advances at least 12 dwords per
 cycle when it holds ``LANES`` starts of records of ``48 / LANES`` to 64
-bytes that go to at least two rings, which is line rate. The batch and
-protocol headers and the END slots take less than the header bytes save.
+bytes that go to at least two rings, which is line rate.
+
+Each packet costs the scanner about one cycle beyond its records' own
+time. The first window has no carry to share the ring cap, so a record of
+more than eight dwords stops after eight, and the rest of the last record
+often takes the last window alone. The END slot shares that window's cycle
+(see Scanner). The protocol and batch headers (50 bytes for IPv4 without
+options) and the unused end of the last beat give the MAC more than a cycle
+per frame in return. With a backlog, frames of four 48-byte records take 5
+scanner cycles against 5.33 cycles of MAC time, and frames of eight take 9
+against 9.33. At ``LANES`` = 3, four 16-byte records take 2 cycles against
+2.67. An END that needs a cycle of its own adds one cycle, which longer
+records cover, as they advance 13 or more dwords per window.
 
 Six read credits on the reader's six-cycle loop keep the window's head and
 next beats in the queue at this rate. The hold on a packet's last beat
@@ -595,9 +606,9 @@ rings fall below line rate at ``LANES`` = 2, because the ninth-dword
 rule cuts every window at the second record, and at ``LANES`` = 3 the same
 rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
 line rate is promised from 48 bytes only, so these sizes are outside it.
-A packet's last window is usually
-short and its END slot takes a cycle of its own, so packets with few records
-(one to three short records per frame) also fall below line rate. A ring's
+Frames of one and of three 48-byte records keep
+about 90% of their frames at ``LANES`` = 1, because the hold on a packet's
+last beat leaves the scanner idle ahead of it. A ring's
 single macro port serves writes and reads, so two rings that take records
 at line rate and are drained at once need 1.5 accesses per cycle each; line
 rate over two handlers holds only for bursts that fit the rings. These are

@@ -600,7 +600,9 @@ do frames of 8 or 90 records of 16 bytes at ``LANES`` = 3.
 A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 64 bytes spend most windows inside one ring, so a run of long records
 advances at 32 bytes per cycle. The deficit is 16 bytes per cycle, so the
-4 KB FIFO absorbs a burst of about 12 KB of long records before it drops. Holding a third of a 1 KB record per ring to lift this would cost
+4 KB FIFO absorbs a burst of about 9.7 KB of 1 KB records before the
+writer refuses a frame at its sop (the writer counts no read during the
+frame). Holding a third of a 1 KB record per ring to lift this would cost
 about 22,500 flops and is not built. Records of 36 to 44 bytes over two
 rings fall below line rate at ``LANES`` = 2, because the ninth-dword
 rule cuts every window at the second record, and at ``LANES`` = 3 the same
@@ -1163,7 +1165,12 @@ Known limits
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
 * At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
   line rate; the design is built at ``LANES`` = 1.
-* Packets of one to three short records fall below line rate.
+* Packets of one to three short records fall below line rate (89.3% of
+  frames with one 48-byte record, 91.2% with three).
+* Every commit pads each ring's partial word, so short records spread one
+  to a ring need more ring reads than their data. Frames of eight 48-byte
+  records, one for each ring, lose about 8% as ring full, and eight 16-byte
+  records at ``LANES`` = 3 about a third.
 * Two handlers drained at line rate exceed the rings' single ports.
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.

@@ -83,6 +83,7 @@ seventh pass        swap    +21.0    0.000    +11.7     n/a     n/a    131,100 n
 seventh pass        final   n/a      n/a      n/a       n/a     n/a    131,100 n/a       n/a         12.5 min   6.3 GB
 seventh pass (51)   signoff +21.0    0.000    +12.5     0       0 (5)  131,100 14,392    74.4 (34)   79 min     13.6 GB
 seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 14,014    78.2 (34)   83 min     n/a
+line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n/a       n/a         88 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -298,3 +299,9 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 ``grid.rst``, ``handoff.rst``, ``estimates.rst``, ``fourth_pass.rst``,
 ``clock_route.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``,
 ``wide_wire.rst``, ``clock_tree_1_1.rst``, ``seventh_pass.rst``.
+
+(53) Synthesis and placement of the read-credit and writer repairs (RTL
+     of ``982ed2e``, before the END-slot change) at 6 threads beside the
+     RTL work, to see the new logic's timing; flow of ``a7fc8a3``. The
+     worst path ends at the reader's work estimate
+     (``u_fifo_rd.in_flight[3]_reg``); ``runs/line_rate_repair.rst``.

@@ -18,6 +18,12 @@ failed, on insertion (507.0 ps against 350) and spread (152.5 ps against
 40). The planned size is about 105,000 cells at `LANES` = 1 (the first plan
 said 50,000; see the specification).
 
+The RTL on `main` has changed since release 1.0 to mend line rate and
+latency (`runs/line_rate_repair.rst`): the reader's credits and a hold on
+each packet's last beat, the END slot in the last window, and whole-packet
+drops at the FIFO writer. That RTL has only been placed once, in part, and
+nothing of it is laid out or signed off.
+
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
 script from the test mux beside the PLL to 16 taps, local trees by the
@@ -63,9 +69,9 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | 100% at 48 B over eight rings | `signoff` bench, `line_rate_pct`, sixth pass |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `fc5dab8` (not laid out): 100% at 52 to 64 B and in frames of four and eight records, 89.3% with one record a frame, 91.2% with three | `signoff` bench, `line_rate_*_pct`, RTL at `f8af32c` and `fc5dab8` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | 12 idle, at line rate and with 16-byte records; 14 for a 1 KB record behind a backlog | `make latency`, sixth pass |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `fc5dab8` (not laid out): 11 to 13 at `LANES` = 1, 11 to 14 at `LANES` = 3 | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -106,7 +112,9 @@ Closed:
 - Specification, interface notes, integration notes and review table
   (`doc/`).
 - Full RTL of every unit with all 17 macros behind wrappers, the project's
-  own models of both SRAM kinds and stand-in PLL views. The RTL is frozen.
+  own models of both SRAM kinds and stand-in PLL views. The RTL was frozen
+  for release 1.0 and has changed since only for the line-rate and latency
+  repair.
 - Self-checking testbench with a reference model; mutants, coverage and
   the gate-level runs pass in `signoff`.
 - Clock tree built with the tree builder's own balancing. Its crash was a
@@ -193,8 +201,21 @@ Open (in `signoff/pending`, with the project's own keys):
   estimate gives it a fifth, as drawn (`runs/wide_wire.rst`; a `tool:`
   row in `signoff/pending`). The tree stage therefore works without the
   rule and puts it on at its end.
-- Throughput below line rate for frames of one record, for records over 64
-  bytes and for two rings drained at line rate (stated limits).
+- The line-rate and latency repair of the RTL (`runs/line_rate_repair.rst`):
+  the testbench now runs each line-rate phase for 4,000 beats after the
+  FIFO's first fill, with frames of four and eight records, and the
+  latency bench has a case of 16-byte records behind 48-byte ones at
+  `LANES` 1 and 3. The RTL at `fc5dab8` meets these (figures in the table
+  above) but is not laid out. Open: the pad test (frames of eight records,
+  one for each ring, lose 46 of 574 frames as ring full, because every
+  commit pads each ring's partial word), so the bench, mutant and
+  gate-level checks are listed in `signoff/pending`; the reader's new work
+  estimate misses setup by 150 ps at placement and needs a register stage;
+  three records a frame fell from 100% to 91.2% with the END-slot change.
+  Then a full `make signoff` of the new RTL.
+- Throughput below line rate for frames of one to three records, for
+  records over 64 bytes and for two rings drained at line rate (listed in
+  `signoff/pending` with sustained figures).
 - Known weaknesses: two mutants survive (a credit-pacing bit that moves one
   FIFO read without a port effect, and egress `accept` stuck at 1 on held
   request fields, which changes no output); the counter snapshot's

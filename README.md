@@ -283,7 +283,12 @@ stages are not known to repeat across thread counts.
 
 The test command is `bash .ci/run`. At the release commit (`999ff4c`) it
 passed 4 of 4 steps in a fresh clone with an empty HOME in 15 minutes,
-beside a running sign-off run.
+beside a running sign-off run. At `f9c970b` (the repaired RTL, with the
+longer line-rate phases) a fresh clone with an empty HOME took 20.3
+minutes and failed only on coverage, which cannot run while the egress
+run fails its pad test; that is now a row of `signoff/pending`, and the
+coverage group alone then reads OPEN. The whole command has not run again
+after that row.
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer

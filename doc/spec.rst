@@ -167,7 +167,7 @@ stage unit                           register at the end of the stage
 6     rde_lane, rde_pktctl           lane register ``ln_*``, end decision ``pk_*``
 7     rde_xbar                       channel register (transport)
 8     rde_ring                       staging register; the macro writes
-9     rde_ring                       committed tail (at the END slot)
+9     rde_ring                       committed tail (END slot after the window)
 10    rde_ring, rde_egress           occupancy register, then ``occ_words``
 ===== ============================== ==========================================
 
@@ -511,9 +511,10 @@ Latency
 
 Ingress: FIFO read of a packet's last beat to the occupancy that counts its
 records, at most 14 cycles. A beat that is not held reaches the scanner
-window at stage 5. The last window of the packet is followed by its END slot
-one cycle later, which commits at the ring at stage 10, so the occupancy
-register holds the new count at stage 11 and ``occ_words`` at stage 12.
+window at stage 5. The packet's END slot goes out with its last window, or
+one cycle later where the Scanner section says it cannot. In the later case
+it commits at the ring at stage 10, so the occupancy register holds the new
+count at stage 11 and ``occ_words`` at stage 12, a cycle earlier otherwise.
 Each window of the last beat past its first adds a cycle, so the two spare
 cycles cover a last beat of up to three windows.
 

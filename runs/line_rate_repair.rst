@@ -73,11 +73,19 @@ phase          ``f8af32c``   reader, writer   with END slot
 3 x 48 B       n/a           100              91.17
 ============== ============= ================ ==============
 
-The last column is the RTL of ``fc5dab8``. The three-record phase (600
-frames from an empty FIFO) fell with the END-slot change, and is listed.
-At ``LANES`` = 3 (``make bench-lanes LANES=3``) the 52 to 64-byte phases
-and frames of one to four 16-byte records read 100, and eight 16-byte
-records a frame 67.77.
+The last column is the RTL of ``fc5dab8``. At ``LANES`` = 3 (``make
+bench-lanes LANES=3``) the 52 to 64-byte phases and frames of one to four
+16-byte records read 100 there, and eight 16-byte records a frame 67.77.
+
+Two shapes fell with the END-slot change: three 48-byte records a frame
+from 100 to 91.17 at ``LANES`` = 1, and eight 16-byte records a frame
+from 100 to about 68 at ``LANES`` = 3. A trace of the second shows the
+reader still holding a packet's last beat while the scanner queue is
+empty, because beats in flight count at the worst-case estimate. The
+scanner then starves, and the measured pace rises and holds reads
+longer. Holding only while the queue has work lifted eight 16-byte
+records to 81.4% in a scratch trial and left three 48-byte records
+unchanged, so that is not the mend. The hold's estimate is open.
 
 Pad test, frames of eight records one for each ring: at ``LANES`` = 1,
 46 of 574 frames lost as ring full; at ``LANES`` = 3, 476 of 1,486 lost

@@ -211,7 +211,9 @@ Open (in `signoff/pending`, with the project's own keys):
   commit pads each ring's partial word), so the bench, mutant and
   gate-level checks are listed in `signoff/pending`; the reader's new work
   estimate misses setup by 150 ps at placement and needs a register stage;
-  three records a frame fell from 100% to 91.2% with the END-slot change.
+  three records a frame fell from 100% to 91.2% with the END-slot change,
+  and eight 16-byte records a frame at `LANES` = 3 from 100% to about 68%,
+  because the reader's hold on a packet's last beat starves the scanner.
   Then a full `make signoff` of the new RTL.
 - Throughput below line rate for frames of one to three records, for
   records over 64 bytes and for two rings drained at line rate (listed in

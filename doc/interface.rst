@@ -77,6 +77,15 @@ request is granted at once: it gets the oldest ungranted committed words of
 its ring, up to its count, and ``occ_words`` shows the drop from the third
 clock edge after the one that takes the request.
 
+The last word that ``occ_words`` counts can be partly filled, with a pad
+at its end. Until a grant takes it, the next packets for the ring add
+their records to it in place of the pad. From the cycle in which a packet
+that is not yet committed fills that word until that packet's end, the
+word is held back, so a request then gets one word fewer than
+``occ_words`` shows (or ``rsp_none`` when that leaves none). A word can
+also open with a pad, after a grant took the word before it or after a
+discarded packet. The specification's Pad section gives the pad format.
+
 The response is one ``rsp_valid`` word per granted ring word, in ring order,
 each with the record-start marks of its dwords, and ``rsp_last`` on the
 last. A request that gets no word (count 0, or an empty ring) gets one word

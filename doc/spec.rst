@@ -85,14 +85,27 @@ The record's dwords are copied to the ring unchanged.
 Pad
 ~~~
 
-At the end of a committed packet, a ring whose last ring word is partly
-filled (1 to 7 dwords) is closed with a pad that fills the rest of the ring
-word. The pad's first dword is a header with length ``4 x (8 - fill)``
-bytes (4 to 28, below the record minimum), handler equal to the ring and
-a flags byte of exactly 0x01 (PAD set, every other flag bit 0). Its other
-dwords are zero. A pad carries no start mark. A reader
-that walks a ring word by record lengths skips a header with PAD set to the
-end of the ring word.
+A ring word holds 8 dwords, and a packet's records rarely end on a word
+boundary. At a commit, each ring whose last word is partly filled (1 to 7
+dwords) writes that word with a pad over its free dwords and counts it, so
+no record waits for later traffic. The word stays open: while no grant has
+taken it, the next packet's dwords for that ring continue in the same word
+at the next free position, and the word is written again when they fill it
+or the next commit pads it.
+
+A grant that takes an open word closes it. The records that follow start
+in the next ring word, behind a leading pad over the positions that the
+closed word had used, so every dword keeps its ring-word position. A
+discarded packet leaves a leading pad in the same way over the positions
+that it had reached.
+
+Every pad has a header in its first dword with length ``4 x n`` bytes for
+``n`` dwords (4 to 28, below the record minimum), handler equal to the ring
+and a flags byte of exactly 0x01 (PAD set, every other flag bit 0). Its
+other dwords are zero. A pad carries no start mark. A reader that walks
+the ring words by record lengths skips a header with PAD set by its
+length, which ends either at the end of the word (trailing pad) or at the
+first record dword (leading pad).
 
 Header checks and drops
 -----------------------
@@ -370,9 +383,10 @@ when:
   that holds no region dword.
 
 At END a record still in flight (*rem* above 0) has overrun the UDP
-datagram, and the packet is discarded. After END every ring's fill is 0,
-whether the packet was committed (the pad closes each ring word) or
-discarded (tails return to ring-word boundaries).
+datagram, and the packet is discarded. The fills carry across the END:
+the next packet's dwords to a ring start where this packet left the ring,
+in the open word after a commit and behind a leading pad after a discard
+(see Pad).
 
 The scanner output, registered, one slot per cycle:
 
@@ -414,11 +428,15 @@ Packet control
 
 ``rde_pktctl`` sees the same slots as the lanes, in the same cycle. It
 keeps, for each ring, a copy of the speculative tail and the committed tail
-in ring words, and the ring's fill. A slot that brings the fill of a ring to
+in ring words, and the ring's fill, which carries across packets as the
+scanner's does. A slot that brings the fill of a ring to
 8 or more writes one ring word. Before it does, the ring must have room: the
 speculative tail after the write, less the ring's free head, must not exceed
 64 ring words. The free head comes from the ring two cycles late, so the
-test is conservative. When a ring has no room, packet control kills every
+test is conservative. A grant that closes a ring's open word moves both
+of the ring's tails by a word. The ring reports the close a cycle later,
+and until packet control has taken it, the room test counts one word more
+for a ring that may hold an open word. When a ring has no room, packet control kills every
 later lane of that packet to that ring, marks the packet as ring full, and
 discards it at END. No unread word is ever overwritten.
 
@@ -430,9 +448,8 @@ registers of the same cycle, updates its tails and counts the outcome.
 ``DROP_MALFORMED``, ``DROP_RECORD`` and ``DROP_RING_FULL`` live here, in the
 core domain. An abort is discarded without a count.
 
-Only a ring that holds words or a partial word of the packet (speculative
-tail apart from the committed tail, or fill above 0) gets the END. For any
-other ring the END would change nothing, and its staging clock stays off.
+Only a ring that a lane of the packet reached gets the END. For any other
+ring the END would change nothing, and its staging clock stays off.
 
 Crossbar and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -451,13 +468,14 @@ A ring keeps, in ring words modulo 128:
 ======================= ======================================================
 pointer                 meaning
 ======================= ======================================================
-speculative tail        next ring word to write
-committed tail          end of the last committed packet
+speculative tail        ring word that the staging register fills next
+committed tail          end of the last committed packet, past an open word
 grant head              next committed word to grant to a request
 free head               oldest word that a granted request has not yet read
 ======================= ======================================================
 
-and the fill (0 to 7 dwords) of the staging register. Occupancy is the
+and the fill (0 to 7 dwords) of the staging register, the committed part
+of the fill and whether the word at the speculative tail is open. Occupancy is the
 committed tail less the grant head, 0 to 64. Room is 64 less the speculative
 tail plus the free head.
 
@@ -466,18 +484,30 @@ register. When fill plus the new dwords reaches 8, the staging dwords below
 the fill and the new dwords at or above it form one ring word, which is
 written at the speculative tail, and the new dwords below the fill stay as
 the next staging contents. The marks are written to the mark store (8 flops
-per ring word) at the same address. At a commit END with fill above 0 the
-ring writes the staging word with the pad. At a discard END it clears the
-staging register and returns the speculative tail to the committed tail.
-The committed tail moves at the commit END, after the pad.
+per ring word) at the same address.
+
+At a commit END with fill above 0 the ring writes the staging word with a
+trailing pad at the speculative tail, and the committed tail moves past it.
+The staging register and the speculative tail stay as they are, so the word
+is open for the next packet, and the ring keeps a copy of the written word
+and its marks. When a later packet fills the open word, the word is written
+again at the same address, and it then holds dwords that are not
+committed: it is locked from grants until that packet's END. A discard END
+writes the open word back from the copy, returns the speculative tail to
+the committed tail and leaves a leading pad in the staging register up to
+the packet's fill.
 
 Writes always win the macro port. A read goes in a cycle without a write.
 The END flush is a write like any other, so a read and a flush never meet.
 
 Grants. A request arrives with a port, a ring and a word count. The count
 is taken as 64 when above 64. The grant is the smaller of the count and
-the occupancy, from the grant head, and the grant head moves past it at
-once. A count of 0, or an empty ring, gives one response with
+the grantable words, from the grant head, and the grant head moves past it
+at once. The grantable words are the occupancy, less one while the open
+word is locked. A grant that takes the open word closes it: the speculative
+tail moves to the next word, and the staging register keeps a leading pad
+over the closed word's committed dwords, below any dwords of a packet in
+progress. A count of 0, or an empty ring, gives one response with
 ``rsp_none``. When both ports request one ring in one cycle, port 0 is
 granted first and port 1 gets the words after port 0's range. Each port has
 at most one request in service, so a ring holds at most one range per port.

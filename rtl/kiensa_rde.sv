@@ -273,6 +273,9 @@ module kiensa_rde #(
   logic [NL-1:0]       lane_kill;
   logic [7:0]          pk_end;
   logic [7:0]          pk_commit;
+  logic [7:0][2:0]     pk_fill;
+  logic [7:0]          pk_word;
+  logic [7:0]          ring_closed;
   logic [6:0][31:0]    cnt_core;
 
   rde_pktctl #(.LANES(LANES)) u_pktctl (
@@ -287,9 +290,12 @@ module kiensa_rde #(
     .sc_discard    (sc_discard),
     .sc_reason     (sc_reason),
     .free_head     (free_head),
+    .ring_closed   (ring_closed),
     .lane_kill     (lane_kill),
     .pk_end        (pk_end),
     .pk_commit     (pk_commit),
+    .pk_fill       (pk_fill),
+    .pk_word       (pk_word),
     .cnt_core      (cnt_core)
   );
 
@@ -328,6 +334,8 @@ module kiensa_rde #(
   logic [7:0][7:0]     xb_mark;
   logic [7:0]          xb_end;
   logic [7:0]          xb_commit;
+  logic [7:0][2:0]     xb_fill;
+  logic [7:0]          xb_word;
 
   for (genvar c = 0; c < 2; c++) begin : g_xbar
     rde_xbar #(.LANES(LANES), .BASE(4 * c)) u_xbar (
@@ -340,12 +348,16 @@ module kiensa_rde #(
       .ln_mark   (ln_mark),
       .pk_end    (pk_end[4*c+3:4*c]),
       .pk_commit (pk_commit[4*c+3:4*c]),
+      .pk_fill   (pk_fill[4*c+3:4*c]),
+      .pk_word   (pk_word[4*c+3:4*c]),
       .xb_valid  (xb_valid[4*c+3:4*c]),
       .xb_data   (xb_data[4*c+3:4*c]),
       .xb_mask   (xb_mask[4*c+3:4*c]),
       .xb_mark   (xb_mark[4*c+3:4*c]),
       .xb_end    (xb_end[4*c+3:4*c]),
-      .xb_commit (xb_commit[4*c+3:4*c])
+      .xb_commit (xb_commit[4*c+3:4*c]),
+      .xb_fill   (xb_fill[4*c+3:4*c]),
+      .xb_word   (xb_word[4*c+3:4*c])
     );
   end
 
@@ -372,6 +384,8 @@ module kiensa_rde #(
       .xb_mark    (xb_mark[r]),
       .xb_end     (xb_end[r]),
       .xb_commit  (xb_commit[r]),
+      .xb_fill    (xb_fill[r]),
+      .xb_word    (xb_word[r]),
       .rq_valid   ({rq_valid[1][r], rq_valid[0][r]}),
       .rq_words   (rq_words),
       .rq_stop    (rq_stop),
@@ -382,7 +396,8 @@ module kiensa_rde #(
       .rt_last    (rt_last[r]),
       .rt_none    (rt_none[r]),
       .free_head  (free_head[r]),
-      .occupancy  (occupancy[r])
+      .occupancy  (occupancy[r]),
+      .closed     (ring_closed[r])
     );
   end
 

@@ -13,6 +13,8 @@ module rde_ring #(
   input  logic [7:0]      xb_mark,
   input  logic            xb_end,
   input  logic            xb_commit,
+  input  logic [2:0]      xb_fill,     // fill after the packet, with an END
+  input  logic            xb_word,     // the input completes a ring word
 
   // REQUESTS, INDEXED BY PORT
   input  logic [1:0]      rq_valid,
@@ -29,7 +31,8 @@ module rde_ring #(
 
   // STATUS
   output logic [6:0]      free_head,
-  output logic [6:0]      occupancy
+  output logic [6:0]      occupancy,
+  output logic            closed
 );
 
   // POINTERS
@@ -37,18 +40,31 @@ module rde_ring #(
   logic [6:0] commit_tail;
   logic [6:0] grant_head;
   logic [2:0] fill;
+  logic [2:0] commit_fill;  // committed dwords of the open word
+  logic       open;         // the word at the speculative tail is committed in part
+  logic       dirty;        // a packet that has not ended completed the open word
+  logic       tail_moved;   // the committed tail moved at the last edge
+  logic       close;
 
   // INPUT MERGE
   logic [2:0]       new_dwords;
   logic [2:0]       fill_sum;
   logic             word_full;
+  logic             commit_end;
+  logic             discard_end;
   logic             flush;
+  logic             restore;
   logic             write;
+  logic [6:0]       write_addr;
   logic [2:0]       pad_len;
   logic [31:0]      pad_dword;
+  logic [2:0]       lead_len;
+  logic [31:0]      lead_dword;
   logic [7:0]       below_fill;
   logic [7:0]       from_input;
   logic [7:0]       pad_here;
+  logic [7:0]       lead_word;
+  logic             lead_first;
   logic [7:0]       keep_stage;
   logic [7:0]       load_input;
   logic [7:0][31:0] word_data;
@@ -57,6 +73,8 @@ module rde_ring #(
   logic [7:0]       stage_mark;
   logic [7:0][31:0] stage_data_next;
   logic [7:0]       stage_mark_next;
+  logic [7:0][31:0] keep_data;
+  logic [7:0]       keep_mark;
 
   always_comb begin
     new_dwords = '0;
@@ -69,15 +87,34 @@ module rde_ring #(
   // write decision.
   // The dwords that come with a commit END never pass position 7, because
   // the scanner sends such an END in a slot of its own. The END therefore
-  // writes either the completed word or the padded partial word.
-  assign fill_sum  = fill + new_dwords;
-  assign word_full = xb_valid & xb_mask[7];
-  assign flush     = xb_end & xb_commit & ~word_full & (fill != 3'd0 | xb_valid);
-  assign write     = word_full | flush;
+  // writes either the completed word or the padded partial word, and which
+  // one follows from the fill that packet control sends with it.
+  assign fill_sum    = fill + new_dwords;
+  assign word_full   = xb_valid & xb_mask[7];
+  assign commit_end  = xb_end & xb_commit;
+  assign discard_end = xb_end & ~xb_commit;
+  assign flush       = commit_end & (xb_fill != 3'd0);
+  assign write       = word_full | flush | restore;
 
-  // The pad length is 4 x (8 - fill_sum) bytes, so 8 - fill_sum sits in bits 12:10.
-  assign pad_len   = 3'd0 - fill_sum;
+  // A discard puts the open word back as the last flush wrote it, because
+  // the packet may have completed it in the macro.
+  assign restore    = discard_end & open & dirty;
+  assign write_addr = restore ? commit_tail - 7'd1 : spec_tail;
+
+  // The pad length is 4 x (8 - fill) bytes, so 8 - fill sits in bits 12:10.
+  assign pad_len   = 3'd0 - xb_fill;
   assign pad_dword = {8'h01, 8'(RING), 3'b000, pad_len, 2'b00, 8'h00};
+
+  // A leading pad covers the committed dwords of a word that a grant closed,
+  // or every dword up to a discarded packet's fill, so later dwords keep
+  // their ring-word positions. The pad of a close goes in a cycle after it,
+  // from the closed flag, which keeps the grant compare off the staging
+  // selects. In that cycle it also replaces the stale dwords in a word that
+  // the ring writes. Only the pad header needs a select of its own, because
+  // the input is zero below the fill unless it completes the word.
+  assign lead_len   = discard_end ? xb_fill : commit_fill;
+  assign lead_dword = {8'h01, 8'(RING), 3'b000, lead_len, 2'b00, 8'h00};
+  assign lead_first = discard_end ? xb_fill != 3'd0 : lead_word[0] & ~word_full;
 
   // Ring word and next staging word. The staging selects also clear in
   // reset, so synthesis can drop the separate reset gate of each flop.
@@ -85,17 +122,20 @@ module rde_ring #(
     for (int i = 0; i < 8; i++) begin
       below_fill[i] = 3'(i) < fill;
       from_input[i] = ~below_fill[i];
-      pad_here[i]   = flush & (fill_sum == 3'(i));
-      keep_stage[i] = below_fill[i] & ~word_full & ~xb_end & ~rst;
-      load_input[i] = ~keep_stage[i] & ~xb_end & ~rst;
+      pad_here[i]   = flush & (xb_fill == 3'(i));
+      lead_word[i]  = closed & (3'(i) < commit_fill);
+      keep_stage[i] = below_fill[i] & ~word_full & ~discard_end & ~lead_word[i] & ~rst;
+      load_input[i] = ~keep_stage[i] & ~discard_end & ~rst;
 
-      word_data[i] = ({32{below_fill[i]}} & stage_data[i])
+      word_data[i] = ({32{below_fill[i] & ~lead_word[i]}} & stage_data[i])
                    | ({32{from_input[i]}} & xb_data[32*i +: 32])
-                   | ({32{pad_here[i]}} & pad_dword);
-      word_mark[i] = (below_fill[i] & stage_mark[i]) | (from_input[i] & xb_mark[i]);
+                   | ({32{pad_here[i]}} & pad_dword)
+                   | ({32{lead_word[i] & (i == 0)}} & lead_dword);
+      word_mark[i] = (below_fill[i] & ~lead_word[i] & stage_mark[i]) | (from_input[i] & xb_mark[i]);
 
       stage_data_next[i] = ({32{keep_stage[i]}} & stage_data[i])
-                         | ({32{load_input[i]}} & xb_data[32*i +: 32]);
+                         | ({32{load_input[i]}} & xb_data[32*i +: 32])
+                         | ({32{lead_first & (i == 0) & ~rst}} & lead_dword);
       stage_mark_next[i] = (keep_stage[i] & stage_mark[i]) | (load_input[i] & xb_mark[i]);
     end
   end
@@ -104,7 +144,7 @@ module rde_ring #(
   logic stage_en;
   logic stage_clk;
 
-  assign stage_en = rst | xb_valid | xb_end;
+  assign stage_en = rst | xb_valid | xb_end | closed;
 
   rde_icg u_stage_icg (
     .clk     (clk),
@@ -123,32 +163,69 @@ module rde_ring #(
     end
   end
 
+  // OPEN WORD COPY
+  // Read only while a word is open, which a flush must load first, so it
+  // carries no reset.
+  logic keep_clk;
+
+  rde_icg u_keep_icg (
+    .clk     (clk),
+    .en      (flush),
+    .scan_en (scan_en),
+    .gclk    (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
+    keep_data <= word_data;
+    keep_mark <= word_mark;
+  end
+
   // TAILS AND FILL
+  // A commit leaves its partial word at the speculative tail, open for the
+  // next packet. An END is taken before a close in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       spec_tail   <= '0;
       commit_tail <= '0;
       fill        <= '0;
+      commit_fill <= '0;
+      open        <= 1'b0;
+      dirty       <= 1'b0;
+      tail_moved  <= 1'b0;
+      closed      <= 1'b0;
     end else begin
-      if (xb_end && !xb_commit)
+      if (discard_end)
         spec_tail <= commit_tail;
-      else if (write)
+      else if (word_full || close)
         spec_tail <= spec_tail + 7'd1;
 
-      if (xb_end && xb_commit)
-        commit_tail <= spec_tail + 7'(write);
+      if (commit_end)
+        commit_tail <= spec_tail + 7'(word_full | flush);
 
       if (xb_end)
-        fill <= '0;
+        fill <= xb_fill;
       else if (xb_valid)
         fill <= fill_sum;
+
+      if (xb_end)
+        commit_fill <= xb_fill;
+
+      if (discard_end || close)
+        open <= 1'b0;
+      else if (commit_end)
+        open <= flush;
+
+      dirty      <= open & ~xb_end & (dirty | word_full);
+      tail_moved <= commit_end & ~(open & ~dirty);
+      closed     <= close;
     end
   end
 
   // MARK STORE
   // The marks follow their ring word by one cycle, which keeps the late write
-  // decision away from the 512 mark flops. The marks of a word are read three
-  // cycles after its write at the earliest, so no read sees the delay.
+  // decision away from the 512 mark flops. A read of a word issues in the
+  // cycle after its write at the earliest and takes the marks a cycle later,
+  // so no read sees the delay.
   logic             mark_pending;
   logic [5:0]       mark_row;
   logic [7:0]       mark_held;
@@ -160,8 +237,8 @@ module rde_ring #(
       mark_held    <= '0;
     end else begin
       mark_pending <= write;
-      mark_row     <= spec_tail[5:0];
-      mark_held    <= word_mark;
+      mark_row     <= write_addr[5:0];
+      mark_held    <= restore ? keep_mark : word_mark;
     end
   end
 
@@ -186,9 +263,18 @@ module rde_ring #(
   end
 
   // GRANTS
+  // The open word is held back from grants from the cycle in which a packet
+  // that has not ended completes it, until that packet's END. The lock comes
+  // from flops only, so both limits are ready beside the request counts.
+  logic            lock;
+  logic [6:0]      grantable;
+  logic            none_left;
+  logic            one_left;
   logic [1:0][6:0] want;
+  logic [7:0]      want_sum;
   logic            fits_both;
   logic            fits_first;
+  logic            takes_all;
   logic [6:0]      ready_words;
   logic [6:0]      head_after_all;
   logic [6:0]      head_after_first;
@@ -200,6 +286,11 @@ module rde_ring #(
   logic [1:0]      new_none;
   logic [1:0]      new_single;
 
+  assign lock      = open & ~tail_moved & (dirty | xb_word);
+  assign grantable = lock ? occupancy - 7'd1 : occupancy;
+  assign none_left = lock ? occupancy == 7'd1 : occupancy == 7'd0;
+  assign one_left  = lock ? occupancy == 7'd2 : occupancy == 7'd1;
+
   // A count above 64 needs no clip, because occupancy never exceeds 64.
   always_comb begin
     for (int p = 0; p < 2; p++)
@@ -208,10 +299,12 @@ module rde_ring #(
 
   // Both outcomes of the minimum are formed beside the compare, so only a
   // select follows it.
-  assign fits_both        = {1'b0, want[0]} + {1'b0, want[1]} <= {1'b0, occupancy};
-  assign fits_first       = want[0] <= occupancy;
+  assign want_sum         = {1'b0, want[0]} + {1'b0, want[1]};
+  assign fits_both        = want_sum <= {1'b0, grantable};
+  assign fits_first       = want[0] <= grantable;
+  assign takes_all        = want_sum >= {1'b0, grantable};
   assign ready_words      = commit_tail - grant_head;
-  assign head_after_all   = grant_head + occupancy;
+  assign head_after_all   = grant_head + grantable;
   assign head_after_first = grant_head + want[0];
   assign head_after_both  = grant_head + want[0] + want[1];
 
@@ -219,17 +312,21 @@ module rde_ring #(
   assign grant_start[1] = fits_first ? head_after_first : head_after_all;
   assign grant_end[0]   = grant_start[1];
   assign grant_end[1]   = fits_both ? head_after_both : head_after_all;
-  assign grant_none[0]  = (want[0] == 7'd0) | (occupancy == 7'd0);
-  assign grant_none[1]  = (want[1] == 7'd0) | (want[0] >= occupancy);
-  assign occupancy_next = fits_both ? ready_words - want[0] - want[1] : ready_words - occupancy;
+  assign grant_none[0]  = (want[0] == 7'd0) | none_left;
+  assign grant_none[1]  = (want[1] == 7'd0) | (want[0] >= grantable);
+  assign occupancy_next = fits_both ? ready_words - want[0] - want[1] : ready_words - grantable;
+
+  // When the committed tail did not just move, the open word is the last word
+  // that occupancy counts, so a grant of every grantable word takes it.
+  assign close = open & ~tail_moved & ~lock & ~discard_end & takes_all;
 
   // A new grant is read at once only when it starts at the grant head, so
   // the none and single-word tests can skip the port 0 share.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      new_none[p]   = (rq_words[p] == 7'd0) | (occupancy == 7'd0);
-      new_single[p] = ((rq_words[p] == 7'd1) & (occupancy != 7'd0))
-                    | ((occupancy == 7'd1) & (rq_words[p] != 7'd0));
+      new_none[p]   = (rq_words[p] == 7'd0) | none_left;
+      new_single[p] = ((rq_words[p] == 7'd1) & ~none_left)
+                    | (one_left & (rq_words[p] != 7'd0));
     end
   end
 
@@ -338,8 +435,8 @@ module rde_ring #(
     .clk   (clk),
     .ce    (write | read_en),
     .we    (write),
-    .addr  (write ? spec_tail[5:0] : read_addr),
-    .wdata (word_data),
+    .addr  (write ? write_addr[5:0] : read_addr),
+    .wdata (restore ? keep_data : word_data),
     .rdata (mem_rdata)
   );
 

@@ -257,8 +257,8 @@ module rde_scanner #(
   end
 
   // RING FILLS AFTER THE PREVIOUS SLOT
-  // An END slot closes every ring word, including the words of the lanes
-  // that share its slot.
+  // The fills carry across an END. A commit leaves the ring's partial word
+  // open, and a discard leaves a pad up to the same fill.
   logic [7:0][2:0] fill_now;
 
   always_comb begin
@@ -268,9 +268,6 @@ module rde_scanner #(
         if (sc_lane_valid[k] && sc_lane_ring[k] == 3'(r)) begin
           fill_now[r] = fill_now[r] + sc_lane_len[k][2:0];
         end
-      end
-      if (sc_end) begin
-        fill_now[r] = '0;
       end
     end
   end

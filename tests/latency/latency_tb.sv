@@ -178,7 +178,7 @@ module latency_tb #(
     int          id;
     byte         bytes[$];
     int          records;
-    int          ring_words[8];
+    int          ring_dwords[8];
     int          cycles[8];
   endclass
 
@@ -248,7 +248,7 @@ module latency_tb #(
       record_serial++;
     end
 
-    foreach (dwords[r]) f.ring_words[r] = (dwords[r] + 7) / 8;
+    f.ring_dwords = dwords;
     frames.push_back(f);
     return f;
   endfunction
@@ -347,10 +347,12 @@ module latency_tb #(
   // OCCUPANCY PROBES
   logic [7:0][6:0] grant_head;
   logic [7:0][6:0] commit_tail;
+  logic [7:0]      commit_end;
 
   for (genvar r = 0; r < 8; r++) begin : g_probe
     assign grant_head[r]  = dut.g_ring[r].u_ring.grant_head;
     assign commit_tail[r] = dut.g_ring[r].u_ring.commit_tail;
+    assign commit_end[r]  = dut.g_ring[r].u_ring.xb_end & dut.g_ring[r].u_ring.xb_commit;
   end
 
   // LATENCY
@@ -359,10 +361,16 @@ module latency_tb #(
   // it into occ_words, so the latency is the difference of the two cycles.
   // occ_words lags the grant head by one cycle and the committed tail by
   // two, so the words granted up to the cycle before are added back.
+  // A packet's records can all go into the open word that the occupancy
+  // already counts, so a packet counts once its commit END at the ring has
+  // reached occ_words: the committed tail as it stands after the END must
+  // show, and no earlier than three edges after the END, the committed
+  // tail's edge and the occupancy's two.
   typedef struct {
     int     packet;
-    longint target;
     longint issued;
+    longint ended;
+    longint target;
   } pending_t;
 
   pending_t pending [8][$];
@@ -372,7 +380,10 @@ module latency_tb #(
   longint   committed_before [8][2];
   logic [6:0] grant_head_seen [8];
   logic [6:0] commit_tail_seen [8];
-  longint   words_total [8];
+  longint   dwords_total [8];
+  longint   words_alone [8];     // words of the packets if each closed its own
+  int       packets_on [8];
+  int       ends_seen [8];
   int       worst [8];
   int       best [8];
   int       measured [8];
@@ -409,9 +420,12 @@ module latency_tb #(
             $display("cycle %0d: packet %0d last beat read, %0d beats in the scanner queue",
                      core_cycle, packet, dut.u_scanner.stored);
           for (int r = 0; r < 8; r++) begin
-            words_total[r] += longint'(frames[packet].ring_words[r]);
-            if (frames[packet].ring_words[r] > 0)
-              pending[r].push_back('{packet, words_total[r], core_cycle});
+            automatic longint dwords = longint'(frames[packet].ring_dwords[r]);
+            if (dwords == 0) continue;
+            dwords_total[r] += dwords;
+            words_alone[r]  += (dwords + 7) / 8;
+            packets_on[r]++;
+            pending[r].push_back('{packet, core_cycle, -1, -1});
           end
           packets_read++;
         end
@@ -429,7 +443,24 @@ module latency_tb #(
           fail($sformatf("ring %0d: occupancy %0d and %0d words granted, %0d committed",
                          r, occ_words[7*r +: 7], granted_before[r], committed_before[r][1]));
 
-        while (pending[r].size() > 0 && shown >= pending[r][0].target) begin
+        // Commit END of the oldest packet not yet ended on this ring
+        if (commit_end[r]) begin
+          automatic int waiting = -1;
+          ends_seen[r]++;
+          foreach (pending[r][i])
+            if (pending[r][i].ended < 0) begin
+              waiting = i;
+              break;
+            end
+          if (waiting < 0) fail($sformatf("ring %0d: commit END with no packet read", r));
+          else pending[r][waiting].ended = core_cycle;
+        end
+        foreach (pending[r][i])
+          if (pending[r][i].ended >= 0 && pending[r][i].target < 0 && core_cycle > pending[r][i].ended)
+            pending[r][i].target = committed[r];
+
+        while (pending[r].size() > 0 && pending[r][0].target >= 0 && core_cycle >= pending[r][0].ended + 3
+               && shown >= pending[r][0].target) begin
           automatic pending_t done = pending[r].pop_front();
           automatic int cycles = int'(core_cycle - done.issued);
           if (verbose)
@@ -610,9 +641,15 @@ module latency_tb #(
         fail($sformatf("counter at 0x%03h reads %0d, expected %0d", A_PKT_GOOD + 12'(4 * c), value, expected));
     end
 
-    foreach (words_total[r])
-      if (committed[r] != words_total[r])
-        fail($sformatf("ring %0d committed %0d words, expected %0d", r, committed[r], words_total[r]));
+    // A word that a grant closed adds at most one word to the next packet.
+    foreach (committed[r]) begin
+      if (ends_seen[r] != packets_on[r])
+        fail($sformatf("ring %0d: %0d commit ENDs for %0d packets", r, ends_seen[r], packets_on[r]));
+      if (committed[r] < (dwords_total[r] + 7) / 8 || committed[r] > words_alone[r] + longint'(packets_on[r]))
+        fail($sformatf("ring %0d committed %0d words for %0d dwords in %0d packets, expected %0d to %0d",
+                       r, committed[r], dwords_total[r], packets_on[r], (dwords_total[r] + 7) / 8,
+                       words_alone[r] + longint'(packets_on[r])));
+    end
 
     if (case_name == "linerate")
       $display("RECORDS %0d bytes at LANES = %0d", line_rate_bytes, lanes);

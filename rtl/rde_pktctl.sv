@@ -84,6 +84,7 @@ module rde_pktctl #(
   logic [7:0]      word;         // the slot completes a ring word
   logic [7:0]      margin;
   logic [7:0]      room;
+  logic [7:0]      room_two;     // room for a completed word and a partial one
   logic [7:0]      blocked;
   logic [7:0]      advance;
   logic [7:0][6:0] in_use;
@@ -101,7 +102,8 @@ module rde_pktctl #(
       word[r]    = fill_sum[r] >= 5'd8;
       margin[r]  = open[r] | (|open_seen[r]);
       in_use[r]  = spec_tail[r] - free_seen[r] + 7'(margin[r]);
-      room[r]    = ~in_use[r][6];
+      room[r]     = ~in_use[r][6];
+      room_two[r] = ~in_use[r][6] & (in_use[r] != 7'd63);
       blocked[r] = full[r] | word[r] & ~room[r];
       advance[r] = word[r] & ~blocked[r];
     end
@@ -125,7 +127,7 @@ module rde_pktctl #(
     for (int r = 0; r < 8; r++) begin
       got_now[r] = got[r] | lane_to[r];
       pad[r]     = got_now[r] & fill_sum[r][2:0] != 3'd0;
-      ring_full |= blocked[r] | pad[r] & ~room[r];
+      ring_full |= blocked[r] | pad[r] & ~(word[r] ? room_two[r] : room[r]);
     end
     commit = ~sc_discard & ~ring_full;
     starts = '0;
@@ -166,7 +168,7 @@ module rde_pktctl #(
         for (int r = 0; r < 8; r++) begin
           if (got_now[r] && commit) begin
             spec_tail[r]   <= spec_now[r] + 7'(advance[r]);
-            commit_tail[r] <= spec_now[r] + 7'(advance[r] | pad[r]);
+            commit_tail[r] <= spec_now[r] + 7'(advance[r]) + 7'(pad[r]);
             open[r]        <= pad[r];
           end else if (got_now[r]) begin
             spec_tail[r]   <= commit_now[r];

@@ -43,6 +43,7 @@ module rde_ring #(
   logic [2:0] commit_fill;  // committed dwords of the open word
   logic       open;         // the word at the speculative tail is committed in part
   logic       dirty;        // a packet that has not ended completed the open word
+  logic       pending;      // the open word is committed but not yet written
   logic       tail_moved;   // the committed tail moved at the last edge
   logic       close;
 
@@ -52,8 +53,11 @@ module rde_ring #(
   logic             word_full;
   logic             commit_end;
   logic             discard_end;
+  logic             split_end;
   logic             flush;
+  logic             late_flush;
   logic             restore;
+  logic             from_keep;
   logic             write;
   logic [6:0]       write_addr;
   logic [2:0]       pad_len;
@@ -75,6 +79,8 @@ module rde_ring #(
   logic [7:0]       stage_mark_next;
   logic [7:0][31:0] keep_data;
   logic [7:0]       keep_mark;
+  logic [7:0][31:0] keep_data_next;
+  logic [7:0]       keep_mark_next;
 
   always_comb begin
     new_dwords = '0;
@@ -85,21 +91,25 @@ module rde_ring #(
   // The new dwords run upward from the fill position, so they complete a ring
   // word exactly when they reach position 7. This keeps the popcount off the
   // write decision.
-  // The dwords that come with a commit END never pass position 7, because
-  // the scanner sends such an END in a slot of its own. The END therefore
-  // writes either the completed word or the padded partial word, and which
-  // one follows from the fill that packet control sends with it.
+  // A commit END writes the completed word or the padded partial word, as
+  // the fill and word flag from packet control say. When its dwords complete
+  // a word and leave a partial one, the END writes the completed word, and
+  // the padded partial word follows from the copy in the next cycle unless
+  // the input completes it there or another END writes it.
   assign fill_sum    = fill + new_dwords;
   assign word_full   = xb_valid & xb_mask[7];
   assign commit_end  = xb_end & xb_commit;
   assign discard_end = xb_end & ~xb_commit;
-  assign flush       = commit_end & (xb_fill != 3'd0);
-  assign write       = word_full | flush | restore;
+  assign split_end   = commit_end & xb_word & (xb_fill != 3'd0);
+  assign flush       = commit_end & ~xb_word & (xb_fill != 3'd0);
+  assign late_flush  = pending & ~xb_end & ~xb_word;
+  assign write       = word_full | flush | from_keep;
 
-  // A discard puts the open word back as the last flush wrote it, because
-  // the packet may have completed it in the macro.
-  assign restore    = discard_end & open & dirty;
-  assign write_addr = restore ? commit_tail - 7'd1 : spec_tail;
+  // A discard puts the open word back as the copy holds it, because the
+  // packet may have completed it in the macro.
+  assign restore    = discard_end & open & (dirty | pending);
+  assign from_keep  = restore | late_flush;
+  assign write_addr = from_keep ? commit_tail - 7'd1 : spec_tail;
 
   // The pad length is 4 x (8 - fill) bytes, so 8 - fill sits in bits 12:10.
   assign pad_len   = 3'd0 - xb_fill;
@@ -164,20 +174,33 @@ module rde_ring #(
   end
 
   // OPEN WORD COPY
-  // Read only while a word is open, which a flush must load first, so it
-  // carries no reset.
+  // Read only while a word is open, which a commit END must load first, so
+  // it carries no reset.
   logic keep_clk;
 
   rde_icg u_keep_icg (
     .clk     (clk),
-    .en      (flush),
+    .en      (flush | split_end),
     .scan_en (scan_en),
     .gclk    (keep_clk)
   );
 
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (split_end) begin
+        keep_data_next[i] = ({32{3'(i) < xb_fill}} & xb_data[32*i +: 32])
+                          | ({32{3'(i) == xb_fill}} & pad_dword);
+        keep_mark_next[i] = (3'(i) < xb_fill) & xb_mark[i];
+      end else begin
+        keep_data_next[i] = word_data[i];
+        keep_mark_next[i] = word_mark[i];
+      end
+    end
+  end
+
   always_ff @(posedge keep_clk) begin
-    keep_data <= word_data;
-    keep_mark <= word_mark;
+    keep_data <= keep_data_next;
+    keep_mark <= keep_mark_next;
   end
 
   // TAILS AND FILL
@@ -191,6 +214,7 @@ module rde_ring #(
       commit_fill <= '0;
       open        <= 1'b0;
       dirty       <= 1'b0;
+      pending     <= 1'b0;
       tail_moved  <= 1'b0;
       closed      <= 1'b0;
     end else begin
@@ -200,7 +224,7 @@ module rde_ring #(
         spec_tail <= spec_tail + 7'd1;
 
       if (commit_end)
-        commit_tail <= spec_tail + 7'(word_full | flush);
+        commit_tail <= spec_tail + 7'(word_full) + 7'(xb_fill != 3'd0);
 
       if (xb_end)
         fill <= xb_fill;
@@ -213,10 +237,11 @@ module rde_ring #(
       if (discard_end || close)
         open <= 1'b0;
       else if (commit_end)
-        open <= flush;
+        open <= xb_fill != 3'd0;
 
       dirty      <= open & ~xb_end & (dirty | word_full);
-      tail_moved <= commit_end & ~(open & ~dirty);
+      pending    <= split_end;
+      tail_moved <= commit_end & (~open | dirty | split_end);
       closed     <= close;
     end
   end
@@ -238,7 +263,7 @@ module rde_ring #(
     end else begin
       mark_pending <= write;
       mark_row     <= write_addr[5:0];
-      mark_held    <= restore ? keep_mark : word_mark;
+      mark_held    <= from_keep ? keep_mark : word_mark;
     end
   end
 
@@ -436,7 +461,7 @@ module rde_ring #(
     .ce    (write | read_en),
     .we    (write),
     .addr  (write ? write_addr[5:0] : read_addr),
-    .wdata (restore ? keep_data : word_data),
+    .wdata (from_keep ? keep_data : word_data),
     .rdata (mem_rdata)
   );
 

@@ -199,10 +199,7 @@ module rde_scanner #(
   logic [2:0]      carry_ring;
   logic            in_record;    // the last window stopped inside a record
   logic            bad_record;   // an invalid header was met, skip to the end beat
-  logic            end_wait;     // the end beat is consumed, the END slot follows
   logic            spent;        // the head beat was consumed as the next beat
-  logic            end_drop;
-  logic [2:0]      end_reason;
   logic            fresh;        // waiting for the first beat of a packet
   logic [7:0][2:0] fill;         // ring fills before the slot on sc_*
 
@@ -241,7 +238,7 @@ module rde_scanner #(
 
   assign rem_long = ~|rem_hot;
   assign rem_any  = ~rem_hot[0];
-  assign active   = head_valid & ~end_wait & ~bad_record & ~spent & ~head.none;
+  assign active   = head_valid & ~bad_record & ~spent & ~head.none;
 
   // Scanner pace for the FIFO reader
   assign scan_window = active;
@@ -706,45 +703,23 @@ module rde_scanner #(
     end
   end
 
-  assign pop_early  = ~end_wait & head_valid & (head.none | bad_record | spent);
+  assign pop_early  = head_valid & (head.none | bad_record | spent);
   assign pop        = pop_early | active & consumed;
   assign q_hot_next = pop ? (head.eop ? 24'(first_next_hot) : open_hot[39:16]) : open_hot[23:0];
   assign q_bin_next = pop ? (head.eop ? 9'(first_next) : open_bin - 9'd16) : open_bin;
   assign p_next     = pop ? (extend ? stop_hot[31:16] : head.eop ? first_next_hot : 16'd1) : stop_hot[15:0];
 
   // END WITH THE LAST WINDOW
-  // The END goes out with the window that consumes the packet's last beat
-  // unless a ring crosses a ring word boundary in that window, where the ring
-  // would have to write the full word and the padded rest in one cycle. The
-  // sums take whole record lengths, which arrive well before the window end.
-  // They are exact for every window that commits, because a window that
-  // stops inside a record discards its packet.
-  logic [7:0][6:0] ring_sum;
-  logic            end_fits;
-  logic            end_now;
+  // The END goes out with the window that consumes the packet's last beat.
+  // A ring takes at most eight dwords in that window, so it completes at
+  // most one word there and keeps at most one partial word, which it writes
+  // in the next cycle.
+  logic end_now;
 
-  always_comb begin
-    end_fits = 1'b1;
-    for (int r = 0; r < 8; r++) begin
-      ring_sum[r] = 7'(fill_now[r]);
-      if (rem_any && carry_ring == 3'(r)) begin
-        ring_sum[r] = ring_sum[r] + 7'(carry_len);
-      end
-      for (int k = 1; k <= LANES; k++) begin
-        if (|(start[k][NP-1:0] & in_win) && ring_at[k] == 3'(r)) begin
-          ring_sum[r] = ring_sum[r] + 7'(len_at[k]);
-        end
-      end
-      end_fits &= ring_sum[r] <= 7'd8;
-    end
-  end
-
-  assign end_now = active & consumed & head.eop & end_fits;
+  assign end_now = active & consumed & head.eop;
 
   // END SLOT
   logic        end_slot;
-  logic        end_drop_now;
-  logic [2:0]  end_reason_now;
   logic [3:0]  first_after_end;
   logic        head_valid_after_end;
   logic [15:0] head_first_hot;
@@ -752,9 +727,7 @@ module rde_scanner #(
 
   // An END slot pops only a beat that is known at the start of the cycle,
   // so the next packet's start is taken from the early pop.
-  assign end_slot             = end_wait | head_valid & (head.none | (bad_record | spent) & head.eop);
-  assign end_drop_now         = end_wait ? end_drop : head_drop;
-  assign end_reason_now       = end_wait ? end_reason : head_reason;
+  assign end_slot             = head_valid & (head.none | (bad_record | spent) & head.eop);
   assign first_after_end      = pop_early ? (next_valid ? next.first : pb_first) : (head_valid ? head.first : pb_first);
   assign head_valid_after_end = pop_early ? next_valid | pb_valid : head_valid | pb_valid;
 
@@ -774,10 +747,7 @@ module rde_scanner #(
       carry_ring <= '0;
       in_record  <= 1'b0;
       bad_record <= 1'b0;
-      end_wait   <= 1'b0;
       spent      <= 1'b0;
-      end_drop   <= 1'b0;
-      end_reason <= '0;
       fresh      <= 1'b1;
       fill       <= '0;
     end else begin
@@ -787,7 +757,6 @@ module rde_scanner #(
         q_bin      <= 9'(first_after_end);
         in_record  <= 1'b0;
         bad_record <= 1'b0;
-        end_wait   <= 1'b0;
         spent      <= 1'b0;
         fresh      <= ~head_valid_after_end;
       end else if (active) begin
@@ -797,11 +766,8 @@ module rde_scanner #(
         carry_ring <= open_ring;
         in_record  <= in_record_next & ~end_now;
         bad_record <= bad_next;
-        end_wait   <= pop & head.eop & ~end_fits;
         spent      <= extend & consumed_next;
         fresh      <= pop & head.eop & ~next_valid & ~pb_valid;
-        end_drop   <= head_drop;
-        end_reason <= head_reason;
       end else if (spent) begin
         spent      <= 1'b0;
       end else if (fresh && pb_valid && !head_valid) begin
@@ -848,8 +814,8 @@ module rde_scanner #(
       sc_lane_len[k]  <= lane_len[k];
       sc_lane_rot[k]  <= lane_rot[k];
     end
-    sc_discard <= end_drop_now | bad_record | (end_slot ? in_record : in_record_next);
-    sc_reason  <= end_drop_now ? end_reason_now : 3'd5;
+    sc_discard <= head_drop | bad_record | (end_slot ? in_record : in_record_next);
+    sc_reason  <= head_drop ? head_reason : 3'd5;
   end
 
   assign sc_lane_start = {sc_lane_valid[LANES:1], 1'b0};

@@ -372,12 +372,11 @@ consumes it to its end and sends the END slot with a discard.
 
 The END slot normally goes out in the slot of the window that consumes the
 packet's last beat as B0, and the next packet's first window can follow in
-the next cycle. The END takes a cycle of its own after the last window
-when:
+the next cycle. A window brings a ring at most eight dwords, so the END
+slot completes at most one ring word and leaves at most one partial word
+in each ring (see Ring). The END takes a cycle of its own after the last
+window when:
 
-* a ring would pass a ring-word boundary in the last window (its fill plus
-  the window's dwords to it above 8), because the ring would then have to
-  write a full word and a padded partial word in one cycle;
 * the last beat was consumed as B1, so its pop needs the next cycle;
 * the packet is skipped after a failed header check, or ends with a beat
   that holds no region dword.
@@ -428,22 +427,31 @@ Packet control
 
 ``rde_pktctl`` sees the same slots as the lanes, in the same cycle. It
 keeps, for each ring, a copy of the speculative tail and the committed tail
-in ring words, and the ring's fill, which carries across packets as the
-scanner's does. A slot that brings the fill of a ring to
-8 or more writes one ring word. Before it does, the ring must have room: the
-speculative tail after the write, less the ring's free head, must not exceed
-64 ring words. The free head comes from the ring two cycles late, so the
-test is conservative. A grant that closes a ring's open word moves both
-of the ring's tails by a word. The ring reports the close a cycle later,
-and until packet control has taken it, the room test counts one word more
-for a ring that may hold an open word. When a ring has no room, packet control kills every
-later lane of that packet to that ring, marks the packet as ring full, and
+in ring words, and the ring's fill, which follows the scanner's through
+kills and ENDs. A slot that brings the fill of a ring to 8 or more writes
+one ring word. Before it does, the ring must have room: the speculative
+tail after the write, less the ring's free head, must not exceed 64 ring
+words. The free head comes from the ring two cycles late, so the test is
+conservative. When a ring has no room, packet control kills every later
+lane of that packet to that ring, marks the packet as ring full, and
 discards it at END. No unread word is ever overwritten.
 
+A grant that closes a ring's open word moves the ring's speculative tail by
+a word. The ring reports the close a cycle later, when the ENDs of the last
+two slots may still be on their way to it. The first of those ENDs decides:
+after a commit both tails move by a word, after a discard the close has no
+effect, and with neither only the speculative tail moves. While a ring may
+hold an open word, and for two cycles after, the room test counts one word
+more.
+
 At the END slot packet control decides: discard when the scanner says so or
-the packet hit a full ring (including the room for a pad), commit otherwise.
-It sends ``pk_end`` and ``pk_commit``, one bit per ring, with the lane
-registers of the same cycle, updates its tails and counts the outcome.
+the packet hit a full ring (including the room for a pad, and for a
+completed word and a pad when the END slot completes a word and leaves a
+partial one), commit otherwise. It sends ``pk_end`` and ``pk_commit``, one
+bit per ring, with the lane registers of the same cycle, together with the
+ring's fill after the slot (``pk_fill``). With every slot it sends, for each
+ring, whether the slot completes a ring word there (``pk_word``). It
+updates its tails and counts the outcome.
 ``PKT_GOOD``, ``REC_GOOD``, ``DROP_MAC_ERR``, ``DROP_FILTER``,
 ``DROP_MALFORMED``, ``DROP_RECORD`` and ``DROP_RING_FULL`` live here, in the
 core domain. An abort is discarded without a count.
@@ -457,8 +465,11 @@ Crossbar and channels
 The rings stand in two channels: chA holds rings 0 to 3 and chB rings 4 to
 7. Each ``rde_xbar`` instance registers every lane at its channel (the
 transport stage), and each of its rings has its own END and commit flops,
-so that no end net reaches all four rings. It then forms for each ring the
-OR of the lanes whose ring matches: data, mask and marks.
+so that no end net reaches all four rings. The fill and word flag of each
+ring are registered beside them. The lanes of a ring's discard END stop at
+the transport stage, so the ring writes none of that slot's dwords. It then
+forms for each ring the OR of the lanes whose ring matches: data, mask and
+marks.
 
 Ring
 ~~~~
@@ -486,16 +497,23 @@ written at the speculative tail, and the new dwords below the fill stay as
 the next staging contents. The marks are written to the mark store (8 flops
 per ring word) at the same address.
 
-At a commit END with fill above 0 the ring writes the staging word with a
-trailing pad at the speculative tail, and the committed tail moves past it.
-The staging register and the speculative tail stay as they are, so the word
-is open for the next packet, and the ring keeps a copy of the written word
-and its marks. When a later packet fills the open word, the word is written
-again at the same address, and it then holds dwords that are not
-committed: it is locked from grants until that packet's END. A discard END
-writes the open word back from the copy, returns the speculative tail to
-the committed tail and leaves a leading pad in the staging register up to
-the packet's fill.
+At a commit END the ring takes its fill from packet control. With fill
+above 0 the ring writes the staging word with a trailing pad at the
+speculative tail, and the committed tail moves past it. The staging
+register and the speculative tail stay as they are, so the word is open for
+the next packet, and the ring keeps a copy of the written word and its
+marks. When the END slot's own dwords complete a word and leave a partial
+one, the END writes the completed word, loads the copy with the partial
+word and its pad, and moves the committed tail past both. The copy is
+written in the next cycle, unless the input completes the word in that
+cycle or another END writes it. Occupancy does not yet count the word in
+that cycle, so no grant can reach it before it is written.
+
+When a later packet fills the open word, the word is written again at the
+same address, and it then holds dwords that are not committed: it is
+locked from grants until that packet's END. A discard END writes the open
+word back from the copy, returns the speculative tail to the committed tail
+and leaves a leading pad in the staging register up to the packet's fill.
 
 Writes always win the macro port. A read goes in a cycle without a write.
 The END flush is a write like any other, so a read and a flush never meet.
@@ -507,7 +525,9 @@ at once. The grantable words are the occupancy, less one while the open
 word is locked. A grant that takes the open word closes it: the speculative
 tail moves to the next word, and the staging register keeps a leading pad
 over the closed word's committed dwords, below any dwords of a packet in
-progress. A count of 0, or an empty ring, gives one response with
+progress. The pad goes into the staging register in the cycle after the
+close, and a word written in that cycle takes it in place of the staging
+dwords. A count of 0, or an empty ring, gives one response with
 ``rsp_none``. When both ports request one ring in one cycle, port 0 is
 granted first and port 1 gets the words after port 0's range. Each port has
 at most one request in service, so a ring holds at most one range per port.
@@ -547,6 +567,11 @@ it commits at the ring at stage 10, so the occupancy register holds the new
 count at stage 11 and ``occ_words`` at stage 12, a cycle earlier otherwise.
 Each window of the last beat past its first adds a cycle, so the two spare
 cycles cover a last beat of up to three windows.
+
+A packet whose records all go into an open word that occupancy already
+counts changes no count. Its bound ends where its count would show: at the
+committed tail's edge of its END at the ring and the two edges that follow
+to ``occ_words``. Its records can be granted from the cycle after the END.
 
 The reader reads the last beat only when its estimate of the scan work
 ahead is five cycles or less (see the FIFO reader), so the last beat finds
@@ -639,9 +664,10 @@ rings fall below line rate at ``LANES`` = 2, because the ninth-dword
 rule cuts every window at the second record, and at ``LANES`` = 3 the same
 rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
 line rate is promised from 48 bytes only, so these sizes are outside it.
-Frames of one and of three 48-byte records keep
-about 90% of their frames at ``LANES`` = 1, because the hold on a packet's
-last beat leaves the scanner idle ahead of it. A ring's
+At ``LANES`` = 1, frames of one 48-byte record keep 89.3% of their frames
+after the FIFO's first fill, and in runs of 600 frames, frames of two and
+three keep 70% and 78.5%, because the hold on a packet's last beat leaves
+the scanner idle ahead of it. A ring's
 single macro port serves writes and reads, so two rings that take records
 at line rate and are drained at once need 1.5 accesses per cycle each; line
 rate over two handlers holds only for bursts that fit the rings. These are
@@ -1196,12 +1222,14 @@ Known limits
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
 * At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
   line rate; the design is built at ``LANES`` = 1.
-* Packets of one to three short records fall below line rate (89.3% of
-  frames with one 48-byte record, 91.2% with three).
-* Every commit pads each ring's partial word, so short records spread one
-  to a ring need more ring reads than their data. Frames of eight 48-byte
-  records, one for each ring, lose about 8% as ring full, and eight 16-byte
-  records at ``LANES`` = 3 about a third.
+* Packets of one to three short records fall below line rate (89.3%, 70%
+  and 78.5% of frames with one, two and three 48-byte records), and frames
+  of eight 16-byte records at ``LANES`` = 3 lose about a third as overflow,
+  because the FIFO reader holds a packet's last beat while the scanner
+  queue runs dry.
+* A grant that takes an open word closes it, and the ring's next word then
+  opens with a leading pad, so a ring that is drained faster than its
+  packets fill words still reads pad dwords.
 * Two handlers drained at line rate exceed the rings' single ports.
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.

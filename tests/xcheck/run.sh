@@ -65,7 +65,7 @@ for view in "$lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$lib/asap7sc7p5t_SEQ_
   libraries="$libraries read_liberty -lib $view;"
 done
 if ! yosys -q -l "$build/elaborate.log" -p "$libraries read_slang ${rtl//$'\n'/ } --top kiensa_rde;
-     hierarchy -top kiensa_rde; proc; opt_clean; write_verilog -noattr $elaborated" > /dev/null 2>&1; then
+     hierarchy -top kiensa_rde; proc; bwmuxmap; opt_clean; write_verilog -noattr $elaborated" > /dev/null 2>&1; then
   echo "xcheck: Yosys cannot elaborate the RTL, see $build/elaborate.log"
   echo "xcheck: 0 passed, 1 failed"
   exit 1

@@ -134,8 +134,10 @@ The engine is a pipeline of units, one module each.
 ============= ============== ===============================================
 unit          clock          job
 ============= ============== ===============================================
-rde_fifo_wr   rx_clk         input register, Gray write pointer, overflow
-rde_fifo      both           nine register files, pointer synchronizers
+rde_fifo_wr   rx_clk         input register, Gray write pointer, overflow,
+                             windows of each beat
+rde_fifo      both           nine register files, eop and window copies,
+                             pointer synchronizers
 rde_fifo_rd   clk_core       empty test, read credits, read register
 rde_parser    clk_core       header parse and checks, 2-byte shift
 rde_scanner   clk_core       two-beat window, record chain, lane controls
@@ -176,7 +178,9 @@ FIFO writer
 
 The writer registers the MAC inputs, then writes one FIFO entry per valid
 beat. An entry holds 576 bits: data in 511:0, then sop (512), eop (513),
-err (514), empty (520:515), abort (521) and zeros in 575:522.
+err (514), empty (520:515), abort (521) and zeros in 575:522. With each
+entry the writer also stores the count of scanner windows that the beat
+is expected to take, for the reader's hold (see the FIFO reader).
 
 The writer keeps one entry in reserve and takes a packet at its sop only
 when the free entries cover the packet's beats and the reserve. Otherwise
@@ -243,34 +247,51 @@ to return), and six credits carry the MAC's 0.75 beat per cycle with the
 window's head and next beats both present. The scanner queue has six
 entries, so it never overflows.
 
-Only the read of a packet's last beat is held. A copy of each entry's eop
-bit is kept in flops beside the banks, written with the entry, so the
-reader sees a last beat before it reads it. The flag is read only at entries that the synchronized
-write pointer covers, as the banks are. The reader holds that read while
-its estimate of the scan work ahead is above five cycles, so that the
+Only the read of a packet's last beat is held. The reader holds it while
+its estimate of the scan work ahead is above five windows, so that the
 last beat, which reaches the queue five cycles after its read, finds the
-scanner free. The estimate is the sum, over the beats read and not yet
-popped, of the windows each is expected to take, less the windows already
-run on the head beat:
-
-* a beat still in the macro counts as the worst case, 4 windows at
-  ``LANES`` = 1 and 2 otherwise;
-* a later beat counts its record starts divided by ``LANES``, at least 1
-  and at most the worst case, where a start is any dword on the parser's
-  grid that holds a valid record header (in a first beat only dwords 13 to
-  15 count);
-* three starts or more that all name one ring count as the worst case,
-  because a ring takes eight dwords per cycle;
-* no beat counts below half the scanner's pace, the windows it spent on
-  the last two full beats (region dwords 0 to 15), the lower of the last
-  two paces. This covers records longer than eight dwords in one ring,
-  which have few headers.
-
-The estimates are formed as the entry leaves the macro and follow the
-beats through the read register and the parser. A beat that reaches the
-scanner queue moves into a six-entry copy of the queue and leaves it with
-its credit. Other reads are never held, because their wait in the queue
+scanner free. Other reads are never held, because their wait in the queue
 does not add to the latency of any packet.
+
+The estimate is built from a count of windows for each beat, which the
+writer forms as it writes the entry. The count and the entry's eop bit
+are kept in flops beside the banks and written with the entry, so the
+reader knows both before it reads the beat. The copies are read only at
+entries that the synchronized write pointer covers, as the banks are. A
+start is a dword on the parser's grid that holds a valid record header
+(in a first beat only dwords 13 to 15 count), and a beat counts:
+
+* its starts divided by ``LANES``, at least 1 and at most the worst case
+  of 4 windows at ``LANES`` = 1 and 2 otherwise;
+* the worst case when three starts or more all name one ring, because a
+  ring takes eight dwords per cycle;
+* at least 2 when it is neither a first nor a last beat, every header in
+  it names the ring of the last header before it, and the beat before it
+  was of the same kind. The beat then goes whole to one ring. The first
+  such beat of a run is left out, because inside a 128-byte record
+  between two rings it shares its windows with the records on either
+  side.
+
+At the read the count is raised to the scanner's pace floor, unless it
+is already the worst case. The floor is half the windows that the scanner
+spent on two full beats (region dwords 0 to 15), the lower of the last two
+such pairs, and covers records longer than eight dwords that the count
+misses. A full beat that ran a window with no beat behind it in the queue
+is left out of the pace, because a late read cuts its windows short and
+would raise the floor, which then holds reads longer still. Such a beat
+sets the floor back to 1 instead.
+
+The estimate of each beat read follows it through the macro, the read
+register and the parser, moves into a six-entry copy of the scanner queue
+when the beat is pushed, and leaves with its credit. The work ahead is the
+sum of these estimates, less the windows already run on the head beat (at
+most its estimate less one).
+
+The macro output goes only to the read register. The hold test for a cycle
+is formed in the cycle before, for both outcomes of that cycle's read and
+for a head popped or not, and registered. The returned credit of the
+scanner then picks one of the two answers, so the path from the pointer to
+``rd_en`` is the eop copy's multiplexer and a few gates.
 
 Parser
 ~~~~~~

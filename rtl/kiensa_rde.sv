@@ -126,8 +126,10 @@ module kiensa_rde #(
   logic [31:0]  cnt_overflow;
   logic [31:0]  cnt_idle;
   logic [63:0]  entry_eop;
+  logic [1:0]   wr_work;
+  logic [63:0][1:0] entry_work;
 
-  rde_fifo_wr u_fifo_wr (
+  rde_fifo_wr #(.LANES(LANES)) u_fifo_wr (
     .clk          (clk_rx),
     .rst          (rst_rx),
     .rst_cnt      (rst_rx_cnt),
@@ -143,6 +145,7 @@ module kiensa_rde #(
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
     .wr_entry     (wr_entry),
+    .wr_work      (wr_work),
     .wr_gray      (wr_gray),
     .cnt_overflow (cnt_overflow),
     .cnt_idle     (cnt_idle)
@@ -154,6 +157,7 @@ module kiensa_rde #(
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
     .wr_entry     (wr_entry),
+    .wr_work      (wr_work),
     .wr_gray      (wr_gray),
     .rd_en        (rd_en),
     .rd_addr      (rd_addr),
@@ -161,7 +165,8 @@ module kiensa_rde #(
     .rd_gray      (rd_gray),
     .wr_gray_sync (wr_gray_sync),
     .rd_gray_sync (rd_gray_sync),
-    .entry_eop    (entry_eop)
+    .entry_eop    (entry_eop),
+    .entry_work   (entry_work)
   );
 
   // CORE PIPELINE
@@ -183,6 +188,7 @@ module kiensa_rde #(
     .wr_gray_sync (wr_gray_sync),
     .rd_entry     (rd_entry),
     .entry_eop    (entry_eop),
+    .entry_work   (entry_work),
     .credit_scan  (credit_scan),
     .credit_parse (credit_parse),
     .scan_window  (scan_window),

@@ -5,6 +5,7 @@ module rde_fifo (
   input  logic         wr_en,
   input  logic [5:0]   wr_addr,
   input  logic [575:0] wr_entry,
+  input  logic [1:0]   wr_work,
   input  logic [6:0]   wr_gray,
   input  logic         rd_en,
   input  logic [5:0]   rd_addr,
@@ -12,7 +13,8 @@ module rde_fifo (
   input  logic [6:0]   rd_gray,
   output logic [6:0]   wr_gray_sync,
   output logic [6:0]   rd_gray_sync,
-  output logic [63:0]  entry_eop
+  output logic [63:0]  entry_eop,
+  output logic [63:0][1:0] entry_work
 );
 
   // REGISTER FILE BANKS
@@ -30,13 +32,15 @@ module rde_fifo (
     );
   end
 
-  // LAST BEAT FLAGS
-  // A copy of each entry's eop bit lets the reader see a last beat before it
-  // reads it. The reader looks only at entries that the synchronized write
-  // pointer covers, the same rule as for the banks, so the flag is stable.
+  // LAST BEAT FLAGS AND SCAN WINDOWS
+  // A copy of each entry's eop bit and scan windows lets the reader see a
+  // last beat, and the work of every beat, before it reads them. The reader
+  // looks only at entries that the synchronized write pointer covers, the
+  // same rule as for the banks, so the copies are stable.
   always_ff @(posedge clk_wr) begin
     if (wr_en) begin
-      entry_eop[wr_addr] <= wr_entry[513];
+      entry_eop[wr_addr]  <= wr_entry[513];
+      entry_work[wr_addr] <= wr_work;
     end
   end
 

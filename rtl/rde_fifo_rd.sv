@@ -2,51 +2,53 @@
 module rde_fifo_rd #(
   parameter int LANES = 2
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic [6:0]   wr_gray_sync,
-  input  logic [575:0] rd_entry,
-  input  logic [63:0]  entry_eop,
-  input  logic         credit_scan,
-  input  logic         credit_parse,
-  input  logic         scan_window,
-  input  logic         scan_full,
-  output logic         rd_en,
-  output logic [5:0]   rd_addr,
-  output logic [6:0]   rd_gray,
-  output logic         fb_valid,
-  output logic [511:0] fb_data,
-  output logic         fb_sop,
-  output logic         fb_eop,
-  output logic         fb_err,
-  output logic [5:0]   fb_empty,
-  output logic         fb_abort
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [6:0]       wr_gray_sync,
+  input  logic [575:0]     rd_entry,
+  input  logic [63:0]      entry_eop,
+  input  logic [63:0][1:0] entry_work,
+  input  logic             credit_scan,
+  input  logic             credit_parse,
+  input  logic             scan_window,
+  input  logic             scan_full,
+  output logic             rd_en,
+  output logic [5:0]       rd_addr,
+  output logic [6:0]       rd_gray,
+  output logic             fb_valid,
+  output logic [511:0]     fb_data,
+  output logic             fb_sop,
+  output logic             fb_eop,
+  output logic             fb_err,
+  output logic [5:0]       fb_empty,
+  output logic             fb_abort
 );
 
   localparam logic [2:0] CREDITS = 3'd6;
   localparam logic [2:0] WORST   = LANES == 1 ? 3'd4 : 3'd2;  // windows one beat can take
-  localparam logic [4:0] LIMIT   = 5'd5;
+  localparam logic [5:0] LIMIT   = 6'd5;
 
   // READ ISSUE
   logic [6:0] rd_ptr;
-  logic [6:0] rd_ptr_next;
+  logic [6:0] rd_step;
   logic [2:0] credits;
   logic [2:0] credits_now;
-  logic [4:0] work;          // scan cycles queued ahead of the next read
+  logic       over_pop;      // work ahead above LIMIT if the head was popped
+  logic       over_stay;     // work ahead above LIMIT otherwise
   logic       last_beat;
   logic       hold;
 
   // Credits come back from registers, so they are spent in the cycle they
-  // arrive. A last beat waits until the scan work ahead of it is short.
+  // arrive. A last beat waits until the scan work ahead of it is short, and
+  // both answers to that are registered, so the returned credit only picks one.
   assign credits_now = credits + 3'(credit_scan) + 3'(credit_parse);
   assign last_beat   = entry_eop[rd_ptr[5:0]];
-  assign hold        = last_beat & (work > LIMIT);
+  assign hold        = last_beat & (credit_scan ? over_pop : over_stay);
 
   // Both pointers are Gray coded, so the empty test compares them directly.
-  assign rd_en   = ~rst & (credits_now != 3'd0) & (wr_gray_sync != rd_gray) & ~hold;
+  assign rd_en   = ~rst & ((credits != 3'd0) | credit_scan | credit_parse) & (wr_gray_sync != rd_gray) & ~hold;
   assign rd_addr = rd_ptr[5:0];
-
-  assign rd_ptr_next = rd_ptr + 7'(rd_en);
+  assign rd_step = rd_ptr + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,8 +56,10 @@ module rde_fifo_rd #(
       rd_gray <= '0;
       credits <= CREDITS;
     end else begin
-      rd_ptr  <= rd_ptr_next;
-      rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+      if (rd_en) begin
+        rd_ptr  <= rd_step;
+        rd_gray <= rd_step ^ (rd_step >> 1);
+      end
       credits <= credits_now - 3'(rd_en);
     end
   end
@@ -88,140 +92,121 @@ module rde_fifo_rd #(
   // SCANNER PACE
   // The pace counts windows over two full beats in a row (region dwords 0
   // to 15), and half of it is the least any beat is expected to take. This
-  // catches long records in one ring, which have few headers.
+  // catches long records in one ring, which have few headers. A full beat
+  // that ran a window with no beat behind it does not count, because a late
+  // read cuts its windows short and raises the pace, which then holds reads
+  // longer. Such a beat sets the floor back to one window instead, so that a
+  // pace left high by earlier traffic cannot keep the scanner starved.
   logic       window_seen;   // the scanner ran a window in the cycle of credit_scan
+  logic       alone_seen;    // and no beat stood behind the head
   logic       full_seen;
+  logic       starved;       // the beat in scan had a window alone
   logic [1:0] stalls;        // windows past the first on the beat in scan
+  logic [1:0] stalls_next;
   logic [2:0] windows;
   logic [2:0] windows_last;
   logic [3:0] pace;
   logic [3:0] pace_last;
   logic [3:0] pace_two;      // lowest of the last two paces
   logic [2:0] fewest;
+  logic [2:0] queued;        // beats in the queue copy, one more than the scanner holds after a pop
 
-  assign windows  = 3'(stalls) + 3'd1;
-  assign pace     = 4'(windows) + 4'(windows_last);
-  assign pace_two = pace < pace_last ? pace : pace_last;
+  assign windows     = 3'(stalls) + 3'd1;
+  assign pace        = 4'(windows) + 4'(windows_last);
+  assign pace_two    = pace < pace_last ? pace : pace_last;
+  assign stalls_next = credit_scan ? 2'd0
+                     : window_seen && stalls != 2'd3 ? stalls + 2'd1
+                     : stalls;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       window_seen  <= 1'b0;
+      alone_seen   <= 1'b0;
       full_seen    <= 1'b0;
+      starved      <= 1'b0;
       stalls       <= '0;
       windows_last <= 3'd1;
       pace_last    <= 4'd2;
-      fewest        <= 3'd1;
+      fewest       <= 3'd1;
     end else begin
       window_seen <= scan_window;
+      alone_seen  <= scan_window & (queued - 3'(credit_scan) < 3'd2);
       full_seen   <= scan_full;
-      if (credit_scan) begin
-        stalls <= '0;
-      end else if (window_seen && stalls != 2'd3) begin
-        stalls <= stalls + 2'd1;
-      end
-      if (credit_scan && full_seen) begin
+      starved     <= ~credit_scan & (starved | alone_seen);
+      stalls      <= stalls_next;
+      if (credit_scan && full_seen && !starved && !alone_seen) begin
         windows_last <= windows;
         pace_last    <= pace;
-        fewest        <= pace_two[3:1];
+        fewest       <= pace_two[3:1];
+      end else if (credit_scan && full_seen) begin
+        fewest       <= 3'd1;
       end
     end
   end
 
   // BEAT ESTIMATE
-  // Headers are looked for on the parser's dword grid, two bytes on, as the
-  // entry leaves the macro. Each record start ends a window, so the windows
-  // of a beat are its starts shared over the lanes. Three starts or more in
-  // one ring also take two windows, by the ring's eight dwords per cycle. In
-  // a first beat only dwords 13 to 15 can open the region.
-  logic [15:0]  tail;        // last two bytes of the entry read before
-  logic [511:0] shifted;
-  logic [15:0]  candidate;
-  logic [7:0]   rings;       // rings named by the candidates
-  logic [4:0]   starts;
-  logic [4:0]   starts_lane;
-  logic [2:0]   estimate;
+  // The writer stores each entry's windows beside it, so a beat's estimate
+  // is known before the read. The pace sets a floor under it.
+  logic [2:0] stored;
+  logic [2:0] read_work;
 
-  assign shifted = {rd_entry[495:0], tail};
-
-  always_comb begin
-    starts = '0;
-    rings  = '0;
-    for (int i = 0; i < 16; i++) begin
-      logic [15:0] bytes;
-      logic [7:0]  handler;
-      bytes   = {shifted[32*i +: 8], shifted[32*i+8 +: 8]};
-      handler = shifted[32*i+16 +: 8];
-      candidate[i] = bytes[1:0] == 2'd0
-                   && bytes[15:11] == 5'd0
-                   && bytes[10:4] != 7'd0
-                   && !(bytes[10] && bytes[9:2] != 8'd0)
-                   && handler[7:3] == 5'd0
-                   && !shifted[32*i+24]
-                   && (!rd_entry[512] || i >= 13);
-      starts += 5'(candidate[i]);
-      for (int r = 0; r < 8; r++) begin
-        rings[r] |= candidate[i] & shifted[32*i+16 +: 3] == 3'(r);
-      end
-    end
-    starts_lane = starts / 5'(LANES);
-    if (starts >= 5'd3 && (rings & (rings - 8'd1)) == 8'd0) begin
-      starts_lane = 5'(WORST);
-    end
-    if (starts_lane >= 5'(WORST)) begin
-      estimate = WORST;
-    end else if (starts_lane > 5'(fewest)) begin
-      estimate = starts_lane[2:0];
-    end else begin
-      estimate = fewest;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tail <= '0;
-    end else if (entry_valid) begin
-      tail <= rd_entry[511:496];
-    end
-  end
+  assign stored    = 3'(entry_work[rd_ptr[5:0]]) + 3'd1;
+  assign read_work = stored == WORST ? WORST
+                   : stored > fewest ? stored
+                   : fewest;
 
   // WORK AHEAD
-  // Estimates follow the beats through the read register and the parser.
-  // A beat that reaches the scanner queue moves into a copy of the queue and
-  // leaves it with its credit. A beat still in the macro counts as the worst
-  // case, since its estimate is not known yet.
+  // Estimates follow the beats through the macro, the read register and the
+  // parser. A beat that reaches the scanner queue moves into a copy of the
+  // queue and leaves it with its credit. The sum of all of them, less the
+  // windows already run on the head beat, is the work ahead of the next read.
   logic       parse_valid;
   logic       shift_valid;
-  logic [2:0] fb_estimate;
-  logic [2:0] parse_estimate;
-  logic [2:0] shift_estimate;
-  logic [4:0] in_flight;     // estimates between the macro and the queue
-  logic [2:0] queue_estimate [6];
+  logic [2:0] macro_work;
+  logic [2:0] fb_work;
+  logic [2:0] parse_work;
+  logic [2:0] shift_work;
+  logic [2:0] queue_work [6];
   logic [2:0] push_slot;
   logic [2:0] pop_slot;
+  logic [2:0] pop_slot_next;
+  logic [2:0] queued_next;
   logic       push;
-  logic [4:0] queued;        // sum of the estimates in the queue copy
-  logic [2:0] head_estimate;
+  logic [4:0] ahead;         // estimates of the beats read and not yet popped
+  logic [5:0] ahead_base;    // the same after this cycle's pop and swallow
+  logic [5:0] ahead_read;    // and with this cycle's read
+  logic [2:0] head_work;
+  logic [2:0] head_next;
   logic [2:0] head_windows;
-  logic [2:0] done;          // windows already run on the head beat
+  logic [5:0] done_next;     // windows already run on the head beat next cycle
 
-  assign push          = shift_valid & ~credit_parse;
-  assign head_estimate = queue_estimate[pop_slot];
+  assign push      = shift_valid & ~credit_parse;
+  assign head_work = queue_work[pop_slot];
 
-  // The beat popped last cycle is still in the copy, and its credit drops
-  // it here. Otherwise the head has run the windows counted so far.
-  assign head_windows = 3'(stalls) + 3'(window_seen);
-  assign done         = credit_scan ? head_estimate
-                      : queued == 5'd0 ? 3'd0
-                      : head_windows < head_estimate ? head_windows
-                      : head_estimate - 3'd1;
-  assign work         = queued + in_flight - 5'(done);
+  assign ahead_base = 6'(ahead)
+                    - (credit_scan ? 6'(head_work) : 6'd0)
+                    - (credit_parse ? 6'(shift_work) : 6'd0);
+  assign ahead_read = ahead_base + 6'(read_work);
+
+  // Next cycle's head, and the windows run on it. A head popped in this
+  // cycle arrives with credit_scan, which drops its whole estimate instead.
+  assign pop_slot_next = credit_scan ? (pop_slot == 3'd5 ? 3'd0 : pop_slot + 3'd1) : pop_slot;
+  assign queued_next   = queued + 3'(push) - 3'(credit_scan);
+  assign head_next     = push && push_slot == pop_slot_next ? shift_work : queue_work[pop_slot_next];
+  assign head_windows  = 3'(stalls_next) + 3'(scan_window);
+  assign done_next     = queued_next == 3'd0 ? 6'd0
+                       : head_windows < head_next ? 6'(head_windows)
+                       : 6'(head_next - 3'd1);
 
   always_ff @(posedge clk) begin
-    fb_estimate    <= estimate;
-    parse_estimate <= fb_estimate;
-    shift_estimate <= parse_estimate;
+    if (rd_en) begin
+      macro_work <= read_work;
+    end
+    fb_work    <= macro_work;
+    parse_work <= fb_work;
+    shift_work <= parse_work;
     if (push) begin
-      queue_estimate[push_slot] <= shift_estimate;
+      queue_work[push_slot] <= shift_work;
     end
   end
 
@@ -232,21 +217,20 @@ module rde_fifo_rd #(
       push_slot   <= '0;
       pop_slot    <= '0;
       queued      <= '0;
-      in_flight   <= '0;
+      ahead       <= '0;
+      over_pop    <= 1'b0;
+      over_stay   <= 1'b0;
     end else begin
       parse_valid <= fb_valid;
       shift_valid <= parse_valid;
       if (push) begin
         push_slot <= push_slot == 3'd5 ? 3'd0 : push_slot + 3'd1;
       end
-      if (credit_scan) begin
-        pop_slot <= pop_slot == 3'd5 ? 3'd0 : pop_slot + 3'd1;
-      end
-      queued    <= queued + (push ? 5'(shift_estimate) : 5'd0) - (credit_scan ? 5'(head_estimate) : 5'd0);
-      in_flight <= (rd_en ? 5'(WORST) : 5'd0)
-                 + (entry_valid ? 5'(estimate) : 5'd0)
-                 + (fb_valid ? 5'(fb_estimate) : 5'd0)
-                 + (parse_valid ? 5'(parse_estimate) : 5'd0);
+      pop_slot  <= pop_slot_next;
+      queued    <= queued_next;
+      ahead     <= 5'(rd_en ? ahead_read : ahead_base);
+      over_pop  <= rd_en ? ahead_read > LIMIT + 6'(head_next) : ahead_base > LIMIT + 6'(head_next);
+      over_stay <= rd_en ? ahead_read > LIMIT + done_next : ahead_base > LIMIT + done_next;
     end
   end
 

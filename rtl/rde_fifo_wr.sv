@@ -1,5 +1,7 @@
 // Ingress FIFO writer in the MAC clock domain.
-module rde_fifo_wr (
+module rde_fifo_wr #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_cnt,
@@ -15,6 +17,7 @@ module rde_fifo_wr (
   output logic         wr_en,
   output logic [5:0]   wr_addr,
   output logic [575:0] wr_entry,
+  output logic [1:0]   wr_work,
   output logic [6:0]   wr_gray,
   output logic [31:0]  cnt_overflow,
   output logic [31:0]  cnt_idle
@@ -175,6 +178,84 @@ module rde_fifo_wr (
   assign wr_entry[520:515] = in_empty;
   assign wr_entry[521]     = write_abort;
   assign wr_entry[575:522] = '0;
+
+  // SCAN WINDOWS OF THE BEAT
+  // Headers are looked for on the parser's dword grid, two bytes on, so the
+  // last two bytes of the beat before lead this one. Each record start ends
+  // a window, and three starts or more in one ring take a window each, by
+  // the ring's eight dwords per cycle. For the same reason a middle beat
+  // whose headers all name the ring of the record that runs into it takes
+  // two windows, which covers long records in one ring. The first beat of
+  // such a run is left out, because inside a record of 128 bytes between
+  // two rings it shares its windows with the records on either side. In a
+  // first beat only dwords 13 to 15 can open the region.
+  localparam logic [4:0] WORST = LANES == 1 ? 5'd4 : 5'd2;
+
+  logic [15:0]  in_tail;
+  logic [511:0] shifted;
+  logic [15:0]  header;        // dwords that hold a valid record header
+  logic [7:0]   header_ring;   // rings that the headers name
+  logic [2:0]   last_ring;     // ring of the last header in this beat
+  logic [2:0]   carry_ring;    // ring of the last header before this beat
+  logic         one_ring;      // the whole beat goes to one ring
+  logic         one_ring_last;
+  logic [4:0]   starts;
+  logic [4:0]   windows;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_tail       <= '0;
+      carry_ring    <= '0;
+      one_ring_last <= 1'b0;
+    end else if (in_valid) begin
+      in_tail       <= in_data[511:496];
+      one_ring_last <= one_ring;
+      if (header != 16'd0) begin
+        carry_ring <= last_ring;
+      end
+    end
+  end
+
+  assign shifted = {in_data[495:0], in_tail};
+
+  always_comb begin
+    starts      = '0;
+    header_ring = '0;
+    last_ring   = '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [15:0] bytes;
+      logic [7:0]  handler;
+      bytes     = {shifted[32*i +: 8], shifted[32*i+8 +: 8]};
+      handler   = shifted[32*i+16 +: 8];
+      header[i] = bytes[1:0] == 2'd0
+                && bytes[15:11] == 5'd0
+                && bytes[10:4] != 7'd0
+                && !(bytes[10] && bytes[9:2] != 8'd0)
+                && handler[7:3] == 5'd0
+                && !shifted[32*i+24]
+                && (!in_sop || i >= 13);
+      starts      += 5'(header[i]);
+      header_ring |= {8{header[i]}} & (8'd1 << handler[2:0]);
+      if (header[i]) begin
+        last_ring = handler[2:0];
+      end
+    end
+    one_ring = !in_sop && !in_eop && (header_ring & ~(8'd1 << carry_ring)) == 8'd0;
+    windows  = starts / 5'(LANES);
+    if (starts >= 5'd3 && (header_ring & (header_ring - 8'd1)) == 8'd0) begin
+      windows = WORST;
+    end else if (one_ring && one_ring_last && windows < 5'd2) begin
+      windows = 5'd2;
+    end
+    if (windows > WORST) begin
+      windows = WORST;
+    end else if (windows == 5'd0) begin
+      windows = 5'd1;
+    end
+  end
+
+  // Stored less one, so two bits hold 1 to 4 windows.
+  assign wr_work = 2'(windows - 5'd1);
 
   // WRITE POINTER
   logic [6:0] wr_ptr_next;

@@ -80,6 +80,11 @@ from = ["u_fifo.entry_eop[*]_reg"]
 reason = "each entry's last-beat flag is written with the entry, and the reader uses it only at the read pointer while the synchronized write pointer shows the entry written, the rule that the register-file banks follow"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_work[*]_reg"]
+reason = "each entry's count of scan windows is written with the entry, in the same rx_clk edge as the write pointer that shows it, and the reader takes it only at the read pointer and only into registers enabled by the read, which needs the synchronized write pointer to show the entry written"
+
+[[crossing]]
 scheme = "static"
 from = ["u_apb.udp_port[*]_reg"]
 to = ["u_parser.acc_filter_reg", "u_parser.pb_drop_reg", "u_parser.pb_reason[*]_reg"]

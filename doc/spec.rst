@@ -288,10 +288,16 @@ sum of these estimates, less the windows already run on the head beat (at
 most its estimate less one).
 
 The macro output goes only to the read register. The hold test for a cycle
-is formed in the cycle before, for both outcomes of that cycle's read and
-for a head popped or not, and registered. The returned credit of the
-scanner then picks one of the two answers, so the path from the pointer to
-``rd_en`` is the eop copy's multiplexer and a few gates.
+is formed in the cycle before and registered, once for a head popped and
+once for a head kept, each for every stored count and for no read at all.
+The count at the read pointer and the read pick among them late in that
+cycle, and the returned credit of the scanner picks one of the two
+registered answers. The copies are looked up through a one-hot copy of the
+read pointer (64 flops), which keeps their selects off the binary
+pointer's fan-out. The banks are read whenever an entry is written and a
+credit is left, whether or not the read is held, so the hold stays off the
+macro pins. A held read fetches the same entry again, and only a read that
+is not held moves the pointer and marks the macro output valid.
 
 Parser
 ~~~~~~
@@ -540,7 +546,7 @@ Each window of the last beat past its first adds a cycle, so the two spare
 cycles cover a last beat of up to three windows.
 
 The reader reads the last beat only when its estimate of the scan work
-ahead is five cycles or less (see the FIFO reader), so the last beat finds
+ahead is five windows or less (see the FIFO reader), so the last beat finds
 the scanner free when the estimate is not below the true work. The bound
 then holds for any mix of record sizes, with these exceptions:
 
@@ -550,24 +556,25 @@ then holds for any mix of record sizes, with these exceptions:
   three option words).
 * Beats whose windows exceed their estimate add the excess. Records that
   give one ring more than eight dwords per window take more windows than
-  they have starts, and the pace covers them only once two full beats of
-  them have been popped.
+  they have starts. The writer's count covers a run of beats that go whole
+  to one ring from the run's second beat, and the pace covers other such
+  records only once two full beats of them have been popped.
 
 The project's own bench around the core pipeline measures the path for the
-nearest and the farthest ring:
+nearest and the farthest ring, in cycles:
 
-============================================== ========
-case                                           cycles
-============================================== ========
-idle, one packet at a time                     12
-16-byte records, beats held in the queue       12
-48-byte records at line rate                   12
-1 KB record behind a backlog of 1 KB records   13
-============================================== ========
+============================================== =============== ===============
+case                                           ``LANES`` = 1   ``LANES`` = 3
+============================================== =============== ===============
+idle, one packet at a time                     11              11
+16-byte records, beats held in the queue       11              12
+records of ``48 / LANES`` bytes at line rate   11              12
+1 KB record behind a backlog of 1 KB records   12              12
+============================================== =============== ===============
 
 A packet of 24 records of 48 bytes on rings 0 to 7 in turn, then 4 to 32
 records of 16 bytes all to ring 0 or all to ring 7, sent to an idle engine,
-gives 14 cycles at ``LANES`` = 1 and 13 or 14 at ``LANES`` = 3.
+gives 13 cycles at ``LANES`` = 1 and 13 or 14 at ``LANES`` = 3.
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.

@@ -118,7 +118,7 @@ module kiensa_rde #(
   logic [575:0] wr_entry;
   logic [6:0]   wr_gray;
   logic [6:0]   wr_gray_sync;
-  logic         rd_en;
+  logic         rd_fetch;
   logic [5:0]   rd_addr;
   logic [575:0] rd_entry;
   logic [6:0]   rd_gray;
@@ -159,7 +159,7 @@ module kiensa_rde #(
     .wr_entry     (wr_entry),
     .wr_work      (wr_work),
     .wr_gray      (wr_gray),
-    .rd_en        (rd_en),
+    .rd_en        (rd_fetch),
     .rd_addr      (rd_addr),
     .rd_entry     (rd_entry),
     .rd_gray      (rd_gray),
@@ -193,7 +193,7 @@ module kiensa_rde #(
     .credit_parse (credit_parse),
     .scan_window  (scan_window),
     .scan_full    (scan_full),
-    .rd_en        (rd_en),
+    .rd_fetch     (rd_fetch),
     .rd_addr      (rd_addr),
     .rd_gray      (rd_gray),
     .fb_valid     (fb_valid),

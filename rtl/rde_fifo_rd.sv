@@ -12,7 +12,7 @@ module rde_fifo_rd #(
   input  logic             credit_parse,
   input  logic             scan_window,
   input  logic             scan_full,
-  output logic             rd_en,
+  output logic             rd_fetch,
   output logic [5:0]       rd_addr,
   output logic [6:0]       rd_gray,
   output logic             fb_valid,
@@ -29,36 +29,58 @@ module rde_fifo_rd #(
   localparam logic [5:0] LIMIT   = 6'd5;
 
   // READ ISSUE
-  logic [6:0] rd_ptr;
-  logic [6:0] rd_step;
-  logic [2:0] credits;
-  logic [2:0] credits_now;
-  logic       over_pop;      // work ahead above LIMIT if the head was popped
-  logic       over_stay;     // work ahead above LIMIT otherwise
-  logic       last_beat;
-  logic       hold;
+  logic [6:0]  rd_ptr;
+  logic [6:0]  rd_step;
+  logic [63:0] rd_hot;        // read pointer, one-hot, for the flag copies
+  logic [2:0]  credits;
+  logic [2:0]  credits_now;
+  logic        ready;         // an entry is written and a credit is left
+  logic        rd_en;         // the read pointer moves on
+  logic        over_pop;      // work ahead above LIMIT if the head was popped
+  logic        over_stay;     // work ahead above LIMIT otherwise
+  logic        last_beat;
+  logic [1:0]  code;          // windows less one of the entry at the pointer
+  logic        hold;
 
   // Credits come back from registers, so they are spent in the cycle they
-  // arrive. A last beat waits until the scan work ahead of it is short, and
-  // both answers to that are registered, so the returned credit only picks one.
+  // arrive. Both pointers are Gray coded, so the empty test compares them
+  // directly.
   assign credits_now = credits + 3'(credit_scan) + 3'(credit_parse);
-  assign last_beat   = entry_eop[rd_ptr[5:0]];
-  assign hold        = last_beat & (credit_scan ? over_pop : over_stay);
+  assign ready       = ~rst & ((credits != 3'd0) | credit_scan | credit_parse) & (wr_gray_sync != rd_gray);
 
-  // Both pointers are Gray coded, so the empty test compares them directly.
-  assign rd_en   = ~rst & ((credits != 3'd0) | credit_scan | credit_parse) & (wr_gray_sync != rd_gray) & ~hold;
-  assign rd_addr = rd_ptr[5:0];
-  assign rd_step = rd_ptr + 7'd1;
+  // The flag copies are read through the one-hot pointer, which keeps the
+  // binary pointer's fan-out to the macros and the increment.
+  always_comb begin
+    last_beat = 1'b0;
+    code      = '0;
+    for (int i = 0; i < 64; i++) begin
+      last_beat |= rd_hot[i] & entry_eop[i];
+      code      |= {2{rd_hot[i]}} & entry_work[i];
+    end
+  end
+
+  // A last beat waits until the scan work ahead of it is short. Both answers
+  // to that are registered, so the returned credit only picks one.
+  assign hold  = last_beat & (credit_scan ? over_pop : over_stay);
+  assign rd_en = ready & ~hold;
+
+  // The macros read whenever an entry is ready, held or not, so the hold
+  // stays off the macro pins. A held read fetches the same entry again.
+  assign rd_fetch = ready;
+  assign rd_addr  = rd_ptr[5:0];
+  assign rd_step  = rd_ptr + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_ptr  <= '0;
       rd_gray <= '0;
+      rd_hot  <= 64'd1;
       credits <= CREDITS;
     end else begin
       if (rd_en) begin
         rd_ptr  <= rd_step;
         rd_gray <= rd_step ^ (rd_step >> 1);
+        rd_hot  <= {rd_hot[62:0], rd_hot[63]};
       end
       credits <= credits_now - 3'(rd_en);
     end
@@ -146,14 +168,21 @@ module rde_fifo_rd #(
 
   // BEAT ESTIMATE
   // The writer stores each entry's windows beside it, so a beat's estimate
-  // is known before the read. The pace sets a floor under it.
-  logic [2:0] stored;
-  logic [2:0] read_work;
+  // is known before the read. The pace sets a floor under it. The estimate
+  // is formed for each of the four stored values ahead of the lookup.
+  logic [3:0][2:0] work_of;
 
-  assign stored    = 3'(entry_work[rd_ptr[5:0]]) + 3'd1;
-  assign read_work = stored == WORST ? WORST
-                   : stored > fewest ? stored
-                   : fewest;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      if (3'(c + 1) >= WORST) begin
+        work_of[c] = WORST;
+      end else if (3'(c + 1) > fewest) begin
+        work_of[c] = 3'(c + 1);
+      end else begin
+        work_of[c] = fewest;
+      end
+    end
+  end
 
   // WORK AHEAD
   // Estimates follow the beats through the macro, the read register and the
@@ -174,11 +203,12 @@ module rde_fifo_rd #(
   logic       push;
   logic [4:0] ahead;         // estimates of the beats read and not yet popped
   logic [5:0] ahead_base;    // the same after this cycle's pop and swallow
-  logic [5:0] ahead_read;    // and with this cycle's read
   logic [2:0] head_work;
   logic [2:0] head_next;
   logic [2:0] head_windows;
   logic [5:0] done_next;     // windows already run on the head beat next cycle
+  logic [5:0] limit_pop;
+  logic [5:0] limit_stay;
 
   assign push      = shift_valid & ~credit_parse;
   assign head_work = queue_work[pop_slot];
@@ -186,7 +216,6 @@ module rde_fifo_rd #(
   assign ahead_base = 6'(ahead)
                     - (credit_scan ? 6'(head_work) : 6'd0)
                     - (credit_parse ? 6'(shift_work) : 6'd0);
-  assign ahead_read = ahead_base + 6'(read_work);
 
   // Next cycle's head, and the windows run on it. A head popped in this
   // cycle arrives with credit_scan, which drops its whole estimate instead.
@@ -197,10 +226,27 @@ module rde_fifo_rd #(
   assign done_next     = queued_next == 3'd0 ? 6'd0
                        : head_windows < head_next ? 6'(head_windows)
                        : 6'(head_next - 3'd1);
+  assign limit_pop     = LIMIT + 6'(head_next);
+  assign limit_stay    = LIMIT + done_next;
+
+  // NEXT HOLD TEST
+  // Sums and tests are formed for every stored value, and the looked-up
+  // value and the read pick among them late in the cycle.
+  logic [3:0][5:0] ahead_read;
+  logic [3:0]      over_pop_read;
+  logic [3:0]      over_stay_read;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      ahead_read[c]     = ahead_base + 6'(work_of[c]);
+      over_pop_read[c]  = ahead_read[c] > limit_pop;
+      over_stay_read[c] = ahead_read[c] > limit_stay;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rd_en) begin
-      macro_work <= read_work;
+      macro_work <= work_of[code];
     end
     fb_work    <= macro_work;
     parse_work <= fb_work;
@@ -228,9 +274,9 @@ module rde_fifo_rd #(
       end
       pop_slot  <= pop_slot_next;
       queued    <= queued_next;
-      ahead     <= 5'(rd_en ? ahead_read : ahead_base);
-      over_pop  <= rd_en ? ahead_read > LIMIT + 6'(head_next) : ahead_base > LIMIT + 6'(head_next);
-      over_stay <= rd_en ? ahead_read > LIMIT + done_next : ahead_base > LIMIT + done_next;
+      ahead     <= 5'(rd_en ? ahead_read[code] : ahead_base);
+      over_pop  <= rd_en ? over_pop_read[code] : ahead_base > limit_pop;
+      over_stay <= rd_en ? over_stay_read[code] : ahead_base > limit_stay;
     end
   end
 

@@ -36,11 +36,15 @@ module rde_fifo (
   // A copy of each entry's eop bit and scan windows lets the reader see a
   // last beat, and the work of every beat, before it reads them. The reader
   // looks only at entries that the synchronized write pointer covers, the
-  // same rule as for the banks, so the copies are stable.
-  always_ff @(posedge clk_wr) begin
-    if (wr_en) begin
-      entry_eop[wr_addr]  <= wr_entry[513];
-      entry_work[wr_addr] <= wr_work;
+  // same rule as for the banks, so the copies are stable. Each entry has
+  // its own enable, because a write at a variable index elaborates to a
+  // bitwise mux that the four-state check cannot build.
+  for (genvar e = 0; e < 64; e++) begin : g_entry
+    always_ff @(posedge clk_wr) begin
+      if (wr_en && wr_addr == 6'(e)) begin
+        entry_eop[e]  <= wr_entry[513];
+        entry_work[e] <= wr_work;
+      end
     end
   end
 

@@ -428,15 +428,17 @@ L1    serious  Six read credits do not cover the read-to-pop loop, Fixed. A retu
                so 52 to 56-byte records lose 4% to 8% of frames    it arrives (RTL of ``982ed2e``)               line_rate_52b to 64b
 L2    serious  The first window stops at the ring cap and END      Fixed. END shares the last window's slot when goals line_rate_4x48b, 8x48b
                takes a cycle of its own: 6 cycles per 5.33 at 4 x  no ring crosses a word there (``fc5dab8``); 3
-               48 B                                                x 48 B fell to 91.2%, open
+               48 B                                                x 48 B fell to 91.2%, back to 100% with the
+                                                                   reader's window counts (``c510510``)
 L3    serious  A full FIFO cuts packets mid-way, which still cost  Fixed. The writer takes a packet at its sop   goals line_rate_4x48b, 8x48b
                entries and scanner cycles                          only if its frame fits
 L4    serious  Pads at every commit need more ring reads than two  Open. An open-word design was started and is  ``test=egress`` pad test
                ports give for one short record a ring              not in the RTL                                (fails)
 L5    serious  16-byte records behind 48-byte ones read 28 cycles  Fixed. Only a last beat's read is held, on an latency bench ``mixed``,
                against 14; P1's fix held only for its cases        estimate of the scan work ahead; 13 and 14    ``--lanes 1,3``
-                                                                   cycles. Its timing misses by 150 ps at
-                                                                   placement, open
+                                                                   cycles. Its timing missed by 150 ps at
+                                                                   placement; reworked (``c510510``), +185.1 ps
+                                                                   at synthesis without wires, not placed
 L6    minor    The clock-out check judged the mean of the egress   Fixed. Earliest and latest judged; the step   ``make clock-tree``
                flops; the latest lay 30.3 ps after the pin         aims at their middle
 L7    serious  Line-rate phases of 32 frames could not show a 5%   Fixed. 4,000 beats after the FIFO's first     ``test=midsize``

@@ -283,16 +283,18 @@ sets the floor back to 1 instead.
 
 The estimate of each beat read follows it through the macro, the read
 register and the parser, moves into a six-entry copy of the scanner queue
-when the beat is pushed, and leaves with its credit. The work ahead is the
+when the beat is pushed, and leaves with its credit (a beat that the
+parser swallows leaves from the parser). The work ahead is the
 sum of these estimates, less the windows already run on the head beat (at
 most its estimate less one).
 
-The macro output goes only to the read register. The hold test for a cycle
-is formed in the cycle before and registered, once for a head popped and
-once for a head kept, each for every stored count and for no read at all.
-The count at the read pointer and the read pick among them late in that
-cycle, and the returned credit of the scanner picks one of the two
-registered answers. The copies are looked up through a one-hot copy of the
+The macro output goes only to the read register. The hold test is
+registered. In the cycle before it, the test is formed for a head popped
+and for a head kept, each for every stored count of the entry being read
+and for no read, and the count at the read pointer and the read itself
+pick among these late in that cycle. In the cycle of the test, the
+returned credit of the scanner picks one of the two registered answers.
+The copies are looked up through a one-hot copy of the
 read pointer (64 flops), which keeps their selects off the binary
 pointer's fan-out. The banks are read whenever an entry is written and a
 credit is left, whether or not the read is held, so the hold stays off the
@@ -619,12 +621,15 @@ Six read credits on the reader's six-cycle loop keep the window's head and
 next beats in the queue at this rate. The hold on a packet's last beat
 costs scanner cycles when the estimate of the work ahead is above the true
 work, because the last beat is then read later than it could be and the
-scanner runs dry before it arrives. In runs of 4,000 beats after bring-up,
-frames of eight records of 52 or 56 bytes keep 90% and 87% of their frames
-at ``LANES`` = 1, frames of 25 records of 56 bytes 98.9%, and frames of
-eight records of 56 bytes 94% at ``LANES`` = 3. These are open misses. Frames of 27 records of 52 bytes and frames of 4 or more
-records of 60 or 64 bytes keep every frame at ``LANES`` = 1 and 3, and so
-do frames of 8 or 90 records of 16 bytes at ``LANES`` = 3.
+scanner runs dry before it arrives. In runs of 4,000 beats after the FIFO's
+first fill, frames of eight records of 52 bytes keep 97.0% of their frames
+at ``LANES`` = 1, which is an open miss. Frames of one, four or eight
+records of 48 bytes, 8 or 25 records of 56 bytes, 27 records of 52 bytes,
+4 records of 60 bytes and 8 records of 64 bytes keep every frame at
+``LANES`` = 1, and so do runs of 600 frames of two or three 48-byte
+records. At ``LANES`` = 3 every shape of 52 to 64 bytes above keeps every
+frame, eight records of 52 bytes included, and so do frames of 1, 4, 8 or
+90 records of 16 bytes (2 or 3 in runs of 600 frames).
 
 A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 64 bytes spend most windows inside one ring, so a run of long records
@@ -637,10 +642,7 @@ rings fall below line rate at ``LANES`` = 2, because the ninth-dword
 rule cuts every window at the second record, and at ``LANES`` = 3 the same
 rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
 line rate is promised from 48 bytes only, so these sizes are outside it.
-Frames of one and of three 48-byte records keep
-about 90% of their frames at ``LANES`` = 1, because the hold on a packet's
-last beat leaves the scanner idle ahead of it. A ring's
-single macro port serves writes and reads, so two rings that take records
+A ring's single macro port serves writes and reads, so two rings that take records
 at line rate and are drained at once need 1.5 accesses per cycle each; line
 rate over two handlers holds only for bursts that fit the rings. These are
 misses against the requirements, measured by the testbench and listed as
@@ -1194,12 +1196,10 @@ Known limits
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
 * At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
   line rate; the design is built at ``LANES`` = 1.
-* Packets of one to three short records fall below line rate (89.3% of
-  frames with one 48-byte record, 91.2% with three).
 * Every commit pads each ring's partial word, so short records spread one
   to a ring need more ring reads than their data. Frames of eight 48-byte
   records, one for each ring, lose about 8% as ring full, and eight 16-byte
-  records at ``LANES`` = 3 about a third.
+  records at ``LANES`` = 3 about a fifth.
 * Two handlers drained at line rate exceed the rings' single ports.
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.

@@ -84,6 +84,7 @@ seventh pass        final   n/a      n/a      n/a       n/a     n/a    131,100 n
 seventh pass (51)   signoff +21.0    0.000    +12.5     0       0 (5)  131,100 14,392    74.4 (34)   79 min     13.6 GB
 seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 14,014    78.2 (34)   83 min     n/a
 line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n/a       n/a         88 min     n/a
+reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min      1.0 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -305,3 +306,11 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      RTL work, to see the new logic's timing; flow of ``a7fc8a3``. The
      worst path ends at the reader's work estimate
      (``u_fifo_rd.in_flight[3]_reg``); ``runs/line_rate_repair.rst``.
+
+(54) Synthesis alone of the reworked FIFO reader (RTL of ``c510510``) at
+     4 threads, timed in OpenSTA at SS with the flow constraints and no
+     wires, so WNS is no placement figure. The worst ``clk_core`` end point
+     is the port ``eg0_req_ready``; the reader's worst is +185.1 ps at
+     ``u_fifo_rd.over_stay_reg``. The RTL before it (``6e7cb86``), timed the
+     same way, gives -208.1 ps at ``u_fifo_rd.credits[1]_reg`` and 125,462
+     cells. Record: the run record of the FIFO reader rework.

@@ -69,9 +69,9 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `fc5dab8` (not laid out): 100% at 52 to 64 B and in frames of four and eight records, 89.3% with one record a frame, 91.2% with three | `signoff` bench, `line_rate_*_pct`, RTL at `f8af32c` and `fc5dab8` |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `fc5dab8` (not laid out): 100% at 52 to 64 B and in frames of four and eight records, 89.3% with one record a frame, 91.2% with three. RTL of `c510510` (not laid out): 100% at 52 to 64 B and in frames of one to eight records | `signoff` bench, `line_rate_*_pct`, RTL at `f8af32c`, `fc5dab8` and `c510510` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `fc5dab8` (not laid out): 11 to 13 at `LANES` = 1, 11 to 14 at `LANES` = 3 | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `fc5dab8` and of `c510510` (not laid out): 11 to 13 at `LANES` = 1, 11 to 14 at `LANES` = 3 | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -209,15 +209,16 @@ Open (in `signoff/pending`, with the project's own keys):
   above) but is not laid out. Open: the pad test (frames of eight records,
   one for each ring, lose 46 of 574 frames as ring full, because every
   commit pads each ring's partial word), so the bench, mutant and
-  gate-level checks are listed in `signoff/pending`; the reader's new work
-  estimate misses setup by 150 ps at placement and needs a register stage;
-  three records a frame fell from 100% to 91.2% with the END-slot change,
-  and eight 16-byte records a frame at `LANES` = 3 from 100% to about 68%,
-  because the reader's hold on a packet's last beat starves the scanner.
-  Then a full `make signoff` of the new RTL.
-- Throughput below line rate for frames of one to three records, for
-  records over 64 bytes and for two rings drained at line rate (listed in
-  `signoff/pending` with sustained figures).
+  gate-level checks are listed in `signoff/pending`. The reader's work
+  estimate missed setup by 150 ps at placement and starved the scanner on
+  short frames; the reworked reader (run record of the FIFO reader rework,
+  RTL of `c510510`) keeps every frame of one to eight 48-byte records and,
+  at `LANES` = 3, of eight 16-byte records, and has +185.1 ps at its worst
+  end point at synthesis without wires, but has not been placed. Then a
+  full `make signoff` of the new RTL.
+- Throughput below line rate for records over 64 bytes and for two rings
+  drained at line rate (listed in `signoff/pending` with sustained
+  figures).
 - Known weaknesses: two mutants survive (a credit-pacing bit that moves one
   FIFO read without a port effect, and egress `accept` stuck at 1 on held
   request fields, which changes no output); the counter snapshot's

@@ -147,8 +147,10 @@ The engine is a pipeline of units, one module each.
 ============= ============== ===============================================
 unit          clock          job
 ============= ============== ===============================================
-rde_fifo_wr   rx_clk         input register, Gray write pointer, overflow
-rde_fifo      both           nine register files, pointer synchronizers
+rde_fifo_wr   rx_clk         input register, Gray write pointer, overflow,
+                             windows of each beat
+rde_fifo      both           nine register files, eop and window copies,
+                             pointer synchronizers
 rde_fifo_rd   clk_core       empty test, read credits, read register
 rde_parser    clk_core       header parse and checks, 2-byte shift
 rde_scanner   clk_core       two-beat window, record chain, lane controls
@@ -189,7 +191,9 @@ FIFO writer
 
 The writer registers the MAC inputs, then writes one FIFO entry per valid
 beat. An entry holds 576 bits: data in 511:0, then sop (512), eop (513),
-err (514), empty (520:515), abort (521) and zeros in 575:522.
+err (514), empty (520:515), abort (521) and zeros in 575:522. With each
+entry the writer also stores the count of scanner windows that the beat
+is expected to take, for the reader's hold (see the FIFO reader).
 
 The writer keeps one entry in reserve and takes a packet at its sop only
 when the free entries cover the packet's beats and the reserve. Otherwise
@@ -256,34 +260,59 @@ to return), and six credits carry the MAC's 0.75 beat per cycle with the
 window's head and next beats both present. The scanner queue has six
 entries, so it never overflows.
 
-Only the read of a packet's last beat is held. A copy of each entry's eop
-bit is kept in flops beside the banks, written with the entry, so the
-reader sees a last beat before it reads it. The flag is read only at entries that the synchronized
-write pointer covers, as the banks are. The reader holds that read while
-its estimate of the scan work ahead is above five cycles, so that the
+Only the read of a packet's last beat is held. The reader holds it while
+its estimate of the scan work ahead is above five windows, so that the
 last beat, which reaches the queue five cycles after its read, finds the
-scanner free. The estimate is the sum, over the beats read and not yet
-popped, of the windows each is expected to take, less the windows already
-run on the head beat:
-
-* a beat still in the macro counts as the worst case, 4 windows at
-  ``LANES`` = 1 and 2 otherwise;
-* a later beat counts its record starts divided by ``LANES``, at least 1
-  and at most the worst case, where a start is any dword on the parser's
-  grid that holds a valid record header (in a first beat only dwords 13 to
-  15 count);
-* three starts or more that all name one ring count as the worst case,
-  because a ring takes eight dwords per cycle;
-* no beat counts below half the scanner's pace, the windows it spent on
-  the last two full beats (region dwords 0 to 15), the lower of the last
-  two paces. This covers records longer than eight dwords in one ring,
-  which have few headers.
-
-The estimates are formed as the entry leaves the macro and follow the
-beats through the read register and the parser. A beat that reaches the
-scanner queue moves into a six-entry copy of the queue and leaves it with
-its credit. Other reads are never held, because their wait in the queue
+scanner free. Other reads are never held, because their wait in the queue
 does not add to the latency of any packet.
+
+The estimate is built from a count of windows for each beat, which the
+writer forms as it writes the entry. The count and the entry's eop bit
+are kept in flops beside the banks and written with the entry, so the
+reader knows both before it reads the beat. The copies are read only at
+entries that the synchronized write pointer covers, as the banks are. A
+start is a dword on the parser's grid that holds a valid record header
+(in a first beat only dwords 13 to 15 count), and a beat counts:
+
+* its starts divided by ``LANES``, at least 1 and at most the worst case
+  of 4 windows at ``LANES`` = 1 and 2 otherwise;
+* the worst case when three starts or more all name one ring, because a
+  ring takes eight dwords per cycle;
+* at least 2 when it is neither a first nor a last beat, every header in
+  it names the ring of the last header before it, and the beat before it
+  was of the same kind. The beat then goes whole to one ring. The first
+  such beat of a run is left out, because inside a 128-byte record
+  between two rings it shares its windows with the records on either
+  side.
+
+At the read the count is raised to the scanner's pace floor, unless it
+is already the worst case. The floor is half the windows that the scanner
+spent on two full beats (region dwords 0 to 15), the lower of the last two
+such pairs, and covers records longer than eight dwords that the count
+misses. A full beat that ran a window with no beat behind it in the queue
+is left out of the pace, because a late read cuts its windows short and
+would raise the floor, which then holds reads longer still. Such a beat
+sets the floor back to 1 instead.
+
+The estimate of each beat read follows it through the macro, the read
+register and the parser, moves into a six-entry copy of the scanner queue
+when the beat is pushed, and leaves with its credit (a beat that the
+parser swallows leaves from the parser). The work ahead is the
+sum of these estimates, less the windows already run on the head beat (at
+most its estimate less one).
+
+The macro output goes only to the read register. The hold test is
+registered. In the cycle before it, the test is formed for a head popped
+and for a head kept, each for every stored count of the entry being read
+and for no read, and the count at the read pointer and the read itself
+pick among these late in that cycle. In the cycle of the test, the
+returned credit of the scanner picks one of the two registered answers.
+The copies are looked up through a one-hot copy of the
+read pointer (64 flops), which keeps their selects off the binary
+pointer's fan-out. The banks are read whenever an entry is written and a
+credit is left, whether or not the read is held, so the hold stays off the
+macro pins. A held read fetches the same entry again, and only a read that
+is not held moves the pointer and marks the macro output valid.
 
 Parser
 ~~~~~~
@@ -574,7 +603,7 @@ committed tail's edge of its END at the ring and the two edges that follow
 to ``occ_words``. Its records can be granted from the cycle after the END.
 
 The reader reads the last beat only when its estimate of the scan work
-ahead is five cycles or less (see the FIFO reader), so the last beat finds
+ahead is five windows or less (see the FIFO reader), so the last beat finds
 the scanner free when the estimate is not below the true work. The bound
 then holds for any mix of record sizes, with these exceptions:
 
@@ -584,24 +613,25 @@ then holds for any mix of record sizes, with these exceptions:
   three option words).
 * Beats whose windows exceed their estimate add the excess. Records that
   give one ring more than eight dwords per window take more windows than
-  they have starts, and the pace covers them only once two full beats of
-  them have been popped.
+  they have starts. The writer's count covers a run of beats that go whole
+  to one ring from the run's second beat, and the pace covers other such
+  records only once two full beats of them have been popped.
 
 The project's own bench around the core pipeline measures the path for the
-nearest and the farthest ring:
+nearest and the farthest ring, in cycles:
 
-============================================== ========
-case                                           cycles
-============================================== ========
-idle, one packet at a time                     12
-16-byte records, beats held in the queue       12
-48-byte records at line rate                   12
-1 KB record behind a backlog of 1 KB records   13
-============================================== ========
+============================================== =============== ===============
+case                                           ``LANES`` = 1   ``LANES`` = 3
+============================================== =============== ===============
+idle, one packet at a time                     11              11
+16-byte records, beats held in the queue       11              12
+records of ``48 / LANES`` bytes at line rate   11              12
+1 KB record behind a backlog of 1 KB records   12              12
+============================================== =============== ===============
 
 A packet of 24 records of 48 bytes on rings 0 to 7 in turn, then 4 to 32
 records of 16 bytes all to ring 0 or all to ring 7, sent to an idle engine,
-gives 14 cycles at ``LANES`` = 1 and 13 or 14 at ``LANES`` = 3.
+gives 13 cycles at ``LANES`` = 1 and 13 or 14 at ``LANES`` = 3.
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.
@@ -646,12 +676,15 @@ Six read credits on the reader's six-cycle loop keep the window's head and
 next beats in the queue at this rate. The hold on a packet's last beat
 costs scanner cycles when the estimate of the work ahead is above the true
 work, because the last beat is then read later than it could be and the
-scanner runs dry before it arrives. In runs of 4,000 beats after bring-up,
-frames of eight records of 52 or 56 bytes keep 90% and 87% of their frames
-at ``LANES`` = 1, frames of 25 records of 56 bytes 98.9%, and frames of
-eight records of 56 bytes 94% at ``LANES`` = 3. These are open misses. Frames of 27 records of 52 bytes and frames of 4 or more
-records of 60 or 64 bytes keep every frame at ``LANES`` = 1 and 3, and so
-do frames of 8 or 90 records of 16 bytes at ``LANES`` = 3.
+scanner runs dry before it arrives. In runs of 4,000 beats after the FIFO's
+first fill, frames of eight records of 52 bytes keep 97.0% of their frames
+at ``LANES`` = 1, which is an open miss. Frames of one, four or eight
+records of 48 bytes, 8 or 25 records of 56 bytes, 27 records of 52 bytes,
+4 records of 60 bytes and 8 records of 64 bytes keep every frame at
+``LANES`` = 1, and so do runs of 600 frames of two or three 48-byte
+records. At ``LANES`` = 3 every shape of 52 to 64 bytes above keeps every
+frame, eight records of 52 bytes included, and so do frames of 1, 4, 8 or
+90 records of 16 bytes (2 or 3 in runs of 600 frames).
 
 A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 64 bytes spend most windows inside one ring, so a run of long records
@@ -664,11 +697,7 @@ rings fall below line rate at ``LANES`` = 2, because the ninth-dword
 rule cuts every window at the second record, and at ``LANES`` = 3 the same
 rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
 line rate is promised from 48 bytes only, so these sizes are outside it.
-At ``LANES`` = 1, frames of one 48-byte record keep 89.3% of their frames
-after the FIFO's first fill, and in runs of 600 frames, frames of two and
-three keep 70% and 78.5%, because the hold on a packet's last beat leaves
-the scanner idle ahead of it. A ring's
-single macro port serves writes and reads, so two rings that take records
+A ring's single macro port serves writes and reads, so two rings that take records
 at line rate and are drained at once need 1.5 accesses per cycle each; line
 rate over two handlers holds only for bursts that fit the rings. These are
 misses against the requirements, measured by the testbench and listed as
@@ -1222,11 +1251,6 @@ Known limits
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
 * At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
   line rate; the design is built at ``LANES`` = 1.
-* Packets of one to three short records fall below line rate (89.3%, 70%
-  and 78.5% of frames with one, two and three 48-byte records), and frames
-  of eight 16-byte records at ``LANES`` = 3 lose about a third as overflow,
-  because the FIFO reader holds a packet's last beat while the scanner
-  queue runs dry.
 * A grant that takes an open word closes it, and the ring's next word then
   opens with a leading pad, so a ring that is drained faster than its
   packets fill words still reads pad dwords.

@@ -219,12 +219,16 @@ module rde_fifo_rd #(
 
   // Next cycle's head, and the windows run on it. A head popped in this
   // cycle arrives with credit_scan, which drops its whole estimate instead.
+  // A head that has run its whole estimate with a beat behind it counts
+  // nothing left, because the window that pops it runs into that beat and
+  // takes a start that the beat's own estimate already counts.
   assign pop_slot_next = credit_scan ? (pop_slot == 3'd5 ? 3'd0 : pop_slot + 3'd1) : pop_slot;
   assign queued_next   = queued + 3'(push) - 3'(credit_scan);
   assign head_next     = push && push_slot == pop_slot_next ? shift_work : queue_work[pop_slot_next];
   assign head_windows  = 3'(stalls_next) + 3'(scan_window);
   assign done_next     = queued_next == 3'd0 ? 6'd0
                        : head_windows < head_next ? 6'(head_windows)
+                       : queued_next >= 3'd2 ? 6'(head_next)
                        : 6'(head_next - 3'd1);
   assign limit_pop     = LIMIT + 6'(head_next);
   assign limit_stay    = LIMIT + done_next;

@@ -298,8 +298,11 @@ The estimate of each beat read follows it through the macro, the read
 register and the parser, moves into a six-entry copy of the scanner queue
 when the beat is pushed, and leaves with its credit (a beat that the
 parser swallows leaves from the parser). The work ahead is the
-sum of these estimates, less the windows already run on the head beat (at
-most its estimate less one).
+sum of these estimates, less the windows already run on the head beat.
+That deduction is at most the head's estimate less one, or its whole
+estimate when a beat stands behind the head in the queue. The window that
+pops such a head runs on into the beat behind it and opens a record there,
+which that beat's estimate already counts.
 
 The macro output goes only to the read register. The hold test is
 registered. In the cycle before it, the test is formed for a head popped
@@ -676,10 +679,13 @@ Six read credits on the reader's six-cycle loop keep the window's head and
 next beats in the queue at this rate. The hold on a packet's last beat
 costs scanner cycles when the estimate of the work ahead is above the true
 work, because the last beat is then read later than it could be and the
-scanner runs dry before it arrives. In runs of 4,000 beats after the FIFO's
-first fill, frames of eight records of 52 bytes keep 97.0% of their frames
-at ``LANES`` = 1, which is an open miss. Frames of one, four or eight
-records of 48 bytes, 8 or 25 records of 56 bytes, 27 records of 52 bytes,
+scanner runs dry before it arrives. The next frame's first beat then finds
+no beat behind it, and its first window stops at the end of that beat. For
+frames of eight 52-byte records at ``LANES`` = 1 the two together cost
+11 scanner cycles a frame against 10.67 of MAC time. With the head deduction
+of the FIFO reader the frame takes 10. In runs of 4,000 beats after the
+FIFO's first fill, frames of one, four or eight records of 48 bytes, 8 or
+25 records of 56 bytes, 8 or 27 records of 52 bytes,
 4 records of 60 bytes and 8 records of 64 bytes keep every frame at
 ``LANES`` = 1, and so do runs of 600 frames of two or three 48-byte
 records. At ``LANES`` = 3 every shape of 52 to 64 bytes above keeps every

@@ -85,6 +85,7 @@ seventh pass (51)   signoff +21.0    0.000    +12.5     0       0 (5)  131,100 1
 seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 14,014    78.2 (34)   83 min     n/a
 line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n/a       n/a         88 min     n/a
 reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min      1.0 GB
+repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min     2.3 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -314,3 +315,13 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      ``u_fifo_rd.over_stay_reg``. The RTL before it (``6e7cb86``), timed the
      same way, gives -208.1 ps at ``u_fifo_rd.credits[1]_reg`` and 125,462
      cells. Record: the run record of the FIFO reader rework.
+
+(55) Synthesis to detailed placement of the RTL with open ring words and
+     the reworked reader (``6b27630``, before the reader's head deduction
+     of ``32097c7``), every stage built anew, at 10 threads; flow of
+     ``6b27630``. Before the placement's setup repair the worst path ran
+     -426.5 ps into ``u_scanner.stored[2]_reg`` (packet control -359.4,
+     rings -283.8 into a macro input); after it the worst end point is
+     ``g_ring[6].u_ring.stage_mark[3]_reg`` at -3.1 ps, with 53.2% of the
+     core in cells, taps and macros. Time from the start of synthesis;
+     memory of the repair step. Record: ``runs/ring_pads.rst``.

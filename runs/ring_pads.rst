@@ -71,10 +71,33 @@ reader the same frames were lost as overflow (476 of 1,486). On the merged
 RTL (``6b27630``) every bench run passes, including both pad tests, and
 the line-rate goals are 100.
 
+Placement
+---------
+
+The merged RTL of ``6b27630`` (open words and the reworked reader) was
+synthesized and placed with the flow of that commit (runs table row 55).
+The new logic made the longest paths of the design before the placement's
+setup repair, estimated on the placed cells with ideal clocks:
+
+================================== ========== ==========================================
+unit                               slack (ps) end point
+================================== ========== ==========================================
+scanner                            -426.5     ``u_scanner.stored[2]_reg``
+packet control                     -359.4     ``u_pktctl.commit_tail[38]_reg``
+rings                              -283.8     ``g_ring[0].u_ring.u_mem.u_macro`` inputs
+FIFO reader                        -284.4     ``u_fifo_rd.ahead[4]_reg`` from reset
+lanes                              -131.3     ``g_lane[1].u_lane.ln_data[71]_reg``
+================================== ========== ==========================================
+
+The repair brought them to -3.1 ps (TNS -12.9 ps) at
+``g_ring[6].u_ring.stage_mark[3]_reg``; the reader's worst paths were met.
+The placement holds 136,286 instances and 53.2% of the core. ``rx_clk`` has
++170.7 ps at the writer's count copy.
+
 Not run
 -------
 
-Gate-level simulation, crossings and equivalence need the new layout. The
-open-word logic was timed only on a four-ring channel placed alone
-(+10.5 ps against +0.7 ps before at SS, no clock tree), which is not a
-figure of the project's flow.
+Nothing after placement: clock tree, routes, extraction and sign-off, so
+gate-level simulation, crossings and equivalence have not run on the new
+RTL. The placement is of the RTL before the reader's head deduction
+(``32097c7``), a four-line change in the reader.

@@ -18,11 +18,13 @@ failed, on insertion (507.0 ps against 350) and spread (152.5 ps against
 40). The planned size is about 105,000 cells at `LANES` = 1 (the first plan
 said 50,000; see the specification).
 
-The RTL on `main` has changed since release 1.0 to mend line rate and
-latency (`runs/line_rate_repair.rst`): the reader's credits and a hold on
-each packet's last beat, the END slot in the last window, and whole-packet
-drops at the FIFO writer. That RTL has only been placed once, in part, and
-nothing of it is laid out or signed off.
+The RTL on `main` has changed since release 1.0 to mend line rate, ring
+pads and latency (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
+`runs/ring_pads.rst`): a FIFO reader whose hold on a packet's last beat
+reads window counts that the writer stores beside each entry, the END slot
+in the packet's last window, whole-packet drops at the FIFO writer, and
+ring words that stay open across commits instead of a pad at every commit.
+That RTL has been placed once and nothing of it is routed or signed off.
 
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
@@ -201,21 +203,18 @@ Open (in `signoff/pending`, with the project's own keys):
   estimate gives it a fifth, as drawn (`runs/wide_wire.rst`; a `tool:`
   row in `signoff/pending`). The tree stage therefore works without the
   rule and puts it on at its end.
-- The line-rate and latency repair of the RTL (`runs/line_rate_repair.rst`):
-  the testbench now runs each line-rate phase for 4,000 beats after the
-  FIFO's first fill, with frames of four and eight records, and the
-  latency bench has a case of 16-byte records behind 48-byte ones at
-  `LANES` 1 and 3. The RTL at `fc5dab8` meets these (figures in the table
-  above) but is not laid out. Open: the pad test (frames of eight records,
-  one for each ring, lose 46 of 574 frames as ring full, because every
-  commit pads each ring's partial word), so the bench, mutant and
-  gate-level checks are listed in `signoff/pending`. The reader's work
-  estimate missed setup by 150 ps at placement and starved the scanner on
-  short frames; the reworked reader (run record of the FIFO reader rework,
-  RTL of `c510510`) keeps every frame of one to eight 48-byte records and,
-  at `LANES` = 3, of eight 16-byte records, and has +185.1 ps at its worst
-  end point at synthesis without wires, but has not been placed. Then a
-  full `make signoff` of the new RTL.
+- The line-rate, pad and latency repair of the RTL
+  (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
+  `runs/ring_pads.rst`). On the RTL of `6b27630` every run of the
+  testbench passes at `LANES` 1 and 3, including the pad tests (frames of
+  eight records, one for each ring, now lose none), coverage passes, and
+  the latency bench's cases give 11 to 13 cycles at `LANES` 1 and 11 to 14
+  at `LANES` 3. Open: mutants at 80% against 85% (survivors in the
+  reader's hold, which the top-level bench does not judge tightly); the
+  hold's estimate misses 14 cycles on some packets of a random mix (worst
+  15 and 16); PLACE_LINE
+  Then the clock tree, routes and a full `make signoff` of this RTL, with
+  the gate-level runs and the crossings of the new flag copies.
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate (listed in `signoff/pending` with sustained
   figures).

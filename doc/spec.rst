@@ -827,7 +827,7 @@ Below each tap the tree builder made a local tree of BUFx16f. The tap drives
 two or four level-A buffers, each level-A buffer drives up to 18 leaf
 buffers, and each leaf clocks up to 30 registers (SDFHx1 LVT for 96% of
 them). Tap 15 is the exception, because its 16 level-A buffers clock its 187
-registers directly. The 28 clock gates (ICGx2 to ICGx4) hang on the branch
+registers directly. The clock gates (ICGx2 to ICGx4) hang on the branch
 net that feeds their tap buffer. Each gate drives two level-A buffers and
 then leaf buffers. The SRAM clock points are BUFx12f buffers fed from the
 input net of the nearest tap, four for the ring pairs (two ``clk`` pins each)

@@ -45,8 +45,8 @@ foreach inst [$block getInsts] {
     lappend groups [list $name [$inst findITerm CLK] [kiensa_sinks_below [[$inst findITerm GCLK] getNet]]]
   }
 }
-if { [llength $groups] != 44 } {
-  utl::error FLW 1020 "Expected 16 taps and 28 clock gates, found [llength $groups] groups."
+if { [llength $groups] != 52 } {
+  utl::error FLW 1020 "Expected 16 taps and 36 clock gates, found [llength $groups] groups."
 }
 
 proc group_means { groups } {

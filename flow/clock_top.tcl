@@ -38,8 +38,8 @@ foreach iterm [$core_net getITerms] {
   }
   lappend points [list {*}[top_center $inst] free $iterm]
 }
-if { [llength $gates] != 28 } {
-  utl::error FLW 1010 "Expected 28 clock gates on [$core_net getName], found [llength $gates]."
+if { [llength $gates] != 36 } {
+  utl::error FLW 1010 "Expected 36 clock gates on [$core_net getName], found [llength $gates]."
 }
 utl::info FLW 1011 "[llength $points] registers of clk_core, [llength $gates] clock gates among them."
 

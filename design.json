@@ -68,6 +68,7 @@
       "+test=latency +verilator+rand+reset+2 +verilator+seed+18",
       "+test=long +verilator+rand+reset+2 +verilator+seed+22",
       "+test=midsize +verilator+rand+reset+2 +verilator+seed+26",
+      "+test=shapes +verilator+rand+reset+2 +verilator+seed+30",
       "+test=formats +verilator+rand+reset+2 +verilator+seed+27",
       "+test=drops +verilator+rand+reset+2 +verilator+seed+34",
       "+test=egress +verilator+rand+reset+2 +verilator+seed+2",

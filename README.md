@@ -71,9 +71,9 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `fc5dab8` (not laid out): 100% at 52 to 64 B and in frames of four and eight records, 89.3% with one record a frame, 91.2% with three. RTL of `c510510` (not laid out): 100% at 52 to 64 B and in frames of one to eight records | `signoff` bench, `line_rate_*_pct`, RTL at `f8af32c`, `fc5dab8` and `c510510` |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `bd9b27b` (placed only): 100% in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3 | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `fc5dab8` and of `c510510` (not laid out): 11 to 13 at `LANES` = 1, 11 to 14 at `LANES` = 3 | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `bd9b27b` (placed only): 11 to 13 at `LANES` = 1 and 11 to 14 at `LANES` = 3 on the bench's five cases; a random mix outside the bench gave packets of 15 and 16 cycles on the RTL of `c510510` (listed open) | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -117,8 +117,9 @@ Closed:
   own models of both SRAM kinds and stand-in PLL views. The RTL was frozen
   for release 1.0 and has changed since only for the line-rate and latency
   repair.
-- Self-checking testbench with a reference model; mutants, coverage and
-  the gate-level runs pass in `signoff`.
+- Self-checking testbench with a reference model. Mutants, coverage and
+  the gate-level runs passed in the sixth pass's `signoff`; on the
+  repaired RTL coverage passes and the mutants do not (see Open).
 - Clock tree built with the tree builder's own balancing. Its crash was a
   tool fault on a root net driven by a macro pin of clock use, worked round
   in the flow (`runs/clock_tree_balanced.rst`).
@@ -205,16 +206,18 @@ Open (in `signoff/pending`, with the project's own keys):
   rule and puts it on at its end.
 - The line-rate, pad and latency repair of the RTL
   (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
-  `runs/ring_pads.rst`). On the RTL of `6b27630` every run of the
+  `runs/ring_pads.rst`). On the RTL of `bd9b27b` every run of the
   testbench passes at `LANES` 1 and 3, including the pad tests (frames of
-  eight records, one for each ring, now lose none), coverage passes, and
-  the latency bench's cases give 11 to 13 cycles at `LANES` 1 and 11 to 14
-  at `LANES` 3. Open: mutants at 80% against 85% (survivors in the
-  reader's hold, which the top-level bench does not judge tightly); the
-  hold's estimate misses 14 cycles on some packets of a random mix (worst
-  15 and 16); PLACE_LINE
-  Then the clock tree, routes and a full `make signoff` of this RTL, with
-  the gate-level runs and the crossings of the new flag copies.
+  eight records, one for each ring, now lose none) and every line-rate
+  frame shape of the range, and the latency bench's cases give 11 to 13
+  cycles at `LANES` 1 and 11 to 14 at `LANES` 3. Open: mutants (80%
+  against 85% on `6b27630`, survivors in the reader's hold, which the
+  top-level bench does not judge tightly); the hold's estimate misses 14
+  cycles on some packets of a random mix (worst 15 and 16 on `c510510`,
+  before the open words). A placement of `6b27630` (runs table row 55)
+  met setup to -3.1 ps after its repair. The clock tree, routes and a
+  full `make signoff` of this RTL have not run, so the gate-level runs and
+  the crossings of the new flag copies have not run either.
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate (listed in `signoff/pending` with sustained
   figures).

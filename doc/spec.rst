@@ -1261,6 +1261,10 @@ Known limits
   opens with a leading pad, so a ring that is drained faster than its
   packets fill words still reads pad dwords.
 * Two handlers drained at line rate exceed the rings' single ports.
+* The bound of 14 cycles from the FIFO read of a packet's last beat to its
+  count rests on the reader's estimate of the scan work ahead. A last beat
+  whose windows exceed the estimate, or that holds four record starts at
+  ``LANES`` = 1, takes 15 or 16 cycles (see Latency).
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.
 * ``rx_clk`` must run for the core to leave reset.

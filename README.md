@@ -210,8 +210,8 @@ Open (in `signoff/pending`, with the project's own keys):
   testbench passes at `LANES` 1 and 3, including the pad tests (frames of
   eight records, one for each ring, now lose none) and every line-rate
   frame shape of the range, and the latency bench's cases give 11 to 13
-  cycles at `LANES` 1 and 11 to 14 at `LANES` 3. Open: mutants (80%
-  against 85% on `6b27630`, survivors in the reader's hold, which the
+  cycles at `LANES` 1 and 11 to 14 at `LANES` 3. Open: mutants (83.3%
+  against 85% on `bd9b27b`, survivors in the reader's hold, which the
   top-level bench does not judge tightly); the hold's estimate misses 14
   cycles on some packets of a random mix (worst 15 and 16 on `c510510`,
   before the open words). A placement of `6b27630` (runs table row 55)
@@ -288,12 +288,11 @@ stages are not known to repeat across thread counts.
 
 The test command is `bash .ci/run`. At the release commit (`999ff4c`) it
 passed 4 of 4 steps in a fresh clone with an empty HOME in 15 minutes,
-beside a running sign-off run. At `f9c970b` (the repaired RTL, with the
-longer line-rate phases) a fresh clone with an empty HOME took 20.3
-minutes and failed only on coverage, which cannot run while the egress
-run fails its pad test; that is now a row of `signoff/pending`, and the
-coverage group alone then reads OPEN. The whole command has not run again
-after that row.
+beside a running sign-off run. At `9fb6561` (the repaired RTL with open
+ring words) it passed 4 of 4 steps in a fresh clone with an empty HOME in
+32 minutes, beside a placement and a clock tree stage of the flow at 6
+threads each; the mutants group reads OPEN there under its row of
+`signoff/pending` (25 of 30 caught, bar 85%).
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer

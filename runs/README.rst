@@ -86,6 +86,7 @@ seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 1
 line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n/a       n/a         88 min     n/a
 reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min      1.0 GB
 repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min     2.3 GB
+repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n/a       n/a         95 min (57) n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -234,7 +235,7 @@ Notes:
      global route with the flow's 15 ps hold margin, both corners loaded;
      hold buffers by class: 5,013 scan links, 1,512 SRAM inputs, 92
      crossings on ``scan_clk``, 5,934 functional. Spread as before the
-     repair.
+     repair still running.
 
 (40) ``scan_clk`` at a synchronizer's first stage; ``clk_core`` -2.0 ps.
 
@@ -325,3 +326,22 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      ``g_ring[6].u_ring.stage_mark[3]_reg`` at -3.1 ps, with 53.2% of the
      core in cells, taps and macros. Time from the start of synthesis;
      memory of the repair step. Record: ``runs/ring_pads.rst``.
+
+(56) Clock tree stage on the placement of row 55, at 6 threads beside
+     the placement of the final RTL, with the gate count of ``2633abf``
+     (the stage had stopped at once on the old count of 28 gates, since
+     each ring's open-word copy has its own gate). The tree: a top level of
+     2 trunk buffers over 245 um, 8 branch buffers and 16 taps, 52 local
+     trees, balanced in three rounds with 227 buffers; the SRAMs' launch
+     registers arrive at about 505 ps on average on the stage's own global
+     route. The egress flops
+     arrive from 402.1 to 513.7 ps, a spread of 111.6 ps, so no point for
+     ``clk_core_out`` lies within 30 ps of both the earliest and the latest
+     (the clock-out buffer went +15.1 ps from their middle). The repair
+     began at -268.4 ps (``u_egress1.band_data[236]_reg``, 2,398 end
+     points) and stood at -84.3 ps after 1,010 iterations (ring staging
+     registers) when this row was written, still running; hold not yet
+     repaired.
+
+(57) From the start of the stage to the time of writing, with its
+     repair still running.

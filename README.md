@@ -215,7 +215,11 @@ Open (in `signoff/pending`, with the project's own keys):
   top-level bench does not judge tightly); the hold's estimate misses 14
   cycles on some packets of a random mix (worst 15 and 16 on `c510510`,
   before the open words). A placement of `6b27630` (runs table row 55)
-  met setup to -3.1 ps after its repair. The clock tree, routes and a
+  met setup to -3.1 ps after its repair. Its clock tree stage (row 56)
+  spread the egress flops over 111.6 ps (402.1 to 513.7 ps), so the
+  clock-out pin cannot lie within 30 ps of the earliest and the latest
+  flop on that tree, and its setup repair stood at -84.3 ps when the row
+  was written. The clock tree, routes and a
   full `make signoff` of this RTL have not run, so the gate-level runs and
   the crossings of the new flag copies have not run either.
 - Throughput below line rate for records over 64 bytes and for two rings

@@ -376,7 +376,6 @@ are stated limits:
 
 * Records longer than 64 bytes run at 32 bytes per cycle per ring. The 4 KB
   FIFO absorbs a burst of about 9.7 KB of 1 KB records before it drops.
-* Packets of one to three short records.
 * Two handlers drained at line rate at once exceed the rings' single macro
   ports, so line rate over two handlers holds only for bursts that fit the
   rings.

@@ -74,8 +74,9 @@ Its fields are read at that edge and may change while ``req_ready`` is low.
 ``req_ready`` is low while the port has a request in service, while the core
 is in reset, and in the first cycle after a request is taken. A taken
 request is granted at once: it gets the oldest ungranted committed words of
-its ring, up to its count, and ``occ_words`` shows the drop from the third
-clock edge after the one that takes the request.
+its ring, up to its count. ``occ_words`` changes at the third clock edge
+after the one that takes the request, so a sample at the fourth edge shows
+the drop.
 
 The last word that ``occ_words`` counts can be partly filled, with a pad
 at its end. Until a grant takes it, the next packets for the ring add

@@ -223,8 +223,11 @@ Open (in `signoff/pending`, with the project's own keys):
   full `make signoff` of this RTL have not run, so the gate-level runs and
   the crossings of the new flag copies have not run either.
 - Throughput below line rate for records over 64 bytes and for two rings
-  drained at line rate (listed in `signoff/pending` with sustained
-  figures).
+  drained at line rate. In sustained runs over two rings on the RTL of
+  `bd9b27b`, 32.1% of frames of 1 KB records, 59.3% of frames of eleven
+  128-byte records and 82.7% of frames of two reach the egress ports, the
+  rest dropped by overflow or as ring full (`signoff/pending`, where the
+  bench figures that count overflow alone are also given).
 - Known weaknesses: two mutants survive (a credit-pacing bit that moves one
   FIFO read without a port effect, and egress `accept` stuck at 1 on held
   request fields, which changes no output); the counter snapshot's

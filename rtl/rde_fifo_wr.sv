@@ -72,12 +72,15 @@ module rde_fifo_wr #(
   logic [15:0] ip6_length [3];
   logic [16:0] ip4_end    [3];  // frame bytes plus 63
   logic [16:0] ip6_end    [3];
-  logic [5:0]  need_of    [3];
+  logic [7:0]  beats_of   [3];
+  logic [2:0]  sized_of;
   logic [1:0]  vlan;
+  logic [7:0]  beats;         // from the IP length, 255 for 255 or more
+  logic        sized;         // an IPv4 or IPv6 type gives the length
   logic [5:0]  need;
 
-  function automatic logic [5:0] beats_of(input logic [16:0] frame_end);
-    return (frame_end[16:6] > 11'(LONG_BEATS)) ? LONG_BEATS : frame_end[11:6];
+  function automatic logic [7:0] whole_beats(input logic [16:0] frame_end);
+    return (frame_end[16:14] != 3'd0) ? 8'hFF : frame_end[13:6];
   endfunction
 
   // Bytes are taken from in_data directly, because a byte-array alias of it
@@ -88,17 +91,18 @@ module rde_fifo_wr #(
     assign ip6_length[t] = {in_data[8*(18+4*t) +: 8], in_data[8*(19+4*t) +: 8]};
     assign ip4_end[t]    = {1'b0, ip4_length[t]} + 17'(14 + 4*t + 63);
     assign ip6_end[t]    = {1'b0, ip6_length[t]} + 17'(54 + 4*t + 63);
-    assign need_of[t]    = (type_field[t] == 16'h0800) ? beats_of(ip4_end[t])
-                         : (type_field[t] == 16'h86DD) ? beats_of(ip6_end[t])
-                         : LONG_BEATS;
+    assign beats_of[t]   = (type_field[t] == 16'h0800) ? whole_beats(ip4_end[t]) : whole_beats(ip6_end[t]);
+    assign sized_of[t]   = (type_field[t] == 16'h0800) | (type_field[t] == 16'h86DD);
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_tpid
     assign tag_tpid[t] = (type_field[t] == 16'h8100) | (type_field[t] == 16'h88A8);
   end
 
-  assign vlan = ~tag_tpid[0] ? 2'd0 : ~tag_tpid[1] ? 2'd1 : 2'd2;
-  assign need = need_of[vlan];
+  assign vlan  = ~tag_tpid[0] ? 2'd0 : ~tag_tpid[1] ? 2'd1 : 2'd2;
+  assign beats = beats_of[vlan];
+  assign sized = sized_of[vlan];
+  assign need  = (~sized || beats > 8'(LONG_BEATS)) ? LONG_BEATS : beats[5:0];
 
   // FREE ENTRIES
   logic [6:0] rd_ptr_next;
@@ -106,7 +110,7 @@ module rde_fifo_wr #(
   logic [6:0] wr_ptr;
   logic [6:0] used;
   logic       room;          // two or more entries free
-  logic       fits;          // the frame's beats and the reserve are free
+  logic       fits;          // the frame's beats fit now or at the read pace
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -126,7 +130,70 @@ module rde_fifo_wr #(
   // before a reset, and it reads as full.
   assign used = wr_ptr - rd_ptr;
   assign room = ~used[6] & (used[5:0] != 6'd63);
-  assign fits = ~used[6] & (need <= 6'd63 - used[5:0]);
+
+  // READ PACE
+  // The read pointer is sampled every eight cycles, and the reads seen over
+  // the last 32 cycles give the pace. The deficit is the beats in 32 cycles
+  // that the core does not read, at least 4, so the pace never credits more
+  // than seven of every eight beats of a frame.
+  localparam int PACE_CYCLES = 32;
+  localparam int LEAST_DEFICIT = 4;
+
+  logic [2:0]      sample_count;
+  logic [3:0][6:0] sample;          // read pointer 8, 16, 24 and 32 cycles ago
+  logic [6:0]      reads;           // reads over the last 32 cycles
+  logic [5:0]      deficit;
+  logic [7:0]      gain;            // 16 x 32 / deficit
+  logic [7:0]      gain_of [PACE_CYCLES + 1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_count <= '0;
+      sample       <= '0;
+      reads        <= '0;
+    end else begin
+      sample_count <= sample_count + 3'd1;
+      if (sample_count == 3'd7) begin
+        sample <= {sample[2:0], rd_ptr};
+        reads  <= rd_ptr - sample[3];
+      end
+    end
+  end
+
+  assign deficit = reads >= 7'(PACE_CYCLES - LEAST_DEFICIT) ? 6'(LEAST_DEFICIT) : 6'(7'(PACE_CYCLES) - reads);
+
+  for (genvar d = 0; d <= PACE_CYCLES; d++) begin : g_gain
+    assign gain_of[d] = 8'(16 * PACE_CYCLES / (d < LEAST_DEFICIT ? LEAST_DEFICIT : d));
+  end
+
+  // BEATS THAT FIT AT THIS PACE
+  // A frame of n beats that arrives at a beat per cycle meets about
+  // n x reads / 32 reads, so it fits when n x deficit / 32 entries are free.
+  // The largest such n is formed two cycles ahead of the sop, so the sop
+  // compares only its own beats. Six entries are kept back from the free
+  // count: two for the writes that can come meanwhile, and four because
+  // reads come in bursts (the reader runs ahead of the scanner by up to six
+  // beats and holds a packet's last beat).
+  logic [5:0]  spare;
+  logic [13:0] stretch;
+  logic [7:0]  limit;          // most beats that fit with the reads expected
+
+  assign stretch = spare * gain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain  <= 8'd16;
+      spare <= '0;
+      limit <= '0;
+    end else begin
+      gain  <= gain_of[deficit];
+      spare <= (used[6] || used[5:0] > 6'd57) ? 6'd0 : 6'd57 - used[5:0];
+      limit <= stretch[13:12] != 2'd0 ? 8'hFF : stretch[11:4];
+    end
+  end
+
+  // A frame without an IP length keeps the plain test.
+  assign fits = ~used[6] & ((need <= 6'd63 - used[5:0]) | (sized & (beats <= limit)));
 
   // PACKET DECISIONS
   logic in_packet;           // an accepted packet is open

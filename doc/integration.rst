@@ -374,8 +374,9 @@ The block takes the MAC's 48 bytes per core cycle for records of 48 to 64
 bytes that go to at least two rings. These cases fall below line rate and
 are stated limits:
 
-* Records longer than 64 bytes run at 32 bytes per cycle per ring. The 4 KB
-  FIFO absorbs a burst of about 9.7 KB of 1 KB records before it drops.
+* Records longer than 64 bytes run at 32 bytes per cycle per ring. The
+  FIFO keeps a back-to-back burst of five frames of two 1 KB records
+  (10.5 KB) whole, and refuses the next frame whole at its sop.
 * Packets of one to three short records.
 * Two handlers drained at line rate at once exceed the rings' single macro
   ports, so line rate over two handlers holds only for bursts that fit the

@@ -147,8 +147,8 @@ The engine is a pipeline of units, one module each.
 ============= ============== ===============================================
 unit          clock          job
 ============= ============== ===============================================
-rde_fifo_wr   rx_clk         input register, Gray write pointer, overflow,
-                             windows of each beat
+rde_fifo_wr   rx_clk         input register, Gray write pointer, read pace,
+                             overflow, windows of each beat
 rde_fifo      both           nine register files, eop and window copies,
                              pointer synchronizers
 rde_fifo_rd   clk_core       empty test, read credits, read register
@@ -195,37 +195,53 @@ err (514), empty (520:515), abort (521) and zeros in 575:522. With each
 entry the writer also stores the count of scanner windows that the beat
 is expected to take, for the reader's hold (see the FIFO reader).
 
-The writer keeps one entry in reserve and takes a packet at its sop only
-when the free entries cover the packet's beats and the reserve. Otherwise
-the packet is dropped whole, takes no entry and is counted as an overflow.
-The beats are read from the first beat, after zero to two VLAN tags (*v*):
+The writer keeps one entry in reserve and takes a packet at its sop when its
+beats fit by either of two tests below. Otherwise the packet is dropped
+whole, takes no entry and is counted as an overflow. The frame's beats *n*
+are read from the first beat, after zero to two VLAN tags (*v*):
 
 * IPv4: ``14 + 4v`` bytes plus the total length;
 * IPv6: ``54 + 4v`` bytes plus the payload length;
-* any other type, a third tag included: 56 beats.
+* any other type, a third tag included: no length, and *n* is taken as 56.
 
-The byte count is rounded up to whole beats and limited to 56 beats. A
-packet that is taken is therefore never cut when its frame is at most 56
-beats (3,584 bytes) and no longer than its IP length says.
+The byte count is rounded up to whole beats. The tests use the entries in
+use *u* that the writer sees, from its write pointer and the read pointer
+synchronized into ``rx_clk``:
 
-The limit of 56 leaves room for the four entries that the free count shows
-in use when frames follow each other and the core keeps up, so a long frame
-behind another is still taken. A frame of 144 beats (9,216 bytes) of 1 KB
-records adds about 48 entries while it arrives, because the core reads
-such records at 32 bytes per cycle, so it is not cut either when it finds
-at most seven entries in use. The rule does not count the beats that the
-core reads while a packet arrives, which costs some of the burst that the
-FIFO absorbs. Frames of one 1 KB record over two rings, sent back to back
-while both ports drain, lose their first frame after 9 frames (about
-9.7 KB).
+* Plain test: ``min(n, 56) <= 63 - u``.
+* Pace test, for IPv4 and IPv6 only: ``n <= floor(S x floor(512 / d) / 16)``,
+  where ``S = max(0, 57 - u')`` with *u'* the entries in use two cycles
+  before the decision, and ``d = max(4, 32 - r)`` with *r* the reads seen
+  over 32 cycles of ``rx_clk``. The writer samples the read pointer every
+  8 cycles, so *r* is at most 8 cycles old.
+
+The pace test asks that ``n x d / 32`` entries be free, which is what a
+frame leaves behind when it arrives at a beat per cycle and the core reads
+at the pace that it showed before the sop. Of the 63 entries it keeps six
+back: two for the writes of the two cycles in which the test is formed,
+and four because reads come in bursts (the reader runs up to six beats
+ahead of the scanner and holds a packet's last beat). The floor of 4 on *d*
+means that no more than seven of every eight beats are credited. The test
+is formed two cycles ahead and registered, so that the sop compares only
+its own beats with the result.
+
+A packet taken by the plain test is never cut when its frame is at most
+56 beats (3,584 bytes) and no longer than its IP length says. One taken by
+the pace test is not cut while the core keeps its pace. The limit of 56
+leaves room for the four entries that the free count shows in use when
+frames follow each other and the core keeps up, so a long frame behind
+another is still taken. A frame of 144 beats (9,216 bytes) of 1 KB records
+adds about 48 entries while it arrives, because the core reads such
+records at 32 bytes per cycle, so it is not cut either when it finds at
+most seven entries in use.
 
 A packet that still runs out of room mid-way (a frame longer than its IP
-length, or a frame over 56 beats behind a slow core) writes its next beat
-into the reserved entry as an abort beat (eop and abort set, data of that
-beat kept) and drops the rest of the packet. The core discards an aborted
-packet without counting it again. The free count uses the write pointer and
-the read pointer synchronized into ``rx_clk``, which is stale by up to three
-cycles, so the writer never overwrites an unread entry.
+length, a frame over 56 beats behind a slow core, or a frame taken by the
+pace test when the core slows during it) writes its next beat into the
+reserved entry as an abort beat (eop and abort set, data of that beat kept)
+and drops the rest of the packet. The core discards an aborted packet
+without counting it again. The read pointer seen by the writer is stale by
+up to three cycles, so the writer never overwrites an unread entry.
 
 While the FIFO unit is in reset the writer holds its pointer at 0 and drops
 every beat. A packet in flight when the reset starts is cut, and is lost
@@ -695,13 +711,17 @@ frame, eight records of 52 bytes included, and so do frames of 1, 4, 8 or
 A ring takes at most eight dwords (32 bytes) per cycle. Records longer than
 64 bytes spend most windows inside one ring, so a run of long records
 advances at 32 bytes per cycle. The deficit is 16 bytes per cycle, so the
-4 KB FIFO absorbs a burst of about 9.7 KB of 1 KB records before the
-writer refuses a frame at its sop (the writer counts no read during the
-frame). Holding a third of a 1 KB record per ring to lift this would cost
-about 22,500 flops and is not built. Records of 36 to 44 bytes over two
-rings fall below line rate at ``LANES`` = 2, because the ninth-dword
-rule cuts every window at the second record, and at ``LANES`` = 3 the same
-rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
+FIFO fills by about a third of the beats that arrive. Sent back to back to
+an idle engine with both ports draining, frames of two 1 KB records over
+two rings are all kept up to a burst of five frames (10,490 bytes), and
+frames of one such record up to ten (10,740 bytes), at ``LANES`` = 1 and 3.
+The next frame is refused whole at its sop. The five-frame burst is a case
+of the testbench's overflow run, and the sweep of bursts is in the run
+record of the FIFO writer's pace test. Holding a third of a 1 KB record
+per ring to lift this would cost about 22,500 flops and is not built.
+Records of 36 to 44 bytes over two rings fall below line rate at
+``LANES`` = 2, because the ninth-dword rule cuts every window at the second
+record, and at ``LANES`` = 3 the same rule holds windows to 8 or 9 dwords. At ``LANES`` = 1, the value built,
 line rate is promised from 48 bytes only, so these sizes are outside it.
 A ring's single macro port serves writes and reads, so two rings that take records
 at line rate and are drained at once need 1.5 accesses per cycle each; line
@@ -1255,6 +1275,9 @@ Known limits
 ------------
 
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
+* The FIFO writer credits a frame with the reads that the core's recent
+  pace promises. A frame taken so is cut mid-way when the core slows
+  during it, as when long records follow short ones into a full FIFO.
 * At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
   line rate; the design is built at ``LANES`` = 1.
 * A grant that takes an open word closes it, and the ring's next word then

@@ -61,21 +61,24 @@ in the burst of three at both lane counts), because each frame brings one ring
 The burst case of the overflow run (five frames of two 1 KB records, rings
 1 and 2, then 3 and 4) fails on ``55b8b71`` and passes with the change.
 
-Testbench at ``LANES`` = 1 (``signoff run --only bench``), sustained long
-record phases, share of frames kept from overflow after the FIFO's first
-fill, in percent. Every line-rate phase (48 to 64 bytes, frames of one to
-eight records) stays at 100 at both lane counts.
+Testbench at ``LANES`` = 1 (``signoff run --only bench``) and ``LANES`` = 3
+(``tests/bench/lanes.sh --lanes 3``), share of frames kept from overflow,
+in percent, for the figures that moved or that the change is about. Every
+line-rate phase (48 / ``LANES`` to 64 bytes, frames of one to eight records,
+the strict phases included) stays at 100 at both lane counts.
 
-================================ ========= =========
-phase                            before    after
-================================ ========= =========
-1 to 4 x 1 KB, L = 1             70.48     70.48
-11 x 128 B, L = 1                90.32     90.37
-2 x 128 B, L = 1                 95.45     95.45
-36 B, L = 3 (below range)        81.25     84.38
-40 B, L = 3 (below range)        90.62     93.75
-44 B, L = 3 (below range)        96.88     100
-================================ ========= =========
+================================ ========= ========= ========= =========
+phase                            before,   after,    before,   after,
+                                 L = 1     L = 1     L = 3     L = 3
+================================ ========= ========= ========= =========
+1 to 4 x 1 KB                    70.48     70.48     70.48     70.48
+11 x 128 B                       90.32     90.37     90.32     90.37
+2 x 128 B                        95.45     95.45     95.45     95.45
+28 B (below range at L = 1)      65.62     68.75     100       100
+36 B (below range at L = 1)      81.25     84.38     81.25     84.38
+40 B (below range at L = 1)      90.62     93.75     90.62     93.75
+44 B (below range at L = 1)      93.75     96.88     96.88     100
+================================ ========= ========= ========= =========
 
 In sustained overload the core's pace sets what is kept, so the long
 record figures hardly move. The latency bench (``tests/latency/run.sh

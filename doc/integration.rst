@@ -381,6 +381,9 @@ are stated limits:
   ports, so line rate over two handlers holds only for bursts that fit the
   rings.
 * Frames are at most 9,216 bytes, and a packet that brings one ring more
-  than 64 ring words (2 KB) is always dropped as ring full.
+  than 64 ring words (2 KB) is always dropped as ring full. An empty ring
+  (``occ_words`` at 0, every granted word read, no earlier packet for it
+  still in the engine) takes a packet with 2 KB of records for it whole,
+  because the packet starts at dword 0 of a word.
 * A lock loss or a core reset loses the contents of the FIFO and the
   rings, uncounted.

@@ -93,11 +93,22 @@ taken it, the next packet's dwords for that ring continue in the same word
 at the next free position, and the word is written again when they fill it
 or the next commit pads it.
 
-A grant that takes an open word closes it. The records that follow start
-in the next ring word, behind a leading pad over the positions that the
-closed word had used, so every dword keeps its ring-word position. A
-discarded packet leaves a leading pad in the same way over the positions
-that it had reached.
+A grant that takes an open word closes it, and the ring starts again at
+dword 0 of its next word. A discarded packet does the same to every ring
+that it reached. The scanner rotates dwords by a ring's fill before it
+learns of the close or discard, so dwords that it has already rotated by the
+old fill keep their positions instead, behind a leading pad over the
+positions used before them. These dwords are:
+
+* after a close, those of a packet that has not ended which the ring holds
+  at the grant, and those for the ring in the scanner's windows of the
+  grant's cycle and the two cycles before it;
+* after a discard, those for the ring in the scanner's window of the cycle
+  after the discarded packet's END.
+
+A packet whose first window for a ring comes when the ring's occupancy is 0
+and no earlier packet is still on its way to that occupancy therefore
+starts at dword 0.
 
 Every pad has a header in its first dword with length ``4 x n`` bytes for
 ``n`` dwords (4 to 28, below the record minimum), handler equal to the ring
@@ -414,10 +425,14 @@ window when:
   that holds no region dword.
 
 At END a record still in flight (*rem* above 0) has overrun the UDP
-datagram, and the packet is discarded. The fills carry across the END:
-the next packet's dwords to a ring start where this packet left the ring,
-in the open word after a commit and behind a leading pad after a discard
-(see Pad).
+datagram, and the packet is discarded. The fills carry across the END,
+so after a commit the next packet's dwords for a ring continue its open
+word. After a close or a discard the scanner sets the ring's fill to 0 when
+the windows that the Pad section names sent the ring nothing, and sends the
+restart with its next slot (``sc_restart``, one bit per ring). It learns of
+a close in the cycle after the grant, from the ring's flag, and of a
+discard in the cycle after packet control decides it, from ``pk_end`` and
+``pk_commit``.
 
 The scanner output, registered, one slot per cycle:
 
@@ -434,6 +449,7 @@ signal                bits   meaning
 ``sc_end``            1      END slot, alone or with the packet's last window
 ``sc_discard``        1      with ``sc_end``: discard the packet
 ``sc_reason``         3      with ``sc_discard``: parser reasons, or 5 record
+``sc_restart``        8      each ring's fill restarts at 0 with this slot
 ===================== ====== ==================================================
 
 Lanes
@@ -460,13 +476,13 @@ Packet control
 ``rde_pktctl`` sees the same slots as the lanes, in the same cycle. It
 keeps, for each ring, a copy of the speculative tail and the committed tail
 in ring words, and the ring's fill, which follows the scanner's through
-kills and ENDs. A slot that brings the fill of a ring to 8 or more writes
-one ring word. Before it does, the ring must have room: the speculative
-tail after the write, less the ring's free head, must not exceed 64 ring
-words. The free head comes from the ring two cycles late, so the test is
-conservative. When a ring has no room, packet control kills every later
-lane of that packet to that ring, marks the packet as ring full, and
-discards it at END. No unread word is ever overwritten.
+kills, ENDs and restarts. A slot that brings the fill of a ring to 8 or
+more writes one ring word. Before it does, the ring must have room: the
+speculative tail after the write, less the ring's free head, must not
+exceed 64 ring words. The free head comes from the ring two cycles late, so
+the test is conservative. When a ring has no room, packet control kills
+every later lane of that packet to that ring, marks the packet as ring
+full, and discards it at END. No unread word is ever overwritten.
 
 A grant that closes a ring's open word moves the ring's speculative tail by
 a word. The ring reports the close a cycle later, when the ENDs of the last
@@ -481,9 +497,10 @@ the packet hit a full ring (including the room for a pad, and for a
 completed word and a pad when the END slot completes a word and leaves a
 partial one), commit otherwise. It sends ``pk_end`` and ``pk_commit``, one
 bit per ring, with the lane registers of the same cycle, together with the
-ring's fill after the slot (``pk_fill``). With every slot it sends, for each
-ring, whether the slot completes a ring word there (``pk_word``). It
-updates its tails and counts the outcome.
+ring's fill after the slot (``pk_fill``). With every slot it sends, for
+each ring, whether the slot completes a ring word there (``pk_word``) and
+the scanner's restart (``pk_restart``). It updates its tails and counts the
+outcome.
 ``PKT_GOOD``, ``REC_GOOD``, ``DROP_MAC_ERR``, ``DROP_FILTER``,
 ``DROP_MALFORMED``, ``DROP_RECORD`` and ``DROP_RING_FULL`` live here, in the
 core domain. An abort is discarded without a count.
@@ -497,11 +514,11 @@ Crossbar and channels
 The rings stand in two channels: chA holds rings 0 to 3 and chB rings 4 to
 7. Each ``rde_xbar`` instance registers every lane at its channel (the
 transport stage), and each of its rings has its own END and commit flops,
-so that no end net reaches all four rings. The fill and word flag of each
-ring are registered beside them. The lanes of a ring's discard END stop at
-the transport stage, so the ring writes none of that slot's dwords. It then
-forms for each ring the OR of the lanes whose ring matches: data, mask and
-marks.
+so that no end net reaches all four rings. The fill, word flag and restart
+of each ring are registered beside them. The lanes of a ring's discard END
+stop at the transport stage, so the ring writes none of that slot's dwords.
+It then forms for each ring the OR of the lanes whose ring matches: data,
+mask and marks.
 
 Ring
 ~~~~
@@ -546,23 +563,29 @@ same address, and it then holds dwords that are not committed: it is
 locked from grants until that packet's END. A discard END writes the open
 word back from the copy, returns the speculative tail to the committed tail
 and leaves a leading pad in the staging register up to the packet's fill.
+A restart that arrives later, with the slot that the scanner rotated from
+dword 0, sets the fill to 0, and the staging dwords, pad included, are
+dropped.
 
 Writes always win the macro port. A read goes in a cycle without a write.
 The END flush is a write like any other, so a read and a flush never meet.
 
 Grants. A request arrives with a port, a ring and a word count. The count
-is taken as 64 when above 64. The grant is the smaller of the count and
-the grantable words, from the grant head, and the grant head moves past it
-at once. The grantable words are the occupancy, less one while the open
-word is locked. A grant that takes the open word closes it: the speculative
-tail moves to the next word, and the staging register keeps a leading pad
-over the closed word's committed dwords, below any dwords of a packet in
+is taken as 64 when above 64. The grant is the smaller of the count and the
+grantable words, from the grant head, and the grant head moves past it at
+once. The grantable words are the occupancy, less one while the open word
+is locked. A grant that takes the open word closes it: the speculative tail
+moves to the next word, and the staging register keeps a leading pad over
+the closed word's committed dwords, below any dwords of a packet in
 progress. The pad goes into the staging register in the cycle after the
 close, and a word written in that cycle takes it in place of the staging
-dwords. A count of 0, or an empty ring, gives one response with
-``rsp_none``. When both ports request one ring in one cycle, port 0 is
-granted first and port 1 gets the words after port 0's range. Each port has
-at most one request in service, so a ring holds at most one range per port.
+dwords. In that cycle the ring also flags the close to the scanner when the
+staging register holds no dwords of a packet in progress, and a restart
+then removes the pad as after a discard. A count of 0, or an empty ring,
+gives one response with ``rsp_none``. When both ports request one ring in
+one cycle, port 0 is granted first and port 1 gets the words after port 0's
+range. Each port has at most one request in service, so a ring holds at
+most one range per port.
 
 Reads. Each cycle without a write, the ring reads the next word of one of
 its ranges, taking the two ports in turn when both have words left and
@@ -1257,9 +1280,9 @@ Known limits
 * Records longer than 64 bytes run at 32 bytes per cycle per ring.
 * At ``LANES`` = 2 records of 36 to 44 bytes over two rings would run below
   line rate; the design is built at ``LANES`` = 1.
-* A grant that takes an open word closes it, and the ring's next word then
-  opens with a leading pad, so a ring that is drained faster than its
-  packets fill words still reads pad dwords.
+* A grant that takes an open word closes it with its trailing pad, so a
+  ring that is drained faster than its packets fill words still reads pad
+  dwords.
 * Two handlers drained at line rate exceed the rings' single ports.
 * The bound of 14 cycles from the FIFO read of a packet's last beat to its
   count rests on the reader's estimate of the scan work ahead. A last beat
@@ -1271,7 +1294,9 @@ Known limits
 * The PLL's lock output must be free of glitches shorter than a flop's
   minimum pulse width.
 * Frames are at most 9,216 bytes. A packet that brings one ring more than
-  64 ring words (2 KB) is always dropped as ring full.
+  64 ring words (2 KB) is always dropped as ring full. A packet with 2 KB
+  of records for an empty ring (occupancy 0, every granted word read and
+  no earlier packet on its way to it) starts at dword 0 and fits.
 
 RTL freeze
 ----------

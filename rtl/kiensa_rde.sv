@@ -246,6 +246,10 @@ module kiensa_rde #(
   logic                sc_end;
   logic                sc_discard;
   logic [2:0]          sc_reason;
+  logic [7:0]          sc_restart;
+  logic [7:0]          ring_bare;
+  logic [7:0]          pk_end;
+  logic [7:0]          pk_commit;
 
   rde_scanner #(.LANES(LANES)) u_scanner (
     .clk           (clk_core),
@@ -262,6 +266,9 @@ module kiensa_rde #(
     .credit_scan   (credit_scan),
     .scan_window   (scan_window),
     .scan_full     (scan_full),
+    .ring_bare     (ring_bare),
+    .pk_end        (pk_end),
+    .pk_commit     (pk_commit),
     .sc_window     (sc_window),
     .sc_lane_valid (sc_lane_valid),
     .sc_lane_ring  (sc_lane_ring),
@@ -271,16 +278,16 @@ module kiensa_rde #(
     .sc_lane_start (sc_lane_start),
     .sc_end        (sc_end),
     .sc_discard    (sc_discard),
-    .sc_reason     (sc_reason)
+    .sc_reason     (sc_reason),
+    .sc_restart    (sc_restart)
   );
 
   // PACKET CONTROL
   logic [7:0][6:0]     free_head;
   logic [NL-1:0]       lane_kill;
-  logic [7:0]          pk_end;
-  logic [7:0]          pk_commit;
   logic [7:0][2:0]     pk_fill;
   logic [7:0]          pk_word;
+  logic [7:0]          pk_restart;
   logic [7:0]          ring_closed;
   logic [6:0][31:0]    cnt_core;
 
@@ -295,6 +302,7 @@ module kiensa_rde #(
     .sc_end        (sc_end),
     .sc_discard    (sc_discard),
     .sc_reason     (sc_reason),
+    .sc_restart    (sc_restart),
     .free_head     (free_head),
     .ring_closed   (ring_closed),
     .lane_kill     (lane_kill),
@@ -302,6 +310,7 @@ module kiensa_rde #(
     .pk_commit     (pk_commit),
     .pk_fill       (pk_fill),
     .pk_word       (pk_word),
+    .pk_restart    (pk_restart),
     .cnt_core      (cnt_core)
   );
 
@@ -342,6 +351,7 @@ module kiensa_rde #(
   logic [7:0]          xb_commit;
   logic [7:0][2:0]     xb_fill;
   logic [7:0]          xb_word;
+  logic [7:0]          xb_restart;
 
   for (genvar c = 0; c < 2; c++) begin : g_xbar
     rde_xbar #(.LANES(LANES), .BASE(4 * c)) u_xbar (
@@ -356,6 +366,7 @@ module kiensa_rde #(
       .pk_commit (pk_commit[4*c+3:4*c]),
       .pk_fill   (pk_fill[4*c+3:4*c]),
       .pk_word   (pk_word[4*c+3:4*c]),
+      .pk_restart(pk_restart[4*c+3:4*c]),
       .xb_valid  (xb_valid[4*c+3:4*c]),
       .xb_data   (xb_data[4*c+3:4*c]),
       .xb_mask   (xb_mask[4*c+3:4*c]),
@@ -363,7 +374,8 @@ module kiensa_rde #(
       .xb_end    (xb_end[4*c+3:4*c]),
       .xb_commit (xb_commit[4*c+3:4*c]),
       .xb_fill   (xb_fill[4*c+3:4*c]),
-      .xb_word   (xb_word[4*c+3:4*c])
+      .xb_word   (xb_word[4*c+3:4*c]),
+      .xb_restart(xb_restart[4*c+3:4*c])
     );
   end
 
@@ -392,6 +404,7 @@ module kiensa_rde #(
       .xb_commit  (xb_commit[r]),
       .xb_fill    (xb_fill[r]),
       .xb_word    (xb_word[r]),
+      .xb_restart (xb_restart[r]),
       .rq_valid   ({rq_valid[1][r], rq_valid[0][r]}),
       .rq_words   (rq_words),
       .rq_stop    (rq_stop),
@@ -403,7 +416,8 @@ module kiensa_rde #(
       .rt_none    (rt_none[r]),
       .free_head  (free_head[r]),
       .occupancy  (occupancy[r]),
-      .closed     (ring_closed[r])
+      .closed     (ring_closed[r]),
+      .closed_bare(ring_bare[r])
     );
   end
 

@@ -12,6 +12,7 @@ module rde_pktctl #(
   input  logic                sc_end,
   input  logic                sc_discard,
   input  logic [2:0]          sc_reason,
+  input  logic [7:0]          sc_restart,
   input  logic [7:0][6:0]     free_head,
   input  logic [7:0]          ring_closed,
   output logic [LANES:0]      lane_kill,
@@ -19,6 +20,7 @@ module rde_pktctl #(
   output logic [7:0]          pk_commit,
   output logic [7:0][2:0]     pk_fill,
   output logic [7:0]          pk_word,
+  output logic [7:0]          pk_restart,
   output logic [6:0][31:0]    cnt_core
 );
 
@@ -31,8 +33,8 @@ module rde_pktctl #(
   localparam int DROP_RING_FULL = 6;
 
   // RING COPIES
-  // The fill follows the scanner's through kills and ENDs, so that a ring
-  // can take it at a discard.
+  // The fill follows the scanner's through kills, ENDs and restarts, so
+  // that a ring can take it at a discard.
   logic [7:0][6:0] spec_tail;
   logic [7:0][6:0] commit_tail;
   logic [7:0][2:0] fill;
@@ -91,7 +93,7 @@ module rde_pktctl #(
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      fill_sum[r] = {2'd0, fill[r]};
+      fill_sum[r] = {2'd0, sc_restart[r] ? 3'd0 : fill[r]};
       lane_to[r]  = 1'b0;
       for (int k = 0; k <= LANES; k++) begin
         if (sc_lane_valid[k] && sc_lane_ring[k] == 3'(r)) begin
@@ -153,11 +155,13 @@ module rde_pktctl #(
       pk_end        <= '0;
       pk_commit     <= '0;
       pk_word       <= '0;
+      pk_restart    <= '0;
     end else begin
       free_seen     <= free_head;
       pk_end        <= {8{sc_end}} & got_now;
       pk_commit     <= {8{sc_end & commit}} & got_now;
       pk_word       <= advance;
+      pk_restart    <= sc_restart;
       end_before    <= pk_end;
       commit_before <= pk_commit;
       for (int r = 0; r < 8; r++) begin

@@ -15,6 +15,7 @@ module rde_ring #(
   input  logic            xb_commit,
   input  logic [2:0]      xb_fill,     // fill after the packet, with an END
   input  logic            xb_word,     // the input completes a ring word
+  input  logic            xb_restart,  // the input starts again at dword 0
 
   // REQUESTS, INDEXED BY PORT
   input  logic [1:0]      rq_valid,
@@ -32,7 +33,8 @@ module rde_ring #(
   // STATUS
   output logic [6:0]      free_head,
   output logic [6:0]      occupancy,
-  output logic            closed
+  output logic            closed,
+  output logic            closed_bare  // the close left no dwords of a packet in progress
 );
 
   // POINTERS
@@ -45,10 +47,12 @@ module rde_ring #(
   logic       dirty;        // a packet that has not ended completed the open word
   logic       pending;      // the open word is committed but not yet written
   logic       tail_moved;   // the committed tail moved at the last edge
+  logic       live;         // the staging register holds dwords of a packet in progress
   logic       close;
 
   // INPUT MERGE
   logic [2:0]       new_dwords;
+  logic [2:0]       fill_base;
   logic [2:0]       fill_sum;
   logic             word_full;
   logic             commit_end;
@@ -96,7 +100,8 @@ module rde_ring #(
   // a word and leave a partial one, the END writes the completed word, and
   // the padded partial word follows from the copy in the next cycle unless
   // the input completes it there or another END writes it.
-  assign fill_sum    = fill + new_dwords;
+  assign fill_base   = xb_restart ? 3'd0 : fill;
+  assign fill_sum    = fill_base + new_dwords;
   assign word_full   = xb_valid & xb_mask[7];
   assign commit_end  = xb_end & xb_commit;
   assign discard_end = xb_end & ~xb_commit;
@@ -116,12 +121,14 @@ module rde_ring #(
   assign pad_dword = {8'h01, 8'(RING), 3'b000, pad_len, 2'b00, 8'h00};
 
   // A leading pad covers the committed dwords of a word that a grant closed,
-  // or every dword up to a discarded packet's fill, so later dwords keep
-  // their ring-word positions. The pad of a close goes in a cycle after it,
-  // from the closed flag, which keeps the grant compare off the staging
-  // selects. In that cycle it also replaces the stale dwords in a word that
-  // the ring writes. Only the pad header needs a select of its own, because
-  // the input is zero below the fill unless it completes the word.
+  // or every dword up to a discarded packet's fill, so dwords that the
+  // scanner rotated before it knew keep their ring-word positions. A restart
+  // from the scanner drops the pad with the fill. The pad of a close goes in
+  // a cycle after it, from the closed flag, which keeps the grant compare
+  // off the staging selects. In that cycle it also replaces the stale dwords
+  // in a word that the ring writes. Only the pad header needs a select of
+  // its own, because the input is zero below the fill unless it completes
+  // the word.
   assign lead_len   = discard_end ? xb_fill : commit_fill;
   assign lead_dword = {8'h01, 8'(RING), 3'b000, lead_len, 2'b00, 8'h00};
   assign lead_first = discard_end ? xb_fill != 3'd0 : lead_word[0] & ~word_full;
@@ -130,7 +137,7 @@ module rde_ring #(
   // reset, so synthesis can drop the separate reset gate of each flop.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      below_fill[i] = 3'(i) < fill;
+      below_fill[i] = 3'(i) < fill_base;
       from_input[i] = ~below_fill[i];
       pad_here[i]   = flush & (xb_fill == 3'(i));
       lead_word[i]  = closed & (3'(i) < commit_fill);
@@ -216,7 +223,9 @@ module rde_ring #(
       dirty       <= 1'b0;
       pending     <= 1'b0;
       tail_moved  <= 1'b0;
+      live        <= 1'b0;
       closed      <= 1'b0;
+      closed_bare <= 1'b0;
     end else begin
       if (discard_end)
         spec_tail <= commit_tail;
@@ -228,7 +237,7 @@ module rde_ring #(
 
       if (xb_end)
         fill <= xb_fill;
-      else if (xb_valid)
+      else if (xb_valid || xb_restart)
         fill <= fill_sum;
 
       if (xb_end)
@@ -239,10 +248,12 @@ module rde_ring #(
       else if (commit_end)
         open <= xb_fill != 3'd0;
 
-      dirty      <= open & ~xb_end & (dirty | word_full);
-      pending    <= split_end;
-      tail_moved <= commit_end & (~open | dirty | split_end);
-      closed     <= close;
+      dirty       <= open & ~xb_end & (dirty | word_full);
+      pending     <= split_end;
+      tail_moved  <= commit_end & (~open | dirty | split_end);
+      live        <= ~xb_end & (live | xb_valid);
+      closed      <= close;
+      closed_bare <= close & (xb_end | ~live & ~xb_valid);
     end
   end
 

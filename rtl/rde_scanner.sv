@@ -19,6 +19,11 @@ module rde_scanner #(
   output logic                scan_window,
   output logic                scan_full,
 
+  // RING EVENTS
+  input  logic [7:0]          ring_bare,   // a close left the ring no dwords in progress
+  input  logic [7:0]          pk_end,
+  input  logic [7:0]          pk_commit,
+
   // SLOT TO LANES AND PACKET CONTROL
   output logic [511:0]        sc_window,
   output logic [LANES:0]      sc_lane_valid,
@@ -29,7 +34,8 @@ module rde_scanner #(
   output logic [LANES:0]      sc_lane_start,
   output logic                sc_end,
   output logic                sc_discard,
-  output logic [2:0]          sc_reason
+  output logic [2:0]          sc_reason,
+  output logic [7:0]          sc_restart
 );
 
   localparam int NP = 32;          // dwords of the head and next beats
@@ -253,14 +259,46 @@ module rde_scanner #(
     end
   end
 
+  // RING RESTARTS
+  // A ring starts again at dword 0 after a close or a discard only when no
+  // slot rotated by the old fill reaches it after the event: for a close,
+  // the slots of the grant's cycle and the two before, and for a discard,
+  // the slot behind its END.
+  logic [7:0] sent;            // the slot on sc_* has a lane to the ring
+  logic [7:0] sent_one;        // one slot earlier
+  logic [7:0] sent_two;
+  logic [7:0] restart;
+
+  always_comb begin
+    sent = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      for (int r = 0; r < 8; r++) begin
+        sent[r] |= sc_lane_valid[k] & sc_lane_ring[k] == 3'(r);
+      end
+    end
+  end
+
+  assign restart = ring_bare & ~(sent | sent_one | sent_two) | pk_end & ~pk_commit & ~sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_one <= '0;
+      sent_two <= '0;
+    end else begin
+      sent_one <= sent;
+      sent_two <= sent_one;
+    end
+  end
+
   // RING FILLS AFTER THE PREVIOUS SLOT
-  // The fills carry across an END. A commit leaves the ring's partial word
-  // open, and a discard leaves a pad up to the same fill.
+  // The fills carry across an END, so a commit leaves the ring's partial
+  // word open for the next packet. A restart implies no lane to the ring on
+  // sc_*, so the fill is simply cleared.
   logic [7:0][2:0] fill_now;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      fill_now[r] = fill[r];
+      fill_now[r] = restart[r] ? 3'd0 : fill[r];
       for (int k = 0; k <= LANES; k++) begin
         if (sc_lane_valid[k] && sc_lane_ring[k] == 3'(r)) begin
           fill_now[r] = fill_now[r] + sc_lane_len[k][2:0];
@@ -796,9 +834,11 @@ module rde_scanner #(
     if (rst) begin
       sc_lane_valid <= '0;
       sc_end        <= 1'b0;
+      sc_restart    <= '0;
     end else begin
       sc_lane_valid <= {LANES+1{active}} & {used[LANES:1], rem_any};
       sc_end        <= end_slot | end_now;
+      sc_restart    <= restart;
     end
   end
 

@@ -14,6 +14,7 @@ module rde_xbar #(
   input  logic [3:0]            pk_commit,
   input  logic [3:0][2:0]       pk_fill,
   input  logic [3:0]            pk_word,
+  input  logic [3:0]            pk_restart,
   output logic [3:0]            xb_valid,
   output logic [3:0][255:0]     xb_data,
   output logic [3:0][7:0]       xb_mask,
@@ -21,7 +22,8 @@ module rde_xbar #(
   output logic [3:0]            xb_end,
   output logic [3:0]            xb_commit,
   output logic [3:0][2:0]       xb_fill,
-  output logic [3:0]            xb_word
+  output logic [3:0]            xb_word,
+  output logic [3:0]            xb_restart
 );
 
   // TRANSPORT REGISTER
@@ -41,17 +43,19 @@ module rde_xbar #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid     <= '0;
-      xb_end    <= '0;
-      xb_commit <= '0;
-      xb_word   <= '0;
+      valid      <= '0;
+      xb_end     <= '0;
+      xb_commit  <= '0;
+      xb_word    <= '0;
+      xb_restart <= '0;
     end else begin
       for (int k = 0; k <= LANES; k++) begin
         valid[k] <= ln_valid[k] & ln_ring[k][2] == BASE[2] & ~dropped[ln_ring[k][1:0]];
       end
-      xb_end    <= pk_end;
-      xb_commit <= pk_commit;
-      xb_word   <= pk_word & ~dropped;
+      xb_end     <= pk_end;
+      xb_commit  <= pk_commit;
+      xb_word    <= pk_word & ~dropped;
+      xb_restart <= pk_restart;
     end
   end
 

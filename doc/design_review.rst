@@ -418,8 +418,8 @@ Line-rate and latency review
 ----------------------------
 
 Simulation of the released RTL with longer runs, and a reading of the
-clock-out check. The rows give the state of the RTL at ``fc5dab8``, which
-is not yet laid out (``runs/line_rate_repair.rst``).
+clock-out check. None of the fixes below is laid out yet
+(``runs/line_rate_repair.rst``).
 
 ===== ======== =================================================== ============================================= ==============================
 id    severity failing case                                        outcome                                       covered by
@@ -432,8 +432,11 @@ L2    serious  The first window stops at the ring cap and END      Fixed. END sh
                                                                    reader's window counts (``c510510``)
 L3    serious  A full FIFO cuts packets mid-way, which still cost  Fixed. The writer takes a packet at its sop   goals line_rate_4x48b, 8x48b
                entries and scanner cycles                          only if its frame fits
-L4    serious  Pads at every commit need more ring reads than two  Open. An open-word design was started and is  ``test=egress`` pad test
-               ports give for one short record a ring              not in the RTL                                (fails)
+L4    serious  Pads at every commit need more ring reads than two  Fixed. A committed partial word stays open     ``test=egress`` pad and
+               ports give for one short record a ring              until a grant takes it (``bd9b27b``), so 8 x  open-word tests
+                                                                   48 B at ``LANES`` 1 and 8 x 16 B at 3 lose no
+                                                                   frame. The new ring layout and grant rule
+                                                                   have their own rows below
 L5    serious  16-byte records behind 48-byte ones read 28 cycles  Fixed. Only a last beat's read is held, on an latency bench ``mixed``,
                against 14; P1's fix held only for its cases        estimate of the scan work ahead; 13 and 14    ``--lanes 1,3``
                                                                    cycles. Its timing missed by 150 ps at
@@ -447,4 +450,25 @@ L8    minor    The listed throughput figures came from short runs  Fixed. Sustai
                that included the first fill                        frame and run length
 L9    minor    The reset synchronizer cell model acted on edges,   Fixed. Levels; power-on from a random start   ``test=*`` power-on case
                so a set held from power-up never acted             in the testbench
+===== ======== =================================================== ============================================= ==============================
+
+Open-word and admission review
+------------------------------
+
+The open ring words of L4 change the ring layout and the grant rule, and
+the whole-frame admission of L3 changes what the FIFO takes. Cases built
+against these rules and run on the RTL of ``55b8b71`` gave the rows below.
+
+===== ======== =================================================== ============================================= ==============================
+id    severity failing case                                        outcome                                       covered by
+===== ======== =================================================== ============================================= ==============================
+A1    serious  The writer counts no read while a frame arrives, so Fixed. A pace test also takes an IP frame     ``test=overflow`` burst case,
+               an idle engine refuses the fourth of five back-to-  whose beats fit after the reads of the last   ``LANES`` 1 and 3
+               back frames of two 1 KB records, which the RTL      32 cycles (``ce76944``), so all five are
+               before L3 kept                                      kept. A frame taken on pace is cut if the
+                                                                   core slows during it
+A2    serious  A grant that closes an open word at dword p leaves  Fixed. A close or discard restarts the ring   ``test=egress`` 2 KB packets
+               the next packet behind a leading pad of p dwords,   at dword 0 once no slot rotated by the old    after a close at dwords 0 to 7,
+               so 2 KB of records for an empty ring span 65 words  fill can reach it (``ace3692``), so both      ``LANES`` 1 and 3
+               and are dropped as ring full on every try           packets are taken with occupancy 64
 ===== ======== =================================================== ============================================= ==============================

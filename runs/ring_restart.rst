@@ -62,7 +62,9 @@ pads_8x48b, ring full              0 of 574      0 of 574
 ================================== ============= =============
 
 (1) The overflow run's burst test belongs to the FIFO writer and fails on
-both RTLs: 4 of 5 frames kept, the fourth counted as an overflow.
+both RTLs: 4 of 5 frames kept, the fourth counted as an overflow. With the
+writer's pace test merged (``runs/fifo_pace.rst``) every run passes at
+``LANES`` 1 and 3, and the mutant and coverage runs pass as well.
 
 (2) A probe of the same case on the old RTL dropped both packets at every
 position 1 to 7, at ``LANES`` 1 and 3, and took them at position 0. On the

@@ -28,7 +28,6 @@ if { ![grt::have_routes] } {
   log_cmd global_route -congestion_iterations 30
 }
 estimate_parasitics -global_routing
-repair_timing_helper
 
 # The repaired cells are legalized inside an incremental route, which then
 # routes the nets that they changed. Repair itself runs outside it, since
@@ -36,6 +35,21 @@ repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# SLEW AND CAPACITANCE FIRST
+# On the tree's route, long data nets detour round the ring macros at up
+# to 2.5 times their placement length. On the repaired RTL's trial 585 of
+# them broke the slew limit (539 ps into u_egress1.band_data[236]_reg),
+# which set the worst setup path and left repair_timing without a legal
+# buffering for them (RSZ-2021). repair_design buffers them first, as the
+# global route stage does.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
+
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

@@ -154,59 +154,20 @@ foreach pair $rx_pins {
 global_connect
 utl::info FLW 947 "[dict size $groups] SRAM clock points on clk_core and $index write clock buffers on rx_clk."
 
-# FORWARDED CLOCK ON THE EGRESS BRANCH
-# The egress flops launch the eg* and occ* outputs, through port buffers at
-# most. clk_core_out joins the leaf that clocks most of them.
-proc register_behind { net } {
-  for { set depth 0 } { $depth < 4 && $net != "NULL" } { incr depth } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      return {}
-    }
-    set inst [$driver getInst]
-    if { [$inst findITerm CLK] != "NULL" } {
-      return $inst
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend inputs $iterm
-      }
-    }
-    if { [llength $inputs] != 1 } {
-      return {}
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return {}
-}
-
-set egress_flops {}
-foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] eq "OUTPUT" && [regexp {^(eg[01]_|occ_)} [$bterm getName]] } {
-    set flop [register_behind [$bterm getNet]]
-    if { $flop ne "" } {
-      lappend egress_flops $flop
-    }
-  }
-}
-set egress_flops [lsort -unique $egress_flops]
-# Only leaves of the free-running tree count, since a gated leaf would stop
-# the forwarded clock with its gate. Of those, the leaf whose buffer stands
-# nearest the clock-out buffer is taken, and the clock-out buffer joins the
-# net ahead of that leaf buffer, so that it stands in for the leaf buffer and
-# the port sees about the arrival of the flops on that leaf.
+# FORWARDED CLOCK ON THE EGRESS TREE
+# clk_core_out joins the net ahead of the egress tree's leaf buffer nearest
+# the clock-out buffer, so that it stands in for that leaf buffer and the
+# port sees about the arrival of the free egress flops. The tree session
+# moves it within the egress tree once the tree is timed (clock_out.tcl).
 set out_box [$::kiensa_clock_out_buffer getBBox]
 set egress_leaf_buffer NULL
 set nearest 0
-set counted 0
-foreach inst $egress_flops {
-  set net [[$inst findITerm CLK] getNet]
-  if { ![regexp {_clk_core(_regs)?$} [$net getName]] } {
+set egress_leaves [leaf_nets_below $::kiensa_egress_root]
+foreach leaf $egress_leaves {
+  set leaf_buffer [clock_buffer_driving [lindex $leaf 0]]
+  if { $leaf_buffer eq "NULL" } {
     continue
   }
-  incr counted
-  set leaf_buffer [[$net getFirstOutput] getInst]
   set box [$leaf_buffer getBBox]
   set distance [expr { abs([$box xMin] - [$out_box xMin]) + abs([$box yMin] - [$out_box yMin]) }]
   if { $egress_leaf_buffer == "NULL" || $distance < $nearest } {
@@ -215,10 +176,10 @@ foreach inst $egress_flops {
   }
 }
 if { $egress_leaf_buffer == "NULL" } {
-  utl::error FLW 945 "No egress flop sits on a free-running clk_core leaf."
+  utl::error FLW 945 "The egress tree below [$::kiensa_egress_root getName] has no leaf buffer."
 }
 set egress_parent [[$egress_leaf_buffer findITerm A] getNet]
 $::kiensa_clock_out_input connect $egress_parent
 $::kiensa_clock_out_buffer setDoNotTouch 1
 utl::info FLW 942 "clk_core_out joins [$egress_parent getName] beside [$egress_leaf_buffer getName],\
-  [format %.1f [kiensa_um $nearest]] um away ($counted of [llength $egress_flops] egress flops on free-running leaves)."
+  [format %.1f [kiensa_um $nearest]] um away ([llength $egress_leaves] leaves on the egress tree)."

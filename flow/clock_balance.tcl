@@ -34,8 +34,8 @@ global_route -start_incremental
 set balance_report [open $::env(REPORTS_DIR)/4_2_clock_balance.rpt w]
 
 # TAPS AND GATES
-# A group is a tap buffer or a clock gate with the registers below it. Its
-# head is the pin where delay goes in.
+# A group is a tap buffer (the egress tap among them) or a clock gate with
+# the registers below it. Its head is the pin where delay goes in.
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -45,8 +45,8 @@ foreach inst [$block getInsts] {
     lappend groups [list $name [$inst findITerm CLK] [kiensa_sinks_below [[$inst findITerm GCLK] getNet]]]
   }
 }
-if { [llength $groups] != 52 } {
-  utl::error FLW 1020 "Expected 16 taps and 36 clock gates, found [llength $groups] groups."
+if { [llength $groups] != 53 } {
+  utl::error FLW 1020 "Expected 16 taps, the egress tap and 36 clock gates, found [llength $groups] groups."
 }
 
 proc group_means { groups } {
@@ -114,6 +114,136 @@ foreach group $groups first $before last [group_means $groups] {
     [lindex $group 0] [llength [lindex $group 2]] $first $last $target]
 }
 
+# LEAF BALANCE
+# The groups' means meet, but inside a tap's tree the leaves still spread
+# over about 80 ps (446 to 532 ps on the tree of the repaired RTL), which
+# hold repair pays for and which puts early captures into the setup
+# repair. Each leaf net whose registers come earlier than leaf_target_ps
+# gets buffers ahead of its own leaf buffer, by the same rounds and steps
+# as the groups. The target is the arrival that 90% of the registers meet,
+# so the latest leaves set it and the insertion does not grow.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set leaf_buffer [$driver getInst]
+  if { ![regexp {^clkbuf_(\d|leaf)} [$leaf_buffer getName]]
+       || "clk_core" ni [lmap clock [get_property [kiensa_pin $driver] clocks] { get_name $clock }] } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+         && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $sinks] } {
+    lappend leaves [list [$leaf_buffer getName] [$leaf_buffer findITerm A] $sinks]
+  }
+}
+set register_arrivals {}
+foreach entry $leaves {
+  foreach iterm [lindex $entry 2] {
+    set arrival [kiensa_arrival $iterm]
+    if { $arrival ni {"" INF -INF} } {
+      lappend register_arrivals $arrival
+    }
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set leaf_target_ps [lindex $register_arrivals [expr { int(0.9 * [llength $register_arrivals]) }]]
+set leaf_before [group_means $leaves]
+set leaf_added 0
+for { set round 1 } { $round <= 2 } { incr round } {
+  set inserted 0
+  foreach entry $leaves mean [group_means $leaves] {
+    lassign $entry name head
+    if { $mean eq "" } {
+      continue
+    }
+    set gap [expr { $leaf_target_ps - $mean }]
+    if { $gap <= $balance_tolerance_ps || ($round > 1 && $gap < $delay_step_ps / 2.0) } {
+      continue
+    }
+    set count [expr { max(1, int($gap / $delay_step_ps)) }]
+    kiensa_delay_ahead $head $delay_master $count clkbuf_balance_leaf_${round}_$leaf_added 0
+    incr leaf_added $count
+    incr inserted
+  }
+  global_connect
+  kiensa_estimate 1
+  utl::info FLW 1022 "Leaf balance round $round: delay ahead of $inserted of [llength $leaves] leaves,\
+    $leaf_added buffers in all (target [format %.1f $leaf_target_ps] ps)."
+  if { !$inserted } {
+    break
+  }
+}
+# EGRESS LEAVES
+# The forwarded clock must lie within 30 ps of every egress port flop, and
+# the core reset synchronizer among them leads by about 35 ps, so the other
+# egress flops must meet closer than a whole delay step. The delay buffer
+# ahead of each egress leaf is sized again (BUFx2 to BUFx6f) to bring the
+# leaf nearest the mean of the egress leaves. The sizes are tried on the
+# timer alone at the leaf buffer's output, as the wires stay, and legalized
+# after.
+set egress_insts [dict create]
+foreach pin [kiensa_egress_clock_pins] {
+  dict set egress_insts [sta::sta_to_db_inst [$pin instance]] 1
+}
+set egress_leaves {}
+foreach entry $leaves mean [group_means $leaves] {
+  if { $mean eq "" } {
+    continue
+  }
+  foreach iterm [lindex $entry 2] {
+    if { [dict exists $egress_insts [$iterm getInst]] } {
+      lappend egress_leaves $entry
+      break
+    }
+  }
+}
+if { ![llength $egress_leaves] } {
+  utl::error FLW 1023 "No leaf net clocks an egress port flop."
+}
+set egress_means [group_means $egress_leaves]
+set egress_target [expr { [tcl::mathop::+ {*}$egress_means] / [llength $egress_means] }]
+set resized 0
+foreach entry $egress_leaves mean $egress_means {
+  set driver [[[lindex $entry 1] getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![string match clkbuf_balance_leaf_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set buffer [$driver getInst]
+  set output [[[lindex $entry 1] getInst] findITerm Y]
+  set start [kiensa_arrival $output]
+  set best [$buffer getMaster]
+  set best_error [expr { abs($mean - $egress_target) }]
+  foreach name {BUFx2 BUFx3 BUFx4 BUFx6f} {
+    $buffer swapMaster [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
+    set error [expr { abs($mean + [kiensa_arrival $output] - $start - $egress_target) }]
+    if { $error < $best_error - 0.5 } {
+      set best [$buffer getMaster]
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best
+  incr resized
+}
+kiensa_estimate 1
+set egress_after [group_means $egress_leaves]
+puts $balance_report [format "egress leaves: %d, means %.1f to %.1f ps before sizing, %.1f to %.1f ps after, %d delay buffers sized" \
+  [llength $egress_leaves] [tcl::mathfunc::min {*}$egress_means] [tcl::mathfunc::max {*}$egress_means] \
+  [tcl::mathfunc::min {*}$egress_after] [tcl::mathfunc::max {*}$egress_after] $resized]
+
+set leaf_before [lsearch -all -inline -not -exact $leaf_before {}]
+set leaf_after [lsearch -all -inline -not -exact [group_means $leaves] {}]
+puts $balance_report [format "leaves: %d, means %.1f to %.1f ps before, %.1f to %.1f ps after, %d buffers (target %.1f)" \
+  [llength $leaves] [tcl::mathfunc::min {*}$leaf_before] [tcl::mathfunc::max {*}$leaf_before] \
+  [tcl::mathfunc::min {*}$leaf_after] [tcl::mathfunc::max {*}$leaf_after] $leaf_added $leaf_target_ps]
+
 # CORE RESET SYNCHRONIZER
 # Its output clears every core register synchronously and also leaves as the
 # port ready, so its clock must stay within 48 ps of the mean of the port
@@ -133,9 +263,7 @@ dict for {corner time} $means {
 # Both sides are taken midway between early and late, at the corner where
 # that is latest, as sign-off takes the port skew.
 proc reset_middle { iterm } {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[kiensa_pin $iterm] vertices] 0] rise]
-  return [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [dict get $times clk_core]]]]
+  return [kiensa_middle [kiensa_pin $iterm] clk_core]
 }
 set reset_pin [$reset_flop findITerm CLK]
 set reset_before [reset_middle $reset_pin]

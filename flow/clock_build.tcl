@@ -49,7 +49,7 @@ foreach inst $::kiensa_top_buffers {
 # LOCAL TREES
 # One tree for each tap's root net, each gate's output and the two other
 # functional clocks. Listed nets are the only ones built, so the top level
-# keeps its buffers.
+# and the egress tap's leaves keep their buffers.
 set local_nets [lmap tap $::kiensa_taps { [lindex $tap 1] getName }]
 foreach pair $::kiensa_gate_taps {
   lappend local_nets [[[[lindex $pair 0] findITerm GCLK] getNet] getName]

@@ -74,8 +74,8 @@ proc kiensa_mean_arrival { sinks } {
 # are made in the database directly: insert_buffer stopped on EST-0104
 # (inconsistent parasitics state) inside an incremental global route. The head's
 # cell may be a fixed top-level buffer, so its dont_touch is lifted for the
-# edit.
-proc kiensa_delay_ahead { iterm master count name } {
+# edit. A caller that makes many can connect the supplies once at its end.
+proc kiensa_delay_ahead { iterm master count name { connect 1 } } {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   set kept [$inst isDoNotTouch]
@@ -93,7 +93,9 @@ proc kiensa_delay_ahead { iterm master count name } {
     $buffer setPlacementStatus PLACED
   }
   $inst setDoNotTouch $kept
-  global_connect
+  if { $connect } {
+    global_connect
+  }
 }
 
 proc kiensa_reconnect { iterm net } {
@@ -123,4 +125,40 @@ proc kiensa_free_running { net } {
     set net [[$inst findITerm A] getNet]
   }
   return 1
+}
+
+# Arrival of a clock at a pin midway between early and late, in ps, at the
+# corner where it is latest, as the clock check and sign-off's port skew
+# take it. Empty where the clock does not reach the pin.
+proc kiensa_middle { pin clock } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $times $clock] } {
+    return ""
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values [dict get $times $clock]]]]
+}
+
+# Clock pins of the egress port flops: registers that launch the egress and
+# occupancy outputs or capture the egress inputs. The clock gates whose
+# enables those inputs reach are no flops of the port.
+proc kiensa_egress_clock_pins {} {
+  set outputs [get_ports {eg0_* eg1_* occ_*} -filter "direction == output"]
+  set inputs [get_ports {eg0_* eg1_*} -filter "direction == input"]
+  set found [dict create]
+  foreach pin [concat [get_fanin -to $outputs -startpoints_only -flat] \
+                 [get_fanout -from $inputs -endpoints_only -flat]] {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set instance [$pin instance]
+    if { [string match ICG* [get_property $instance ref_name]] } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+    if { [llength $clock_pin] } {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $found]
 }

@@ -92,10 +92,13 @@ foreach buffer [$block getInsts] {
       continue
     }
     set driver_inst [$driver getInst]
-    # A balance buffer is a BUFx4 that delays one tap or gate; on the trial
-    # FIFO clock points hung on one made it take 72 ps with a 116 ps slew.
+    # A balance buffer is a BUFx4 that delays one tap, gate or leaf; on the
+    # trial FIFO clock points hung on one made it take 72 ps with a 116 ps
+    # slew. The egress tree is left alone, since the forwarded clock has
+    # already been set against its flops.
     if { ![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]]
-         || [regexp {^clkbuf_(sram|balance)_} [$driver_inst getName]] } {
+         || [regexp {^clkbuf_(sram|balance)_} [$driver_inst getName]]
+         || [regexp {egress_clk_core$} [$net getName]] } {
       continue
     }
     if { ![kiensa_free_running $net] } {

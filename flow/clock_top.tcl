@@ -17,10 +17,33 @@ proc top_center { inst } {
     [kiensa_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
+# EGRESS PORT FLOPS
+# Free-running registers that launch the egress and occupancy outputs or
+# capture the egress inputs. They leave the regions and get a local tree
+# of their own (below), so that they arrive together and the forwarded
+# clock can be taken from that tree. The skid heads keep their gates, and
+# the core reset synchronizer, which also launches the ready outputs, gets
+# its own clock point later.
+set egress_outputs [get_ports {eg0_* eg1_* occ_*} -filter "direction == output"]
+set egress_inputs [get_ports {eg0_* eg1_*} -filter "direction == input"]
+set egress_flops [dict create]
+foreach pin [concat [get_fanin -to $egress_outputs -startpoints_only -flat] \
+               [get_fanout -from $egress_inputs -endpoints_only -flat]] {
+  if { [$pin is_top_level_port] } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if { $inst ne "NULL" && [$inst getName] ne "u_clkrst.u_rst_core.u_stage2" } {
+    dict set egress_flops [$inst getName] 1
+  }
+}
+
 # SINKS
 # A point is {x y kind object}: a register clock pin of clk_core, or a
-# register behind a gate, which stands for its gate.
+# register behind a gate, which stands for its gate. Free egress port flops
+# are kept apart.
 set points {}
+set egress_points {}
 set gates {}
 foreach iterm [$core_net getITerms] {
   if { ![$iterm isInputSignal] } {
@@ -36,12 +59,38 @@ foreach iterm [$core_net getITerms] {
     }
     continue
   }
+  if { [dict exists $egress_flops [$inst getName]] } {
+    lappend egress_points [list {*}[top_center $inst] egress $iterm]
+    continue
+  }
   lappend points [list {*}[top_center $inst] free $iterm]
 }
 if { [llength $gates] != 36 } {
   utl::error FLW 1010 "Expected 36 clock gates on [$core_net getName], found [llength $gates]."
 }
-utl::info FLW 1011 "[llength $points] registers of clk_core, [llength $gates] clock gates among them."
+
+# A port flop placed far from the others stays in its region, since one
+# long branch would make the egress tree late as a whole.
+set egress_reach_um 100.0
+set egress_xs [lsort -real [lmap point $egress_points { lindex $point 0 }]]
+set egress_ys [lsort -real [lmap point $egress_points { lindex $point 1 }]]
+set median_x [lindex $egress_xs [expr { [llength $egress_xs] / 2 }]]
+set median_y [lindex $egress_ys [expr { [llength $egress_ys] / 2 }]]
+set near {}
+foreach point $egress_points {
+  lassign $point x y kind object
+  if { abs($x - $median_x) + abs($y - $median_y) > $egress_reach_um } {
+    lappend points [list $x $y free $object]
+  } else {
+    lappend near $point
+  }
+}
+set egress_points $near
+if { [llength $egress_points] < 50 } {
+  utl::error FLW 1018 "Found only [llength $egress_points] free-running egress port flops."
+}
+utl::info FLW 1011 "[expr { [llength $points] + [llength $egress_points] }] registers of clk_core,\
+  [llength $gates] clock gates and [llength $egress_points] free egress port flops among them."
 
 # REGIONS
 # The registers fall into 16 regions by k-means from a start of a median
@@ -235,8 +284,8 @@ set branch_master BUFx24_ASAP7_75t_SL
 set tap_master BUFx16f_ASAP7_75t_SL
 
 # Sinks leave the mux net first, so that it drives the trunk alone.
-foreach point $points {
-  if { [lindex $point 2] eq "free" } {
+foreach point [concat $points $egress_points] {
+  if { [lindex $point 2] in {free egress} } {
     [lindex $point 3] disconnect
   }
 }
@@ -336,18 +385,83 @@ foreach tap $::kiensa_taps {
     dict lappend gate_votes $name [list $count $index]
   }
 }
+set gates_on [dict create]
 foreach gate $gates {
   set best [lindex [lsort -integer -decreasing -index 0 [dict get $gate_votes [$gate getName]]] 0 1]
   lassign [lindex $::kiensa_taps $best] index tap_net input
-  [$gate findITerm CLK] connect $input
+  dict lappend gates_on [$input getName] $gate
   lappend ::kiensa_gate_taps [list $gate $best]
 }
+
+# GATE FEEDS
+# Where two or more gates share a branch net, they hang on a feed buffer at
+# their middle instead. On the repaired RTL's placement clknet_top_2_10
+# carried 8 ring gates, 2 SRAM points, 2 taps and a level-3 buffer across
+# the ring block, and on the tree's own global route the taps at the far
+# end of such nets arrived 200 ps after the others. A fed gate is a stage
+# later than the taps beside it, which the balance makes up.
+set feeds 0
+dict for {name members} $gates_on {
+  set feed [$block findNet $name]
+  if { [llength $members] > 1 } {
+    lassign [top_mean [lmap gate $members { top_center $gate }]] x y
+    set feed [top_buffer $tap_master clkbuf_top_gates_$feeds $feed $x $y]
+    incr feeds
+  }
+  foreach gate $members {
+    [$gate findITerm CLK] connect $feed
+  }
+}
+
+# EGRESS TAP
+# A tap buffer at the middle of the free egress port flops, on the branch
+# net that feeds the nearest tap, like a gate. Below it the flops fall into
+# leaves of at most egress_leaf_size by median cuts, each with a leaf
+# buffer at its middle, so that the tap drives the leaf buffers directly.
+# The tree builder made the 116 flops of the repaired RTL a tree four
+# levels deep, two more than below a tap, and its latest leaf would have
+# set the balance target for the whole tree.
+proc egress_split { points size } {
+  if { [llength $points] <= $size } {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [top_wider_axis $points] $points]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [egress_split [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [egress_split [lrange $sorted $half end] $size]]
+}
+
+lassign [top_mean $egress_points] egress_x egress_y
+set nearest {}
+foreach tap $::kiensa_taps {
+  lassign $tap index tap_net input x y
+  set distance [expr { abs($x - $egress_x) + abs($y - $egress_y) }]
+  if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+    set nearest [list $distance $input $index]
+  }
+}
+set egress_net [top_buffer $tap_master clkbuf_tap_egress [lindex $nearest 1] $egress_x $egress_y]
+$egress_net rename egress_clk_core
+set ::kiensa_egress_root $egress_net
+set egress_leaf_size 30
+set egress_leaves 0
+foreach group [egress_split $egress_points $egress_leaf_size] {
+  lassign [top_mean $group] x y
+  set leaf_net [top_buffer $tap_master clkbuf_leaf_${egress_leaves}_egress_clk_core $egress_net $x $y]
+  foreach point $group {
+    [lindex $point 3] connect $leaf_net
+  }
+  incr egress_leaves
+}
+puts [format "egress tap at %6.1f %6.1f um: %4d free egress port flops on %d leaves, fed beside tap %d" \
+  $egress_x $egress_y [llength $egress_points] $egress_leaves [lindex $nearest 2]]
 
 foreach line $::kiensa_tap_summary {
   lassign $line index x y free total
   puts [format "tap %2d at %6.1f %6.1f um: %4d free and %4d gated registers" \
     $index $x $y $free [expr { $total - $free }]]
 }
-utl::info FLW 1012 [format "clk_core top level: %d trunk buffers over %.0f um, %d branch buffers, %d taps." \
-  [expr { $repeaters + 1 }] $trunk_length [expr { [llength $::kiensa_top_buffers] - 3 - $repeaters - [llength $::kiensa_taps] }] \
-  [llength $::kiensa_taps]]
+utl::info FLW 1012 [format "clk_core top level: %d trunk buffers over %.0f um, %d branch buffers, %d gate feeds, %d taps and the egress tap." \
+  [expr { $repeaters + 1 }] $trunk_length \
+  [expr { [llength $::kiensa_top_buffers] - 4 - $repeaters - $feeds - $egress_leaves - [llength $::kiensa_taps] }] \
+  $feeds [llength $::kiensa_taps]]

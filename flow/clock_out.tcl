@@ -1,75 +1,77 @@
 # FORWARDED CLOCK
-# The tree session hangs the clock-out buffer on the net ahead of the
-# nearest egress leaf, without a timer. Here, with the tree timed, the
-# buffer moves to the free-running clk_core net near it whose arrival
-# brings its output closest to the middle of the earliest and the latest
-# egress port flop, since the pin must lie within 30 ps of each of them.
-# The latest arrival is the slow corner's.
+# The tree session hangs the clock-out buffer on the egress tree, without a
+# timer. Here, with the tree timed, it moves to the egress tree's net whose
+# arrival brings the port closest to the middle of the earliest and the
+# latest egress port flop, since the port must lie within 30 ps of each of
+# them. Flops and port are both taken midway between early and late at the
+# slow corner, as the clock check takes them. The core reset synchronizer
+# launches the ready outputs and so counts, with its lead.
 set block [ord::get_db_block]
 
 set clock_out_buffer [[[[$block findBTerm clk_core_out] getNet] getFirstOutput] getInst]
 set clock_out_input [$clock_out_buffer findITerm A]
-set input_pin [get_pins [$clock_out_buffer getName]/A]
-set output_pin [get_pins [$clock_out_buffer getName]/Y]
+set port_pin [sta::get_port_pin [get_ports clk_core_out]]
 
-set egress_outputs [get_ports {eg0_* eg1_* occ_*} -filter "direction == output"]
-set egress_inputs [get_ports {eg0_* eg1_*} -filter "direction == input"]
-set egress_clock_pins {}
-foreach pin [concat [get_fanin -to $egress_outputs -startpoints_only -flat] \
-                   [get_fanout -from $egress_inputs -endpoints_only -flat]] {
-  set instance [$pin instance]
-  if { $instance eq "NULL" } {
-    continue
-  }
-  set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
-  if { [llength $clock_pin] } {
-    lappend egress_clock_pins [get_full_name $clock_pin]
-  }
-}
-set egress_clock_pins [lsort -unique $egress_clock_pins]
-if { [llength $egress_clock_pins] < 100 } {
-  utl::error FLW 960 "Found only [llength $egress_clock_pins] egress port flops."
-}
 set egress_arrivals {}
-foreach name $egress_clock_pins {
-  lappend egress_arrivals [get_property [get_pins $name] arrival_max_rise]
+foreach pin [kiensa_egress_clock_pins] {
+  set arrival [kiensa_middle $pin clk_core]
+  if { $arrival ne "" } {
+    lappend egress_arrivals $arrival
+  }
+}
+if { [llength $egress_arrivals] < 100 } {
+  utl::error FLW 960 "Found only [llength $egress_arrivals] egress port flops on clk_core."
 }
 set egress_arrivals [lsort -real $egress_arrivals]
-set egress_middle [expr { ([lindex $egress_arrivals 0] + [lindex $egress_arrivals end]) / 2.0 }]
-set buffer_delay [expr { [get_property $output_pin arrival_max_rise] - [get_property $input_pin arrival_max_rise] }]
-set before [expr { [get_property $output_pin arrival_max_rise] - $egress_middle }]
+set earliest [lindex $egress_arrivals 0]
+set latest [lindex $egress_arrivals end]
+set egress_middle [expr { ($earliest + $latest) / 2.0 }]
 
-# Candidates are ranked by the arrival at their driver, and the five best
-# are tried in place, so that the wire to the buffer counts too.
-set reach [kiensa_dbu 80.0]
-lassign [$clock_out_buffer getLocation] buffer_x buffer_y
+# The timer keeps the generated clock's latency at the port from before the
+# session's edits of its source path (on the repaired RTL's tree it read 57
+# ps early after the balance), so the port is taken as the arrival of
+# clk_core itself at the port pin.
+proc clock_out_port {} {
+  set arrival [kiensa_middle $::port_pin clk_core]
+  if { $arrival eq "" } {
+    utl::error FLW 1052 "clk_core has no arrival at the clk_core_out port."
+  }
+  return $arrival
+}
+set before [expr { [clock_out_port] - $egress_middle }]
+set buffer_delay [expr { [clock_out_port] - [kiensa_middle [kiensa_pin $clock_out_input] clk_core] }]
+
+# Candidates are the nets of the egress tree, ranked by the arrival at their
+# driver, and the four best are tried in place, so that the wire to the
+# buffer counts too.
 set candidates {}
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" || ![regexp {_clk_core(_regs)?$} [$net getName]] \
-      || ![kiensa_free_running $net] } {
+  if { ![regexp {egress_clk_core$} [$net getName]] } {
     continue
   }
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" } {
     continue
   }
-  lassign [[$driver getInst] getLocation] x y
-  if { abs($x - $buffer_x) + abs($y - $buffer_y) > $reach } {
+  set arrival [kiensa_middle [kiensa_pin $driver] clk_core]
+  if { $arrival eq "" } {
     continue
   }
-  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
   lappend candidates [list [expr { abs($arrival + $buffer_delay - $egress_middle) }] $net]
+}
+if { ![llength $candidates] } {
+  utl::error FLW 1053 "No net of the egress tree (egress_clk_core) is timed."
 }
 
 $clock_out_buffer setDoNotTouch 0
 set best [$clock_out_input getNet]
 set best_error [expr { abs($before) }]
-foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
   set net [lindex $candidate 1]
   $clock_out_input disconnect
   $clock_out_input connect $net
   kiensa_estimate
-  set error [expr { abs([get_property $output_pin arrival_max_rise] - $egress_middle) }]
+  set error [expr { abs([clock_out_port] - $egress_middle) }]
   if { $error < $best_error } {
     set best $net
     set best_error $error
@@ -78,7 +80,25 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
 $clock_out_input disconnect
 $clock_out_input connect $best
 kiensa_estimate
+
+# BUFFER SIZE
+# A step between two nets of the tree is a buffer stage, 25 to 35 ps. The
+# buffer's size then takes the port the rest of the way, since a smaller
+# buffer into the port's load is a few ps slower. Sizes are tried on the
+# timer alone, as the wires stay, and the chosen cell is legalized after.
+set best_master [$clock_out_buffer getMaster]
+set best_error [expr { abs([clock_out_port] - $egress_middle) }]
+foreach name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f} {
+  $clock_out_buffer swapMaster [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
+  set error [expr { abs([clock_out_port] - $egress_middle) }]
+  if { $error < $best_error - 0.5 } {
+    set best_master [$clock_out_buffer getMaster]
+    set best_error $error
+  }
+}
+$clock_out_buffer swapMaster $best_master
+kiensa_estimate 1
 $clock_out_buffer setDoNotTouch 1
-set after [expr { [get_property $output_pin arrival_max_rise] - $egress_middle }]
-utl::info FLW 961 [format "clk_core_out buffer on %s: %+.1f ps from the middle of %d egress flops (%.1f to %.1f ps), %+.1f ps before." \
-  [$best getName] $after [llength $egress_clock_pins] [lindex $egress_arrivals 0] [lindex $egress_arrivals end] $before]
+set after [expr { [clock_out_port] - $egress_middle }]
+utl::info FLW 961 [format "clk_core_out (%s) on %s: %+.1f ps from the middle of %d egress flops (%.1f to %.1f ps, %.1f wide), %+.1f ps before." \
+  [$best_master getName] [$best getName] $after [llength $egress_arrivals] $earliest $latest [expr { $latest - $earliest }] $before]

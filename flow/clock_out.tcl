@@ -28,8 +28,8 @@ set latest [lindex $egress_arrivals end]
 set egress_middle [expr { ($earliest + $latest) / 2.0 }]
 
 # The timer keeps the generated clock's latency at the port from before the
-# session's edits of its source path (on the repaired RTL's tree it read 57
-# ps early after the balance), so the port is taken as the arrival of
+# session's edits of its source path (on the repaired RTL's tree it read
+# about 55 ps early after the balance), so the port is taken as the arrival of
 # clk_core itself at the port pin.
 proc clock_out_port {} {
   set arrival [kiensa_middle $::port_pin clk_core]

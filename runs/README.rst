@@ -87,6 +87,7 @@ line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n
 reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min      1.0 GB
 repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min     2.3 GB
 repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n/a       n/a         95 min (57) n/a
+repaired RTL (58)   cts     -32.6    -84.9    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   98 min (59) n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -301,7 +302,8 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 ``clock_tree_balanced.rst``, ``second_pass_grt.rst``, ``third_pass.rst``,
 ``grid.rst``, ``handoff.rst``, ``estimates.rst``, ``fourth_pass.rst``,
 ``clock_route.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``,
-``wide_wire.rst``, ``clock_tree_1_1.rst``, ``seventh_pass.rst``.
+``wide_wire.rst``, ``clock_tree_1_1.rst``, ``seventh_pass.rst``,
+``clock_tree_repaired_rtl.rst``.
 
 (53) Synthesis and placement of the read-credit and writer repairs (RTL
      of ``982ed2e``, before the END-slot change) at 6 threads beside the
@@ -345,3 +347,16 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 
 (57) From the start of the stage to the time of writing, with its
      repair still running.
+
+(58) Tree stage on the current placement of the same RTL, 6 threads, with
+     the egress tap, gate feeds, leaf balance, the global route stage's
+     M5 and M6 headroom and repair_design ahead of the repair
+     (``clock_tree_repaired_rtl.rst``). Insertion 514.8 ps, egress flops
+     379.4 to 423.1 ps, reset lead 30.3 ps; the clock-out step missed
+     (+35.2 ps after the latest egress flop) on the generated clock's
+     mixed-corner latency, changed after the run. Repair began at -221.9
+     ps (1,412 end points); WNS and TNS are the repair's after 793
+     iterations, still running; hold not yet repaired.
+
+(59) From the first session's start to the time of writing, the balance
+     session run once more on the same route after a fix.

@@ -117,9 +117,12 @@ repair start                      -268.4 ps, 2,398  -221.9 ps, 1,412
 The egress flops now lie within 43.7 ps, the synchronizer's lead included,
 so a port at their middle would be 21.9 ps from each. The step still
 missed: it read the port as the generated clock ``clk_core_out``, whose
-latency the timer had kept from before the session's balance, about 55 ps
-early against a fresh session. The committed step reads ``clk_core`` at the port
-pin instead; it has not run in a tree stage.
+latency in the flow's session, with both corners loaded, mixes the corners
+(the trap that sign-off's help names). A session of its own on the same
+database read that latency as 395.2 ps, where the check at SS alone reads
+458.3 ps, and ``clk_core`` does not reach the port pin there
+(``FLW-1052`` in that session). The committed step reads ``clk_core`` at
+the clock-out buffer's output instead; it has not run in a tree stage.
 
 Insertion fell by 17.8 ps, but the register spread grew by 6.1 ps: the
 leaf balance took leaf means from 397.1 to 473.6 ps to 433.8 to 513.4 ps,

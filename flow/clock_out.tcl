@@ -27,14 +27,16 @@ set earliest [lindex $egress_arrivals 0]
 set latest [lindex $egress_arrivals end]
 set egress_middle [expr { ($earliest + $latest) / 2.0 }]
 
-# The timer keeps the generated clock's latency at the port from before the
-# session's edits of its source path (on the repaired RTL's tree it read
-# about 55 ps early after the balance), so the port is taken as the arrival of
-# clk_core itself at the port pin.
+# The port is read as clk_core at the buffer's output. In this session
+# both corners are loaded, and the generated clock's latency at the port
+# mixes them (on the repaired RTL's tree it read 395 ps against the clock
+# check's 458 ps at SS alone), and clk_core itself stops at the port. The
+# wire from the buffer to the port is left out.
+set output_pin [kiensa_pin [$clock_out_buffer findITerm Y]]
 proc clock_out_port {} {
-  set arrival [kiensa_middle $::port_pin clk_core]
+  set arrival [kiensa_middle $::output_pin clk_core]
   if { $arrival eq "" } {
-    utl::error FLW 1052 "clk_core has no arrival at the clk_core_out port."
+    utl::error FLW 1052 "clk_core has no arrival at the clock-out buffer's output."
   }
   return $arrival
 }

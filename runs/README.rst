@@ -87,7 +87,7 @@ line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n
 reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min      1.0 GB
 repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min     2.3 GB
 repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n/a       n/a         95 min (57) n/a
-repaired RTL (58)   cts     -32.6    -84.9    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   98 min (59) n/a
+repaired RTL (58)   cts     +0.1     0.000    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   97 min (59) n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -355,8 +355,8 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      379.4 to 423.1 ps, reset lead 30.3 ps; the clock-out step missed
      (+35.2 ps after the latest egress flop) on the generated clock's
      mixed-corner latency, changed after the run. Repair began at -221.9
-     ps (1,412 end points); WNS and TNS are the repair's after 793
-     iterations, still running; hold not yet repaired.
+     ps (1,412 end points) and met setup; the session was stopped in hold
+     repair (7,595 end points, -221.1 ps on a scan_clk synchronizer).
 
-(59) From the first session's start to the time of writing, the balance
-     session run once more on the same route after a fix.
+(59) From the first session's start to the stop in hold repair, the
+     balance session run once more on the same route after a fix.

@@ -131,7 +131,16 @@ SRAM leads no longer go below zero, but at least four ring pins lead by
 only 30.2 to 37.5 ps. Repair
 started from a WNS 46.5 ps better with 986 fewer failing end points, and
 after ``repair_design`` its TNS over end points was -52.2 ns against
--105.5 ns on row 56. It stood at -33.4 ps after 647 iterations.
+-105.5 ns on row 56. Setup repair ended met, about 50 minutes after the
+session began (beside other runs), where row 56's stood at -84.3 ps after
+an hour::
+
+       final |       4 |     497 |       88 |      4 |    24 |    +0.0% |    0.128 |   -84062.1 |        0.0 |      0 | g_ring\[5\].u_ring.spec_tail\[4\]_reg/D
+   [INFO RSZ-0046] Found 7595 endpoints with hold violations.
+
+Hold repair then began at -221.1 ps on the ``scan_clk`` synchronizer
+``u_snap_core.u_sync_request.u_stage1/D`` (row 56: 8,782 end points,
+-333.6 ps at the same pin), and the session was stopped 80 iterations in.
 
 What was not run
 ----------------
@@ -139,8 +148,8 @@ What was not run
 The tree stage's first session and route ran by ``make cts``; the balance
 and repair sessions ran by the Makefile's own commands (``make orfs-run``)
 on that session's route, after a fix to a variable that the scan order
-step shares (``leaf``). The repair session had not ended when this was
-written, so there is no WNS, TNS or hold after repair, no hold buffer count
-and no stage stamp. ``make grt`` did not run, so nothing here is judged on
-the global route stage's route. The clock-out step as committed, and the
-leaf balance's overshoot, are open.
+step shares (``leaf``). The repair session was stopped in hold repair, so
+there is no database after repair, no hold figure or hold buffer count and
+no stage stamp. ``make grt`` did not run, so nothing here is judged on the
+global route stage's route. The clock-out step as committed and the leaf
+balance's overshoot are open.

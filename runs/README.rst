@@ -88,6 +88,7 @@ reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n
 repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min     2.3 GB
 repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n/a       n/a         95 min (57) n/a
 repaired RTL (58)   cts     +0.1     0.000    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   97 min (59) n/a
+final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n/a       n/a         102 min    3.1 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -360,3 +361,13 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 
 (59) From the first session's start to the stop in hold repair, the
      balance session run once more on the same route after a fix.
+
+(60) Synthesis to detailed placement of the RTL of ``3153b3a`` (the
+     FIFO writer's pace test and the ring restart after a close or
+     discard on top of row 55's RTL), every stage anew at 6 threads beside
+     other runs; flow of ``3153b3a``. The placement's repair began at
+     -324.0 ps (``u_scanner.q_hot[16]_reg``) and ended at +0.7 ps; after
+     detailed placement the worst end point is ``u_parser.pb_valid_reg``
+     at -4.1 ps, TNS -7.6 ps, and ``rx_clk``, where the FIFO writer's pace
+     test adds logic, has +21.6 ps (``u_fifo.entry_work[84]_reg``). Time is
+     the sum of the stage logs.

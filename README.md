@@ -20,11 +20,15 @@ said 50,000; see the specification).
 
 The RTL on `main` has changed since release 1.0 to mend line rate, ring
 pads and latency (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
-`runs/ring_pads.rst`): a FIFO reader whose hold on a packet's last beat
-reads window counts that the writer stores beside each entry, the END slot
-in the packet's last window, whole-packet drops at the FIFO writer, and
-ring words that stay open across commits instead of a pad at every commit.
-That RTL has been placed once and nothing of it is routed or signed off.
+`runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`): a
+FIFO reader whose hold on a packet's last beat reads window counts that
+the writer stores beside each entry, the END slot in the packet's last
+window, whole-packet drops at the FIFO writer with a second test on the
+core's recent read pace, ring words that stay open across commits instead
+of a pad at every commit, and a ring that starts again at dword 0 after a
+grant closes its open word or a packet is discarded. That RTL (`3153b3a`)
+has been placed (runs table row 60) and nothing of it is routed or signed
+off.
 
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
@@ -71,9 +75,9 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `bd9b27b` (placed only): 100% in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3 | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `3153b3a` (placed only): 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B) | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `bd9b27b` (placed only): 11 to 13 at `LANES` = 1 and 11 to 14 at `LANES` = 3 on the bench's five cases; a random mix outside the bench gave packets of 15 and 16 cycles on the RTL of `c510510` (listed open) | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `3153b3a` (placed only): 11 to 13 at `LANES` = 1 and 11 to 14 at `LANES` = 3 on the bench's five cases; a random mix outside the bench gave packets of 15 and 16 cycles on the RTL of `c510510` (listed open) | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -119,7 +123,10 @@ Closed:
   repair.
 - Self-checking testbench with a reference model. Mutants, coverage and
   the gate-level runs passed in the sixth pass's `signoff`; on the
-  repaired RTL coverage passes and the mutants do not (see Open).
+  repaired RTL of `3153b3a` the bench, coverage and mutants pass
+  (`signoff run --only lock,design,bench,coverage,mutants`: 27 of 30
+  mutants of the draw caught, 90% against 85), and the gate-level runs
+  wait for its layout.
 - Clock tree built with the tree builder's own balancing. Its crash was a
   tool fault on a root net driven by a macro pin of clock use, worked round
   in the flow (`runs/clock_tree_balanced.rst`).
@@ -204,33 +211,46 @@ Open (in `signoff/pending`, with the project's own keys):
   estimate gives it a fifth, as drawn (`runs/wide_wire.rst`; a `tool:`
   row in `signoff/pending`). The tree stage therefore works without the
   rule and puts it on at its end.
-- The line-rate, pad and latency repair of the RTL
-  (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
-  `runs/ring_pads.rst`). On the RTL of `bd9b27b` every run of the
-  testbench passes at `LANES` 1 and 3, including the pad tests (frames of
-  eight records, one for each ring, now lose none) and every line-rate
-  frame shape of the range, and the latency bench's cases give 11 to 13
-  cycles at `LANES` 1 and 11 to 14 at `LANES` 3. Open: mutants (83.3%
-  against 85% on `bd9b27b`, survivors in the reader's hold, which the
-  top-level bench does not judge tightly); the hold's estimate misses 14
-  cycles on some packets of a random mix (worst 15 and 16 on `c510510`,
-  before the open words). A placement of `6b27630` (runs table row 55)
-  met setup to -3.1 ps after its repair. Its clock tree stage (row 56)
-  spread the egress flops over 111.6 ps (402.1 to 513.7 ps), so the
-  clock-out pin cannot lie within 30 ps of the earliest and the latest
-  flop on that tree, and its setup repair stood at -84.3 ps when the row
-  was written. The clock tree, routes and a
-  full `make signoff` of this RTL have not run, so the gate-level runs and
-  the crossings of the new flag copies have not run either.
+- The line-rate, pad, latency, FIFO burst and ring restart repairs of the
+  RTL (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
+  `runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`).
+  On the RTL of `3153b3a` every run of the testbench passes at `LANES` 1
+  and 3: the pad tests (frames of eight records, one for each ring, lose
+  none), every line-rate frame shape of the range, five back-to-back
+  frames of two 1 KB records kept whole, and two 2 KB packets taken by a
+  ring emptied behind an open word at each dword position. The latency
+  bench's cases give 11 to 13 cycles at `LANES` 1 and 11 to 14 at
+  `LANES` 3, and the four-state check passes. Open: the hold's estimate
+  misses 14 cycles on some packets of a random mix (worst 15 and 16 on
+  `c510510`, before the open words). The placement of `3153b3a` (runs
+  table row 60) ends at -4.1 ps. The clock tree stage of the flow now in
+  `main` met setup after the tree on the placement of `bd9b27b` (row 58,
+  `runs/clock_tree_repaired_rtl.rst`) and put the egress port flops on a
+  tap of their own (379.4 to 423.1 ps), but its clock-out step read the
+  port on a mixed-corner latency and missed (+35.2 ps after the latest
+  egress flop); the changed step has not run, and the register spread
+  was 92.6 ps. Routes, ECO and a full `make signoff` of this RTL have not
+  run, so the gate-level runs and the crossings of the new flag copies
+  have not run either.
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate. In sustained runs over two rings on the RTL of
-  `bd9b27b`, 32.1% of frames of 1 KB records, 59.3% of frames of eleven
-  128-byte records and 82.7% of frames of two reach the egress ports, the
+  `3153b3a`, 40.2% of frames of 1 KB records, 60.7% of frames of eleven
+  128-byte records and 82.8% of frames of two reach the egress ports, the
   rest dropped by overflow or as ring full (`signoff/pending`, where the
   bench figures that count overflow alone are also given).
-- Known weaknesses: two mutants survive (a credit-pacing bit that moves one
-  FIFO read without a port effect, and egress `accept` stuck at 1 on held
-  request fields, which changes no output); the counter snapshot's
+- Known weaknesses: five mutants survive, three of the draw (a window-count
+  bit and a header test bit that lower the reader's estimate of the work
+  ahead by a window, and a scanner head field that removes the reader's
+  pace floor) and two of the control (egress `accept` stuck at 1 on held
+  request fields, which changes no output, and an inverted window flag
+  that holds a last beat a cycle longer); the bench takes an overflow as
+  able to cut any IP packet, since it cannot tell a packet taken by the
+  FIFO writer's pace test, so a wrong cut of a packet of 56 beats or less
+  is caught only in the phases that fail on any overflow; around a close
+  or a discard the bench's model accepts either start position for
+  packets already on their way (a packet that began before the grant, or
+  within 300 ns of the discarded packet's end), and a packet right behind
+  one dropped as ring full can still start behind a leading pad; the counter snapshot's
   acknowledge and about 6,000 wide data flops have no reset; the four-state
   check runs the Yosys elaboration of the RTL because Icarus 13 cannot parse
   its packed-array member selects; the latency bench probes internal names;

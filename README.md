@@ -315,11 +315,10 @@ stages are not known to repeat across thread counts.
 
 The test command is `bash .ci/run`. At the release commit (`999ff4c`) it
 passed 4 of 4 steps in a fresh clone with an empty HOME in 15 minutes,
-beside a running sign-off run. At `9fb6561` (the repaired RTL with open
-ring words) it passed 4 of 4 steps in a fresh clone with an empty HOME in
-32 minutes, beside a placement and a clock tree stage of the flow at 6
-threads each; the mutants group reads OPEN there under its row of
-`signoff/pending` (25 of 30 caught, bar 85%).
+beside a running sign-off run. At `b967386` (the RTL of `3153b3a`) it
+passed 4 of 4 steps in a fresh clone with an empty HOME in 30 minutes,
+beside a clock tree stage of the flow at 12 threads, with the mutants
+group at 27 of 30 caught (bar 85%).
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer

@@ -89,6 +89,7 @@ repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n
 repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n/a       n/a         95 min (57) n/a
 repaired RTL (58)   cts     +0.1     0.000    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   97 min (59) n/a
 final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n/a       n/a         102 min    3.1 GB
+final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n/a       n/a         123 min    n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -371,3 +372,20 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      at -4.1 ps, TNS -7.6 ps, and ``rx_clk``, where the FIFO writer's pace
      test adds logic, has +21.6 ps (``u_fifo.entry_work[84]_reg``). Time is
      the sum of the stage logs.
+
+(61) Tree stage on the placement of row 60 with the flow of ``5f349c7``
+     (row 58's tree stage with the clock-out step that reads the buffer's
+     output), 12 threads, beside the CI run. Balance in three rounds with
+     46 buffers, leaf balance in two rounds with 1,331 buffers (target
+     474.0 ps). The 649 egress flops arrive within 24.8 ps (428.6 to
+     453.4 ps) on the stage's own global route, but the clock-out step
+     left ``clk_core_out`` 28.7 ps ahead of their middle, so 41.1 ps ahead
+     of the latest, and did not move it. After repair_design (665
+     buffers), the setup repair went from -203.8 ps (1,392 end points) to
+     -15.7 ps at ``g_ring[3].u_ring.rt_mark[7]_reg``, one end point. The
+     hold repair began on 8,053 end points at -317.4 ps on the
+     ``scan_clk`` synchronizer ``u_snap_core.u_sync_request.u_stage1`` and
+     stood at -278.8 ps (TNS -8.3 ns) after 2,580 iterations when the run
+     was stopped at the end of the session, so there is no ``4_cts.odb``.
+     Time from the start of the stage to the stop. WNS is the setup
+     repair's last figure and hold the hold repair's.

@@ -373,7 +373,7 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      test adds logic, has +21.6 ps (``u_fifo.entry_work[84]_reg``). Time is
      the sum of the stage logs.
 
-(61) Tree stage on the placement of row 60 with the flow of ``5f349c7``
+(61) Tree stage on the placement of row 60 with the flow of ``b967386``
      (row 58's tree stage with the clock-out step that reads the buffer's
      output), 12 threads, beside the CI run. Balance in three rounds with
      46 buffers, leaf balance in two rounds with 1,331 buffers (target

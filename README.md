@@ -228,8 +228,11 @@ Open (in `signoff/pending`, with the project's own keys):
   `runs/clock_tree_repaired_rtl.rst`) and put the egress port flops on a
   tap of their own (379.4 to 423.1 ps), but its clock-out step read the
   port on a mixed-corner latency and missed (+35.2 ps after the latest
-  egress flop); the changed step has not run, and the register spread
-  was 92.6 ps. Routes, ECO and a full `make signoff` of this RTL have not
+  egress flop), and the register spread was 92.6 ps. On the placement of
+  `3153b3a` (row 61) the egress flops met within 24.8 ps, but the changed
+  step left the pin 41.1 ps ahead of the latest, setup stood at -15.7 ps
+  after the repair, and the run was stopped in hold repair (-278.8 ps on
+  the `scan_clk` synchronizer). Routes, ECO and a full `make signoff` of this RTL have not
   run, so the gate-level runs and the crossings of the new flag copies
   have not run either.
 - Throughput below line rate for records over 64 bytes and for two rings

@@ -389,7 +389,7 @@ module kiensa_rde #(
   logic [7:0][7:0]        rt_mark;
   logic [7:0]             rt_last;
   logic [7:0]             rt_none;
-  logic [7:0][6:0]        occupancy;
+  logic [7:0][6:0]        ready_words;
 
   for (genvar r = 0; r < 8; r++) begin : g_ring
     rde_ring #(.RING(r)) u_ring (
@@ -415,7 +415,7 @@ module kiensa_rde #(
       .rt_last    (rt_last[r]),
       .rt_none    (rt_none[r]),
       .free_head  (free_head[r]),
-      .occupancy  (occupancy[r]),
+      .ready_words(ready_words[r]),
       .closed     (ring_closed[r]),
       .closed_bare(ring_bare[r])
     );
@@ -477,7 +477,7 @@ module kiensa_rde #(
   rde_occ u_occ (
     .clk        (clk_core),
     .rst        (rst_core),
-    .occupancy  (occupancy),
+    .occupancy  (ready_words),
     .occ_words  (occ_words)
   );
 

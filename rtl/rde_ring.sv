@@ -32,7 +32,7 @@ module rde_ring #(
 
   // STATUS
   output logic [6:0]      free_head,
-  output logic [6:0]      occupancy,
+  output logic [6:0]      ready_words,  // committed words not granted, as the tails stand
   output logic            closed,
   output logic            closed_bare  // the close left no dwords of a packet in progress
 );
@@ -311,7 +311,7 @@ module rde_ring #(
   logic            fits_both;
   logic            fits_first;
   logic            takes_all;
-  logic [6:0]      ready_words;
+  logic [6:0]      occupancy;    // committed tail a cycle late, less the grant head
   logic [6:0]      head_after_all;
   logic [6:0]      head_after_first;
   logic [6:0]      head_after_both;

@@ -359,13 +359,13 @@ module latency_tb #(
   // Cycle c runs from rising edge c of the core clock. A read is issued by
   // the edge that raises rd_en, and a count shows from the edge that loads
   // it into occ_words, so the latency is the difference of the two cycles.
-  // occ_words lags the grant head by one cycle and the committed tail by
-  // two, so the words granted up to the cycle before are added back.
+  // occ_words lags the grant head and the committed tail by one cycle, so
+  // the words granted up to the cycle before are added back.
   // A packet's records can all go into the open word that the occupancy
   // already counts, so a packet counts once its commit END at the ring has
   // reached occ_words: the committed tail as it stands after the END must
-  // show, and no earlier than three edges after the END, the committed
-  // tail's edge and the occupancy's two.
+  // show, and no earlier than two edges after the END, the committed tail's
+  // edge and that of occ_words.
   typedef struct {
     int     packet;
     longint issued;
@@ -377,7 +377,7 @@ module latency_tb #(
   longint   granted [8];
   longint   committed [8];
   longint   granted_before [8];
-  longint   committed_before [8][2];
+  longint   committed_before [8];
   logic [6:0] grant_head_seen [8];
   logic [6:0] commit_tail_seen [8];
   longint   dwords_total [8];
@@ -402,7 +402,7 @@ module latency_tb #(
         granted[r]          = 0;
         committed[r]        = 0;
         granted_before[r]   = 0;
-        committed_before[r] = '{0, 0};
+        committed_before[r] = 0;
         if (occ_words[7*r +: 7] != 7'd0) fail($sformatf("ring %0d occupancy %0d out of reset", r, occ_words[7*r +: 7]));
       end
     end else begin
@@ -439,9 +439,9 @@ module latency_tb #(
         commit_tail_seen[r] = commit_tail[r];
 
         shown = longint'(occ_words[7*r +: 7]) + granted_before[r];
-        if (shown != committed_before[r][1])
+        if (shown != committed_before[r])
           fail($sformatf("ring %0d: occupancy %0d and %0d words granted, %0d committed",
-                         r, occ_words[7*r +: 7], granted_before[r], committed_before[r][1]));
+                         r, occ_words[7*r +: 7], granted_before[r], committed_before[r]));
 
         // Commit END of the oldest packet not yet ended on this ring
         if (commit_end[r]) begin
@@ -459,7 +459,7 @@ module latency_tb #(
           if (pending[r][i].ended >= 0 && pending[r][i].target < 0 && core_cycle > pending[r][i].ended)
             pending[r][i].target = committed[r];
 
-        while (pending[r].size() > 0 && pending[r][0].target >= 0 && core_cycle >= pending[r][0].ended + 3
+        while (pending[r].size() > 0 && pending[r][0].target >= 0 && core_cycle >= pending[r][0].ended + 2
                && shown >= pending[r][0].target) begin
           automatic pending_t done = pending[r].pop_front();
           automatic int cycles = int'(core_cycle - done.issued);
@@ -472,8 +472,7 @@ module latency_tb #(
         end
 
         granted_before[r]      = granted[r];
-        committed_before[r][1] = committed_before[r][0];
-        committed_before[r][0] = committed[r];
+        committed_before[r] = committed[r];
       end
     end
   end

@@ -38,6 +38,7 @@ module rde_fifo_rd #(
   logic        rd_en;         // the read pointer moves on
   logic        over_pop;      // work ahead above LIMIT if the head was popped
   logic        over_stay;     // work ahead above LIMIT otherwise
+  logic        late;          // a beat in flight would still be in scan when the last beat arrives
   logic        last_beat;
   logic [1:0]  code;          // windows less one of the entry at the pointer
   logic        hold;
@@ -61,7 +62,7 @@ module rde_fifo_rd #(
 
   // A last beat waits until the scan work ahead of it is short. Both answers
   // to that are registered, so the returned credit only picks one.
-  assign hold  = last_beat & (credit_scan ? over_pop : over_stay);
+  assign hold  = last_beat & ((credit_scan ? over_pop : over_stay) | late);
   assign rd_en = ready & ~hold;
 
   // The macros read whenever an entry is ready, held or not, so the hold
@@ -248,6 +249,35 @@ module rde_fifo_rd #(
     end
   end
 
+  // BEATS IN FLIGHT
+  // The sum above holds only while the scanner has work. A beat read d
+  // cycles before the last beat reaches the scanner 5 - d cycles before it,
+  // and its windows start no earlier than that, so the beats still in the
+  // macro, the read register and the parser must also finish in time.
+  logic [2:0] flight_two;      // estimates of the beats read two, three and four cycles ago
+  logic [2:0] flight_three;
+  logic [2:0] flight_four;
+  logic [3:0] flight_late;     // the last three and the last two of them
+  logic [3:0] flight_all;
+  logic       late_none;
+  logic [3:0] late_read;
+
+  assign flight_two   = entry_valid ? macro_work : 3'd0;
+  assign flight_three = fb_valid ? fb_work : 3'd0;
+  assign flight_four  = parse_valid ? parse_work : 3'd0;
+  assign flight_late  = 4'(flight_two) + 4'(flight_three);
+  assign flight_all   = flight_late + 4'(flight_four);
+  assign late_none    = flight_two > 3'd2 || flight_late > 4'd3 || flight_all > 4'd4;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      late_read[c] = work_of[c] > 3'd1
+                  || 4'(work_of[c]) + 4'(flight_two) > 4'd2
+                  || 4'(work_of[c]) + flight_late > 4'd3
+                  || 4'(work_of[c]) + flight_all > 4'd4;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rd_en) begin
       macro_work <= work_of[code];
@@ -270,6 +300,7 @@ module rde_fifo_rd #(
       ahead       <= '0;
       over_pop    <= 1'b0;
       over_stay   <= 1'b0;
+      late        <= 1'b0;
     end else begin
       parse_valid <= fb_valid;
       shift_valid <= parse_valid;
@@ -281,6 +312,7 @@ module rde_fifo_rd #(
       ahead     <= 5'(rd_en ? ahead_read[code] : ahead_base);
       over_pop  <= rd_en ? over_pop_read[code] : ahead_base > limit_pop;
       over_stay <= rd_en ? over_stay_read[code] : ahead_base > limit_stay;
+      late      <= rd_en ? late_read[code] : late_none;
     end
   end
 

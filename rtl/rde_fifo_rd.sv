@@ -36,8 +36,9 @@ module rde_fifo_rd #(
   logic [2:0]  credits_now;
   logic        ready;         // an entry is written and a credit is left
   logic        rd_en;         // the read pointer moves on
-  logic        over_pop;      // work ahead above LIMIT if the head was popped
-  logic        over_stay;     // work ahead above LIMIT otherwise
+  logic [2:0]  over_pop;      // work ahead above LIMIT less 0, 1 or 2 if the head was popped
+  logic [2:0]  over_stay;     // the same otherwise
+  logic [1:0]  margin;        // windows of the last beat past two
   logic        late;          // a beat in flight would still be in scan when the last beat arrives
   logic        last_beat;
   logic [1:0]  code;          // windows less one of the entry at the pointer
@@ -62,7 +63,10 @@ module rde_fifo_rd #(
 
   // A last beat waits until the scan work ahead of it is short. Both answers
   // to that are registered, so the returned credit only picks one.
-  assign hold  = last_beat & ((credit_scan ? over_pop : over_stay) | late);
+  // A last beat of three or four windows leaves less of the bound for a
+  // wait, so it is held until the work ahead is one or two windows shorter.
+  assign margin = code == 2'd3 ? 2'd2 : code == 2'd2 ? 2'd1 : 2'd0;
+  assign hold   = last_beat & ((credit_scan ? over_pop[margin] : over_stay[margin]) | late);
   assign rd_en = ready & ~hold;
 
   // The macros read whenever an entry is ready, held or not, so the hold
@@ -238,14 +242,22 @@ module rde_fifo_rd #(
   // Sums and tests are formed for every stored value, and the looked-up
   // value and the read pick among them late in the cycle.
   logic [3:0][5:0] ahead_read;
-  logic [3:0]      over_pop_read;
-  logic [3:0]      over_stay_read;
+  logic [3:0][2:0] over_pop_read;
+  logic [3:0][2:0] over_stay_read;
+  logic [2:0]      over_pop_none;
+  logic [2:0]      over_stay_none;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       ahead_read[c]     = ahead_base + 6'(work_of[c]);
-      over_pop_read[c]  = ahead_read[c] > limit_pop;
-      over_stay_read[c] = ahead_read[c] > limit_stay;
+      for (int m = 0; m < 3; m++) begin
+        over_pop_read[c][m]  = ahead_read[c] + 6'(m) > limit_pop;
+        over_stay_read[c][m] = ahead_read[c] + 6'(m) > limit_stay;
+      end
+    end
+    for (int m = 0; m < 3; m++) begin
+      over_pop_none[m]  = ahead_base + 6'(m) > limit_pop;
+      over_stay_none[m] = ahead_base + 6'(m) > limit_stay;
     end
   end
 
@@ -298,8 +310,8 @@ module rde_fifo_rd #(
       pop_slot    <= '0;
       queued      <= '0;
       ahead       <= '0;
-      over_pop    <= 1'b0;
-      over_stay   <= 1'b0;
+      over_pop    <= '0;
+      over_stay   <= '0;
       late        <= 1'b0;
     end else begin
       parse_valid <= fb_valid;
@@ -310,8 +322,8 @@ module rde_fifo_rd #(
       pop_slot  <= pop_slot_next;
       queued    <= queued_next;
       ahead     <= 5'(rd_en ? ahead_read[code] : ahead_base);
-      over_pop  <= rd_en ? over_pop_read[code] : ahead_base > limit_pop;
-      over_stay <= rd_en ? over_stay_read[code] : ahead_base > limit_stay;
+      over_pop  <= rd_en ? over_pop_read[code] : over_pop_none;
+      over_stay <= rd_en ? over_stay_read[code] : over_stay_none;
       late      <= rd_en ? late_read[code] : late_none;
     end
   end

@@ -269,8 +269,8 @@ module rde_fifo_rd #(
   logic [2:0] flight_two;      // estimates of the beats read two, three and four cycles ago
   logic [2:0] flight_three;
   logic [2:0] flight_four;
-  logic [3:0] flight_late;     // the last three and the last two of them
-  logic [3:0] flight_all;
+  logic [3:0] flight_late;     // sum of the beats read two and three cycles ago
+  logic [3:0] flight_all;      // and of the beat read four cycles ago
   logic       late_none;
   logic [3:0] late_read;
 

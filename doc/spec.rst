@@ -194,7 +194,7 @@ stage unit                           register at the end of the stage
 7     rde_xbar                       channel register (transport)
 8     rde_ring                       staging register; the macro writes
 9     rde_ring                       committed tail (END slot after the window)
-10    rde_ring, rde_egress           occupancy register, then ``occ_words``
+10    rde_occ                        ``occ_words``, the committed tail less the grant head
 ===== ============================== ==========================================
 
 FIFO writer
@@ -287,11 +287,22 @@ to return), and six credits carry the MAC's 0.75 beat per cycle with the
 window's head and next beats both present. The scanner queue has six
 entries, so it never overflows.
 
-Only the read of a packet's last beat is held. The reader holds it while
-its estimate of the scan work ahead is above five windows, so that the
-last beat, which reaches the queue five cycles after its read, finds the
-scanner free. Other reads are never held, because their wait in the queue
-does not add to the latency of any packet.
+Only the read of a packet's last beat is held, so that the last beat, which
+reaches the queue five cycles after its read, finds the scanner free. Other
+reads are never held, because their wait in the queue does not add to the
+latency of any packet. The reader holds the last beat while either test
+below fails.
+
+* The estimate of the scan work ahead is at most five windows. It must be
+  at most four when the last beat's own count is three windows, and at
+  most three when it is four, because such a beat leaves less of the
+  bound for a wait.
+* The beats read in the last one, two, three and four cycles have
+  estimates that add up to at most 1, 2, 3 and 4 windows. A beat read *d*
+  cycles before the last beat reaches the queue ``5 - d`` cycles before
+  it and starts no window earlier, so these beats finish in time even
+  when the scanner has run dry. The first test alone assumes that the
+  scanner stays busy.
 
 The estimate is built from a count of windows for each beat, which the
 writer forms as it writes the entry. The count and the entry's eop bit
@@ -335,8 +346,9 @@ The macro output goes only to the read register. The hold test is
 registered. In the cycle before it, the test is formed for a head popped
 and for a head kept, each for every stored count of the entry being read
 and for no read, and the count at the read pointer and the read itself
-pick among these late in that cycle. In the cycle of the test, the
-returned credit of the scanner picks one of the two registered answers.
+pick among these late in that cycle. The first test is formed for each of
+its three limits. In the cycle of the test, the returned credit of the
+scanner and the last beat's own count pick one of the registered answers.
 The copies are looked up through a one-hot copy of the
 read pointer (64 flops), which keeps their selects off the binary
 pointer's fan-out. The banks are read whenever an entry is written and a
@@ -552,8 +564,9 @@ free head               oldest word that a granted request has not yet read
 
 and the fill (0 to 7 dwords) of the staging register, the committed part
 of the fill and whether the word at the speculative tail is open. Occupancy is the
-committed tail less the grant head, 0 to 64. Room is 64 less the speculative
-tail plus the free head.
+committed tail less the grant head, 0 to 64. ``occ_words`` registers it from
+the two pointers, while the grants use a copy that the ring registers a
+cycle later. Room is 64 less the speculative tail plus the free head.
 
 Each cycle the merged input, placed at its ring positions, joins the staging
 register. When fill plus the new dwords reaches 8, the staging dwords below
@@ -571,8 +584,9 @@ marks. When the END slot's own dwords complete a word and leave a partial
 one, the END writes the completed word, loads the copy with the partial
 word and its pad, and moves the committed tail past both. The copy is
 written in the next cycle, unless the input completes the word in that
-cycle or another END writes it. Occupancy does not yet count the word in
-that cycle, so no grant can reach it before it is written.
+cycle or another END writes it. The grants' copy of the occupancy does not
+yet count the word in that cycle, so no grant can reach it before it is
+written.
 
 When a later packet fills the open word, the word is written again at the
 same address, and it then holds dwords that are not committed: it is
@@ -634,30 +648,28 @@ Ingress: FIFO read of a packet's last beat to the occupancy that counts its
 records, at most 14 cycles. A beat that is not held reaches the scanner
 window at stage 5. The packet's END slot goes out with its last window, or
 one cycle later where the Scanner section says it cannot. In the later case
-it commits at the ring at stage 10, so the occupancy register holds the new
-count at stage 11 and ``occ_words`` at stage 12, a cycle earlier otherwise.
-Each window of the last beat past its first adds a cycle, so the two spare
-cycles cover a last beat of up to three windows.
+it commits at the ring at stage 10 and ``occ_words`` holds the new count at
+stage 11, a cycle earlier otherwise. Each window of the last beat past its
+first adds a cycle, and so does each cycle that the last beat waits in the
+queue for the scanner. The four spare cycles therefore cover a last beat of
+four windows that finds the scanner free, which is the most that one beat
+takes (four record starts at ``LANES`` = 1).
 
 A packet whose records all go into an open word that occupancy already
 counts changes no count. Its bound ends where its count would show: at the
-committed tail's edge of its END at the ring and the two edges that follow
-to ``occ_words``. Its records can be granted from the cycle after the END.
+committed tail's edge of its END at the ring and the edge that follows to
+``occ_words``. Its records can be granted from the cycle after the END.
 
-The reader reads the last beat only when its estimate of the scan work
-ahead is five windows or less (see the FIFO reader), so the last beat finds
-the scanner free when the estimate is not below the true work. The bound
-then holds for any mix of record sizes, with these exceptions:
-
-* A last beat with four record starts at ``LANES`` = 1 takes four windows,
-  whatever the reader does, and gives 15 cycles. This needs 16-byte records
-  that start at dword 0 of the beat and fill it (for example IPv4 with
-  three option words).
-* Beats whose windows exceed their estimate add the excess. Records that
-  give one ring more than eight dwords per window take more windows than
-  they have starts. The writer's count covers a run of beats that go whole
-  to one ring from the run's second beat, and the pace covers other such
-  records only once two full beats of them have been popped.
+The reader reads the last beat only when its estimates say that the
+scanner will be free when the beat arrives (see the FIFO reader). The
+estimates are not a bound on the true work. Records longer than eight
+dwords over several rings take more windows than they have starts, and the
+writer's count and the scanner's pace cover them only in part. A last beat
+waits for the windows that the estimates missed, and the bound holds while
+the estimates of the work ahead and of the last beat itself together fall
+short by at most three windows, or two where the END takes a cycle of its
+own. The lower limits for a last beat of three or four windows keep at
+least that margin for every last beat.
 
 The project's own bench around the core pipeline measures the path for the
 nearest and the farthest ring, in cycles:
@@ -665,15 +677,21 @@ nearest and the farthest ring, in cycles:
 ============================================== =============== ===============
 case                                           ``LANES`` = 1   ``LANES`` = 3
 ============================================== =============== ===============
-idle, one packet at a time                     11              11
-16-byte records, beats held in the queue       11              12
-records of ``48 / LANES`` bytes at line rate   11              12
-1 KB record behind a backlog of 1 KB records   12              12
+idle, one packet at a time                     10              10
+16-byte records, beats held in the queue       10              11
+records of ``48 / LANES`` bytes at line rate   10              11
+1 KB record behind a backlog of 1 KB records   11              11
 ============================================== =============== ===============
 
 A packet of 24 records of 48 bytes on rings 0 to 7 in turn, then 4 to 32
 records of 16 bytes all to ring 0 or all to ring 7, sent to an idle engine,
-gives 13 cycles at ``LANES`` = 1 and 13 or 14 at ``LANES`` = 3.
+gives 12 cycles at ``LANES`` = 1 and 11 to 13 at ``LANES`` = 3. In a copy
+of the bench that is not in the repository, a last beat of four 16-byte
+record starts gives 13 cycles at either lane count, and random mixes of 16
+to 1,024-byte records stay within 14 cycles but for a few packets of long
+records over several rings sent after an idle gap. The estimates miss
+those by up to five windows, and they take 15 or 16 cycles (see the run
+record of the latency bound).
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.
@@ -1308,9 +1326,10 @@ Known limits
   dwords.
 * Two handlers drained at line rate exceed the rings' single ports.
 * The bound of 14 cycles from the FIFO read of a packet's last beat to its
-  count rests on the reader's estimate of the scan work ahead. A last beat
-  whose windows exceed the estimate, or that holds four record starts at
-  ``LANES`` = 1, takes 15 or 16 cycles (see Latency).
+  count rests on the reader's estimates of the scan work ahead, which
+  can fall short. Records longer than eight dwords over several rings,
+  sent after an idle gap, can be missed by more than three windows, and
+  their last beat then takes 15 or 16 cycles (see Latency).
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.
 * ``rx_clk`` must run for the core to leave reset.

@@ -1,0 +1,165 @@
+Latency bound from FIFO read to occupancy
+=========================================
+
+The bound of 14 cycles from the FIFO read of a packet's last beat to the
+``occ_words`` change that counts it held on the latency bench's cases, but
+not on a last beat of four record starts behind other beats, nor on random
+mixes of record sizes. This record covers the causes, the three RTL
+changes and what they measure. The RTL before is ``3f7a37b`` and after is
+``b15bbd5``. Nothing of it has been placed.
+
+Causes
+------
+
+We measured with a private copy of the latency bench (not in the
+repository). It adds IPv4 options, times every ring of every committed
+packet, and records how long each last beat waits at the head of the
+scanner queue past the fifth cycle after its read. Three causes showed.
+
+* The pipeline left two spare cycles in the bound, so a last beat of four
+  windows (four 16-byte records at ``LANES`` = 1) met it only with no wait
+  at all.
+* The reader's sum of estimates assumed a busy scanner. Beats still in the
+  macro, the read register or the parser start their windows only as they
+  reach the queue. With two beats of four starts read back to back into an
+  idle engine, the last beat was read one cycle after the beat before it
+  and waited three cycles behind it (16 cycles). A single beat of four
+  starts that found the scanner free gave 14 cycles before the changes.
+* The estimates fall short for records longer than eight dwords over
+  several rings, which take a window per eight dwords while the writer
+  counts their starts. Records of 72 to 256 bytes ahead of a last beat of
+  four starts gave 15 to 17 cycles at ``LANES`` = 1.
+
+Changes
+-------
+
+* ``occ_words`` is registered from the committed tail less the grant head
+  (``ready_words`` of each ring) instead of from the ring's occupancy
+  register, which takes a cycle off every commit (``dcc3d5b``). Grants
+  still use the registered occupancy, so the grant logic, the open-word
+  lock and the close are unchanged, and a grant still shows at the third
+  edge after the request is taken. A word counted in ``occ_words`` is
+  grantable by the time a request made on it reaches its ring.
+* A last beat is also held while the beats read in the last one, two,
+  three or four cycles have estimates above 1, 2, 3 or 4 windows in sum
+  (``77395b6``). The test is registered beside the old one, for every
+  stored count of the beat being read and for no read.
+* A last beat counted at three or four windows is held until the work
+  ahead is four or three windows instead of five (``b15bbd5``). The hold
+  then leaves the same margin, three windows of estimates that fall
+  short, for every last beat. The first test is registered for its three
+  limits, and the last beat's own count picks one with the returned
+  credit. At ``LANES`` = 3 no beat counts more than two windows, so the
+  limit there stays five.
+
+Figures
+-------
+
+Latency bench (``tests/latency/run.sh --lanes 1,3``), worst count in
+cycles over rings 0 and 7, limit 14.
+
+========= ============= ============= ============= =============
+case      before, L = 1 before, L = 3 after, L = 1  after, L = 3
+========= ============= ============= ============= =============
+idle      11            11            10            10
+held16    11            12            10            11
+linerate  11            12            10            11
+p1        12            12            11            11
+mixed     13            14            12            13
+========= ============= ============= ============= =============
+
+Private copy of the latency bench, packets over 14 cycles (a packet counts
+at its worst ring) and the worst count. The random mix is 80 bursts of one
+to four frames of 16 to 1,024-byte records, one ring or many, 0 to 10 IPv4
+option words, four seeds. The per-frame mix draws the record sizes and
+rings for each frame instead of each burst, eight seeds. The four-start
+case sends a last beat of four 16-byte records behind 0 to 8 records of 48
+bytes and 0 to 3 beats of such records, alone and three at a time. The
+shaped case sends 36 to 1,024-byte records over 1, 2, 4 or 8 rings ahead
+of one or two beats of four 16-byte starts.
+
+================ ================== ================== ================== ==================
+case             before, L = 1      before, L = 3      after, L = 1       after, L = 3
+================ ================== ================== ================== ==================
+random mix       5 of 744, 15       5 of 740, 15       0 of 743, 14       0 of 740, 14
+per-frame mix    12 of 1,523, 17    22 of 1,523, 17    2 of 1,523, 16     4 of 1,523, 16
+four starts      6 of 144, 16       0 of 144, 14       0 of 144, 13       0 of 144, 13
+shaped           93 of 539, 17      28 of 538, 15      0 of 540, 14       0 of 539, 14
+================ ================== ================== ================== ==================
+
+The six packets left over 14 are the first frames of bursts after an idle
+gap, with records of 64 to 256 bytes over several rings. The scanner's pace
+floor is back at one window there, and every beat takes two windows while
+the writer counts one, so the last beat waits up to five cycles::
+
+   OVER packet 165 (burst 71 style 1    rings) ring 3: 16 cycles, read at 25826
+
+Testbench at ``LANES`` = 1 (``signoff run signoff/kiensa_rde.toml --only
+bench``, 18 of 18 items passed) and at ``LANES`` = 3
+(``tests/bench/lanes.sh --lanes 3``, 12 of 12 runs passed), before and
+after: every figure is the same at both lane counts. Every line-rate phase
+reads 100 (52 to 64 bytes, frames of one to eight 48-byte records, eight
+16-byte records at ``LANES`` = 3), the long-record phases read 70.48,
+90.37 and 95.45 (delivered 35.00, 60.66 and 82.76), and the overflow run
+keeps its burst of five frames of 2,098 bytes. The only change is the
+workload run's length at ``LANES`` = 3, 7,759 cycles before and 7,761
+after.
+
+Synthesis alone (``make synth``), timed in OpenSTA at SS with the flow
+constraints and no wires, worst setup slack in ps, before and after.
+
+=================================== ========================= =========================
+end point                           before                    after
+=================================== ========================= =========================
+reader registers, ``clk_core``      +179.5 (``rd_gray[3]``)   +143.4 (``over_stay[2]``)
+``u_fifo_rd.late``                  n/a                       +270.7
+bank read pins                      +416.2                    +470.9
+``occ_words``                       +535.4                    +521.6
+worst of ``clk_core``               +43.6 (``eg1_req_ready``) +68.9 (``eg0_req_ready``)
+worst of ``rx_clk`` (writer)        +183.7                    +125.7
+=================================== ========================= =========================
+
+The new worst reader path runs from the queue copy's pop slot through the
+head's windows to the tightest of the three limits::
+
+   u_fifo_rd.pop_slot[1]_reg ... u_fifo_rd.over_stay[2]_reg/D  779.0  143.4 (MET)
+
+It is the second end point of ``clk_core`` after the port outputs. The
+path to ``occ_words`` now holds a 7-bit subtraction in the ring
+(``grant_head`` to ``occ_words[13]``, 393.6 ps), and the wire from the
+rings to the port flops comes on top of it at placement. The writer did
+not change, so its 58 ps is the spread between two runs of synthesis.
+Synthesis gives 139,181 cells against 138,312.
+
+Tried and not kept
+------------------
+
+Counting two windows for every middle beat that goes whole to one ring,
+the first of a run included, as an earlier trial had, fixes most of the
+remaining misses but takes frames of two 128-byte records over two rings
+from 95.45% to 83.93% and of eleven from 90.37% to 87.70% at ``LANES`` = 1,
+because the last beat is then read too late to join the window before it.
+With the hold limit raised from five to six windows as well, those phases
+read 95.45% and 90.37% again, 1 KB records 73.33% (delivered 32.50%
+against 35.00%), and the per-frame mix left one packet of 15 cycles in the
+four seeds tried at ``LANES`` = 1. It was not run at ``LANES`` = 3, nor
+through the full testbench, so it is not in the RTL.
+
+Other checks
+------------
+
+On ``b15bbd5`` the four-state check (``make xcheck``) passes, and
+``signoff run signoff/kiensa_rde.toml --only lock,design,mutants`` passes
+with 27 of 30 mutants and 18 of 20 control mutants caught. Two survivors
+are in the reader: bit 0 of an entry's stored count stuck at 0 at the
+read lookup, and the scanner's window flag to the pace inverted. Both
+change how long a last beat is held and not what the engine delivers, and
+no run of the testbench measures that length.
+
+Not run
+-------
+
+No placement or route of the changed RTL, so the wire from the rings to
+the ``occ_words`` flops is not timed with the new subtraction. Synthesis
+ran at ``LANES`` = 1 only. Gate-level simulation, coverage, crossings and
+equivalence were not run, and ``LANES`` = 2 was not run.

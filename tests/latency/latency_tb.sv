@@ -172,20 +172,22 @@ module latency_tb #(
   endtask
 
   // FRAMES
-  // IPv4 without options or tags. The packet number rides in the IP
-  // identification and in the batch sequence number.
+  // IPv4 without tags, with IHL 5 unless given. The packet number rides in
+  // the IP identification and in the batch sequence number.
   class frame_t;
     int          id;
     byte         bytes[$];
     int          records;
     int          ring_dwords[8];
     int          cycles[8];
+    string       group = "";
   endclass
 
   frame_t frames[$];
   int     record_serial = 0;
+  string  group_name = "";
 
-  function automatic frame_t build_frame(int lengths[$], int rings[$]);
+  function automatic frame_t build_frame(int lengths[$], int rings[$], int ihl = 5);
     frame_t f = new();
     int     area = 0;
     int     dwords[8] = '{default: 0};
@@ -194,10 +196,11 @@ module latency_tb #(
 
     foreach (lengths[i]) area += lengths[i];
     udp_length = 16 + area;
-    ip_length  = 20 + udp_length;
+    ip_length  = 4 * ihl + udp_length;
     f.id = frames.size();
     f.records = lengths.size();
     f.cycles = '{default: -1};
+    f.group = group_name;
 
     // Ethernet
     f.bytes = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01,
@@ -205,7 +208,7 @@ module latency_tb #(
                 8'h08, 8'h00};
 
     // IPv4
-    f.bytes.push_back(8'h45);
+    f.bytes.push_back(8'h40 | 8'(ihl));
     f.bytes.push_back(8'h00);
     f.bytes.push_back(8'(ip_length >> 8));
     f.bytes.push_back(8'(ip_length));
@@ -219,6 +222,7 @@ module latency_tb #(
     f.bytes.push_back(8'h00);
     for (int i = 0; i < 4; i++) f.bytes.push_back(i == 3 ? 8'h01 : 8'h0A);
     for (int i = 0; i < 4; i++) f.bytes.push_back(i == 3 ? 8'h02 : 8'h0A);
+    repeat (4 * (ihl - 5)) f.bytes.push_back(8'h01);
 
     // UDP
     f.bytes.push_back(8'h9C);
@@ -346,11 +350,13 @@ module latency_tb #(
 
   // OCCUPANCY PROBES
   logic [7:0][6:0] grant_head;
+  logic [7:0][6:0] free_head;
   logic [7:0][6:0] commit_tail;
   logic [7:0]      commit_end;
 
   for (genvar r = 0; r < 8; r++) begin : g_probe
     assign grant_head[r]  = dut.g_ring[r].u_ring.grant_head;
+    assign free_head[r]   = dut.g_ring[r].u_ring.free_head;
     assign commit_tail[r] = dut.g_ring[r].u_ring.commit_tail;
     assign commit_end[r]  = dut.g_ring[r].u_ring.xb_end & dut.g_ring[r].u_ring.xb_commit;
   end
@@ -484,6 +490,8 @@ module latency_tb #(
   // linerate  records of the smallest line-rate size, 1,500-byte packets back to back
   // p1        one 1,024-byte record into one ring behind a backlog
   // mixed     48-byte records on every ring, then a tail of 16-byte records to ring 0 or 7
+  // fourstart a last beat of four 16-byte records, alone and behind a backlog
+  // random    bursts of one to four frames of 16 to 1,024-byte records, four seeds
   string case_name = "idle";
   int    lanes;
   int    line_rate_bytes;
@@ -509,14 +517,15 @@ module latency_tb #(
     queue_frame('{1024}, '{ring});
   endtask
 
-  task automatic settle();
+  task automatic settle(int quiet_cycles = 200, bit empty_rings = 1'b0);
     int quiet = 0;
     int sent  = frames.size();
     bit busy;
-    while (quiet < 200) begin
+    while (quiet < quiet_cycles) begin
       @(negedge clk_core_out);
       busy = mac_queue.size() > 0 || mac_frame != null || packets_read != sent;
       foreach (pending[r]) busy |= pending[r].size() > 0;
+      if (empty_rings) busy |= occ_words != '0 || free_head != grant_head;
       quiet = busy ? 0 : quiet + 1;
     end
   endtask
@@ -559,14 +568,138 @@ module latency_tb #(
     tail_sent[t][n]++;
   endtask
 
+  // FOUR STARTS IN THE LAST BEAT
+  // With IHL 8 the record area starts at dword 0 of the parser's second beat,
+  // so an area of whole beats that ends in four 16-byte records puts four
+  // record starts in the last beat. The beats ahead of it hold one record of
+  // lead bytes, or 16-byte records to other rings, which give every beat
+  // four starts.
+  localparam int FOUR_START_SHAPES = 10;
+
+  int four_start_lead [FOUR_START_SHAPES] = '{0, 64, 128, 64, 128, 192, 256, 320, 384, 448};
+  bit four_start_small[FOUR_START_SHAPES] = '{0, 1, 1, 0, 0, 0, 0, 0, 0, 0};
+
+  function automatic void queue_four_start(int ring, bit one_ring, int shape);
+    int lengths[$];
+    int rings[$];
+    if (four_start_small[shape]) begin
+      for (int i = 0; i < four_start_lead[shape] / 16; i++) begin
+        lengths.push_back(16);
+        rings.push_back((ring + 4 + i) % 8);
+      end
+    end else if (four_start_lead[shape] > 0) begin
+      lengths.push_back(four_start_lead[shape]);
+      rings.push_back((ring + 5) % 8);
+    end
+    for (int i = 0; i < 4; i++) begin
+      lengths.push_back(16);
+      rings.push_back(one_ring ? ring : (ring + i) % 8);
+    end
+    mac_queue.push_back(build_frame(lengths, rings, 8));
+  endfunction
+
+  // RANDOM MIX
+  // Record sizes are drawn up to a bound of 16, 64, 256 or 1,024 bytes, so
+  // that short records are as common as long ones. A ring takes at most
+  // RANDOM_RING_WORDS words in a burst, counting a pad word for each packet,
+  // and the next burst waits for every ring to be read empty. A ring that is
+  // written in every cycle reads nothing, so a larger burst to one ring would
+  // be dropped as ring full.
+  localparam int RANDOM_SEEDS      = 4;
+  localparam int RANDOM_BURSTS     = 80;
+  localparam int RANDOM_RING_WORDS = 48;
+
+  int unsigned random_state;
+
+  function automatic int random_range(int low, int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return low + int'(random_state % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic void queue_random_burst();
+    int frame_count = random_range(1, 4);
+    bit one_ring    = random_range(0, 1) == 1;
+    int burst_ring  = random_range(0, 7);
+    int used[8]     = '{default: 0};
+
+    for (int n = 0; n < frame_count; n++) begin
+      int lengths[$];
+      int rings[$];
+      int dwords[8] = '{default: 0};
+      int area      = 4 * random_range(4, RECORD_AREA / 4);
+      int bound     = 4 << (2 * random_range(1, 4));
+      int total     = 0;
+
+      forever begin
+        int length = 4 * random_range(4, bound / 4);
+        int ring   = one_ring ? burst_ring : random_range(0, 7);
+        if (total + length > area) break;
+        if (used[ring] + (dwords[ring] + length / 4 + 7) / 8 + 1 > RANDOM_RING_WORDS) break;
+        lengths.push_back(length);
+        rings.push_back(ring);
+        dwords[ring] += length / 4;
+        total += length;
+      end
+      if (lengths.size() == 0) continue;
+
+      foreach (dwords[r])
+        if (dwords[r] > 0) used[r] += (dwords[r] + 7) / 8 + 1;
+      mac_queue.push_back(build_frame(lengths, rings));
+    end
+  endfunction
+
+  // A packet's count is the latest over its rings, and every ring that it
+  // writes must have measured it.
+  task automatic report_groups(int limit);
+    int packets[string];
+    int worst[string];
+    int over[string];
+    int total_over  = 0;
+    int total_worst = 0;
+
+    foreach (frames[i]) begin
+      automatic string group = frames[i].group;
+      automatic int    cycles = -1;
+      for (int r = 0; r < 8; r++) begin
+        if (frames[i].ring_dwords[r] == 0) continue;
+        if (frames[i].cycles[r] < 0) fail($sformatf("packet %0d (%s) not measured on ring %0d", i, group, r));
+        else if (frames[i].cycles[r] > cycles) cycles = frames[i].cycles[r];
+      end
+      if (!packets.exists(group)) begin
+        packets[group] = 0;
+        worst[group]   = 0;
+        over[group]    = 0;
+      end
+      packets[group]++;
+      if (cycles > worst[group]) worst[group] = cycles;
+      if (cycles > limit) over[group]++;
+    end
+
+    foreach (packets[group]) begin
+      $display("GROUP %s %s: %0d packets, worst %0d cycles, %0d over %0d", case_name, group, packets[group],
+               worst[group], over[group], limit);
+      total_over += over[group];
+      if (worst[group] > total_worst) total_worst = worst[group];
+    end
+    $display("OVER %s %0d %0d %0d", case_name, total_over, frames.size(), total_worst);
+  endtask
+
   // MAIN
   logic [31:0] value;
   int          records_sent;
   int          timeout_ns = 20000;
+  int          limit = 14;
+  bit          all_rings;
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
     if (case_name == "mixed") timeout_ns = 100000;  // 144 packets, about 40 us
+    if (case_name == "fourstart") timeout_ns = 60000;  // 136 packets, about 25 us
+    if (case_name == "random") timeout_ns = 100000;    // 651 packets, about 40 us
+    void'($value$plusargs("limit=%d", limit));
+    all_rings = case_name == "fourstart" || case_name == "random";
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     verbose = $test$plusargs("verbose");
 
@@ -623,6 +756,38 @@ module latency_tb #(
           $display("MIXED %0d records of 16 bytes to ring %0d: %0d to %0d cycles in %0d packets",
                    tail_sizes[n], tail_rings[t], tail_best[t][n], tail_worst[t][n], tail_sent[t][n]);
       end
+      "fourstart": begin
+        for (int shape = 0; shape < FOUR_START_SHAPES; shape++) begin
+          group_name = $sformatf("alone, lead of %0d bytes", four_start_lead[shape]);
+          if (four_start_small[shape]) group_name = {group_name, " in 16-byte records"};
+          for (int ring = 0; ring < 8; ring++) begin
+            queue_four_start(ring, ring % 2 == 1, shape);
+            settle();
+          end
+        end
+        for (int ring = 0; ring < 8; ring++) begin
+          group_name = "backlog";
+          for (int n = 0; n < 3; n++) queue_frame('{1024}, '{(ring + 4 + n) % 8});
+          group_name = "behind 1 KB records";
+          queue_four_start(ring, ring % 2 == 0, ring % FOUR_START_SHAPES);
+          settle();
+          group_name = "backlog";
+          queue_round_robin(2, 16, 30);
+          group_name = "behind 16-byte records";
+          queue_four_start(ring, ring % 2 == 1, (ring + 3) % FOUR_START_SHAPES);
+          settle();
+        end
+      end
+      "random": begin
+        for (int seed = 1; seed <= RANDOM_SEEDS; seed++) begin
+          group_name = $sformatf("seed %0d", seed);
+          random_state = 32'h9E3779B9 * seed;
+          repeat (RANDOM_BURSTS) begin
+            queue_random_burst();
+            settle(16, 1'b1);
+          end
+        end
+      end
       default: begin
         fail($sformatf("unknown case %s", case_name));
       end
@@ -653,8 +818,9 @@ module latency_tb #(
 
     if (case_name == "linerate")
       $display("RECORDS %0d bytes at LANES = %0d", line_rate_bytes, lanes);
+    if (all_rings) report_groups(limit);
     foreach (best[r]) begin
-      if (r != 0 && r != 7) continue;
+      if (!all_rings && r != 0 && r != 7) continue;
       if (measured[r] == 0) begin
         fail($sformatf("no packet measured on ring %0d", r));
         continue;

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 set -u
 
-usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed] [--lanes 1,3] [BUILD_DIR]"
+usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed,fourstart,random] [--lanes 1,3] [BUILD_DIR]"
 limit=14
-cases="idle held16 linerate p1 mixed"
+cases="idle held16 linerate p1 mixed fourstart random"
 lanes_list=1
 build=build/latency
 
@@ -74,12 +74,20 @@ for lanes in $lanes_list; do
   fi
 
   # CASES
+  # The first five cases measure the nearest and the farthest ring. The
+  # last two measure every ring and count the packets over the limit.
   for name in $cases; do
     log=$dir/$name.log
-    timeout 60 "$dir/latency_tb" +case="$name" > "$log" 2>&1
+    case $name in
+      fourstart|random) expected_rings=8 ;;
+      *) expected_rings=2 ;;
+    esac
+    start=$(date +%s)
+    timeout 60 "$dir/latency_tb" +case="$name" +limit="$limit" > "$log" 2>&1
     status=$?
+    echo "CASE $name at LANES $lanes: $(( $(date +%s) - start )) s"
     grep '^ERROR' "$log"
-    grep '^MIXED' "$log" | sed "s/\$/ (LANES $lanes)/"
+    grep -E '^(MIXED|GROUP)' "$log" | sed "s/\$/ (LANES $lanes)/"
 
     rings=0
     while read -r _ case_name ring cycles; do
@@ -98,7 +106,19 @@ for lanes in $lanes_list; do
       echo "FAIL $name: the core did not report LANES $lanes, see $log"
       failed=$((failed + 1))
     fi
-    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $name$" "$log" || [ "$rings" -ne 2 ]; then
+    if [ "$expected_rings" -eq 8 ]; then
+      if read -r _ _ over packets worst < <(grep -E "^OVER $name [0-9]+ [0-9]+ [0-9]+$" "$log"); then
+        echo "OVER $name: $over of $packets packets over $limit cycles, worst $worst (LANES $lanes)"
+        if [ "$over" -gt 0 ]; then
+          echo "FAIL $name at LANES $lanes: $over packets over $limit cycles"
+          failed=$((failed + 1))
+        fi
+      else
+        echo "FAIL $name at LANES $lanes: no count of packets over the limit, see $log"
+        failed=$((failed + 1))
+      fi
+    fi
+    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $name$" "$log" || [ "$rings" -ne "$expected_rings" ]; then
       echo "FAIL $name at LANES $lanes: bench did not complete (exit $status, $rings rings measured), see $log"
       failed=$((failed + 1))
     fi

@@ -491,6 +491,7 @@ module latency_tb #(
   // mixed     48-byte records on every ring, then a tail of 16-byte records to ring 0 or 7
   // fourstart a last beat of four 16-byte records, alone and behind a backlog
   // random    bursts of one to four frames of 16 to 1,024-byte records, four seeds
+  // perframe  the same with rings drawn for each frame and IPv4 options, four more seeds
   string case_name = "idle";
   int    lanes;
   int    line_rate_bytes;
@@ -617,19 +618,30 @@ module latency_tb #(
     return low + int'(random_state % unsigned'(high - low + 1));
   endfunction
 
-  function automatic void queue_random_burst();
+  // The per-frame mix also draws the rings for every frame and 0 to 10 IPv4
+  // option words for every burst, which gives first frames of long records
+  // over several rings after an idle gap.
+  function automatic void queue_random_burst(bit per_frame = 1'b0);
     int frame_count = random_range(1, 4);
     bit one_ring    = random_range(0, 1) == 1;
     int burst_ring  = random_range(0, 7);
+    int ihl         = 5;
     int used[8]     = '{default: 0};
+
+    if (per_frame) ihl = 5 + random_range(0, 10);
 
     for (int n = 0; n < frame_count; n++) begin
       int lengths[$];
       int rings[$];
       int dwords[8] = '{default: 0};
-      int area      = 4 * random_range(4, RECORD_AREA / 4);
+      int area      = 4 * random_range(4, RECORD_AREA / 4 - (ihl - 5));
       int bound     = 4 << (2 * random_range(1, 4));
       int total     = 0;
+
+      if (per_frame) begin
+        one_ring   = random_range(0, 1) == 1;
+        burst_ring = random_range(0, 7);
+      end
 
       forever begin
         int length = 4 * random_range(4, bound / 4);
@@ -645,7 +657,7 @@ module latency_tb #(
 
       foreach (dwords[r])
         if (dwords[r] > 0) used[r] += (dwords[r] + 7) / 8 + 1;
-      mac_queue.push_back(build_frame(lengths, rings));
+      mac_queue.push_back(build_frame(lengths, rings, ihl));
     end
   endfunction
 
@@ -697,8 +709,9 @@ module latency_tb #(
     if (case_name == "mixed") timeout_ns = 100000;  // 144 packets, about 40 us
     if (case_name == "fourstart") timeout_ns = 60000;  // 136 packets, about 25 us
     if (case_name == "random") timeout_ns = 100000;    // 651 packets, about 40 us
+    if (case_name == "perframe") timeout_ns = 100000;  // 736 packets
     void'($value$plusargs("limit=%d", limit));
-    all_rings = case_name == "fourstart" || case_name == "random";
+    all_rings = case_name == "fourstart" || case_name == "random" || case_name == "perframe";
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     verbose = $test$plusargs("verbose");
 
@@ -777,12 +790,12 @@ module latency_tb #(
           settle();
         end
       end
-      "random": begin
+      "random", "perframe": begin
         for (int seed = 1; seed <= RANDOM_SEEDS; seed++) begin
           group_name = $sformatf("seed %0d", seed);
-          random_state = 32'h9E3779B9 * seed;
+          random_state = 32'h9E3779B9 * (case_name == "random" ? seed : seed + RANDOM_SEEDS);
           repeat (RANDOM_BURSTS) begin
-            queue_random_burst();
+            queue_random_burst(case_name == "perframe");
             settle(16, 1'b1);
           end
         end

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 set -u
 
-usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed,fourstart,random] [--lanes 1,3] [BUILD_DIR]"
+usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed,fourstart,random,perframe] [--lanes 1,3] [BUILD_DIR]"
 limit=14
-cases="idle held16 linerate p1 mixed fourstart random"
+cases="idle held16 linerate p1 mixed fourstart random perframe"
 lanes_list=1
 build=build/latency
 
@@ -75,11 +75,11 @@ for lanes in $lanes_list; do
 
   # CASES
   # The first five cases measure the nearest and the farthest ring. The
-  # last two measure every ring and count the packets over the limit.
+  # others measure every ring and count the packets over the limit.
   for name in $cases; do
     log=$dir/$name.log
     case $name in
-      fourstart|random) expected_rings=8 ;;
+      fourstart|random|perframe) expected_rings=8 ;;
       *) expected_rings=2 ;;
     esac
     start=$(date +%s)

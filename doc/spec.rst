@@ -685,13 +685,22 @@ records of ``48 / LANES`` bytes at line rate   10              11
 
 A packet of 24 records of 48 bytes on rings 0 to 7 in turn, then 4 to 32
 records of 16 bytes all to ring 0 or all to ring 7, sent to an idle engine,
-gives 12 cycles at ``LANES`` = 1 and 11 to 13 at ``LANES`` = 3. In a copy
-of the bench that is not in the repository, a last beat of four 16-byte
-record starts gives 13 cycles at either lane count, and random mixes of 16
-to 1,024-byte records stay within 14 cycles but for a few packets of long
-records over several rings sent after an idle gap. The estimates miss
-those by up to five windows, and they take 15 or 16 cycles (see the run
-record of the latency bound).
+gives 12 cycles at ``LANES`` = 1 and 11 to 13 at ``LANES`` = 3.
+
+The bench also measures every ring and counts the packets over the bound
+in three mixed cases.
+
+=================================================== ============= =============
+case                                                ``LANES`` = 1 ``LANES`` = 3
+=================================================== ============= =============
+last beat of four 16-byte records (136 packets)     14            12
+random bursts of 16 to 1,024-byte records (651)     14            15 (3 over)
+the same with rings drawn per frame (736)           15 (1 over)   15 (2 over)
+=================================================== ============= =============
+
+The packets over the bound are first frames of records longer than eight
+dwords over several rings, sent after an idle gap. The estimates miss
+those by up to five windows (see the run record of the latency bound).
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.
@@ -1329,7 +1338,9 @@ Known limits
   count rests on the reader's estimates of the scan work ahead, which
   can fall short. Records longer than eight dwords over several rings,
   sent after an idle gap, can be missed by more than three windows, and
-  their last beat then takes 15 or 16 cycles (see Latency).
+  their last beat then takes 15 or 16 cycles (see Latency). A count that
+  bounds every beat's windows meets the bound but costs line rate for
+  records of 48 to 64 bytes.
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.
 * ``rx_clk`` must run for the core to leave reset.

@@ -163,3 +163,103 @@ No placement or route of the changed RTL, so the wire from the rings to
 the ``occ_words`` flops is not timed with the new subtraction. Synthesis
 ran at ``LANES`` = 1 only. Gate-level simulation, coverage, crossings and
 equivalence were not run, and ``LANES`` = 2 was not run.
+
+A bound on the windows of each beat
+-----------------------------------
+
+The latency bench now holds the four-start and random cases and a third
+random case, ``perframe``, which draws the rings for every frame and 0 to
+10 IPv4 option words for every burst (``da4e713``, four seeds of 80
+bursts, 736 packets, 3 s for each lane count). On the RTL of ``b15bbd5``
+the random and per-frame cases still miss the bound.
+
+========= ================== ==================
+case      ``LANES`` = 1      ``LANES`` = 3
+========= ================== ==================
+fourstart 0 of 136, worst 14 0 of 136, worst 12
+random    0 of 651, worst 14 3 of 651, worst 15
+perframe  1 of 736, worst 15 2 of 736, worst 15
+========= ================== ==================
+
+The first five cases read 10, 10, 10, 11 and 12 cycles at ``LANES`` = 1
+and 10, 11, 11, 11 and 13 at ``LANES`` = 3, as before the merge.
+
+We then tried to make the writer's count a true upper bound on the
+windows that start in a beat, which are the windows the scanner runs with
+the beat at the head. A window that ends inside a beat ends at a start,
+after ``LANES`` starts, or where a ring would take a ninth dword, after
+at least eight dwords. The second kind fits at most once inside a beat.
+At ``LANES`` = 1 a beat of *n* starts then takes at most ``max(1, n)``
+windows, one more where a ring can take nine dwords of the beat, and never
+more than 3 in that case. The trial counted ``max(1, ceil(n / LANES))``
+and one more (at ``LANES`` = 1 only below three starts) when a record of
+nine dwords or more starts in dwords 0 to 7, the record in flight has nine
+dwords or more left in the beat, two headers name one ring, or a header
+names the ring in flight. The pace floor went, and the hold limit rose from
+five to seven windows, so that the work ahead and the last beat's own
+count (at least two) may add up to nine. With true counts the last beat
+shows at ``9 + max(A - 5, 0) + c`` cycles for a work ahead of *A* windows
+and a last beat of *c*, which gives 13.
+
+The trial met the latency bound everywhere it was run. A private copy of
+the latency bench that also compares each popped beat's windows with its
+count found no beat over its count in 32,728 pops at each lane count.
+An earlier form of the trial, which missed two same-ring headers behind a
+header of another ring, showed 3 such beats at ``LANES`` = 3 in the same
+runs, so that comparison does fail on a short count.
+
+===================================== ================== ==================
+case (trial, not committed)           ``LANES`` = 1      ``LANES`` = 3
+===================================== ================== ==================
+fourstart                             0 of 136, worst 13 0 of 136, worst 13
+random                                0 of 651, worst 13 0 of 651, worst 13
+perframe                              0 of 736, worst 13 0 of 736, worst 13
+private random and per-frame mixes    0 of 2,264, 13     0 of 2,261, 13
+private four-start and shaped cases   0 of 683, 13       0 of 683, 13
+===================================== ================== ==================
+
+The first five cases read 10, 10, 10, 12 and 13 cycles at ``LANES`` = 3
+and were not run on the trial at ``LANES`` = 1.
+
+It did not keep line rate. The count is a bound beat by beat, and records
+of 13 to 16 dwords over several rings get one window more in most beats
+where the scanner takes one window and a little more on average, so the
+last beat of a frame is read late and the scanner runs dry.
+
+===================================== ================== ==================
+testbench phase                       ``b15bbd5``        trial, ``LANES`` 1
+===================================== ================== ==================
+workload ``line_rate_pct``            100                97.5
+60 and 64-byte records                100, 100           95.46, 95.48
+eight records of 52 or 56 bytes       100, 100           89.20, 89.41
+1, 3, 4 or 8 records of 48 bytes      100                85.50 to 91.00
+1 KB records, delivered               70.48, 35.00       73.33, 32.50
+eleven 128-byte records, delivered    90.37, 60.66       87.70, 63.11
+two 128-byte records, delivered       95.45, 82.76       95.45, 82.69
+burst of five frames of two 1 KB      5 of 5             4 of 5
+===================================== ================== ==================
+
+At ``LANES`` = 3 the same phases of 60 and 64 bytes read 95.46 and 95.47,
+eight records of 52 or 56 bytes 97.03, and the burst 4 of 5. With a hold
+limit of eight windows, the last that the formula above allows, the 60
+and 64-byte phases, the burst and the workload read the same at
+``LANES`` = 1. The trial is therefore not in the RTL, and nothing of it
+was synthesized.
+
+A count that keeps line rate must place the windows in the beat rather
+than bound them by the starts. For records over distinct rings the
+windows start at fixed points (eight dwords past a long record's start,
+or at the next start after a short one), which the writer can find from
+the headers' positions and lengths. A window cut at the end of a beat with
+no beat behind it moves those points by up to one window for the record
+in flight, which the spare window of the hold would have to cover. That
+model has not been built or checked.
+
+On ``da4e713``, whose RTL is that of ``b15bbd5``, the latency bench
+(``tests/latency/run.sh --lanes 1,3``) passes 57 items and fails 14, all
+in the random case at ``LANES`` = 3 and the per-frame case at both lane
+counts. The testbench passes 17 of 18 items at ``LANES`` = 1 and 11 of 12
+runs at ``LANES`` = 3, with every figure as before. The failing run is
+the egress run's case of a 2 KB packet behind a short packet, which waits
+for the ring restart after a discard. The four-state check (``make
+xcheck``) passes.

@@ -252,8 +252,22 @@ windows start at fixed points (eight dwords past a long record's start,
 or at the next start after a short one), which the writer can find from
 the headers' positions and lengths. A window cut at the end of a beat with
 no beat behind it moves those points by up to one window for the record
-in flight, which the spare window of the hold would have to cover. That
-model has not been built or checked.
+in flight, which the spare window of the hold would have to cover.
+
+A second trial at ``LANES`` = 1 only, on top of the first, counted those
+points instead: eight dwords past each start of a record of nine dwords or
+more, the end of each shorter record, the points of the record in flight
+from its start modulo 8 and its end, and the first start after an eop,
+plus one window where two records of one ring can meet. It kept the
+midsize phases at 100 (60 and 64 bytes, eight records of 52 or 56 bytes,
+frames of 48-byte records), the workload at 100 and the 128-byte phases as
+on ``b15bbd5``, and the private mixes met the bound (0 of 2,947 packets
+over 14, worst 13). It is not a bound beat by beat, though: 514 of 32,728
+popped beats took one window more than their count, which the spare
+window covered in these runs. The five-frame burst of 1 KB records still
+kept 4 of 5 (the fifth dropped as ring full), and 1 KB records delivered
+32.50% against 35.00%. It was not run at ``LANES`` = 3 or through the full
+testbench, and is not in the RTL.
 
 On ``da4e713``, whose RTL is that of ``b15bbd5``, the latency bench
 (``tests/latency/run.sh --lanes 1,3``) passes 57 items and fails 14, all
@@ -262,4 +276,7 @@ counts. The testbench passes 17 of 18 items at ``LANES`` = 1 and 11 of 12
 runs at ``LANES`` = 3, with every figure as before. The failing run is
 the egress run's case of a 2 KB packet behind a short packet, which waits
 for the ring restart after a discard. The four-state check (``make
-xcheck``) passes.
+xcheck``) passes. ``signoff run signoff/kiensa_rde.toml --only
+lock,design,mutants`` passes lock and design and leaves mutants open,
+because with no mutant on the same egress run fails, so no mutant was
+judged.

@@ -384,6 +384,12 @@ are stated limits:
   than 64 ring words (2 KB) is always dropped as ring full. An empty ring
   (``occ_words`` at 0, every granted word read, no earlier packet for it
   still in the engine) takes a packet with 2 KB of records for it whole,
-  because the packet starts at dword 0 of a word.
+  because the packet starts at dword 0 of a word, also right behind a
+  dropped packet.
+* A 2 KB packet is dropped as ring full when it continues a word left open
+  by the packet before it. It can also be dropped when it follows another
+  packet for its ring back to back, because a ring's reads wait for its
+  writes and the earlier packet's words stay unread while the long records
+  are written. The packet after a dropped one starts at dword 0.
 * A lock loss or a core reset loses the contents of the FIFO and the
   rings, uncounted.

@@ -85,9 +85,9 @@ that is not yet committed fills that word until that packet's end, the
 word is held back, so a request then gets one word fewer than
 ``occ_words`` shows (or ``rsp_none`` when that leaves none). After a grant
 takes the open word, or after a discarded packet, the ring starts again at
-dword 0 of a new word. Only dwords that were already on their way to the
-ring then open the word with a leading pad. The specification's Pad section
-gives the rule and the pad format.
+dword 0 of a new word. After a grant, dwords that were already on their way
+to the ring open the word with a leading pad. A discard leaves no pad. The
+specification's Pad section gives the rule and the pad format.
 
 The response is one ``rsp_valid`` word per granted ring word, in ring order,
 each with the record-start marks of its dwords, and ``rsp_last`` on the

@@ -93,18 +93,23 @@ taken it, the next packet's dwords for that ring continue in the same word
 at the next free position, and the word is written again when they fill it
 or the next commit pads it.
 
-A grant that takes an open word closes it, and the ring starts again at
-dword 0 of its next word. A discarded packet does the same to every ring
-that it reached. The scanner rotates dwords by a ring's fill before it
-learns of the close or discard, so dwords that it has already rotated by the
-old fill keep their positions instead, behind a leading pad over the
-positions used before them. These dwords are:
+A grant that takes an open word closes it, and a discarded packet ends the
+word of every ring that it reached. In both cases the ring starts again at
+dword 0 of its next word.
 
-* after a close, those of a packet that has not ended which the ring holds
-  at the grant, and those for the ring in the scanner's windows of the
-  grant's cycle and the two cycles before it;
-* after a discard, those for the ring in the scanner's window of the cycle
-  after the discarded packet's END.
+The scanner learns of a discard from registers in the cycle after the END
+slot, while the slot behind the END is on its way to the lanes. The lanes
+place that slot's dwords for the ring from dword 0, so the packet after a
+discard starts at dword 0 however closely it follows.
+
+The scanner learns of a close only in the cycle after the grant. Dwords that
+it has already rotated by the old fill keep their positions, behind a
+leading pad over the positions used before them. These are the dwords of a
+packet that has not ended which the ring holds at the grant, and those for
+the ring in the scanner's windows of the grant's cycle and the two cycles
+before it. A packet placed so can take a ring word more than its dwords
+need and be dropped as ring full. Its discard then restarts the ring, and
+the packet after it starts at dword 0.
 
 A packet whose first window for a ring comes when the ring's occupancy is 0
 and no earlier packet is still on its way to that occupancy therefore
@@ -443,12 +448,20 @@ window when:
 At END a record still in flight (*rem* above 0) has overrun the UDP
 datagram, and the packet is discarded. The fills carry across the END,
 so after a commit the next packet's dwords for a ring continue its open
-word. After a close or a discard the scanner sets the ring's fill to 0 when
-the windows that the Pad section names sent the ring nothing, and sends the
-restart with its next slot (``sc_restart``, one bit per ring). It learns of
-a close in the cycle after the grant, from the ring's flag, and of a
-discard in the cycle after packet control decides it, from ``pk_end`` and
-``pk_commit``.
+word.
+
+The scanner learns of a discard in the cycle after packet control decides
+it, from ``pk_end`` and ``pk_commit``, when the slot behind the END is on
+its output. For every ring that the discard reached it counts the fill from
+0 before that slot's dwords. Each lane carries a second rotation
+(``sc_lane_rot0``), which leaves out the ring's fill, and takes it in place
+of ``sc_lane_rot`` when ``pk_end`` is high and ``pk_commit`` low for its
+ring. Packet control sends the restart with the same slot.
+
+The scanner learns of a close in the cycle after the grant, from the ring's
+flag. It sets the ring's fill to 0 when the windows that the Pad section
+names sent the ring nothing, and sends the restart with its next slot
+(``sc_restart``, one bit per ring).
 
 The scanner output, registered, one slot per cycle:
 
@@ -461,11 +474,12 @@ signal                bits   meaning
 ``sc_lane_off[k]``    4      its first dword in the window
 ``sc_lane_len[k]``    4      its length, 1 to 8 dwords
 ``sc_lane_rot[k]``    3      ring-word position of its first dword
+``sc_lane_rot0[k]``   3      the same after a discard restart of its ring
 ``sc_lane_start[k]``  1      the segment opens a record (never on lane 0)
 ``sc_end``            1      END slot, alone or with the packet's last window
 ``sc_discard``        1      with ``sc_end``: discard the packet
 ``sc_reason``         3      with ``sc_discard``: parser reasons, or 5 record
-``sc_restart``        8      each ring's fill restarts at 0 with this slot
+``sc_restart``        8      each ring's fill restarts at 0 after a close
 ===================== ====== ==================================================
 
 Lanes
@@ -474,7 +488,11 @@ Lanes
 Lane *k* places its segment in an 8-dword vector at ring positions
 ``(rot + i) mod 8`` for dword *i* of the segment, with a mask of the
 positions used and a start mark at position ``rot`` when the segment opens
-a record. The lane register is clock-gated by the lane's valid.
+a record. In the slot behind a discard END of its ring, *rot* is
+``sc_lane_rot0`` in place of ``sc_lane_rot``. The select comes from the
+flops of ``pk_end``, ``pk_commit`` and the lane's ring, so it adds only a
+mux ahead of the rotation. The lane register is clock-gated by the lane's
+valid.
 
 ===================== ====== ==================================================
 signal                bits   meaning
@@ -515,7 +533,10 @@ partial one), commit otherwise. It sends ``pk_end`` and ``pk_commit``, one
 bit per ring, with the lane registers of the same cycle, together with the
 ring's fill after the slot (``pk_fill``). With every slot it sends, for
 each ring, whether the slot completes a ring word there (``pk_word``) and
-the scanner's restart (``pk_restart``). It updates its tails and counts the
+whether the ring restarts at dword 0 with it (``pk_restart``). A restart
+comes from the scanner after a close, and from packet control's own
+``pk_end`` and ``pk_commit`` with the slot behind a discard END, whose
+dwords it then counts from a fill of 0. It updates its tails and counts the
 outcome.
 ``PKT_GOOD``, ``REC_GOOD``, ``DROP_MAC_ERR``, ``DROP_FILTER``,
 ``DROP_MALFORMED``, ``DROP_RECORD`` and ``DROP_RING_FULL`` live here, in the
@@ -577,11 +598,11 @@ that cycle, so no grant can reach it before it is written.
 When a later packet fills the open word, the word is written again at the
 same address, and it then holds dwords that are not committed: it is
 locked from grants until that packet's END. A discard END writes the open
-word back from the copy, returns the speculative tail to the committed tail
-and leaves a leading pad in the staging register up to the packet's fill.
-A restart that arrives later, with the slot that the scanner rotated from
-dword 0, sets the fill to 0, and the staging dwords, pad included, are
-dropped.
+word back from the copy and returns the speculative tail to the committed
+tail. The restart follows in the next cycle, with the first slot that the
+scanner placed after the discard. It sets the fill to 0 and drops the
+staging dwords, so that slot's dwords start at dword 0 of the word at the
+committed tail, and a discard leaves no pad.
 
 Writes always win the macro port. A read goes in a cycle without a write.
 The END flush is a write like any other, so a read and a flush never meet.
@@ -597,7 +618,7 @@ progress. The pad goes into the staging register in the cycle after the
 close, and a word written in that cycle takes it in place of the staging
 dwords. In that cycle the ring also flags the close to the scanner when the
 staging register holds no dwords of a packet in progress, and a restart
-then removes the pad as after a discard. A count of 0, or an empty ring,
+then sets the fill to 0 and drops the pad. A count of 0, or an empty ring,
 gives one response with ``rsp_none``. When both ports request one ring in
 one cycle, port 0 is granted first and port 1 gets the words after port 0's
 range. Each port has at most one request in service, so a ring holds at
@@ -1319,7 +1340,17 @@ Known limits
 * Frames are at most 9,216 bytes. A packet that brings one ring more than
   64 ring words (2 KB) is always dropped as ring full. A packet with 2 KB
   of records for an empty ring (occupancy 0, every granted word read and
-  no earlier packet on its way to it) starts at dword 0 and fits.
+  no earlier packet on its way to it) starts at dword 0 and fits, also
+  right behind a discarded packet.
+* A 2 KB packet that continues a word left open by the packet before it,
+  or that the scanner placed by the old fill before it learned of a close,
+  needs 65 ring words and is dropped as ring full. Its discard restarts
+  the ring, so it does not pass its position on to the packet after it.
+* A ring's reads wait while it writes, and a packet of long records writes
+  a word every cycle. Words of an earlier packet then stay unread through
+  that packet and count against its room, so a 2 KB packet that follows
+  another packet for its ring back to back can be dropped as ring full
+  even when those words were granted.
 
 RTL freeze
 ----------

@@ -242,6 +242,7 @@ module kiensa_rde #(
   logic [NL-1:0][3:0]  sc_lane_off;
   logic [NL-1:0][3:0]  sc_lane_len;
   logic [NL-1:0][2:0]  sc_lane_rot;
+  logic [NL-1:0][2:0]  sc_lane_rot0;
   logic [NL-1:0]       sc_lane_start;
   logic                sc_end;
   logic                sc_discard;
@@ -275,6 +276,7 @@ module kiensa_rde #(
     .sc_lane_off   (sc_lane_off),
     .sc_lane_len   (sc_lane_len),
     .sc_lane_rot   (sc_lane_rot),
+    .sc_lane_rot0  (sc_lane_rot0),
     .sc_lane_start (sc_lane_start),
     .sc_end        (sc_end),
     .sc_discard    (sc_discard),
@@ -315,11 +317,14 @@ module kiensa_rde #(
   );
 
   // LANES
+  logic [7:0]           ring_dropped;   // discard END in the slot before
   logic [NL-1:0]        ln_valid;
   logic [NL-1:0][2:0]   ln_ring;
   logic [NL-1:0][255:0] ln_data;
   logic [NL-1:0][7:0]   ln_mask;
   logic [NL-1:0][7:0]   ln_mark;
+
+  assign ring_dropped = pk_end & ~pk_commit;
 
   for (genvar k = 0; k < NL; k++) begin : g_lane
     rde_lane u_lane (
@@ -332,6 +337,8 @@ module kiensa_rde #(
       .off       (sc_lane_off[k]),
       .len       (sc_lane_len[k]),
       .rot       (sc_lane_rot[k]),
+      .rot0      (sc_lane_rot0[k]),
+      .restart   (ring_dropped),
       .start     (sc_lane_start[k]),
       .kill      (lane_kill[k]),
       .ln_valid  (ln_valid[k]),

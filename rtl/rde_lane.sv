@@ -9,6 +9,8 @@ module rde_lane (
   input  logic [3:0]   off,
   input  logic [3:0]   len,
   input  logic [2:0]   rot,
+  input  logic [2:0]   rot0,      // rotation without the ring's fill
+  input  logic [7:0]   restart,   // rings that a discard restarts with this slot
   input  logic         start,
   input  logic         kill,
   output logic         ln_valid,
@@ -20,6 +22,7 @@ module rde_lane (
 
   // POSITION SELECTS
   logic [15:0][31:0] window;
+  logic [2:0]        rotation;
   logic [7:0][15:0]  pick;       // ring position j takes window dword w
   logic [7:0]        mask;
   logic [7:0]        mark;
@@ -27,14 +30,17 @@ module rde_lane (
 
   assign window = sc_window;
 
+  // The restart select comes from flops, so it adds only a mux ahead of the rotation.
+  assign rotation = restart[ring] ? rot0 : rot;
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [2:0] index;
       logic [3:0] source;
-      index   = 3'(j) - rot;
+      index   = 3'(j) - rotation;
       source  = off + {1'b0, index};
       mask[j] = {1'b0, index} < len;
-      mark[j] = start & rot == 3'(j);
+      mark[j] = start & rotation == 3'(j);
       for (int w = 0; w < 16; w++) begin
         pick[j][w] = mask[j] & source == 4'(w);
       end

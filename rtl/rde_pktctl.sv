@@ -34,7 +34,7 @@ module rde_pktctl #(
 
   // RING COPIES
   // The fill follows the scanner's through kills, ENDs and restarts, so
-  // that a ring can take it at a discard.
+  // that a ring can take it at a commit.
   logic [7:0][6:0] spec_tail;
   logic [7:0][6:0] commit_tail;
   logic [7:0][2:0] fill;
@@ -76,6 +76,14 @@ module rde_pktctl #(
     end
   end
 
+  // A discard restarts its rings with the slot behind its END, which is on
+  // sc_* now, so that slot's dwords count from 0.
+  logic [7:0] dropped;
+  logic [7:0] restart;
+
+  assign dropped = pk_end & ~pk_commit;
+  assign restart = sc_restart | dropped;
+
   // ROOM AND KILLS
   // Until a close is known here, the ring may write one word past the copy,
   // so a ring that may hold an open word keeps a word of margin. That lasts
@@ -93,7 +101,7 @@ module rde_pktctl #(
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      fill_sum[r] = {2'd0, sc_restart[r] ? 3'd0 : fill[r]};
+      fill_sum[r] = {2'd0, restart[r] ? 3'd0 : fill[r]};
       lane_to[r]  = 1'b0;
       for (int k = 0; k <= LANES; k++) begin
         if (sc_lane_valid[k] && sc_lane_ring[k] == 3'(r)) begin
@@ -161,7 +169,7 @@ module rde_pktctl #(
       pk_end        <= {8{sc_end}} & got_now;
       pk_commit     <= {8{sc_end & commit}} & got_now;
       pk_word       <= advance;
-      pk_restart    <= sc_restart;
+      pk_restart    <= restart;
       end_before    <= pk_end;
       commit_before <= pk_commit;
       for (int r = 0; r < 8; r++) begin

@@ -66,7 +66,6 @@ module rde_ring #(
   logic [6:0]       write_addr;
   logic [2:0]       pad_len;
   logic [31:0]      pad_dword;
-  logic [2:0]       lead_len;
   logic [31:0]      lead_dword;
   logic [7:0]       below_fill;
   logic [7:0]       from_input;
@@ -121,17 +120,17 @@ module rde_ring #(
   assign pad_dword = {8'h01, 8'(RING), 3'b000, pad_len, 2'b00, 8'h00};
 
   // A leading pad covers the committed dwords of a word that a grant closed,
-  // or every dword up to a discarded packet's fill, so dwords that the
-  // scanner rotated before it knew keep their ring-word positions. A restart
-  // from the scanner drops the pad with the fill. The pad of a close goes in
-  // a cycle after it, from the closed flag, which keeps the grant compare
-  // off the staging selects. In that cycle it also replaces the stale dwords
-  // in a word that the ring writes. Only the pad header needs a select of
-  // its own, because the input is zero below the fill unless it completes
-  // the word.
-  assign lead_len   = discard_end ? xb_fill : commit_fill;
-  assign lead_dword = {8'h01, 8'(RING), 3'b000, lead_len, 2'b00, 8'h00};
-  assign lead_first = discard_end ? xb_fill != 3'd0 : lead_word[0] & ~word_full;
+  // so dwords that the scanner rotated before it knew keep their ring-word
+  // positions. A restart from the scanner drops the pad with the fill. The
+  // pad goes in a cycle after the close, from the closed flag, which keeps
+  // the grant compare off the staging selects. In that cycle it also
+  // replaces the stale dwords in a word that the ring writes. Only the pad
+  // header needs a select of its own, because the input is zero below the
+  // fill unless it completes the word.
+  // A discard needs no pad: its restart always arrives in the next cycle,
+  // with the first slot that the scanner placed after it.
+  assign lead_dword = {8'h01, 8'(RING), 3'b000, commit_fill, 2'b00, 8'h00};
+  assign lead_first = lead_word[0] & ~word_full;
 
   // Ring word and next staging word. The staging selects also clear in
   // reset, so synthesis can drop the separate reset gate of each flop.

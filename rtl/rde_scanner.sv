@@ -31,6 +31,7 @@ module rde_scanner #(
   output logic [LANES:0][3:0] sc_lane_off,
   output logic [LANES:0][3:0] sc_lane_len,
   output logic [LANES:0][2:0] sc_lane_rot,
+  output logic [LANES:0][2:0] sc_lane_rot0,  // rotation without the ring's fill
   output logic [LANES:0]      sc_lane_start,
   output logic                sc_end,
   output logic                sc_discard,
@@ -260,13 +261,16 @@ module rde_scanner #(
   end
 
   // RING RESTARTS
-  // A ring starts again at dword 0 after a close or a discard only when no
-  // slot rotated by the old fill reaches it after the event: for a close,
-  // the slots of the grant's cycle and the two before, and for a discard,
-  // the slot behind its END.
+  // A close restarts a ring only when no slot rotated by the old fill
+  // reaches it after the grant: the slots of the grant's cycle and the two
+  // before. A discard is known from registers while the slot behind its END
+  // is on sc_*, so it always restarts the ring with that slot, whose lanes
+  // take the rotation without the fill.
   logic [7:0] sent;            // the slot on sc_* has a lane to the ring
   logic [7:0] sent_one;        // one slot earlier
   logic [7:0] sent_two;
+  logic [7:0] restart_close;
+  logic [7:0] restart_drop;
   logic [7:0] restart;
 
   always_comb begin
@@ -278,7 +282,9 @@ module rde_scanner #(
     end
   end
 
-  assign restart = ring_bare & ~(sent | sent_one | sent_two) | pk_end & ~pk_commit & ~sent;
+  assign restart_close = ring_bare & ~(sent | sent_one | sent_two);
+  assign restart_drop  = pk_end & ~pk_commit;
+  assign restart       = restart_close | restart_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,8 +298,8 @@ module rde_scanner #(
 
   // RING FILLS AFTER THE PREVIOUS SLOT
   // The fills carry across an END, so a commit leaves the ring's partial
-  // word open for the next packet. A restart implies no lane to the ring on
-  // sc_*, so the fill is simply cleared.
+  // word open for the next packet. A restart clears the fill ahead of the
+  // lanes on sc_*, which a close restart never has for the ring.
   logic [7:0][2:0] fill_now;
 
   always_comb begin
@@ -592,6 +598,7 @@ module rde_scanner #(
   logic [LANES:1][3:0]  lane_len;
   logic [LANES:1][3:0]  lane_off;
   logic [LANES:1][2:0]  lane_rot;
+  logic [LANES:1][2:0]  lane_rot0;
   logic [1:0]           passed;       // the window passes probe j
   logic                 consumed;
   logic                 consumed_next;
@@ -602,14 +609,15 @@ module rde_scanner #(
   assign carry_done = ~rem_long & (rem_hot[0] | |(q_hot[23:1] & in_win[22:0]));
 
   always_comb begin
-    used     = '0;
-    reach    = '0;
-    trunc    = '0;
-    hold     = '0;
-    lane_len = '0;
-    lane_rot = '0;
-    used[0]  = 1'b1;
-    reach[1] = carry_done;
+    used      = '0;
+    reach     = '0;
+    trunc     = '0;
+    hold      = '0;
+    lane_len  = '0;
+    lane_rot  = '0;
+    lane_rot0 = '0;
+    used[0]   = 1'b1;
+    reach[1]  = carry_done;
     for (int k = 1; k <= LANES; k++) begin
       logic fit;
       logic cut;
@@ -617,9 +625,10 @@ module rde_scanner #(
       fit = 1'b0;
       cut = 1'b0;
       for (int s = 0; s < (1 << k); s++) begin
-        fit         |= pat_is[k][s] & fits[k][s];
-        cut         |= pat_is[k][s] & cap_inside[k][s];
-        lane_len[k] |= {4{pat_is[k][s]}} & len_by_pat[k][s];
+        fit          |= pat_is[k][s] & fits[k][s];
+        cut          |= pat_is[k][s] & cap_inside[k][s];
+        lane_len[k]  |= {4{pat_is[k][s]}} & len_by_pat[k][s];
+        lane_rot0[k] |= {3{pat_is[k][s]}} & ahead_len[k][s][2:0];
         for (int r = 0; r < 8; r++) begin
           lane_rot[k] |= {3{pat_is[k][s] & ring_hot_at[k][r]}} & rot_by_pat[k][s][r];
         end
@@ -838,7 +847,7 @@ module rde_scanner #(
     end else begin
       sc_lane_valid <= {LANES+1{active}} & {used[LANES:1], rem_any};
       sc_end        <= end_slot | end_now;
-      sc_restart    <= restart;
+      sc_restart    <= restart_close;
     end
   end
 
@@ -848,11 +857,13 @@ module rde_scanner #(
     sc_lane_off[0]  <= '0;
     sc_lane_len[0]  <= carry_len;
     sc_lane_rot[0]  <= fill_now[carry_ring];
+    sc_lane_rot0[0] <= '0;
     for (int k = 1; k <= LANES; k++) begin
       sc_lane_ring[k] <= ring_at[k];
       sc_lane_off[k]  <= lane_off[k];
       sc_lane_len[k]  <= lane_len[k];
       sc_lane_rot[k]  <= lane_rot[k];
+      sc_lane_rot0[k] <= lane_rot0[k];
     end
     sc_discard <= head_drop | bad_record | (end_slot ? in_record : in_record_next);
     sc_reason  <= head_drop ? head_reason : 3'd5;

@@ -388,8 +388,9 @@ are stated limits:
   dropped packet.
 * A 2 KB packet is dropped as ring full when it continues a word left open
   by the packet before it. It can also be dropped when it follows another
-  packet for its ring back to back, because a ring's reads wait for its
-  writes and the earlier packet's words stay unread while the long records
-  are written. The packet after a dropped one starts at dword 0.
+  packet for its ring back to back, because a ring's reads of full words
+  wait for its writes and the earlier packet's full words stay unread while
+  the long records are written. A partly filled last word is read beside
+  the writes. The packet after a dropped one starts at dword 0.
 * A lock loss or a core reset loses the contents of the FIFO and the
   rings, uncounted.

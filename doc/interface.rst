@@ -109,8 +109,10 @@ When the two ports meet on one ring:
 
 A read and a write on one ring's macro in one cycle cannot meet: the write
 (including the pad at the end of a packet) takes the cycle and the read goes
-in the next free one. The latency limit of 7 cycles applies without write
-contention.
+in the next free one. Two kinds of response word do not wait for a free
+cycle: a ``rsp_none`` word, and a ring's last committed word when it is
+partly filled, which the ring also keeps in a register. The latency limit
+of 7 cycles applies without write contention.
 
 Occupancy ``occ_words`` counts, for each ring, the committed ring words that
 are not yet granted. It rises when a packet is committed and falls when a

@@ -604,8 +604,24 @@ scanner placed after the discard. It sets the fill to 0 and drops the
 staging dwords, so that slot's dwords start at dword 0 of the word at the
 committed tail, and a discard leaves no pad.
 
-Writes always win the macro port. A read goes in a cycle without a write.
-The END flush is a write like any other, so a read and a flush never meet.
+Writes always win the macro port. A read from the macro goes in a cycle
+without a write, and the END flush is a write like any other, so a read and
+a flush never meet. Two kinds of read need no port cycle and can go beside a
+write: a read of the word that the copy holds, which the ring serves from
+the copy, and a none response, which reads nothing.
+
+The ring keeps the row of the copy and a flag that the macro word at that
+row equals the copy. The flag is set when a commit END loads the copy and
+when the ring writes the copy back (the restore at a discard, or the late
+write after a split END). A word that the input completes at that row
+clears it. That word is either the open word, filled by a packet in
+progress and then locked, or a new word after the ring has wrapped. The
+flag is also high in the cycle between a split END and its late write,
+before the macro holds the word, but occupancy does not count the word in
+that cycle. A read from the copy does not issue in a cycle in which the
+copy loads, because the read register takes the copy a cycle after the
+issue. A read from the copy therefore returns what a read of the same word
+from the macro would, and only its timing differs.
 
 Grants. A request arrives with a port, a ring and a word count. The count
 is taken as 64 when above 64. The grant is the smaller of the count and the
@@ -624,13 +640,15 @@ one cycle, port 0 is granted first and port 1 gets the words after port 0's
 range. Each port has at most one request in service, so a ring holds at
 most one range per port.
 
-Reads. Each cycle without a write, the ring reads the next word of one of
-its ranges, taking the two ports in turn when both have words left and
-neither is stopped by its egress. Reads of two ports on one ring therefore
-alternate word by word, and a port held off by ``rsp_ready`` never stalls
-the other. The free head is the oldest unread word of the active ranges, or
-the grant head when there is none, so the words of a range that waits
-behind a stopped port are never freed.
+Reads. Each cycle, the ring issues the next read of one of its ranges,
+taking the two ports in turn when both have words left and neither is
+stopped by its egress. In a cycle with a write only a read from the copy or
+a none response can go, and a port that has one goes ahead of a port whose
+next word waits for the macro. In cycles without a write, reads of two
+ports on one ring therefore alternate word by word, and a port held off by
+``rsp_ready`` never stalls the other. The free head is the oldest unread
+word of the active ranges, or the grant head when there is none, so the
+words of a range that waits behind a stopped port are never freed.
 
 Egress
 ~~~~~~
@@ -1346,11 +1364,15 @@ Known limits
   or that the scanner placed by the old fill before it learned of a close,
   needs 65 ring words and is dropped as ring full. Its discard restarts
   the ring, so it does not pass its position on to the packet after it.
-* A ring's reads wait while it writes, and a packet of long records writes
-  a word every cycle. Words of an earlier packet then stay unread through
-  that packet and count against its room, so a 2 KB packet that follows
-  another packet for its ring back to back can be dropped as ring full
-  even when those words were granted.
+  The open word that the discard writes back is read from the copy while
+  the next packet writes.
+* A ring's reads of full words wait while it writes, and a packet of long
+  records writes a word every cycle. Full words of an earlier packet then
+  stay unread through that packet and count against its room, so a 2 KB
+  packet that follows another packet for its ring back to back can be
+  dropped as ring full even when those words were granted. A partly
+  filled last word of the earlier packet is read from the copy beside the
+  writes.
 
 RTL freeze
 ----------

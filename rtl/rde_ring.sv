@@ -182,11 +182,16 @@ module rde_ring #(
   // OPEN WORD COPY
   // Read only while a word is open, which a commit END must load first, so
   // it carries no reset.
-  logic keep_clk;
+  logic       keep_clk;
+  logic       keep_load;
+  logic [5:0] keep_row;
+  logic       keep_valid;
+
+  assign keep_load = flush | split_end;
 
   rde_icg u_keep_icg (
     .clk     (clk),
-    .en      (flush | split_end),
+    .en      (keep_load),
     .scan_en (scan_en),
     .gclk    (keep_clk)
   );
@@ -207,6 +212,24 @@ module rde_ring #(
   always_ff @(posedge keep_clk) begin
     keep_data <= keep_data_next;
     keep_mark <= keep_mark_next;
+  end
+
+  // The copy stands in for the macro word at keep_row while keep_valid is
+  // high. A word that the input completes there holds dwords that are not
+  // committed, or a new word after a wrap, so it clears the flag. A write
+  // from the copy sets it again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_row   <= '0;
+      keep_valid <= 1'b0;
+    end else begin
+      if (keep_load)
+        keep_row <= spec_tail[5:0] + 6'(split_end);
+      if (keep_load || from_keep)
+        keep_valid <= 1'b1;
+      else if (word_full && spec_tail[5:0] == keep_row)
+        keep_valid <= 1'b0;
+    end
   end
 
   // TAILS AND FILL
@@ -373,22 +396,23 @@ module rde_ring #(
   logic            turn;                 // port 1 goes first on a tie
   logic            both_new;
   logic [1:0]      can_go;
-  logic [1:0]      pick;
-  logic [1:0]      issue;
   logic [1:0]      pick_none;
   logic [1:0]      pick_last;
   logic [1:0][6:0] pick_addr;
+  logic [1:0]      pick_copy;
+  logic [1:0]      ready;
+  logic [1:0]      pick;
+  logic [1:0]      issue;
   logic            issue_none;
   logic            issue_last;
+  logic            issue_copy;
+  logic            macro_port;
   logic [5:0]      read_addr;
   logic            read_en;
 
   assign both_new  = rq_valid[0] & rq_valid[1];
   assign can_go[0] = (range_busy[0] | rq_valid[0]) & ~rq_stop[0];
   assign can_go[1] = (range_busy[1] | rq_valid[1]) & ~rq_stop[1] & ~both_new;
-  assign pick[0]   = can_go[0] & (~can_go[1] | ~turn);
-  assign pick[1]   = can_go[1] & (~can_go[0] | turn);
-  assign issue     = pick & {2{~write}};
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -401,13 +425,30 @@ module rde_ring #(
         pick_last[p] = new_none[p] | new_single[p];
         pick_addr[p] = grant_head;
       end
+      pick_copy[p] = keep_valid & ~keep_load & (pick_addr[p][5:0] == keep_row) & ~pick_none[p];
     end
   end
 
+  // A read of the word that the copy holds is served from the copy, and a
+  // none response reads nothing, so both can go beside a write. The copy
+  // read waits while the copy loads, because the read register takes the
+  // copy a cycle later. During a write a port that can go this way takes
+  // the turn from one that waits for the macro.
+  assign ready    = can_go & ({2{~write}} | pick_none | pick_copy);
+  assign pick[0]  = ready[0] & (~ready[1] | ~turn);
+  assign pick[1]  = ready[1] & (~ready[0] | turn);
+  assign issue    = pick;
+
   assign issue_none = pick[1] ? pick_none[1] : pick_none[0];
   assign issue_last = pick[1] ? pick_last[1] : pick_last[0];
-  assign read_addr  = pick[1] ? pick_addr[1][5:0] : pick_addr[0][5:0];
-  assign read_en    = (pick[0] | pick[1]) & ~issue_none;
+  assign issue_copy = pick[1] ? pick_copy[1] : pick_copy[0];
+
+  // The macro's address follows the turn alone, which keeps the write
+  // decision off its pins. In a cycle without a write it names the same
+  // port as the pick.
+  assign macro_port = can_go[1] & (~can_go[0] | turn);
+  assign read_addr  = macro_port ? pick_addr[1][5:0] : pick_addr[0][5:0];
+  assign read_en    = (can_go[0] | can_go[1]) & ~(macro_port ? pick_none[1] : pick_none[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -480,6 +521,7 @@ module rde_ring #(
   logic       read_port;
   logic       read_none;
   logic       read_last;
+  logic       read_copy;
   logic [5:0] read_row;
 
   always_ff @(posedge clk) begin
@@ -488,6 +530,7 @@ module rde_ring #(
       read_port  <= 1'b0;
       read_none  <= 1'b0;
       read_last  <= 1'b0;
+      read_copy  <= 1'b0;
       read_row   <= '0;
       rq_done    <= '0;
     end else begin
@@ -495,6 +538,7 @@ module rde_ring #(
       read_port  <= issue[1];
       read_none  <= issue_none;
       read_last  <= issue_last;
+      read_copy  <= issue_copy;
       read_row   <= read_addr;
       rq_done    <= issue & {2{issue_last}};
     end
@@ -510,8 +554,8 @@ module rde_ring #(
       rt_none  <= 1'b0;
     end else begin
       rt_valid <= {read_valid & read_port, read_valid & ~read_port};
-      rt_data  <= read_none ? '0 : mem_rdata;
-      rt_mark  <= read_none ? '0 : mark_store[read_row];
+      rt_data  <= read_none ? '0 : read_copy ? keep_data : mem_rdata;
+      rt_mark  <= read_none ? '0 : read_copy ? keep_mark : mark_store[read_row];
       rt_last  <= read_valid & read_last;
       rt_none  <= read_valid & read_none;
     end

@@ -85,9 +85,9 @@ that is not yet committed fills that word until that packet's end, the
 word is held back, so a request then gets one word fewer than
 ``occ_words`` shows (or ``rsp_none`` when that leaves none). After a grant
 takes the open word, or after a discarded packet, the ring starts again at
-dword 0 of a new word. Only dwords that were already on their way to the
-ring then open the word with a leading pad. The specification's Pad section
-gives the rule and the pad format.
+dword 0 of a new word. After a grant, dwords that were already on their way
+to the ring open the word with a leading pad. A discard leaves no pad. The
+specification's Pad section gives the rule and the pad format.
 
 The response is one ``rsp_valid`` word per granted ring word, in ring order,
 each with the record-start marks of its dwords, and ``rsp_last`` on the
@@ -109,8 +109,10 @@ When the two ports meet on one ring:
 
 A read and a write on one ring's macro in one cycle cannot meet: the write
 (including the pad at the end of a packet) takes the cycle and the read goes
-in the next free one. The latency limit of 7 cycles applies without write
-contention.
+in the next free one. Two kinds of response word do not wait for a free
+cycle: a ``rsp_none`` word, and a ring's last committed word when it is
+partly filled, which the ring also keeps in a register. The latency limit
+of 7 cycles applies without write contention.
 
 Occupancy ``occ_words`` counts, for each ring, the committed ring words that
 are not yet granted. It rises when a packet is committed and falls when a

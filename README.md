@@ -252,8 +252,7 @@ Open (in `signoff/pending`, with the project's own keys):
   is caught only in the phases that fail on any overflow; around a close
   or a discard the bench's model accepts either start position for
   packets already on their way (a packet that began before the grant, or
-  within 300 ns of the discarded packet's end), and a packet right behind
-  one dropped as ring full can still start behind a leading pad; the counter snapshot's
+  within 300 ns of the discarded packet's end); the counter snapshot's
   acknowledge and about 6,000 wide data flops have no reset; the four-state
   check runs the Yosys elaboration of the RTL because Icarus 13 cannot parse
   its packed-array member selects; the latency bench probes internal names;

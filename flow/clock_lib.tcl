@@ -98,6 +98,26 @@ proc kiensa_delay_ahead { iterm master count name { connect 1 } } {
   }
 }
 
+# Delay buffers that an earlier run left ahead of one input pin, found by
+# their name prefix, are taken out, and the pin goes back on the net ahead of
+# them.
+proc kiensa_remove_ahead { iterm prefix } {
+  set removed 0
+  while { 1 } {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match ${prefix}* [[$driver getInst] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    kiensa_reconnect $iterm [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
 proc kiensa_reconnect { iterm net } {
   set inst [$iterm getInst]
   set kept [$inst isDoNotTouch]

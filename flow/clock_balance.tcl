@@ -249,7 +249,9 @@ puts $balance_report [format "leaves: %d, means %.1f to %.1f ps before, %.1f to 
 # port ready, so its clock must stay within 48 ps of the mean of the port
 # registers at every corner (the specification's port skew), and a lead
 # gives the clear more of the cycle. It moves to the free-running net near
-# it that puts it about reset_lead_ps ahead of that mean at SS.
+# it that puts it about reset_lead_ps ahead of that mean at SS. The leaf
+# nets alone come too late for that lead, so the nets of the balance chains
+# ahead of the leaf buffers are candidates as well.
 set reset_lead_ps 35.0
 set reset_flop [$block findInst u_clkrst.u_rst_core.u_stage2]
 if { $reset_flop eq "NULL" } {
@@ -275,7 +277,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![regexp {^clkbuf_(\d|leaf|tap|top)} [[$driver getInst] getName]]
+  if { $driver eq "NULL" || ![regexp {^clkbuf_(\d|leaf|tap|top|balance)} [[$driver getInst] getName]]
        || ![kiensa_free_running $net] } {
     continue
   }

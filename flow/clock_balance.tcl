@@ -307,6 +307,62 @@ kiensa_estimate
 puts $balance_report [format "reset synchronizer: %.1f -> %.1f ps, port registers' mean %.1f ps, on %s" \
   $reset_before [reset_middle $reset_pin] $port_mean [$best getName]]
 
+# SHIFT LEGS
+# In shift, scan_clk reaches the core registers through the core tree, but
+# the MAC and APB registers through the scan inputs (B1) of their own test
+# muxes, about 300 ps earlier. Shift hold from those registers into the
+# core synchronizers then misses by over 200 ps, and hold repair stalls on
+# the synchronizers' first stages. Each leg gets buffers ahead of its mux's
+# scan input, in the tap balance's rounds and steps, until the mean shift
+# arrival of its registers is within a delay step of the core's. Only this
+# step reads the shift arrivals, so test_mode is set to 1 for it alone. No
+# functional clock passes B1, which the function-mode means confirm.
+proc sinks_behind { mux_name } {
+  set mux [[ord::get_db_block] findInst $mux_name]
+  return [kiensa_sinks_below [[$mux findITerm Y] getNet] 1]
+}
+set domains {u_clkrst.u_mux_core.u_mux u_clkrst.u_mux_rx.u_mux u_clkrst.u_mux_apb.u_mux}
+set domain_sinks [dict create]
+foreach mux_name $domains {
+  dict set domain_sinks $mux_name [sinks_behind $mux_name]
+}
+set function_before [lmap mux_name $domains { kiensa_mean_arrival [dict get $domain_sinks $mux_name] }]
+
+set_case_analysis 1 [get_ports test_mode]
+set shift_core [kiensa_mean_arrival [dict get $domain_sinks u_clkrst.u_mux_core.u_mux]]
+foreach mux_name [lrange $domains 1 end] leg {rx apb} {
+  set sinks [dict get $domain_sinks $mux_name]
+  set scan_input [[$block findInst $mux_name] findITerm B1]
+  set leg_before [kiensa_mean_arrival $sinks]
+  if { $leg_before eq "" } {
+    utl::error FLW 1063 "scan_clk does not reach the registers behind $mux_name with test_mode at 1."
+  }
+  set leg_added 0
+  for { set round 1 } { $round <= 4 } { incr round } {
+    set gap [expr { $shift_core - [kiensa_mean_arrival $sinks] }]
+    if { $gap <= $delay_step_ps } {
+      break
+    }
+    set count [expr { int($gap / $delay_step_ps) }]
+    kiensa_delay_ahead $scan_input $delay_master $count clkbuf_shift_${leg}_$round
+    incr leg_added $count
+    kiensa_estimate 1
+  }
+  set line [format "shift leg of %s: %d registers, %.1f -> %.1f ps against the core's %.1f ps, %d buffers" \
+    $mux_name [llength $sinks] $leg_before [kiensa_mean_arrival $sinks] $shift_core $leg_added]
+  utl::info FLW 1062 $line
+  puts $balance_report $line
+}
+set_case_analysis 0 [get_ports test_mode]
+
+set function_after [lmap mux_name $domains { kiensa_mean_arrival [dict get $domain_sinks $mux_name] }]
+set line "function mode, mean arrival behind the test muxes:"
+foreach mux_name $domains first $function_before last $function_after {
+  append line [format " %s %.1f -> %.1f ps" $mux_name $first $last]
+}
+utl::info FLW 1064 $line
+puts $balance_report $line
+
 # FORWARDED CLOCK, SRAM CLOCKS AND SCAN ORDER
 source $::env(KIENSA_FLOW)/clock_out.tcl
 source $::env(KIENSA_FLOW)/clock_sram.tcl

@@ -863,11 +863,25 @@ clock points set, in this order, each on the same route:
 * The core reset synchronizer, whose synchronous clear reaches every core
   register and which also drives the port ready outputs, moves to the
   free-running net near it that clocks it about 35 ps ahead of the mean of
-  the ``clk_core`` port registers at SS.
-* ``clk_core_out`` is driven from the free-running net near its port that
-  puts its edge closest to the middle of the earliest and the latest egress
-  port flop. The pin must lie within 30 ps of every egress flop, so the
-  flops' own spread may be at most 60 ps.
+  the ``clk_core`` port registers at SS. The leaf nets come too late for
+  that lead, so the nets of the balance chains ahead of the leaf buffers
+  are candidates too.
+* In shift, ``scan_clk`` reaches the core registers through the core tree
+  but the ``rx_clk`` and ``apb_pclk`` registers through the scan inputs of
+  their own test muxes, which are about 300 ps earlier. Each of those two
+  legs gets BUFx4 buffers (SLVT) ahead of its mux's scan input until the
+  mean shift arrival of its registers is within one delay step (24 ps) of
+  the core registers' mean. Otherwise shift hold from those domains into
+  the core synchronizers misses by over 200 ps. No functional clock passes
+  the legs.
+* ``clk_core_out`` is driven from the free-running net on the egress port
+  flops' clock paths (leaf nets, balance chains and the nets above them)
+  that puts its edge closest to the middle of the earliest and the latest
+  egress flop. Where the port is still early by more than half a buffer
+  step, up to three BUFx2 go ahead of the clock-out buffer, and the
+  buffer's size does the rest. The pin must lie within 30 ps of the
+  earliest and of the latest egress flop, so the flops' own spread may be
+  at most 60 ps, and the tree stage stops when either distance is larger.
 * The SRAM clock pins stay off the builder's trees. Each ring pair and each
   FIFO bank (one register file) has a clock point of its own, a buffer
   (BUFx12f) at its clock pins, moved to the free-running net near it that

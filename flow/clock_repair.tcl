@@ -22,12 +22,24 @@ if { $clock_pins < 10000 } {
 # REPAIR ON THE TREE'S GLOBAL ROUTE
 # Setup and hold at both corners, with the hold margin from the settings,
 # on the route that the taps were balanced on, so that hold is repaired on
-# the arrivals that the balance left.
+# the arrivals that the balance left. The layer settings are stored in the
+# database, and they are set again here, so that they do not depend on the
+# session that wrote it.
+source $::env(KIENSA_FLOW)/clock_layers.tcl
 if { ![grt::have_routes] } {
-  source $::env(KIENSA_FLOW)/clock_layers.tcl
   log_cmd global_route -congestion_iterations 30
 }
 estimate_parasitics -global_routing
+
+# INCREMENTAL ROUTES
+# The router's grid in this session holds none of the routes loaded with
+# the database, only the nets that the incremental routes below route
+# again (an incremental route with no changes reports no demand on any
+# layer). Its overflow is therefore not the design's congestion, and the
+# global route stage routes every net afresh and judges that. An overflow
+# here is reported with its regions (GRT-0115) and does not stop the
+# session, which by then holds hours of repair.
+set route_report $::env(REPORTS_DIR)/congestion_repair
 
 # The repaired cells are legalized inside an incremental route, which then
 # routes the nets that they changed. Repair itself runs outside it, since
@@ -46,14 +58,14 @@ set_placement_padding -global \
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file ${route_report}_design.rpt
 estimate_parasitics -global_routing
 repair_timing_helper
 
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file ${route_report}_timing.rpt
 estimate_parasitics -global_routing
 
 # REPORT

@@ -60,7 +60,23 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file ${route_report}_design.rpt
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD WITH DELAY CELLS
+# The hold buffers are the kit's delay cells HB1xp67 to HB4xp67 (LVT) as well
+# as the plain buffers. The kit's dont-use list bars every *xp* cell, and
+# these four with them, so that on the earlier tree stage (RTL of 3153b3a)
+# hold repair put 7,325 BUFx2 class buffers on 7,976 end points in 3.1 hours.
+# They are freed for this step alone and barred again after it, so that no
+# setup or slew repair picks them.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L
+                               */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if { [llength $hold_cells] != 4 } {
+  utl::error FLW 1083 "Found [llength $hold_cells] of the 4 LVT hold delay cells."
+}
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement

@@ -734,7 +734,7 @@ case                                                ``LANES`` = 1 ``LANES`` = 3
 =================================================== ============= =============
 last beat of four 16-byte records (136 packets)     14            12
 random bursts of 16 to 1,024-byte records (651)     14            15 (3 over)
-the same with rings drawn per frame (736)           15 (1 over)   15 (2 over)
+the same with rings drawn per frame (736)           15 (1 over)   15 (1 over)
 =================================================== ============= =============
 
 The packets over the bound are first frames of records longer than eight

@@ -90,6 +90,7 @@ repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n
 repaired RTL (58)   cts     +0.1     0.000    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   97 min (59) n/a
 final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n/a       n/a         102 min    3.1 GB
 final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n/a       n/a         123 min    n/a
+final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7,325     n/a         250 min    n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -389,3 +390,20 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      was stopped at the end of the session, so there is no ``4_cts.odb``.
      Time from the start of the stage to the stop. WNS is the setup
      repair's last figure and hold the hold repair's.
+
+(62) Tree stage on the placement of row 60 at 6 threads, with a flow
+     that balanced the egress leg and moved the shift legs on the stage's
+     own global route; that flow's branch was lost with its machine and
+     its steps were written again later (the flow of ``92fa73e``). Tree
+     9 minutes, balance 43 minutes: 46 group buffers, leaf balance 1,331
+     buffers (target 474.0 ps), the 649 egress flops within 24.8 ps
+     (428.6 to 453.4 ps) with ``clk_core_out`` +14.0 ps from their
+     middle, the shift legs' mean arrivals rx 259.4 to 526.6 ps (11
+     buffers) and apb 203.2 to 533.3 ps (14) against the core's 543.8.
+     Repair 3 hours 18 minutes: repair_design 670 buffers, setup -200.2 to
+     -2.5 ps (``g_ring[3].u_ring.rt_mark[7]_reg``), hold on 7,976 end
+     points with 7,325 buffers in 11,330 s, long at -10.8 ps on
+     ``u_fifo.g_wr_sync[2].u_sync.u_stage1/D``. The session then stopped
+     on GRT-0116 (overflow) at the last incremental route, so there is no
+     ``4_cts.odb``; the repair session now goes on past such an overflow
+     and repairs hold with the kit's delay cells.

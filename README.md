@@ -20,15 +20,17 @@ said 50,000; see the specification).
 
 The RTL on `main` has changed since release 1.0 to mend line rate, ring
 pads and latency (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
-`runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`): a
-FIFO reader whose hold on a packet's last beat reads window counts that
-the writer stores beside each entry, the END slot in the packet's last
-window, whole-packet drops at the FIFO writer with a second test on the
-core's recent read pace, ring words that stay open across commits instead
-of a pad at every commit, and a ring that starts again at dword 0 after a
-grant closes its open word or a packet is discarded. That RTL (`3153b3a`)
-has been placed (runs table row 60) and nothing of it is routed or signed
-off.
+`runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`,
+`runs/ring_restart_discard.rst`): a FIFO reader whose hold on a packet's
+last beat reads window counts that the writer stores beside each entry,
+the END slot in the packet's last window, whole-packet drops at the FIFO
+writer with a second test on the core's recent read pace, ring words that
+stay open across commits instead of a pad at every commit, a ring that
+starts again at dword 0 after a grant closes its open word, a restart of
+every ring that a discard reached in the cycle of the slot behind its END,
+and reads of the copied open word served from the copy beside a write.
+That RTL (`58207cf`) is the one now in the flow. Nothing of it is routed
+or signed off.
 
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
@@ -75,9 +77,9 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `3153b3a` (placed only): 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B) | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `3153b3a`: 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B). The RTL of `58207cf` gives the same figures | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `3153b3a` (placed only): 11 to 13 at `LANES` = 1 and 11 to 14 at `LANES` = 3 on the bench's five cases; a random mix outside the bench gave packets of 15 and 16 cycles on the RTL of `c510510` (listed open) | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `58207cf`: 10 to 12 at `LANES` = 1 and 10 to 13 at `LANES` = 3 on the bench's first five cases, and 14 / 12 at the last beat of four 16-byte records (136 packets); of the bench's random mixes, 0 of 651 packets over 14 at `LANES` = 1 (worst 14) and 3 at `LANES` = 3 (worst 15), and with rings drawn per frame 1 of 736 at each (worst 15), a listed miss | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -213,16 +215,20 @@ Open (in `signoff/pending`, with the project's own keys):
   rule and puts it on at its end.
 - The line-rate, pad, latency, FIFO burst and ring restart repairs of the
   RTL (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
-  `runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`).
-  On the RTL of `3153b3a` every run of the testbench passes at `LANES` 1
-  and 3: the pad tests (frames of eight records, one for each ring, lose
-  none), every line-rate frame shape of the range, five back-to-back
-  frames of two 1 KB records kept whole, and two 2 KB packets taken by a
-  ring emptied behind an open word at each dword position. The latency
-  bench's cases give 11 to 13 cycles at `LANES` 1 and 11 to 14 at
-  `LANES` 3, and the four-state check passes. Open: the hold's estimate
-  misses 14 cycles on some packets of a random mix (worst 15 and 16 on
-  `c510510`, before the open words). The placement of `3153b3a` (runs
+  `runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`,
+  `runs/ring_restart_discard.rst`). On the RTL of `58207cf` every run of
+  the testbench passes at `LANES` 1 and 3 (`signoff run --only
+  lock,design,bench,coverage,mutants` and `make bench-lanes LANES=3`):
+  the pad tests (frames of eight records, one for each ring, lose none),
+  every line-rate frame shape of the range, five back-to-back frames of
+  two 1 KB records kept whole, two 2 KB packets taken by a ring emptied
+  behind an open word at each dword position, and four 2 KB packets
+  right behind a short packet for the same ring, after a MAC error and
+  after a commit, at each fill 1 to 7. The four-state check passes.
+  Open: the latency bench's random mixes miss 14 cycles (3 of 651
+  packets at `LANES` 3, 1 of 736 with rings drawn per frame at each lane
+  count, worst 15), since the reader's hold rests on estimates of the
+  scan work ahead (`runs/latency_bound.rst`). The placement of `3153b3a` (runs
   table row 60) ends at -4.1 ps. The clock tree stage of the flow now in
   `main` met setup after the tree on the placement of `bd9b27b` (row 58,
   `runs/clock_tree_repaired_rtl.rst`) and put the egress port flops on a
@@ -267,7 +273,11 @@ Open (in `signoff/pending`, with the project's own keys):
   repair, so such a net keeps its violations; the estimate scaling comes
   from 99 paths of the third pass only; the touch-up's
   extraction reuses the ECO's report, whose column beside it is the figure
-  before the ECO round. In the release 1.1 tree stage: the clock points
+  before the ECO round; with IPv4 options the UDP length and a zero
+  checksum can fall in dwords 13 to 15 of a packet's first beat and pass
+  the FIFO writer's header test, so the writer's window count for that
+  beat takes a record start that is not there (found by reading the RTL,
+  not measured; it changes the reader's estimate only, never the data). In the release 1.1 tree stage: the clock points
   moved the balanced groups again by up to 23 ps, the lane gate
   `g_lane[1]` drives registers on both sides of the ring macros R0 and R2
   and its own tree spreads 98 ps, each clock step's trial takes an

@@ -931,6 +931,10 @@ clock points set, in this order, each on the same route:
 * The scan chains are ordered by clock leaf.
 
 Setup and hold are repaired after these steps, on the same global route.
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67, LVT), which
+the kit's list of cells to avoid otherwise bars with every other ``xp``
+cell. At FF an HB4xp67 gives about 30 ps against 12 ps for a BUFx2, for
+1.4 times its area, so fewer cells are needed.
 
 Clock budget
 ~~~~~~~~~~~~

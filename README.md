@@ -314,7 +314,7 @@ stages are not known to repeat across thread counts.
 | --- | --- |
 | `make synth` | synthesis (`make synth LANES=2` for another size) |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair and detailed placement with setup repair |
-| `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`); and in a third, setup and hold repair on that tree and route, after which the top level takes its wide rule (`4_cts.odb`) |
+| `make cts` | the core clock's top level by script and the local trees by the tree builder (`4_1_cts.odb`); then, in a session of its own, a global route of the tree, the balance of its taps and gates, the core reset synchronizer's lead, the clock-out buffer, the SRAM clock points and the scan chain order on that route (`4_2_cts_tree.odb`); and in a third, setup repair and then hold repair with the kit's delay cells on that tree and route, after which the top level takes its wide rule (`4_cts.odb`) |
 | `make grt`, `make route` | global route with repair; detailed route and fill |
 | `make eco` | the ECO round on the routed database, in three sessions: extraction and a report; repair of slew, capacitance, setup and hold at both corners, legalization of the changed cells and a new route of the block from its guides; extraction and a report of the result |
 | `make eco-touch` | only when the ECO round's extracted verdict (`5_4_eco_after.verdict`) names setup below -10 ps, hold below zero, a slew or capacitance violator or the core reset synchronizer more than 40 ps off the mean: first the fix round, threshold-voltage swaps that move no wire (a slew net's driver to SL; for a hold miss an SL data cell to L or the endpoint register to SL), with its own verdict (`5_5_eco_fix.verdict`, swaps in `5_5_eco_fix.tsv`); only if that is not clean, the touch-up round, which repairs what misses or comes near a limit and routes the block again from its guides. The report is `5_5_eco_touch.rpt` in every case |

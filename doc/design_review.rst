@@ -437,11 +437,10 @@ L4    serious  Pads at every commit need more ring reads than two  Fixed. A comm
                                                                    48 B at ``LANES`` 1 and 8 x 16 B at 3 lose no
                                                                    frame. The new ring layout and grant rule
                                                                    have their own rows below
-L5    serious  16-byte records behind 48-byte ones read 28 cycles  Fixed. Only a last beat's read is held, on an latency bench ``mixed``,
-               against 14; P1's fix held only for its cases        estimate of the scan work ahead; 13 and 14    ``--lanes 1,3``
-                                                                   cycles. Its timing missed by 150 ps at
-                                                                   placement; reworked (``c510510``), +185.1 ps
-                                                                   at synthesis without wires, not placed
+L5    serious  16-byte records behind 48-byte ones read 28 cycles  Open. Only a last beat's read is held, on an  latency bench ``mixed``,
+               against 14; P1's fix held only for its cases        estimate of the scan work ahead, so ``mixed`` ``random``, ``perframe``,
+                                                                   reads 12 and 13 cycles, but the random mixes  ``--lanes 1,3``
+                                                                   still read 15 on 1 to 3 packets (``58207cf``)
 L6    minor    The clock-out check judged the mean of the egress   Fixed. Earliest and latest judged; the step   ``make clock-tree``
                flops; the latest lay 30.3 ps after the pin         aims at their middle
 L7    serious  Line-rate phases of 32 frames could not show a 5%   Fixed. 4,000 beats after the FIFO's first     ``test=midsize``
@@ -471,4 +470,9 @@ A2    serious  A grant that closes an open word at dword p leaves  Fixed. A clos
                the next packet behind a leading pad of p dwords,   at dword 0 once no slot rotated by the old    after a close at dwords 0 to 7,
                so 2 KB of records for an empty ring span 65 words  fill can reach it (``ace3692``), so both      ``LANES`` 1 and 3
                and are dropped as ring full on every try           packets are taken with occupancy 64
+A3    serious  Right behind a short packet for the same ring, a    Fixed. A discard restarts every ring that it  ``test=egress`` four 2 KB
+               discard's restart was lost when the next packet's   reached in the cycle of the slot behind its   packets behind a MAC error and
+               first window followed its END, so four 2 KB packets END (``39a1266``), and reads of the copied    behind a commit, fills 1 to 7,
+               for an empty ring were all dropped as ring full     open word are served from the copy beside a   ``LANES`` 1 and 3
+                                                                   write (``4b3858b``)
 ===== ======== =================================================== ============================================= ==============================

@@ -522,7 +522,24 @@ module rde_ring #(
   logic       read_none;
   logic       read_last;
   logic       read_copy;
-  logic [5:0] read_row;
+  logic [1:0][63:0] pick_hot;
+  logic [63:0] read_hot;               // one-hot mark store row
+  logic [7:0]  mark_read;
+
+  // The mark row is held one-hot, so the store's read is an AND-OR of flops
+  // and not a 64-way select behind a decoder on the path to rt_mark.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int a = 0; a < 64; a++)
+        pick_hot[p][a] = pick_addr[p][5:0] == 6'(a);
+    end
+  end
+
+  always_comb begin
+    mark_read = '0;
+    for (int a = 0; a < 64; a++)
+      mark_read = mark_read | (mark_store[a] & {8{read_hot[a]}});
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -531,7 +548,7 @@ module rde_ring #(
       read_none  <= 1'b0;
       read_last  <= 1'b0;
       read_copy  <= 1'b0;
-      read_row   <= '0;
+      read_hot   <= '0;
       rq_done    <= '0;
     end else begin
       read_valid <= issue[0] | issue[1];
@@ -539,7 +556,7 @@ module rde_ring #(
       read_none  <= issue_none;
       read_last  <= issue_last;
       read_copy  <= issue_copy;
-      read_row   <= read_addr;
+      read_hot   <= macro_port ? pick_hot[1] : pick_hot[0];
       rq_done    <= issue & {2{issue_last}};
     end
   end
@@ -555,7 +572,7 @@ module rde_ring #(
     end else begin
       rt_valid <= {read_valid & read_port, read_valid & ~read_port};
       rt_data  <= read_none ? '0 : read_copy ? keep_data : mem_rdata;
-      rt_mark  <= read_none ? '0 : read_copy ? keep_mark : mark_store[read_row];
+      rt_mark  <= read_none ? '0 : read_copy ? keep_mark : mark_read;
       rt_last  <= read_valid & read_last;
       rt_none  <= read_valid & read_none;
     end

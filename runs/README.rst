@@ -91,6 +91,7 @@ repaired RTL (58)   cts     +0.1     0.000    n/a       n/a     n/a    n/a     0
 final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n/a       n/a         102 min    3.1 GB
 final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n/a       n/a         123 min    n/a
 final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7,325     n/a         250 min    n/a
+restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n/a       n/a         145 min    n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -407,3 +408,16 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      on GRT-0116 (overflow) at the last incremental route, so there is no
      ``4_cts.odb``; the repair session now goes on past such an overflow
      and repairs hold with the kit's delay cells.
+
+(63) Synthesis to detailed placement of the RTL of ``58207cf`` (the ring
+     restart after a discard and the open-word copy reads on top of row
+     60's RTL), every stage anew at 8 threads; flow of ``bd984d3``. The
+     placement's repair began at -325.4 ps (``u_pktctl.spec_tail[3]_reg``)
+     and ended at -40.8 ps on ``g_ring[2].u_ring.rt_mark[5]_reg/D`` with
+     287 end points and TNS -3.4 ns; ``rx_clk`` had +85.8 ps and
+     ``apb_pclk`` met. The worst path starts at the ring's registered read
+     row (``read_row[0]``, 142.5 ps to QN), fans out to the 64 rows of the
+     mark store through an INVx4 and BUFx24 chain (about 330 ps) and then
+     crosses the 64-way select and two wire buffers. The tree stage ran on
+     it in the same session and was lost with its machine; the ring's mark
+     read was changed after this run (a one-hot read row).

@@ -92,6 +92,7 @@ final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n
 final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n/a       n/a         123 min    n/a
 final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7,325     n/a         250 min    n/a
 restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n/a       n/a         145 min    n/a
+mark read (64)      place   -25.9    -0.087   n/a       n/a     n/a    130,276 n/a       n/a         128 min    n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -421,3 +422,12 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      crosses the 64-way select and two wire buffers. The tree stage ran on
      it in the same session and was lost with its machine; the ring's mark
      read was changed after this run (a one-hot read row).
+
+(64) Synthesis to detailed placement of the RTL of ``c9073da`` (row 63's
+     RTL with the ring's mark store read through a one-hot row register),
+     every stage anew at 8 threads beside two simulation jobs; flow of
+     ``c9073da`` (``mark_read.rst``). The placement's repair began at
+     -439.5 ps and ended at -24.2 ps with 7 end points; the report after
+     detailed placement gives -25.9 ps at ``u_scanner.q_bin[8]_reg`` and
+     TNS -87.1 ps. ``rt_mark`` now has +16.3 ps and ``read_hot`` +78.7 ps,
+     ``rx_clk`` +206.4 ps. Cells are those of the legalizer's count.

@@ -816,7 +816,10 @@ A ring's single macro port serves writes and reads, so two rings that take recor
 at line rate and are drained at once need 1.5 accesses per cycle each; line
 rate over two handlers holds only for bursts that fit the rings. These are
 misses against the requirements, measured by the testbench and listed as
-open.
+open. The share of frames kept in sustained overload moves with the phase
+of ``rx_clk`` against ``clk_core`` and with where the first frame falls in
+the 3,840 ps pattern of the two clocks, so each such figure is stated as
+the lowest over a sweep of both.
 
 ``FIGURE line_rate_pct`` is the share of offered record bytes that reach
 the egress ports in the workload run, in which the MAC sends back-to-back

@@ -243,10 +243,14 @@ Open (in `signoff/pending`, with the project's own keys):
   have not run either.
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate. In sustained runs over two rings on the RTL of
-  `3153b3a`, 40.2% of frames of 1 KB records, 60.7% of frames of eleven
-  128-byte records and 82.8% of frames of two reach the egress ports, the
-  rest dropped by overflow or as ring full (`signoff/pending`, where the
-  bench figures that count overflow alone are also given).
+  `58207cf`, at least 37.5% of frames of 1 KB records, 60.7% of frames of
+  eleven 128-byte records and 82.6% of frames of two reach the egress
+  ports at `LANES` 1 and 3, the rest dropped by overflow or as ring full.
+  These are the lowest over a sweep of `rx_clk`'s phase against
+  `clk_core` and of the first frame's start (`tests/bench/alignment.sh`
+  at `2d81cf1`, run record of the long-record alignment sweep). The
+  pending list gives the ranges and the bench figures that count overflow
+  alone.
 - Known weaknesses: five mutants survive, three of the draw (a window-count
   bit and a header test bit that lower the reader's estimate of the work
   ahead by a window, and a scanner head field that removes the reader's

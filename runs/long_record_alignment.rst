@@ -14,7 +14,12 @@ Bench
 Two plusargs move the alignment. Without them every run of the bench
 prints what it printed before (all twelve runs of ``design.json`` at
 ``LANES`` = 1, compared line by line less Verilator's closing lines, on
-the RTL of ``58207cf``).
+the RTL of ``58207cf``). ``signoff run signoff/kiensa_rde.toml --only
+design,bench`` passes at ``2d81cf1`` with the same lines as at
+``dff9232``. Its note gives the runs 60 s in all there against 45 s at
+``dff9232``, both over the bench's 40 s, on a machine shared with a
+placement run. Run side by side, the two builds take the same time
+(``test=midsize`` 11.5 and 11.2 s, ``test=egress`` 4.9 and 5.0 s).
 
 ======================== ======= ===================================================
 plusarg                  default effect
@@ -123,5 +128,4 @@ Not run
 * Delays above 8, and other seeds of ``test=long``.
 * The overflow run's bursts (five frames of two 1 KB records kept whole)
   and the latency bench over the same grid.
-* The sign-off bench group (``signoff run --only design,bench``) on the
-  changed testbench.
+* The bench's total time on an idle machine, against its 40 s.

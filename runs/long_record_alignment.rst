@@ -119,6 +119,14 @@ which the bench polls the overflow counter for the first fill, and we take
 that to be the reason, but we have not traced it. Delays of 6 to 8 gave
 nothing outside the range of 3 to 5.
 
+The overflow run's bursts do not move with the phase. Its binary from the
+same builds, run with ``+test=overflow`` at every 10 ps of
+``+rx_clk_delay_ps`` from 0 to 1,270 ps (128 runs at each of ``LANES`` 1
+and 3), passed every run, and each burst of five frames of 2,098 bytes over
+rings 1 and 2 and over rings 3 and 4 kept all five frames::
+
+   BURST burst rings 1 and 2: 5 frames of 2098 bytes, 5 good, 0 overflow, 0 ring full
+
 Not run
 -------
 
@@ -126,6 +134,6 @@ Not run
   ``LANES`` = 2.
 * Delays of 6 to 8 at steps under 40 ps.
 * Delays above 8, and other seeds of ``test=long``.
-* The overflow run's bursts (five frames of two 1 KB records kept whole)
-  and the latency bench over the same grid.
+* The overflow run at phases between the 10 ps steps, at other first-frame
+  starts and at ``LANES`` = 2, and the latency bench over any grid.
 * The bench's total time on an idle machine, against its 40 s.

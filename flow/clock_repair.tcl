@@ -68,11 +68,13 @@ repair_timing_helper -setup
 # these four with them, so that on the earlier tree stage (RTL of 3153b3a)
 # hold repair put 7,325 BUFx2 class buffers on 7,976 end points in 3.1 hours.
 # They are freed for this step alone and barred again after it, so that no
-# setup or slew repair picks them.
+# setup or slew repair picks them. Each corner's Liberty holds its own copy
+# of a cell, so the check counts names.
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L
                                */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-if { [llength $hold_cells] != 4 } {
-  utl::error FLW 1083 "Found [llength $hold_cells] of the 4 LVT hold delay cells."
+set hold_names [lsort -unique [lmap cell $hold_cells {get_name $cell}]]
+if { [llength $hold_names] != 4 } {
+  utl::error FLW 1083 "Found [llength $hold_names] of the 4 LVT hold delay cells ($hold_names)."
 }
 unset_dont_use $hold_cells
 repair_timing_helper -hold

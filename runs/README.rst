@@ -93,6 +93,7 @@ final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n
 final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7,325     n/a         250 min    n/a
 restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n/a       n/a         145 min    n/a
 mark read (64)      place   -25.9    -0.087   n/a       n/a     n/a    130,276 n/a       n/a         128 min    n/a
+mark read (65)      cts     +0.008   0.000    n/a       n/a     n/a    n/a     0         19.9 (66)   97 min     n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -431,3 +432,23 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      detailed placement gives -25.9 ps at ``u_scanner.q_bin[8]_reg`` and
      TNS -87.1 ps. ``rt_mark`` now has +16.3 ps and ``read_hot`` +78.7 ps,
      ``rx_clk`` +206.4 ps. Cells are those of the legalizer's count.
+
+(65) Tree stage on the placement of row 64 with the flow of ``c9073da``,
+     10 threads. Top level of 2 trunk buffers over 244 um, 11 branch
+     buffers, 7 gate feeds, 16 taps and the egress tap; 25,096 registers
+     and 36 clock gates. Balance in three rounds with 54 buffers, leaf
+     balance in two rounds with 845 buffers (target 453.8 ps). Shift legs
+     rx 263.1 to 504.1 ps (10 buffers) and apb 202.3 to 507.9 ps (13)
+     against the core's 520.8 ps; 22 SRAM clock buffers moved to lead by
+     about 60 ps. ``clk_core_out`` lies +14.7 ps after the earliest and
+     5.2 ps before the latest of the 649 egress flops, within the 30 ps
+     limit, on the stage's own global route. The repair session's
+     repair_design added 599 buffers, and its setup repair took 749 end
+     points to +0.008 ps in 39 minutes. The session then stopped with
+     FLW-1083 before hold repair, because the check on the delay cells
+     counted each corner's copy of a cell (8 of 4), so there is no
+     ``4_cts.odb`` and hold was not repaired. Time from the placement's
+     end to the stop.
+
+(66) Spread of the 649 egress flops, which the clock-out step reads; the
+     register spread of the whole tree was not measured.

@@ -18,19 +18,25 @@ failed, on insertion (507.0 ps against 350) and spread (152.5 ps against
 40). The planned size is about 105,000 cells at `LANES` = 1 (the first plan
 said 50,000; see the specification).
 
-The RTL on `main` has changed since release 1.0 to mend line rate, ring
-pads and latency (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
-`runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`,
-`runs/ring_restart_discard.rst`): a FIFO reader whose hold on a packet's
-last beat reads window counts that the writer stores beside each entry,
-the END slot in the packet's last window, whole-packet drops at the FIFO
-writer with a second test on the core's recent read pace, ring words that
-stay open across commits instead of a pad at every commit, a ring that
-starts again at dword 0 after a grant closes its open word, a restart of
-every ring that a discard reached in the cycle of the slot behind its END,
-and reads of the copied open word served from the copy beside a write.
-That RTL (`58207cf`) is the one now in the flow. Nothing of it is routed
-or signed off.
+The RTL on `main` (`c9073da`) mends five faults of release 1.0's RTL and
+of its first mends, each held by a case of the testbench at `LANES` 1 and
+3: ingress below line rate for records of 48 to 56 bytes (read credits
+that count in the cycle they return, the END slot in the packet's last
+window, packets taken or refused whole at the sop), ring pads that made
+short records need more reads than both ports give (ring words that stay
+open across commits), an empty ring that refused a 2 KB packet (a ring
+starts again at dword 0 after a grant closes its open word), the burst
+that the FIFO absorbs (the FIFO writer's pace test), and a 2 KB packet
+right behind another packet for the same ring (every ring that a discard
+reached restarts, and a read of the copied open word is served from the
+copy). The rings also read their mark store through a one-hot row
+register, for timing (`runs/mark_read.rst`). These mends are in the RTL
+only. The last layout that finished is release 1.0's sixth pass
+(`999ff4c`). The layout of `c9073da` has been placed (-25.9 ps before the
+tree) and its tree stage has met setup, but hold repair, routes, ECO,
+extraction and sign-off have not run on it (runs table rows 64 and 65).
+The bound of 14 cycles from FIFO read to occupancy is still missed on the
+latency bench's random mixes.
 
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
@@ -77,9 +83,9 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `3153b3a`: 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B). The RTL of `58207cf` gives the same figures | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `c9073da`: 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B) | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `58207cf`: 10 to 12 at `LANES` = 1 and 10 to 13 at `LANES` = 3 on the bench's first five cases, and 14 / 12 at the last beat of four 16-byte records (136 packets); of the bench's random mixes, 0 of 651 packets over 14 at `LANES` = 1 (worst 14) and 3 at `LANES` = 3 (worst 15), and with rings drawn per frame 1 of 736 at each (worst 15), a listed miss | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: 12 to 14 on the bench's first four cases but up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `c9073da`: 10 to 12 at `LANES` = 1 and 10 to 13 at `LANES` = 3 on the bench's first five cases, and 14 / 12 at the last beat of four 16-byte records (136 packets); of the bench's random mixes, 0 of 651 packets over 14 at `LANES` = 1 (worst 14) and 3 at `LANES` = 3 (worst 15), and with rings drawn per frame 1 of 736 at each (worst 15), a listed miss | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -125,10 +131,10 @@ Closed:
   repair.
 - Self-checking testbench with a reference model. Mutants, coverage and
   the gate-level runs passed in the sixth pass's `signoff`; on the
-  repaired RTL of `3153b3a` the bench, coverage and mutants pass
-  (`signoff run --only lock,design,bench,coverage,mutants`: 27 of 30
-  mutants of the draw caught, 90% against 85), and the gate-level runs
-  wait for its layout.
+  RTL of `c9073da` the bench, coverage and mutants pass (`signoff run
+  --only lock,design,bench,coverage,mutants`: 28 of 30 mutants of the
+  draw and 18 of 20 of the control caught), and the gate-level runs wait
+  for its layout.
 - Clock tree built with the tree builder's own balancing. Its crash was a
   tool fault on a root net driven by a macro pin of clock use, worked round
   in the flow (`runs/clock_tree_balanced.rst`).
@@ -213,34 +219,31 @@ Open (in `signoff/pending`, with the project's own keys):
   estimate gives it a fifth, as drawn (`runs/wide_wire.rst`; a `tool:`
   row in `signoff/pending`). The tree stage therefore works without the
   rule and puts it on at its end.
-- The line-rate, pad, latency, FIFO burst and ring restart repairs of the
-  RTL (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
+- The line-rate, pad, 2 KB packet, FIFO burst and restart mends are in the
+  RTL only (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
   `runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`,
-  `runs/ring_restart_discard.rst`). On the RTL of `58207cf` every run of
+  `runs/ring_restart_discard.rst`). On the RTL of `c9073da` every run of
   the testbench passes at `LANES` 1 and 3 (`signoff run --only
-  lock,design,bench,coverage,mutants` and `make bench-lanes LANES=3`):
-  the pad tests (frames of eight records, one for each ring, lose none),
-  every line-rate frame shape of the range, five back-to-back frames of
-  two 1 KB records kept whole, two 2 KB packets taken by a ring emptied
-  behind an open word at each dword position, and four 2 KB packets
-  right behind a short packet for the same ring, after a MAC error and
-  after a commit, at each fill 1 to 7. The four-state check passes.
-  Open: the latency bench's random mixes miss 14 cycles (3 of 651
-  packets at `LANES` 3, 1 of 736 with rings drawn per frame at each lane
-  count, worst 15), since the reader's hold rests on estimates of the
-  scan work ahead (`runs/latency_bound.rst`). The placement of `3153b3a` (runs
-  table row 60) ends at -4.1 ps. The clock tree stage of the flow now in
-  `main` met setup after the tree on the placement of `bd9b27b` (row 58,
-  `runs/clock_tree_repaired_rtl.rst`) and put the egress port flops on a
-  tap of their own (379.4 to 423.1 ps), but its clock-out step read the
-  port on a mixed-corner latency and missed (+35.2 ps after the latest
-  egress flop), and the register spread was 92.6 ps. On the placement of
-  `3153b3a` (row 61) the egress flops met within 24.8 ps, but the changed
-  step left the pin 41.1 ps ahead of the latest, setup stood at -15.7 ps
-  after the repair, and the run was stopped in hold repair (-278.8 ps on
-  the `scan_clk` synchronizer). Routes, ECO and a full `make signoff` of this RTL have not
-  run, so the gate-level runs and the crossings of the new flag copies
-  have not run either.
+  lock,design,bench,coverage,mutants` and `make bench-lanes LANES=3`),
+  with each mend's case: frames of eight records, one for each ring, lose
+  none; every line-rate frame shape of the range is kept; five
+  back-to-back frames of two 1 KB records are kept whole; a ring emptied
+  behind an open word takes two 2 KB packets at each dword position; four
+  2 KB packets right behind a short packet for the same ring are taken,
+  after a MAC error and after a commit, at each fill 1 to 7. The
+  four-state check passes. Its layout (runs table rows 64 and 65,
+  `runs/mark_read.rst`): placement ends at -25.9 ps (TNS -87.1 ps) on a
+  scanner path; the tree stage met setup (+0.008 ps) and put
+  `clk_core_out` 14.7 ps after the earliest and 5.2 ps before the latest
+  egress flop on its own global route, and then stopped before hold
+  repair on a fault of its check on the delay cells, since mended. Hold
+  repair, routes, ECO, extraction, the gate-level runs, the crossings of
+  the new flag copies and `make signoff` have not run on this RTL.
+- FIFO read to occupancy: the latency bench's random mixes miss 14 cycles
+  on the RTL of `c9073da` (3 of 651 packets at `LANES` 3, 1 of 736 with
+  rings drawn per frame at each lane count, worst 15), since the reader's
+  hold rests on estimates of the scan work ahead
+  (`runs/latency_bound.rst`).
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate. In sustained runs over two rings on the RTL of
   `58207cf`, at least 37.5% of frames of 1 KB records, 60.7% of frames of
@@ -251,10 +254,10 @@ Open (in `signoff/pending`, with the project's own keys):
   at `2d81cf1`, run record of the long-record alignment sweep). The
   pending list gives the ranges and the bench figures that count overflow
   alone.
-- Known weaknesses: five mutants survive, three of the draw (a window-count
-  bit and a header test bit that lower the reader's estimate of the work
-  ahead by a window, and a scanner head field that removes the reader's
-  pace floor) and two of the control (egress `accept` stuck at 1 on held
+- Known weaknesses: on `c9073da` four mutants survive, two of the draw (a
+  header test bit that lowers the reader's estimate of the work ahead by
+  a window, and a scanner head field that removes the reader's pace
+  floor) and two of the control (egress `accept` stuck at 1 on held
   request fields, which changes no output, and an inverted window flag
   that holds a last beat a cycle longer); the bench takes an overflow as
   able to cut any IP packet, since it cannot tell a packet taken by the
@@ -331,10 +334,9 @@ stages are not known to repeat across thread counts.
 
 The test command is `bash .ci/run`. At the release commit (`999ff4c`) it
 passed 4 of 4 steps in a fresh clone with an empty HOME in 15 minutes,
-beside a running sign-off run. At `b967386` (the RTL of `3153b3a`) it
-passed 4 of 4 steps in a fresh clone with an empty HOME in 30 minutes,
-beside a clock tree stage of the flow at 12 threads, with the mutants
-group at 27 of 30 caught (bar 85%).
+beside a running sign-off run. At `dff9232` (the RTL of `58207cf`) it
+passed 4 of 4 steps in a fresh clone with an empty HOME in 33 minutes,
+beside a placement of the flow at 8 threads.
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer

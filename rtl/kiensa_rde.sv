@@ -126,8 +126,8 @@ module kiensa_rde #(
   logic [31:0]  cnt_overflow;
   logic [31:0]  cnt_idle;
   logic [63:0]  entry_eop;
-  logic [1:0]   wr_work;
-  logic [63:0][1:0] entry_work;
+  logic [2:0]   wr_work;
+  logic [63:0][2:0] entry_work;
 
   rde_fifo_wr #(.LANES(LANES)) u_fifo_wr (
     .clk          (clk_rx),

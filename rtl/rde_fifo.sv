@@ -5,7 +5,7 @@ module rde_fifo (
   input  logic         wr_en,
   input  logic [5:0]   wr_addr,
   input  logic [575:0] wr_entry,
-  input  logic [1:0]   wr_work,
+  input  logic [2:0]   wr_work,
   input  logic [6:0]   wr_gray,
   input  logic         rd_en,
   input  logic [5:0]   rd_addr,
@@ -14,7 +14,7 @@ module rde_fifo (
   output logic [6:0]   wr_gray_sync,
   output logic [6:0]   rd_gray_sync,
   output logic [63:0]  entry_eop,
-  output logic [63:0][1:0] entry_work
+  output logic [63:0][2:0] entry_work
 );
 
   // REGISTER FILE BANKS

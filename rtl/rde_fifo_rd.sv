@@ -7,7 +7,7 @@ module rde_fifo_rd #(
   input  logic [6:0]       wr_gray_sync,
   input  logic [575:0]     rd_entry,
   input  logic [63:0]      entry_eop,
-  input  logic [63:0][1:0] entry_work,
+  input  logic [63:0][2:0] entry_work,
   input  logic             credit_scan,
   input  logic             credit_parse,
   input  logic             scan_window,
@@ -31,6 +31,8 @@ module rde_fifo_rd #(
   // READ ISSUE
   logic [6:0]  rd_ptr;
   logic [6:0]  rd_step;
+  logic [6:0]  rd_skip;
+  logic [6:0]  rd_gray_step;  // Gray code of the entry after the pointer
   logic [63:0] rd_hot;        // read pointer, one-hot, for the flag copies
   logic [2:0]  credits;
   logic [2:0]  credits_now;
@@ -41,6 +43,12 @@ module rde_fifo_rd #(
   logic [1:0]  margin;        // windows of the last beat past two
   logic        late;          // a beat in flight would still be in scan when the last beat arrives
   logic        last_beat;
+  logic        next_last;     // the entry after the pointer is a last beat
+  logic        next_written;
+  logic        inner;         // a middle beat with no header
+  logic        enclosed;      // the same, with the next entry not a last beat
+  logic        enclosed_seen; // an enclosed beat was read earlier in the packet
+  logic [1:0]  count;         // windows less one, as the writer stored them
   logic [1:0]  code;          // windows less one of the entry at the pointer
   logic        hold;
 
@@ -54,12 +62,31 @@ module rde_fifo_rd #(
   // binary pointer's fan-out to the macros and the increment.
   always_comb begin
     last_beat = 1'b0;
-    code      = '0;
+    inner     = 1'b0;
+    next_last = 1'b0;
+    count     = '0;
     for (int i = 0; i < 64; i++) begin
       last_beat |= rd_hot[i] & entry_eop[i];
-      code      |= {2{rd_hot[i]}} & entry_work[i];
+      inner     |= rd_hot[i] & entry_work[i][2];
+      next_last |= rd_hot[i] & entry_eop[(i + 1) % 64];
+      count     |= {2{rd_hot[i]}} & entry_work[i][1:0];
     end
   end
+
+  // BEATS INSIDE A RECORD
+  // A middle beat with no header takes two windows, one per eight dwords,
+  // but the writer counts one for the first such beat after a start. Its
+  // count is raised to two while the reader has caught up with the writer,
+  // or when an earlier beat of the packet was of the same kind. Under a
+  // backlog the first one of a packet keeps its count, which leaves frames
+  // of two 128-byte records as they were: raised, it held their last beats
+  // long enough to cut the window before them now and then.
+  // A beat just ahead of its packet's last beat keeps its count in every
+  // case, because its second window runs into the last beat. The next eop
+  // copy is used only once the synchronized write pointer shows it written.
+  assign next_written = wr_gray_sync != rd_gray_step;
+  assign enclosed     = inner & ~(next_written & next_last);
+  assign code         = {count[1], count[0] | (enclosed & (~next_written | enclosed_seen))};
 
   // A last beat waits until the scan work ahead of it is short. Both answers
   // to that are registered, so the returned credit only picks one.
@@ -74,18 +101,23 @@ module rde_fifo_rd #(
   assign rd_fetch = ready;
   assign rd_addr  = rd_ptr[5:0];
   assign rd_step  = rd_ptr + 7'd1;
+  assign rd_skip  = rd_ptr + 7'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_ptr  <= '0;
-      rd_gray <= '0;
-      rd_hot  <= 64'd1;
-      credits <= CREDITS;
+      rd_ptr        <= '0;
+      rd_gray       <= '0;
+      rd_gray_step  <= 7'd1;
+      rd_hot        <= 64'd1;
+      credits       <= CREDITS;
+      enclosed_seen <= 1'b0;
     end else begin
       if (rd_en) begin
-        rd_ptr  <= rd_step;
-        rd_gray <= rd_step ^ (rd_step >> 1);
-        rd_hot  <= {rd_hot[62:0], rd_hot[63]};
+        rd_ptr        <= rd_step;
+        rd_gray       <= rd_step ^ (rd_step >> 1);
+        rd_gray_step  <= rd_skip ^ (rd_skip >> 1);
+        rd_hot        <= {rd_hot[62:0], rd_hot[63]};
+        enclosed_seen <= ~last_beat & (enclosed_seen | enclosed);
       end
       credits <= credits_now - 3'(rd_en);
     end

@@ -17,7 +17,7 @@ module rde_fifo_wr #(
   output logic         wr_en,
   output logic [5:0]   wr_addr,
   output logic [575:0] wr_entry,
-  output logic [1:0]   wr_work,
+  output logic [2:0]   wr_work,
   output logic [6:0]   wr_gray,
   output logic [31:0]  cnt_overflow,
   output logic [31:0]  cnt_idle
@@ -321,8 +321,10 @@ module rde_fifo_wr #(
     end
   end
 
-  // Stored less one, so two bits hold 1 to 4 windows.
-  assign wr_work = 2'(windows - 5'd1);
+  // Stored less one, so two bits hold 1 to 4 windows. The third bit marks a
+  // middle beat with no header, which lies wholly inside one record and
+  // takes two windows whatever the count says.
+  assign wr_work = {header == 16'd0 && !in_sop && !in_eop, 2'(windows - 5'd1)};
 
   // WRITE POINTER
   logic [6:0] wr_ptr_next;

@@ -437,10 +437,10 @@ L4    serious  Pads at every commit need more ring reads than two  Fixed. A comm
                                                                    48 B at ``LANES`` 1 and 8 x 16 B at 3 lose no
                                                                    frame. The new ring layout and grant rule
                                                                    have their own rows below
-L5    serious  16-byte records behind 48-byte ones read 28 cycles  Open. Only a last beat's read is held, on an  latency bench ``mixed``,
-               against 14; P1's fix held only for its cases        estimate of the scan work ahead, so ``mixed`` ``random``, ``perframe``,
-                                                                   reads 12 and 13 cycles, but the random mixes  ``--lanes 1,3``
-                                                                   still read 15 on 1 to 3 packets (``58207cf``)
+L5    serious  16-byte records behind 48-byte ones read 28 cycles  Fixed. Only a last beat's read is held, on an latency bench ``mixed``,
+               against 14; P1's fix held only for its cases        estimate of the scan work ahead with middle   ``random``, ``perframe``,
+                                                                   beats without a header at two windows; every  ``--lanes 1,3``
+                                                                   case reads 14 cycles or less (``e5ceb56``)
 L6    minor    The clock-out check judged the mean of the egress   Fixed. Earliest and latest judged; the step   ``make clock-tree``
                flops; the latest lay 30.3 ps after the pin         aims at their middle
 L7    serious  Line-rate phases of 32 frames could not show a 5%   Fixed. 4,000 beats after the FIFO's first     ``test=midsize``

@@ -328,6 +328,13 @@ start is a dword on the parser's grid that holds a valid record header
   between two rings it shares its windows with the records on either
   side.
 
+The writer also marks a beat that is neither first nor last and holds no
+header. Such a beat lies inside one record and takes two windows. The
+reader counts it at 2 when the synchronized write pointer shows no entry
+behind it, or when an earlier marked beat of the same packet was read.
+A marked beat right ahead of its packet's last beat keeps its count,
+because its second window runs on into the last beat.
+
 At the read the count is raised to the scanner's pace floor, unless it
 is already the worst case. The floor is half the windows that the scanner
 spent on two full beats (region dwords 0 to 15), the lower of the last two
@@ -732,14 +739,14 @@ in three mixed cases.
 =================================================== ============= =============
 case                                                ``LANES`` = 1 ``LANES`` = 3
 =================================================== ============= =============
-last beat of four 16-byte records (136 packets)     14            12
-random bursts of 16 to 1,024-byte records (651)     14            15 (3 over)
-the same with rings drawn per frame (736)           15 (1 over)   15 (1 over)
+last beat of four 16-byte records (136 packets)     13            11
+random bursts of 16 to 1,024-byte records (651)     14            14
+the same with rings drawn per frame (736)           13            13
 =================================================== ============= =============
 
-The packets over the bound are first frames of records longer than eight
-dwords over several rings, sent after an idle gap. The estimates miss
-those by up to five windows (see the run record of the latency bound).
+No packet of these cases exceeds the bound. The estimates are not a
+bound on the true work, so the bound rests on these cases (see the run
+record of the latency bound).
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.
@@ -1396,11 +1403,9 @@ Known limits
 * Two handlers drained at line rate exceed the rings' single ports.
 * The bound of 14 cycles from the FIFO read of a packet's last beat to its
   count rests on the reader's estimates of the scan work ahead, which
-  can fall short. Records longer than eight dwords over several rings,
-  sent after an idle gap, can be missed by more than three windows, and
-  their last beat then takes 15 or 16 cycles (see Latency). A count that
-  bounds every beat's windows meets the bound but costs line rate for
-  records of 48 to 64 bytes.
+  are not a bound on the windows of each beat. Every case of the latency
+  bench meets it (see Latency). A count that bounds every beat's windows
+  would cost line rate for records of 48 to 64 bytes.
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.
 * ``rx_clk`` must run for the core to leave reset.

@@ -280,3 +280,55 @@ xcheck``) passes. ``signoff run signoff/kiensa_rde.toml --only
 lock,design,mutants`` passes lock and design and leaves mutants open,
 because with no mutant on the same egress run fails, so no mutant was
 judged.
+
+Middle beats with no header
+---------------------------
+
+The packets left over 14 cycles on ``58207cf`` (and on ``c9073da``,
+whose FIFO path is the same) are first frames after an idle gap with
+records of 64 to 256 bytes over several rings. A beat in the middle of
+such a record holds no header, so the writer counts it at one window,
+but the scanner takes it in two (a ring takes eight dwords per cycle).
+The pace floor has fallen back to 1 after the gap, so nothing raises the
+count, and the last beat is read one window early per such beat.
+
+Before the mend we tried raising the count in the reader after the
+scanner had overrun the estimates. Its best form met 14 cycles in every
+case at both lane counts (worst 14 at ``LANES`` = 1 and 3) and passed
+the testbench at ``LANES`` = 3, but frames of two 128-byte records lost
+more to overflow (``delivered_2x128b_pct`` 82.73 against 82.76, the first
+overflow at frame 1,071 instead of 1,085). With its gate at two unread
+entries every figure stayed, but one random packet at ``LANES`` = 3 kept
+15 cycles. Neither form was run through the mutants, the four-state
+check or synthesis, and neither is in the RTL.
+
+The mend (``7a76a93``) adds a third bit to each entry's count, set by the
+writer for a beat that is neither first nor last and holds no header.
+Such a beat lies wholly inside one record. The reader counts it at two
+windows while the synchronized write pointer shows no entry behind it
+(the reader has caught up with the writer, which is the case after an
+idle gap), or when an earlier such beat of the same packet was read. The
+first such beat of a packet read under a backlog keeps its count of one,
+and so does a beat right ahead of the packet's last beat, whose second
+window runs on into the last beat. Counting those at two held the last
+beat of frames of two 128-byte records long enough to cut the window
+before it.
+
+Latency bench (``tests/latency/run.sh --lanes 1,3``), packets over 14
+cycles and the worst count.
+
+========= ================== ================== ================== ==================
+case      before, L = 1      before, L = 3      after, L = 1       after, L = 3
+========= ================== ================== ================== ==================
+fourstart 0 of 136, worst 14 0 of 136, worst 12 0 of 136, worst 13 0 of 136, worst 11
+random    0 of 651, worst 14 3 of 651, worst 15 0 of 651, worst 14 0 of 651, worst 14
+perframe  1 of 736, worst 15 1 of 736, worst 15 0 of 736, worst 13 0 of 736, worst 13
+========= ================== ================== ================== ==================
+
+The first five cases read 10, 10, 10, 11 and 12 cycles at ``LANES`` = 1
+and 10, 11, 11, 11 and 13 at ``LANES`` = 3, before and after. The bench
+passes 68 items and fails none, where it failed 13 before.
+
+The count is still an estimate and not a bound on the windows of each
+beat, so the bound rests on the bench's cases as before. No input that
+misses it is known.

@@ -492,6 +492,8 @@ module latency_tb #(
   // fourstart a last beat of four 16-byte records, alone and behind a backlog
   // random    bursts of one to four frames of 16 to 1,024-byte records, four seeds
   // perframe  the same with rings drawn for each frame and IPv4 options, four more seeds
+  //           (+first_seed=N runs either case from seed N: the generator's four
+  //           seeds are then N to N + 3)
   string case_name = "idle";
   int    lanes;
   int    line_rate_bytes;
@@ -702,6 +704,7 @@ module latency_tb #(
   int          records_sent;
   int          timeout_ns = 20000;
   int          limit = 14;
+  int          first_seed = 1;
   bit          all_rings;
 
   initial begin
@@ -711,6 +714,7 @@ module latency_tb #(
     if (case_name == "random") timeout_ns = 100000;    // 651 packets, about 40 us
     if (case_name == "perframe") timeout_ns = 100000;  // 736 packets
     void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("first_seed=%d", first_seed));
     all_rings = case_name == "fourstart" || case_name == "random" || case_name == "perframe";
     void'($value$plusargs("timeout_ns=%d", timeout_ns));
     verbose = $test$plusargs("verbose");
@@ -791,7 +795,7 @@ module latency_tb #(
         end
       end
       "random", "perframe": begin
-        for (int seed = 1; seed <= RANDOM_SEEDS; seed++) begin
+        for (int seed = first_seed; seed < first_seed + RANDOM_SEEDS; seed++) begin
           group_name = $sformatf("seed %0d", seed);
           random_state = 32'h9E3779B9 * (case_name == "random" ? seed : seed + RANDOM_SEEDS);
           repeat (RANDOM_BURSTS) begin

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 set -u
 
-usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed,fourstart,random,perframe] [--lanes 1,3] [BUILD_DIR]"
+usage="usage: tests/latency/run.sh [--limit CYCLES] [--cases idle,held16,linerate,p1,mixed,fourstart,random,perframe,random@37,perframe@225] [--lanes 1,3] [BUILD_DIR]"
 limit=14
-cases="idle held16 linerate p1 mixed fourstart random perframe"
+# A case NAME@N runs the bench's case NAME from seed N (random and perframe).
+cases="idle held16 linerate p1 mixed fourstart random perframe random@37 perframe@225"
 lanes_list=1
 build=build/latency
 
@@ -26,6 +27,13 @@ fi
 for lanes in $lanes_list; do
   if ! [[ $lanes =~ ^[123]$ ]]; then
     echo "latency: LANES must be 1, 2 or 3" >&2
+    exit 2
+  fi
+done
+
+for name in $cases; do
+  if [[ $name == *@* ]] && ! [[ $name =~ ^(random|perframe)@[1-9][0-9]*$ ]]; then
+    echo "latency: a case NAME@N needs NAME random or perframe and a first seed N of 1 or more" >&2
     exit 2
   fi
 done
@@ -78,28 +86,31 @@ for lanes in $lanes_list; do
   # others measure every ring and count the packets over the limit.
   for name in $cases; do
     log=$dir/$name.log
-    case $name in
+    bench_case=${name%@*}
+    seed_args=()
+    [[ $name == *@* ]] && seed_args=(+first_seed="${name#*@}")
+    case $bench_case in
       fourstart|random|perframe) expected_rings=8 ;;
       *) expected_rings=2 ;;
     esac
     start=$(date +%s)
-    timeout 60 "$dir/latency_tb" +case="$name" +limit="$limit" > "$log" 2>&1
+    timeout 60 "$dir/latency_tb" +case="$bench_case" +limit="$limit" "${seed_args[@]}" > "$log" 2>&1
     status=$?
     echo "CASE $name at LANES $lanes: $(( $(date +%s) - start )) s"
     grep '^ERROR' "$log"
     grep -E '^(MIXED|GROUP)' "$log" | sed "s/\$/ (LANES $lanes)/"
 
     rings=0
-    while read -r _ case_name ring cycles; do
-      echo "LATENCY $case_name $ring $cycles (LANES $lanes)"
+    while read -r _ _ ring cycles; do
+      echo "LATENCY $name $ring $cycles (LANES $lanes)"
       rings=$((rings + 1))
       if [ "$cycles" -le "$limit" ]; then
         passed=$((passed + 1))
       else
-        echo "FAIL $case_name ring $ring at LANES $lanes: $cycles cycles over $limit"
+        echo "FAIL $name ring $ring at LANES $lanes: $cycles cycles over $limit"
         failed=$((failed + 1))
       fi
-    done < <(grep -E "^LATENCY $name [0-7] [0-9]+$" "$log")
+    done < <(grep -E "^LATENCY $bench_case [0-7] [0-9]+$" "$log")
 
     # The bench prints the LANES of the core it built, which catches a build that ignored -G.
     if ! grep -qx "LANES $lanes" "$log"; then
@@ -107,7 +118,7 @@ for lanes in $lanes_list; do
       failed=$((failed + 1))
     fi
     if [ "$expected_rings" -eq 8 ]; then
-      if read -r _ _ over packets worst < <(grep -E "^OVER $name [0-9]+ [0-9]+ [0-9]+$" "$log"); then
+      if read -r _ _ over packets worst < <(grep -E "^OVER $bench_case [0-9]+ [0-9]+ [0-9]+$" "$log"); then
         echo "OVER $name: $over of $packets packets over $limit cycles, worst $worst (LANES $lanes)"
         if [ "$over" -gt 0 ]; then
           echo "FAIL $name at LANES $lanes: $over packets over $limit cycles"
@@ -118,7 +129,7 @@ for lanes in $lanes_list; do
         failed=$((failed + 1))
       fi
     fi
-    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $name$" "$log" || [ "$rings" -ne "$expected_rings" ]; then
+    if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS $bench_case$" "$log" || [ "$rings" -ne "$expected_rings" ]; then
       echo "FAIL $name at LANES $lanes: bench did not complete (exit $status, $rings rings measured), see $log"
       failed=$((failed + 1))
     fi

@@ -432,15 +432,17 @@ L2    serious  The first window stops at the ring cap and END      Fixed. END sh
                                                                    reader's window counts (``c510510``)
 L3    serious  A full FIFO cuts packets mid-way, which still cost  Fixed. The writer takes a packet at its sop   goals line_rate_4x48b, 8x48b
                entries and scanner cycles                          only if its frame fits
-L4    serious  Pads at every commit need more ring reads than two  Fixed. A committed partial word stays open     ``test=egress`` pad and
+L4    serious  Pads at every commit need more ring reads than two  Fixed. A committed partial word stays open    ``test=egress`` pad and
                ports give for one short record a ring              until a grant takes it (``bd9b27b``), so 8 x  open-word tests
                                                                    48 B at ``LANES`` 1 and 8 x 16 B at 3 lose no
                                                                    frame. The new ring layout and grant rule
                                                                    have their own rows below
-L5    serious  16-byte records behind 48-byte ones read 28 cycles  Fixed. Only a last beat's read is held, on an latency bench ``mixed``,
+L5    serious  16-byte records behind 48-byte ones read 28 cycles  Open. Only a last beat's read is held, on an  latency bench ``mixed``,
                against 14; P1's fix held only for its cases        estimate of the scan work ahead with middle   ``random``, ``perframe``,
-                                                                   beats without a header at two windows; every  ``--lanes 1,3``
-                                                                   case reads 14 cycles or less (``e5ceb56``)
+                                                                   beats without a header at two windows         ``random@37``,
+                                                                   (``39297cf``); over seeds 9 to 408 of the     ``perframe@225``,
+                                                                   random mixes 15 packets at ``LANES`` = 1 and  ``--lanes 1,3``
+                                                                   50 at 3 still read 15 or 16 cycles
 L6    minor    The clock-out check judged the mean of the egress   Fixed. Earliest and latest judged; the step   ``make clock-tree``
                flops; the latest lay 30.3 ps after the pin         aims at their middle
 L7    serious  Line-rate phases of 32 frames could not show a 5%   Fixed. 4,000 beats after the FIFO's first     ``test=midsize``

@@ -745,8 +745,16 @@ the same with rings drawn per frame (736)           13            13
 =================================================== ============= =============
 
 No packet of these cases exceeds the bound. The estimates are not a
-bound on the true work, so the bound rests on these cases (see the run
-record of the latency bound).
+bound on the true work, and other seeds of the random cases exceed it.
+Over seeds 9 to 408, 7 of 64,756 random packets and 8 of 70,264 with
+rings drawn per frame take 15 cycles at ``LANES`` = 1, and 20 and 30 take
+15 or 16 at ``LANES`` = 3. A packet read under a backlog misses where its
+first middle beat with no header or the one right ahead of its last beat
+takes two windows, since the reader counts those at one; a packet whose
+beats all hold record starts misses where the writer's count falls short
+(run record of the latency bound). The bench's cases ``random@37`` and
+``perframe@225`` hold one such packet each (15 cycles at ``LANES`` = 1
+and 16 at ``LANES`` = 3).
 
 Egress: request accepted to first response word, at most 7 cycles without
 write contention.
@@ -1403,9 +1411,11 @@ Known limits
 * Two handlers drained at line rate exceed the rings' single ports.
 * The bound of 14 cycles from the FIFO read of a packet's last beat to its
   count rests on the reader's estimates of the scan work ahead, which
-  are not a bound on the windows of each beat. Every case of the latency
-  bench meets it (see Latency). A count that bounds every beat's windows
-  would cost line rate for records of 48 to 64 bytes.
+  are not a bound on the windows of each beat. Some mixes of short and
+  long records miss it by one or two cycles: 15 of 135,020 random packets
+  at ``LANES`` = 1 and 50 at ``LANES`` = 3, at most 16 cycles (see
+  Latency). A count that bounds every beat's windows would cost line rate
+  for records of 48 to 64 bytes.
 * A lock loss or core reset loses the contents of the FIFO and the rings,
   and the packets lost so are not counted.
 * ``rx_clk`` must run for the core to leave reset.

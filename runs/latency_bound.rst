@@ -330,5 +330,42 @@ and 10, 11, 11, 11 and 13 at ``LANES`` = 3, before and after. The bench
 passes 68 items and fails none, where it failed 13 before.
 
 The count is still an estimate and not a bound on the windows of each
-beat, so the bound rests on the bench's cases as before. No input that
-misses it is known.
+beat, and it misses on other seeds of the same cases (below).
+
+Other seeds
+-----------
+
+The bench's random and per-frame cases run four seeds from a first seed
+(``+first_seed``; ``tests/latency/run.sh`` takes a case as ``random@N``).
+Runs from seeds 9, 13, ..., 405 cover seeds 9 to 408 of each case. On the
+RTL of ``39297cf`` (the merge that brings the mend above), with
+``tests/latency/run.sh --lanes L --cases random@9,perframe@9,...`` at
+``6dadb4a``, packets over 14 cycles and the worst count:
+
+========= ======================== ========================
+case      ``LANES`` = 1            ``LANES`` = 3
+========= ======================== ========================
+random    7 of 64,756, worst 15    20 of 64,756, worst 15
+perframe  8 of 70,264, worst 15    30 of 70,264, worst 16
+========= ======================== ========================
+
+Two of the runs are in the bench's default list: ``random@37`` (1 of 640
+packets at 15 cycles at ``LANES`` = 1, 14 at ``LANES`` = 3) and
+``perframe@225`` (1 of 709 at 16 cycles at ``LANES`` = 3, 13 at
+``LANES`` = 1). They fail, and stay in the list as misses.
+
+The bench's ``+verbose`` log, which lists each frame's records and the
+beats that hold their headers, shows for ``random@37`` at ``LANES`` = 1
+packet 84, seven
+beats of two records of 208 and 180 bytes to rings 7 and 3, with record
+headers in beats 0 and 4, behind two frames of short records. Its last
+beat is read at cycle 5403 with two beats in the scanner queue and both
+rings count it at 5418, 15 cycles later. Of its middle beats with no
+header, beat 1 is the packet's first, read under a backlog, and beat 5 is
+right ahead of the last beat, so the mark leaves both at one window where
+the scanner takes two. The log of ``perframe@225`` at ``LANES`` = 3 shows
+packet 555, seven beats of ten records of 20 to 60 bytes all to ring 3
+with headers in beats 0 to 5, read at cycle 29810 with two beats in the
+queue and counted at 29826 (16 cycles). No middle beat of it lacks a
+header, so the mark plays no part, and the writer's count falls short of
+the windows that the beats take. Neither cause is mended in the RTL.

@@ -254,6 +254,21 @@ module latency_tb #(
 
     f.ring_dwords = dwords;
     frames.push_back(f);
+    if (verbose) begin
+      string shape = "";
+      string starts = "";
+      int    offset = 14 + 4 * ihl + 16;
+      int    last_beat = -1;
+      // A beat is 64 bytes; each record begins with its header.
+      foreach (lengths[i]) begin
+        shape = {shape, $sformatf(" %0d/%0d", lengths[i], rings[i])};
+        if (offset / 64 != last_beat) starts = {starts, $sformatf(" %0d", offset / 64)};
+        last_beat = offset / 64;
+        offset += lengths[i];
+      end
+      $display("packet %0d: %0d beats, records (bytes/ring)%s, record headers in beats%s",
+               f.id, (f.bytes.size() + 63) / 64, shape, starts);
+    end
     return f;
   endfunction
 

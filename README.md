@@ -18,7 +18,7 @@ failed, on insertion (507.0 ps against 350) and spread (152.5 ps against
 40). The planned size is about 105,000 cells at `LANES` = 1 (the first plan
 said 50,000; see the specification).
 
-The RTL on `main` (`e5ceb56`) mends five faults of release 1.0's RTL and
+The RTL on `main` (that of `39297cf`) mends five faults of release 1.0's RTL and
 of its first mends, each held by a case of the testbench at `LANES` 1 and
 3: ingress below line rate for records of 48 to 56 bytes (read credits
 that count in the cycle they return, the END slot in the packet's last
@@ -35,9 +35,12 @@ only. The last layout that finished is release 1.0's sixth pass
 (`999ff4c`). The layout of `c9073da` has been placed (-25.9 ps before the
 tree) and its tree stage has met setup, but hold repair, routes, ECO,
 extraction and sign-off have not run on it (runs table rows 64 and 65).
-A writer bit that marks middle beats with no header brings every case of
-the latency bench within 14 cycles from FIFO read to occupancy
-(`runs/latency_bound.rst`); that RTL has not been placed.
+A writer bit that marks middle beats with no header brings the latency
+bench's first six cases and its random mixes from seed 1 within 14
+cycles from FIFO read to occupancy, but not every input: over seeds 9 to
+408 of the random mixes, 15 packets at `LANES` = 1 and 50 at 3 take 15
+or 16 cycles (`runs/latency_bound.rst`). This RTL is being laid out and
+has not reached sign-off.
 
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
@@ -86,7 +89,7 @@ from that run.
 | --- | --- | --- | --- |
 | line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `c9073da`: 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B) | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
-| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `e5ceb56`: 10 to 12 at `LANES` = 1 and 10 to 13 at `LANES` = 3 on the bench's first five cases, 13 / 11 at the last beat of four 16-byte records (136 packets), and on the random mixes 0 of 651 packets over 14 (worst 14) and 0 of 736 with rings drawn per frame (worst 13) at each lane count; RTL only | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
+| FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `39297cf`: 10 to 12 at `LANES` = 1 and 10 to 13 at `LANES` = 3 on the bench's first five cases, 13 / 11 at the last beat of four 16-byte records (136 packets), and on the random mixes from seed 1, 0 of 651 packets over 14 (worst 14) and 0 of 736 with rings drawn per frame (worst 13) at each lane count; over seeds 9 to 408, 15 of 135,020 packets at 15 cycles at `LANES` = 1 and 50 at 15 or 16 at `LANES` = 3, not met (`random@37` and `perframe@225` fail); RTL only | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
 | shift mode | met | met; hold +12.7 ps at FF | `signoff` slack, sixth pass |
 | slew and capacitance | 320 ps, Liberty limits | met at every corner in both modes; worst slew 295.7 ps at SS, worst load 20.3 of 23.0 fF | `signoff` electrical, sixth pass |
@@ -250,10 +253,16 @@ Open (in `signoff/pending`, with the project's own keys):
   at `2d81cf1`, run record of the long-record alignment sweep). The
   pending list gives the ranges and the bench figures that count overflow
   alone.
-- Known weaknesses: the FIFO read to occupancy bound rests on the reader's
-  estimates, which are not a bound on each beat's windows, so it is met
-  on the latency bench's cases and not shown for every input; on
-  `e5ceb56` a control mutant of the reader's next-eop lookup also
+- FIFO read to occupancy over 14 cycles on some inputs (a row in
+  `signoff/pending`): the reader's hold rests on estimates of the scan
+  work ahead, which are not a bound on each beat's windows. Over seeds 9
+  to 408 of the latency bench's random mixes, 7 of 64,756 packets and 8
+  of 70,264 with rings drawn per frame take 15 cycles at `LANES` = 1, and
+  20 and 30 take 15 or 16 at `LANES` = 3. The bench's cases `random@37`
+  and `perframe@225` hold such packets and fail (`make latency`;
+  `runs/latency_bound.rst`, section Other seeds).
+- Known weaknesses: on
+  `39297cf` a control mutant of the reader's next-eop lookup also
   survives (17 of 20 caught); on `c9073da` four mutants survive, two of the draw (a
   header test bit that lowers the reader's estimate of the work ahead by
   a window, and a scanner head field that removes the reader's pace

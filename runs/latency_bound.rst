@@ -369,3 +369,50 @@ with headers in beats 0 to 5, read at cycle 29810 with two beats in the
 queue and counted at 29826 (16 cycles). No middle beat of it lacks a
 header, so the mark plays no part, and the writer's count falls short of
 the windows that the beats take. Neither cause is mended in the RTL.
+
+Trial: headers on the record chain
+----------------------------------
+
+Both misses in the bench's list come from record payload that passes the
+header test. The bench's payload bytes can read as a valid header (a dword
+of bytes 3, 4, 5 and 6 names ring 5 with a legal length), and the writer
+tests every dword of a beat. In ``perframe@225`` such dwords break the
+one-ring run of packet 555, so its beats count one window each and take
+two. In ``random@37`` one of them takes the middle-beat mark from beat 3 of
+packet 84.
+
+In a trial the writer follows the record chain from the region start (8 +
+VLAN tags + IHL dwords for IPv4, 18 + tags for IPv6, then each header's
+length, at most four headers a beat) and counts only the dwords on it as
+starts. The trial is ``runs/latency_bound_chain.patch`` against
+``b22a69e``. It is not in the RTL.
+
+========================== ======================== ========================
+figure                     ``b22a69e``              trial
+========================== ======================== ========================
+``random`` seeds 9-408, L1 7 of 64,756, worst 15    1 of 64,756, worst 15
+``random`` seeds 9-408, L3 20 of 64,756, worst 15   2 of 64,756, worst 15
+``perframe`` 9-408, L1     8 of 70,264, worst 15    3 of 70,264, worst 15
+``perframe`` 9-408, L3     30 of 70,264, worst 16   0 of 70,264, worst 14
+``random@37``, L1          15                       13
+``perframe@225``, L3       16                       14
+testbench, ``LANES`` = 1   18 of 18                 18 of 18, same figures
+testbench, ``LANES`` = 3   12 of 12                 12 of 12, same figures
+========================== ======================== ========================
+
+The whole default list of the latency bench passes at ``LANES`` 1 and 3
+with the trial, and so does the four-state check (``make xcheck``). The
+only testbench figure that moved is ``bench_cycles`` (7,756 against
+7,758). The six packets left are ``perframe@41``, ``@209`` and ``@365`` and
+``random@149`` at ``LANES`` = 1 and ``random@137`` and ``@389`` at
+``LANES`` = 3. Those at ``LANES`` = 1 hold records of 68 to 240 bytes over
+several rings whose headers lie behind a record longer than eight dwords
+still in flight, so the beat counts one window and takes two; the two at
+``LANES`` = 3 were not traced. A second trial that also counted two
+windows for a second beat behind a first beat whose headers name one ring
+left the same six and lost one more frame in the testbench's overflow run
+(77 kept against 78).
+
+Not run on the trial: synthesis and timing (the chain puts up to four
+header lookups in series on the writer's ``rx_clk`` path, which had
++125.7 ps at SS), the mutants, coverage and the gate-level runs.

@@ -94,6 +94,7 @@ final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7
 restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n/a       n/a         145 min    n/a
 mark read (64)      place   -25.9    -0.087   n/a       n/a     n/a    130,276 n/a       n/a         128 min    n/a
 mark read (65)      cts     +0.008   0.000    n/a       n/a     n/a    n/a     0         19.9 (66)   97 min     n/a
+middle mark (67)    place   +0.4     0.000    n/a       n/a     n/a    129,513 n/a       n/a         125 min    3.1 GB
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -452,3 +453,15 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
 
 (66) Spread of the 649 egress flops, which the clock-out step reads; the
      register spread of the whole tree was not measured.
+
+(67) Synthesis to detailed placement of the RTL on ``main`` (that of
+     ``39297cf``: row 64's RTL with the FIFO writer's middle-beat mark),
+     every stage anew at 12 threads on a shared host (up to half of the
+     processor time was taken by other guests), flow of ``3d6291d``.
+     repair_design inserted 5,263 buffers on 2,044 nets in 66 minutes.
+     The setup repair began at -361.7 ps at
+     ``g_lane[1].u_lane.ln_data[5]_reg`` and ended at +0.31 ps; the
+     report after detailed placement gives +0.4 ps at
+     ``u_pktctl.cnt_core[95]_reg`` and no TNS, ``rx_clk`` +92.8 ps at the
+     writer's ``u_fifo.entry_work[63]_reg``. Cells are the instances
+     other than macros and taps in ``3_place.odb``.

@@ -416,3 +416,94 @@ left the same six and lost one more frame in the testbench's overflow run
 Not run on the trial: synthesis and timing (the chain puts up to four
 header lookups in series on the writer's ``rx_clk`` path, which had
 +125.7 ps at SS), the mutants, coverage and the gate-level runs.
+
+Trial: window points on the record chain
+----------------------------------------
+
+The bench's ``+verbose`` log and a trace of the reader's and the writer's
+counts show the six packets that the chain trial left at 15 cycles. Five
+of them (the four at ``LANES`` = 1 and ``random@137`` at ``LANES`` = 3)
+are records of 68 to 240 bytes over several rings. A ring takes eight
+dwords a cycle, so such a record ends a window at every eighth dword from
+its start, and most of their beats take two windows while the writer
+counts one. Packet 588 of ``random@137`` (records of 140, 76, 84, 68, 40
+and 168 bytes on rings 3, 7, 0, 5, 6 and 0) is read with three beats in
+the queue, and its last six beats take 2, 1, 2, 2, 2 and 2 windows
+against a count of one each. The sixth, packet 437 of ``random@389`` at
+``LANES`` = 3, holds 25 records of 16 to 60 bytes and is read one beat a
+cycle into a scanner that pops a beat a cycle. Three pairs of records
+name one ring back to back, and the second record of a pair shares the
+ring's eight dwords with the first, which moves the windows: its last
+five beats take 2, 2, 1, 2 and 2 windows against a count of one each.
+
+In a second trial, on top of the first, the writer places these points.
+Along the chain it follows each run of records to one ring and
+counts a point at every eighth dword from the run's start where the run
+holds two records or more, where the record is longer than 16 dwords, or from the
+run's second point on. At ``LANES`` = 1 a start behind a record of eight
+dwords or less, and a packet's first start, are points too. A beat that
+holds a start, or a last beat, counts at least its points. Middle beats
+with no header keep the count of one and the mark.
+
+A first form counted a point at every eighth dword of every record
+longer than eight dwords. It took five of the six packets below 15 cycles and left
+``random@389``, but it cost line rate at ``LANES`` = 1: the workload
+97.5%, frames of eight 48, 52 and 56-byte records 85.32%, 97.03% and
+97.04%, frames of three and four 48-byte records 99.17% and 97.11%, 40
+and 44-byte records 90.62% and 93.75%. Holding a last beat for the
+points of records of 9 to 16 dwords over alternating rings cuts the
+window before it, so those are left out.
+
+Walked one header at a time, the chain and the points took four lookups
+and four additions in series and missed ``rx_clk`` by 682.7 ps at SS after
+synthesis. The walk was then formed from every dword of the beat at once,
+by doubling, and the last lookup picks it by the start. Yosys
+(``equiv_simple`` and ``equiv_induct``, three cycles) proves the writer
+of the serial and the doubled walk equal at ``LANES`` = 1 and 3, and the
+latency bench's default list and the sweeps below give the same figures
+for both. The testbench and the four-state check ran on the doubled walk.
+
+================================= ====================== ======================
+figure                            trial                  window points
+================================= ====================== ======================
+``random`` seeds 9-408, L1        1 of 64,756, worst 15  0 of 64,756, worst 14
+``random`` seeds 9-408, L3        2 of 64,756, worst 15  0 of 64,756, worst 14
+``perframe`` 9-408, L1            3 of 70,264, worst 15  0 of 70,264, worst 14
+``perframe`` 9-408, L3            0 of 70,264, worst 14  0 of 70,264, worst 14
+``random``, L1 and L3             14 and 13              13 and 13
+testbench, ``LANES`` = 1          18 of 18               18 of 18
+testbench, ``LANES`` = 3          12 of 12               12 of 12
+================================= ====================== ======================
+
+The latency bench's default list passes 100 items at ``LANES`` 1 and 3.
+The first five cases read 10, 10, 10, 11 and 12 cycles at ``LANES`` = 1
+and 10, 11, 11, 11 and 12 at ``LANES`` = 3, the last beat of four
+16-byte records 13 and 11, and the per-frame mix 13 at both, as with the
+trial. Every testbench figure at ``LANES`` = 1 and 3 is that of the RTL
+without the trial, except ``bench_cycles`` at ``LANES`` = 1 (7,756
+against 7,758). The
+four-state check (``make xcheck``) passes.
+
+Synthesis (``make synth``), timed in OpenSTA at SS with the flow
+constraints, the SS Liberty of the flow's configuration and no wires,
+worst setup slack in ps.
+
+==================================== ============================ ============================
+end point                            ``3d6291d``                  window points
+==================================== ============================ ============================
+worst of ``rx_clk``                  +117.5 (``wr_gray[1]``)      -287.4 (``entry_work``)
+worst of ``clk_core``                +24.9 (``eg0_req_ready``)    -115.0 (``cnt_core[63]``)
+reader registers                     +35.2 (``rd_ptr[5]``)        +7.5 (``over_stay[2]``)
+``u_pktctl.cnt_core``                +68.1                        -115.0
+==================================== ============================ ============================
+
+The writer's path runs from a header's length in the input register
+through the walk, the points and the count to the entry's count flops.
+The reader and the packet control did not change, so their paths moved
+in synthesis alone.
+
+The trial is ``runs/latency_bound_points.patch`` against ``3d6291d``
+(with the first trial in it). It is not in the RTL, because it is not
+ready for layout: the count needs another cycle (written after the
+entry, with the write pointer shown a cycle later) or a shorter walk. Mutants, coverage, gate-level runs and ``LANES`` = 2 were
+not run, and nothing of it was placed.

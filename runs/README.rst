@@ -95,6 +95,7 @@ restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n
 mark read (64)      place   -25.9    -0.087   n/a       n/a     n/a    130,276 n/a       n/a         128 min    n/a
 mark read (65)      cts     +0.008   0.000    n/a       n/a     n/a    n/a     0         19.9 (66)   97 min     n/a
 middle mark (67)    place   +0.4     0.000    n/a       n/a     n/a    129,513 n/a       n/a         125 min    3.1 GB
+middle mark (68)    cts     -9.1     -0.047   +11.6     n/a     n/a    138,366 5,977     19.3 (66)   120 min    n/a
 =================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
 
 Notes:
@@ -465,3 +466,24 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      ``u_pktctl.cnt_core[95]_reg`` and no TNS, ``rx_clk`` +92.8 ps at the
      writer's ``u_fifo.entry_work[63]_reg``. Cells are the instances
      other than macros and taps in ``3_place.odb``.
+
+(68) Tree stage on the placement of row 67, flow of ``3d6291d``, 12
+     threads. Top level of 2 trunk buffers over 244 um, 11 branch
+     buffers, 7 gate feeds, 16 taps and the egress tap; 25,104 registers
+     and 36 clock gates. Balance in three rounds with 42 buffers, leaf
+     balance in two rounds with 862 buffers (target 456.4 ps). Shift legs
+     rx 260.4 to 573.2 ps (11 buffers) and apb 240.8 to 510.1 ps (11)
+     against the core's 525.4 ps; 22 SRAM clock buffers moved to lead by
+     about 60 ps. ``clk_core_out`` lies 27.7 ps after the earliest and
+     8.4 ps after the latest of the 649 egress flops (415.7 to 434.9 ps),
+     within the 30 ps limit, on the stage's own global route. The repair
+     session's repair_design added 528 buffers on 315 nets; setup repair
+     took 687 end points from -77.9 ps (``u_scanner.u_next_icg``) to
+     +0.05 ps in 16 minutes; hold repair with the kit's delay cells freed
+     ran 49 minutes on 5,377 end points and left 5,977 delay cells, with
+     RSZ-0064 (not every end point within the 15 ps margin). After
+     legalization the report gives setup -9.1 ps at SS
+     (``g_ring[0].u_ring.u_mem.u_macro/wd_in[197]``, TNS -47.1 ps) and
+     hold +11.6 ps at FF. Cells and delay cells are counted in
+     ``4_cts.odb`` (instances other than macros and taps, and instances
+     of HB1xp67 to HB4xp67).

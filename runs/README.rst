@@ -486,4 +486,8 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      (``g_ring[0].u_ring.u_mem.u_macro/wd_in[197]``, TNS -47.1 ps) and
      hold +11.6 ps at FF. Cells and delay cells are counted in
      ``4_cts.odb`` (instances other than macros and taps, and instances
-     of HB1xp67 to HB4xp67).
+     of HB1xp67 to HB4xp67). The picture ``layout_tree_39297cf.png``
+     (cell density in 5 um bins, macros and pins, drawn from
+     ``4_cts.odb`` by ``flow/picture.tcl``): the cells fill the core
+     between the macros, and the corner beside the PLL and the edges
+     beside the FIFO macros are sparse.

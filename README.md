@@ -32,15 +32,16 @@ reached restarts, and a read of the copied open word is served from the
 copy). The rings also read their mark store through a one-hot row
 register, for timing (`runs/mark_read.rst`). These mends are in the RTL
 only. The last layout that finished is release 1.0's sixth pass
-(`999ff4c`). The layout of `c9073da` has been placed (-25.9 ps before the
-tree) and its tree stage has met setup, but hold repair, routes, ECO,
-extraction and sign-off have not run on it (runs table rows 64 and 65).
-A writer bit that marks middle beats with no header brings the latency
+(`999ff4c`). The RTL of `39297cf` is being laid out with every stage
+anew: detailed placement met setup (+0.4 ps at SS), and the tree stage,
+whose hold repair used the kit's delay cells (5,977 of them), ended at
+-9.1 ps of setup and +11.6 ps of hold (runs table rows 67 and 68).
+Global and detailed routes, ECO, extraction and sign-off have not
+finished on it. A writer bit that marks middle beats with no header brings the latency
 bench's first six cases and its random mixes from seed 1 within 14
 cycles from FIFO read to occupancy, but not every input: over seeds 9 to
 408 of the random mixes, 15 packets at `LANES` = 1 and 50 at 3 take 15
-or 16 cycles (`runs/latency_bound.rst`). This RTL is being laid out and
-has not reached sign-off.
+or 16 cycles (`runs/latency_bound.rst`).
 
 Release 1.1 is in progress. It rebuilds the core clock as a designed tree
 (the specification's section on the core clock tree): a top level by
@@ -87,7 +88,7 @@ from that run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `c9073da`: 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B) | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
+| line rate, records of 48 / `LANES` bytes and more | 100% | release 1.0: 100% at 48 B over eight rings; its RTL keeps 92.0% to 96.3% at 52 to 64 B and 67.8% / 78.8% in frames of four / eight 48-byte records over 4,000 beats. RTL of `39297cf`: 100% of frames taken by the FIFO in every frame shape of the range that the bench runs (one to eight 48-byte records, eight 52, 56 and 64-byte records, full-size frames of 52 and 56 bytes, four 60 and 64-byte records), at `LANES` 1 and 3; over eight rings every frame also reaches the ports, while two rings drained at once still lose frames as ring full (a stated limit, 53.1% of record bytes delivered at 48 B) | `signoff` bench and `make bench-lanes LANES=3`, `line_rate_*_pct` |
 | egress request to first word | 7 cycles | 7 | `signoff` bench, `egress_latency_cycles`, sixth pass |
 | FIFO read to ring occupancy | 14 cycles | release 1.0's RTL: up to 28 (17 at `LANES` = 3) with 16-byte records behind 48-byte ones. RTL of `39297cf`: 10 to 12 at `LANES` = 1 and 10 to 13 at `LANES` = 3 on the bench's first five cases, 13 / 11 at the last beat of four 16-byte records (136 packets), and on the random mixes from seed 1, 0 of 651 packets over 14 (worst 14) and 0 of 736 with rings drawn per frame (worst 13) at each lane count; over seeds 9 to 408, 15 of 135,020 packets at 15 cycles at `LANES` = 1 and 50 at 15 or 16 at `LANES` = 3, not met (`random@37` and `perframe@225` fail); RTL only | `make latency` (`tests/latency/run.sh --lanes 1,3`) |
 | core clock, function mode, SS setup and FF hold, extracted | 960 ps, hold met | setup +16.5 ps at SS (the core reset synchronizer's clear to `u_egress0.band_data[124]_reg`); hold +11.1 ps at FF | `signoff` slack, sixth pass |
@@ -135,9 +136,9 @@ Closed:
   repair.
 - Self-checking testbench with a reference model. Mutants, coverage and
   the gate-level runs passed in the sixth pass's `signoff`; on the
-  RTL of `c9073da` the bench, coverage and mutants pass (`signoff run
+  RTL of `39297cf` the bench, coverage and mutants pass (`signoff run
   --only lock,design,bench,coverage,mutants`: 28 of 30 mutants of the
-  draw and 18 of 20 of the control caught), and the gate-level runs wait
+  draw and 17 of 20 of the control caught), and the gate-level runs wait
   for its layout.
 - Clock tree built with the tree builder's own balancing. Its crash was a
   tool fault on a root net driven by a macro pin of clock use, worked round
@@ -226,7 +227,7 @@ Open (in `signoff/pending`, with the project's own keys):
 - The line-rate, pad, 2 KB packet, FIFO burst and restart mends are in the
   RTL only (`runs/line_rate_repair.rst`, `runs/reader_rework.rst`,
   `runs/ring_pads.rst`, `runs/fifo_pace.rst`, `runs/ring_restart.rst`,
-  `runs/ring_restart_discard.rst`). On the RTL of `c9073da` every run of
+  `runs/ring_restart_discard.rst`). On the RTL of `39297cf` every run of
   the testbench passes at `LANES` 1 and 3 (`signoff run --only
   lock,design,bench,coverage,mutants` and `make bench-lanes LANES=3`),
   with each mend's case: frames of eight records, one for each ring, lose
@@ -235,14 +236,14 @@ Open (in `signoff/pending`, with the project's own keys):
   behind an open word takes two 2 KB packets at each dword position; four
   2 KB packets right behind a short packet for the same ring are taken,
   after a MAC error and after a commit, at each fill 1 to 7. The
-  four-state check passes. Its layout (runs table rows 64 and 65,
-  `runs/mark_read.rst`): placement ends at -25.9 ps (TNS -87.1 ps) on a
-  scanner path; the tree stage met setup (+0.008 ps) and put
-  `clk_core_out` 14.7 ps after the earliest and 5.2 ps before the latest
-  egress flop on its own global route, and then stopped before hold
-  repair on a fault of its check on the delay cells, since mended. Hold
-  repair, routes, ECO, extraction, the gate-level runs, the crossings of
-  the new flag copies and `make signoff` have not run on this RTL.
+  four-state check passes. Its layout (runs table rows 67 and 68):
+  detailed placement meets setup (+0.4 ps, no TNS); the tree stage puts
+  `clk_core_out` 27.7 ps after the earliest and 8.4 ps after the latest
+  egress flop on its own global route, repairs hold with 5,977 of the
+  kit's delay cells, and ends at -9.1 ps of setup (TNS -47.1 ps) and
+  +11.6 ps of hold. Routes, ECO, extraction, the gate-level runs, the
+  crossings of the new flag copies and `make signoff` have not finished
+  on this RTL.
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate. In sustained runs over two rings on the RTL of
   `58207cf`, at least 37.5% of frames of 1 KB records, 60.7% of frames of

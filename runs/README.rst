@@ -5,98 +5,99 @@ One row per run that decided something. WNS is for ``clk_core`` and TNS
 over all endpoints, both at the slow corner; hold is the worst hold slack
 at the fast corner. Time is the wall time of the stage, memory its peak.
 
-=================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
-run                 stage   WNS (ps) TNS (ns) hold (ps) GR ovfl DRC    cells   hold bufs spread (ps) time       memory
-=================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
-size study          synth   n/a      n/a      n/a       n/a     n/a    121,466 n/a       n/a         n/a        n/a
-place, LANES 1      place   -828     -455     n/a       n/a     n/a    n/a     n/a       n/a         n/a        n/a
-trial repair_timing place   -86      -3.0     n/a       n/a     n/a    n/a     n/a       n/a         n/a        n/a
-place with repair   place   -0.6     -0.001   n/a       n/a     n/a    n/a     n/a       n/a         n/a        n/a
-frozen RTL          place   -22.6    -0.023   n/a       n/a     n/a    113,653 n/a       n/a         43 min (1) 2.9 GB
-first pass          cts     -0.04    -0.000   -93 (2)   n/a     n/a    136,452 17,249    177 (3)     n/a        n/a
-first pass          grt     n/a      n/a      n/a       0       n/a    n/a     n/a       n/a         13 min     n/a
-first pass          route   n/a      n/a      n/a       0       27 (4) n/a     n/a       n/a         114 min    29 GB
-first pass          signoff -353     -16.7    -241      0       16 (5) n/a     n/a       n/a         52 min     n/a
-second pass         cts     +0.5     n/a      -56.4 (2) n/a     n/a    n/a     17,372    114 (3)     29 min     1.9 GB
-second pass         grt (6) n/a      n/a      -72.8 (2) 0       n/a    n/a     n/a       n/a         140 min    n/a
-third pass          cts     -0.4     -0.001   +4.1 (2)  n/a     n/a    133,121 14,084    112 (3)     40 min     3.5 GB
-third pass          grt     +0.08    0.000    +15.0 (2) 0       n/a    n/a     15,665    n/a         66 min     5.7 GB
-third pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         76 min     26.3 GB
-third pass (7)      signoff -179     -8.95    -13.5     0       0 (5)  137,772 18,183    176 (8)     45 min     13.2 GB
-third pass          eco     -40.9    -1.55    +9.4      0       0 (4)  138,755 18,736    n/a         92 min     32.8 GB
-third pass          final   n/a      n/a      n/a       n/a     n/a    138,755 n/a       n/a         7 min      6.1 GB
-third pass          signoff -40.9    -1.55    +9.4      0       50,020 138,755 18,736    175 (8)     52 min     13.5 GB
-third pass (9)      eco     n/a      n/a      n/a       0       5,780  n/a     n/a       n/a         113 min    32.1 GB
-third pass (10)     eco     -44.1    -1.62    +7.3      0       0 (4)  139,696 18,753    n/a         120 min    32.5 GB
-third pass (10)     final   n/a      n/a      n/a       n/a     n/a    139,696 n/a       n/a         8 min      n/a
-third pass (10)     signoff -44.1    -1.62    +7.3      0       0 (5)  139,696 18,753    176 (8)     47 min     n/a
-fourth pass         cts     n/a      n/a      n/a       n/a     n/a    n/a     12,919    87 (3)      71 min     3.0 GB
-fourth pass (11)    grt     +0.66    0.000    +15.0 (2) 0       n/a    135,905 16,261    86 (3)      65 min     5.7 GB
-fourth pass (12)    route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         50 min     30.0 GB
-fourth pass (13)    eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         10 min     n/a
-fourth pass (12)    eco     -45.1    -0.93    -3.8      0       0 (4)  138,444 17,165    n/a         85 min     35.0 GB
-fourth pass         final   n/a      n/a      n/a       n/a     n/a    138,444 n/a       n/a         8 min      6.5 GB
-fourth pass         signoff -45.1    -0.93    -4.1 (14) 0       0 (5)  138,444 17,165    173 (8)     46 min     n/a
-layer-share tree    cts     n/a      n/a      n/a       n/a     n/a    133,943 14,888    136 (15)    73 min     n/a
-obstruction-aware   cts     n/a      n/a      n/a       n/a     n/a    n/a     n/a       154 (16)    1 min      2.9 GB
-clock adjustments   grt     n/a      n/a      n/a       n/a     n/a    n/a     n/a       73 (17)     15 min     n/a
-fifth pass (18)     cts     n/a      n/a      n/a       n/a     n/a    131,946 12,919    n/a         64 min     3.6 GB
-fifth pass (19)     grt     +0.2     0.000    +5.9 (2)  0       n/a    133,386 13,730    118 (3)     48 min     6.0 GB
-fifth pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         48 min     29.9 GB
-fifth pass (20)     eco     -2.3     -0.002   -13.7     0       0 (4)  n/a     n/a       n/a         72 min     34.9 GB
-fifth pass          final   n/a      n/a      n/a       n/a     n/a    135,850 14,605    149 (8)     8 min      n/a
-fifth pass (21)     signoff -2.3     -0.002   +6.2      0       0 (5)  135,850 14,605    149 (8)     44 min     n/a
-touch-up trial (22) touch   n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         n/a        30 GB
-fifth pass (23)     touch   n/a      n/a      n/a       n/a     49 (4) n/a     n/a       n/a         46 min     34.0 GB
-fifth pass (24)     touch   n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         114 min    35.0 GB
-whole-route (25)    touch   -0.8     -0.001   +10.2     n/a     0 (4)  n/a     n/a       n/a         65 min     35.4 GB
-sixth pass (26)     touch   -1.9     -0.002   +10.3     n/a     0 (4)  n/a     n/a       n/a         80 min     35.3 GB
-sixth pass (27)     swap    +16.5    0.000    +10.3     n/a     n/a    n/a     n/a       n/a         7 min      6.5 GB
-sixth pass          final   n/a      n/a      n/a       n/a     n/a    136,008 14,752    152 (8)     10 min     6.5 GB
-sixth pass (28)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     46 min     n/a
-sixth pass (29)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     57 min     n/a
-sixth pass (30)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     51 min     n/a
-tree run 1 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    73.8 (33)   1 min      n/a
-tree run 2 (31)     cts     n/a      n/a      n/a       0       n/a    109,411 0 (32)    121.9 (33)  1 min      n/a
-tree run 3 (31)     cts     n/a      n/a      n/a       n/a     n/a    109,439 0 (32)    116.1 (33)  1 min      n/a
-tree run 4 (31)     cts     n/a      n/a      n/a       n/a     n/a    109,411 0 (32)    119.9 (33)  1 min      n/a
-tree run 5 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    96.8 (33)   1 min      n/a
-tree run 6 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    96.8 (33)   1 min      n/a
-tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0 (32)    111.1 (34)  17 min     n/a
-1.1 trial (35)      place   n/a      n/a      n/a       n/a     n/a    108,393 n/a       n/a         39 min     2.1 GB
-1.1 trial (36)      cts     n/a      n/a      n/a       n/a     n/a    114,673 0 (32)    102.0 (33)  2 min      n/a
-1.1 trial (37)      cts     n/a      n/a      n/a       0       n/a    114,673 0 (32)    222.5 (34)  5 min      n/a   
-1.1 trial (38)      cts     n/a      n/a      n/a       0       n/a    114,771 0 (32)    97.5 (34)   13 min     n/a
-1.1 trial (39)      cts     -2.2     -0.002   -95.7(40) 0       n/a    127,395 12,551    97.5 (34)   52 min     n/a
-1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min     n/a
-1.1 trial (43)      cts     -3.7     -0.004   +1.5      0       n/a    128,570 13,718    111.4 (34)  63 min     n/a
-1.1 trial (42)      cts     n/a      n/a      n/a       0       n/a    114,811 0 (32)    97.4 (34)   17 min     n/a
-seventh pass (44)   cts     +0.1     n/a      -196      0       n/a    126,596 11,759    111.5 (34)  63 min     4.8 GB
-seventh pass (45)   grt     n/a      n/a      n/a       500     n/a    n/a     n/a       n/a         25 min     n/a
-seventh pass (46)   grt     +1.2     n/a      +15.0 (2) 0       n/a    128,213 12,984    65.2 (34)   36 min     n/a
-seventh pass        route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         68 min     29.8 GB
-seventh pass (47)   eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         6 min      6.2 GB
-seventh pass (48)   eco     +17.3    0.000    -0.3      0       0 (4)  130,719 14,014    n/a         86 min     34.5 GB
-seventh pass (49)   eco     +17.3    0.000    +2.3      n/a     n/a    130,719 14,014    n/a         8 min      6.3 GB
-seventh pass (50)   eco     +21.0    0.000    +11.7     0       0 (4)  131,100 14,392    n/a         68 min     34.7 GB
-seventh pass        swap    +21.0    0.000    +11.7     n/a     n/a    131,100 n/a       n/a         8 min      6.2 GB
-seventh pass        final   n/a      n/a      n/a       n/a     n/a    131,100 n/a       n/a         12.5 min   6.3 GB
-seventh pass (51)   signoff +21.0    0.000    +12.5     0       0 (5)  131,100 14,392    74.4 (34)   79 min     13.6 GB
-seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 14,014    78.2 (34)   83 min     n/a
-line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n/a       n/a         88 min     n/a
-reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min      1.0 GB
-repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min     2.3 GB
+=================== ======= ======== ======== ========= ======= ====== ======= ========= =========== =========== ======
+run                 stage   WNS (ps) TNS (ns) hold (ps) GR ovfl DRC    cells   hold bufs spread (ps) time        memory
+=================== ======= ======== ======== ========= ======= ====== ======= ========= =========== =========== ======
+size study          synth   n/a      n/a      n/a       n/a     n/a    121,466 n/a       n/a         n/a         n/a
+place, LANES 1      place   -828     -455     n/a       n/a     n/a    n/a     n/a       n/a         n/a         n/a
+trial repair_timing place   -86      -3.0     n/a       n/a     n/a    n/a     n/a       n/a         n/a         n/a
+place with repair   place   -0.6     -0.001   n/a       n/a     n/a    n/a     n/a       n/a         n/a         n/a
+frozen RTL          place   -22.6    -0.023   n/a       n/a     n/a    113,653 n/a       n/a         43 min (1)  2.9 GB
+first pass          cts     -0.04    -0.000   -93 (2)   n/a     n/a    136,452 17,249    177 (3)     n/a         n/a
+first pass          grt     n/a      n/a      n/a       0       n/a    n/a     n/a       n/a         13 min      n/a
+first pass          route   n/a      n/a      n/a       0       27 (4) n/a     n/a       n/a         114 min     29 GB
+first pass          signoff -353     -16.7    -241      0       16 (5) n/a     n/a       n/a         52 min      n/a
+second pass         cts     +0.5     n/a      -56.4 (2) n/a     n/a    n/a     17,372    114 (3)     29 min      1.9 GB
+second pass         grt (6) n/a      n/a      -72.8 (2) 0       n/a    n/a     n/a       n/a         140 min     n/a
+third pass          cts     -0.4     -0.001   +4.1 (2)  n/a     n/a    133,121 14,084    112 (3)     40 min      3.5 GB
+third pass          grt     +0.08    0.000    +15.0 (2) 0       n/a    n/a     15,665    n/a         66 min      5.7 GB
+third pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         76 min      26.3 GB
+third pass (7)      signoff -179     -8.95    -13.5     0       0 (5)  137,772 18,183    176 (8)     45 min      13.2 GB
+third pass          eco     -40.9    -1.55    +9.4      0       0 (4)  138,755 18,736    n/a         92 min      32.8 GB
+third pass          final   n/a      n/a      n/a       n/a     n/a    138,755 n/a       n/a         7 min       6.1 GB
+third pass          signoff -40.9    -1.55    +9.4      0       50,020 138,755 18,736    175 (8)     52 min      13.5 GB
+third pass (9)      eco     n/a      n/a      n/a       0       5,780  n/a     n/a       n/a         113 min     32.1 GB
+third pass (10)     eco     -44.1    -1.62    +7.3      0       0 (4)  139,696 18,753    n/a         120 min     32.5 GB
+third pass (10)     final   n/a      n/a      n/a       n/a     n/a    139,696 n/a       n/a         8 min       n/a
+third pass (10)     signoff -44.1    -1.62    +7.3      0       0 (5)  139,696 18,753    176 (8)     47 min      n/a
+fourth pass         cts     n/a      n/a      n/a       n/a     n/a    n/a     12,919    87 (3)      71 min      3.0 GB
+fourth pass (11)    grt     +0.66    0.000    +15.0 (2) 0       n/a    135,905 16,261    86 (3)      65 min      5.7 GB
+fourth pass (12)    route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         50 min      30.0 GB
+fourth pass (13)    eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         10 min      n/a
+fourth pass (12)    eco     -45.1    -0.93    -3.8      0       0 (4)  138,444 17,165    n/a         85 min      35.0 GB
+fourth pass         final   n/a      n/a      n/a       n/a     n/a    138,444 n/a       n/a         8 min       6.5 GB
+fourth pass         signoff -45.1    -0.93    -4.1 (14) 0       0 (5)  138,444 17,165    173 (8)     46 min      n/a
+layer-share tree    cts     n/a      n/a      n/a       n/a     n/a    133,943 14,888    136 (15)    73 min      n/a
+obstruction-aware   cts     n/a      n/a      n/a       n/a     n/a    n/a     n/a       154 (16)    1 min       2.9 GB
+clock adjustments   grt     n/a      n/a      n/a       n/a     n/a    n/a     n/a       73 (17)     15 min      n/a
+fifth pass (18)     cts     n/a      n/a      n/a       n/a     n/a    131,946 12,919    n/a         64 min      3.6 GB
+fifth pass (19)     grt     +0.2     0.000    +5.9 (2)  0       n/a    133,386 13,730    118 (3)     48 min      6.0 GB
+fifth pass          route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         48 min      29.9 GB
+fifth pass (20)     eco     -2.3     -0.002   -13.7     0       0 (4)  n/a     n/a       n/a         72 min      34.9 GB
+fifth pass          final   n/a      n/a      n/a       n/a     n/a    135,850 14,605    149 (8)     8 min       n/a
+fifth pass (21)     signoff -2.3     -0.002   +6.2      0       0 (5)  135,850 14,605    149 (8)     44 min      n/a
+touch-up trial (22) touch   n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         n/a         30 GB
+fifth pass (23)     touch   n/a      n/a      n/a       n/a     49 (4) n/a     n/a       n/a         46 min      34.0 GB
+fifth pass (24)     touch   n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         114 min     35.0 GB
+whole-route (25)    touch   -0.8     -0.001   +10.2     n/a     0 (4)  n/a     n/a       n/a         65 min      35.4 GB
+sixth pass (26)     touch   -1.9     -0.002   +10.3     n/a     0 (4)  n/a     n/a       n/a         80 min      35.3 GB
+sixth pass (27)     swap    +16.5    0.000    +10.3     n/a     n/a    n/a     n/a       n/a         7 min       6.5 GB
+sixth pass          final   n/a      n/a      n/a       n/a     n/a    136,008 14,752    152 (8)     10 min      6.5 GB
+sixth pass (28)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     46 min      n/a
+sixth pass (29)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     57 min      n/a
+sixth pass (30)     signoff +16.5    0.000    +11.1     0       0 (5)  136,008 14,752    152 (8)     51 min      n/a
+tree run 1 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    73.8 (33)   1 min       n/a
+tree run 2 (31)     cts     n/a      n/a      n/a       0       n/a    109,411 0 (32)    121.9 (33)  1 min       n/a
+tree run 3 (31)     cts     n/a      n/a      n/a       n/a     n/a    109,439 0 (32)    116.1 (33)  1 min       n/a
+tree run 4 (31)     cts     n/a      n/a      n/a       n/a     n/a    109,411 0 (32)    119.9 (33)  1 min       n/a
+tree run 5 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    96.8 (33)   1 min       n/a
+tree run 6 (31)     cts     n/a      n/a      n/a       n/a     n/a    n/a     0 (32)    96.8 (33)   1 min       n/a
+tree run 7 (31)     cts     n/a      n/a      n/a       0       n/a    109,439 0 (32)    111.1 (34)  17 min      n/a
+1.1 trial (35)      place   n/a      n/a      n/a       n/a     n/a    108,393 n/a       n/a         39 min      2.1 GB
+1.1 trial (36)      cts     n/a      n/a      n/a       n/a     n/a    114,673 0 (32)    102.0 (33)  2 min       n/a
+1.1 trial (37)      cts     n/a      n/a      n/a       0       n/a    114,673 0 (32)    222.5 (34)  5 min       n/a   
+1.1 trial (38)      cts     n/a      n/a      n/a       0       n/a    114,771 0 (32)    97.5 (34)   13 min      n/a
+1.1 trial (39)      cts     -2.2     -0.002   -95.7(40) 0       n/a    127,395 12,551    97.5 (34)   52 min      n/a
+1.1 trial (41)      cts     n/a      n/a      n/a       0       n/a    114,769 0 (32)    111.4 (34)  13 min      n/a
+1.1 trial (43)      cts     -3.7     -0.004   +1.5      0       n/a    128,570 13,718    111.4 (34)  63 min      n/a
+1.1 trial (42)      cts     n/a      n/a      n/a       0       n/a    114,811 0 (32)    97.4 (34)   17 min      n/a
+seventh pass (44)   cts     +0.1     n/a      -196      0       n/a    126,596 11,759    111.5 (34)  63 min      4.8 GB
+seventh pass (45)   grt     n/a      n/a      n/a       500     n/a    n/a     n/a       n/a         25 min      n/a
+seventh pass (46)   grt     +1.2     n/a      +15.0 (2) 0       n/a    128,213 12,984    65.2 (34)   36 min      n/a
+seventh pass        route   n/a      n/a      n/a       0       0 (4)  n/a     n/a       n/a         68 min      29.8 GB
+seventh pass (47)   eco     n/a      n/a      n/a       n/a     n/a    n/a     n/a       n/a         6 min       6.2 GB
+seventh pass (48)   eco     +17.3    0.000    -0.3      0       0 (4)  130,719 14,014    n/a         86 min      34.5 GB
+seventh pass (49)   eco     +17.3    0.000    +2.3      n/a     n/a    130,719 14,014    n/a         8 min       6.3 GB
+seventh pass (50)   eco     +21.0    0.000    +11.7     0       0 (4)  131,100 14,392    n/a         68 min      34.7 GB
+seventh pass        swap    +21.0    0.000    +11.7     n/a     n/a    131,100 n/a       n/a         8 min       6.2 GB
+seventh pass        final   n/a      n/a      n/a       n/a     n/a    131,100 n/a       n/a         12.5 min    6.3 GB
+seventh pass (51)   signoff +21.0    0.000    +12.5     0       0 (5)  131,100 14,392    74.4 (34)   79 min      13.6 GB
+seventh pass (52)   signoff +17.3    0.000    +2.3      0       0 (5)  130,719 14,014    78.2 (34)   83 min      n/a
+line-rate RTL (53)  place   -150.0   -2.172   n/a       n/a     n/a    n/a     n/a       n/a         88 min      n/a
+reader rework (54)  synth   +46.2    0.000    n/a       n/a     n/a    126,928 n/a       n/a         7 min       1.0 GB
+repaired RTL (55)   place   -3.1     -0.013   n/a       n/a     n/a    136,286 n/a       n/a         92 min      2.3 GB
 repaired RTL (56)   cts     -84.3    -85.3    n/a       n/a     n/a    n/a     n/a       n/a         95 min (57) n/a
 repaired RTL (58)   cts     +0.1     0.000    n/a       n/a     n/a    n/a     0 (32)    92.6 (34)   97 min (59) n/a
-final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n/a       n/a         102 min    3.1 GB
-final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n/a       n/a         123 min    n/a
-final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7,325     n/a         250 min    n/a
-restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n/a       n/a         145 min    n/a
-mark read (64)      place   -25.9    -0.087   n/a       n/a     n/a    130,276 n/a       n/a         128 min    n/a
-mark read (65)      cts     +0.008   0.000    n/a       n/a     n/a    n/a     0         19.9 (66)   97 min     n/a
-middle mark (67)    place   +0.4     0.000    n/a       n/a     n/a    129,513 n/a       n/a         125 min    3.1 GB
-middle mark (68)    cts     -9.1     -0.047   +11.6     n/a     n/a    138,366 5,977     19.3 (66)   120 min    n/a
-=================== ======= ======== ======== ========= ======= ====== ======= ========= =========== ========== ======
+final RTL (60)      place   -4.1     -0.008   n/a       n/a     n/a    136,340 n/a       n/a         102 min     3.1 GB
+final RTL (61)      cts     -15.7    -0.016   -278.8    n/a     n/a    n/a     n/a       n/a         123 min     n/a
+final RTL (62)      cts     -2.5     n/a      -10.8     n/a     n/a    n/a     7,325     n/a         250 min     n/a
+restart RTL (63)    place   -40.8    -3.4     n/a       n/a     n/a    n/a     n/a       n/a         145 min     n/a
+mark read (64)      place   -25.9    -0.087   n/a       n/a     n/a    130,276 n/a       n/a         128 min     n/a
+mark read (65)      cts     +0.008   0.000    n/a       n/a     n/a    n/a     0         19.9 (66)   97 min      n/a
+middle mark (67)    place   +0.4     0.000    n/a       n/a     n/a    129,513 n/a       n/a         125 min     3.1 GB
+middle mark (68)    cts     -9.1     -0.047   +11.6     n/a     n/a    138,366 5,977     19.3 (66)   120 min     n/a
+middle mark (69)    grt     -14.6    -0.029   +13.3     0       n/a    140,973 8,311     n/a         78 min      n/a
+=================== ======= ======== ======== ========= ======= ====== ======= ========= =========== =========== ======
 
 Notes:
 
@@ -491,3 +492,20 @@ Records: ``size_study.rst``, ``place_lanes1.rst``, ``cts_trial_lanes1.rst``,
      ``4_cts.odb`` by ``flow/picture.tcl``): the cells fill the core
      between the macros, and the corner beside the PLL and the edges
      beside the FIFO macros are sparse.
+
+(69) Global route stage on the tree stage of row 68, 12 threads: pin
+     access 11 minutes, global route 13 minutes with no overflow (33.4%
+     of the resources used, 1,993,377 um of wire). Its repair_design
+     added 241 buffers on 147 nets; setup repair took 256 end points from
+     -127.4 ps (``g_ring[7].u_ring.u_mem.u_macro/addr_in[1]``) to +0.11 ps,
+     and hold repair (without the delay cells, which are barred outside
+     the tree stage's hold step) went from -23.7 ps
+     (``u_clkrst.u_sync_core_up_rx.u_stage1/D``) to the 15 ps margin in
+     45 minutes. Antenna check: no violation. A report on ``5_1_grt.odb``
+     in a session of its own (``make orfs-run``, the stage's global route
+     and its estimate) gives setup -14.6 ps at SS at the same macro pin
+     (TNS -29.1 ps), ``rx_clk`` +10.4 ps at ``u_fifo.entry_work[45]_reg``,
+     and hold +13.3 ps at FF. Hold cells are the instances named by the
+     repair in ``5_1_grt.odb``, 5,976 of them delay cells. Detailed
+     routing started at its end and had not finished when the session
+     stopped.

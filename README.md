@@ -35,9 +35,10 @@ only. The last layout that finished is release 1.0's sixth pass
 (`999ff4c`). The RTL of `39297cf` is being laid out with every stage
 anew: detailed placement met setup (+0.4 ps at SS), and the tree stage,
 whose hold repair used the kit's delay cells (5,977 of them), ended at
--9.1 ps of setup and +11.6 ps of hold (runs table rows 67 and 68).
-Global and detailed routes, ECO, extraction and sign-off have not
-finished on it. A writer bit that marks middle beats with no header brings the latency
+-9.1 ps of setup and +11.6 ps of hold. Its global route has no overflow
+and ends at -14.6 ps of setup (TNS -29.1 ps) and +13.3 ps of hold
+(runs table rows 67 to 69). Detailed route, ECO, extraction and
+sign-off have not finished on it. A writer bit that marks middle beats with no header brings the latency
 bench's first six cases and its random mixes from seed 1 within 14
 cycles from FIFO read to occupancy, but not every input: over seeds 9 to
 408 of the random mixes, 15 packets at `LANES` = 1 and 50 at 3 take 15
@@ -236,14 +237,15 @@ Open (in `signoff/pending`, with the project's own keys):
   behind an open word takes two 2 KB packets at each dword position; four
   2 KB packets right behind a short packet for the same ring are taken,
   after a MAC error and after a commit, at each fill 1 to 7. The
-  four-state check passes. Its layout (runs table rows 67 and 68):
+  four-state check passes. Its layout (runs table rows 67 to 69):
   detailed placement meets setup (+0.4 ps, no TNS); the tree stage puts
   `clk_core_out` 27.7 ps after the earliest and 8.4 ps after the latest
   egress flop on its own global route, repairs hold with 5,977 of the
   kit's delay cells, and ends at -9.1 ps of setup (TNS -47.1 ps) and
-  +11.6 ps of hold. Routes, ECO, extraction, the gate-level runs, the
-  crossings of the new flag copies and `make signoff` have not finished
-  on this RTL.
+  +11.6 ps of hold; the global route has no overflow and ends at -14.6
+  ps of setup and +13.3 ps of hold. Detailed route, ECO, extraction, the
+  gate-level runs, the crossings of the new flag copies and `make
+  signoff` have not finished on this RTL.
 - Throughput below line rate for records over 64 bytes and for two rings
   drained at line rate. In sustained runs over two rings on the RTL of
   `58207cf`, at least 37.5% of frames of 1 KB records, 60.7% of frames of

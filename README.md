@@ -348,7 +348,10 @@ The test command is `bash .ci/run`. At the release commit (`999ff4c`) it
 passed 4 of 4 steps in a fresh clone with an empty HOME in 15 minutes,
 beside a running sign-off run. At `dff9232` (the RTL of `58207cf`) it
 passed 4 of 4 steps in a fresh clone with an empty HOME in 33 minutes,
-beside a placement of the flow at 8 threads.
+beside a placement of the flow at 8 threads, and at `d86f333` (the RTL
+of `39297cf`) the CI run of the landing passed in 31 minutes. It has not
+been run at the commits since, which change documents, run records, the
+latency bench and `signoff/pending` only.
 
 The trials under `flow/trials/` are no stage of the flow: the grid trials
 of `runs/grid.rst` (`grid_trial.tcl`), the path study and clock layer
